@@ -1,0 +1,673 @@
+============================
+NQS interface specification
+============================
+
+This is what the ``nqs`` block shows at its ports and registers. Command
+capsules enter on four transport-engine ports (te0 to te3) on the west edge
+and leave as commands on two transmit lanes (tx0, tx1) to the I/O die on the
+east edge. Completions return on two receive lanes (rx0, rx1) and leave on the
+te port that issued the command. A register ring on the north edge configures
+the namespaces. The structure and budgets behind this are in the NQS
+specification and plan.
+
+The block has one parameter, NUM_NS, the number of namespaces (16 to 48).
+Namespace IDs (NSID) 1 to NUM_NS map to namespace index ns = NSID - 1. There
+are 16 drives (drive[3:0]) and 256 tags (tag[7:0], with tag[7:6] the port).
+
+Ports
+=====
+
+All resets are active low and asserted asynchronously. Budgets are the time
+taken outside the block, against the clock named.
+
+West: transport engines
+-----------------------
+
+Four groups, p = 0 to 3, te0 northmost.
+
+==================  ===  =====  ========  =============================
+Port                Dir  Width  Clock     Budget
+==================  ===  =====  ========  =============================
+te{p}_cmd_valid     in   1      core_clk  input delay 0 to 444 ps
+te{p}_cmd_ready     out  1      core_clk  output delay 0 to 444 ps
+te{p}_cmd_data      in   128    core_clk  input delay 0 to 444 ps
+te{p}_cmd_first     in   1      core_clk  input delay 0 to 444 ps
+te{p}_cmd_last      in   1      core_clk  input delay 0 to 444 ps
+te{p}_cpl_valid     out  1      core_clk  output delay 0 to 444 ps
+te{p}_cpl_ready     in   1      core_clk  input delay 0 to 444 ps
+te{p}_cpl_data      out  128    core_clk  output delay 0 to 444 ps
+==================  ===  =====  ========  =============================
+
+The 444 ps is 40% of the core_clk period.
+
+North: register ring
+--------------------
+
+==================  ===  =====  ========  =============================
+Port                Dir  Width  Clock     Budget
+==================  ===  =====  ========  =============================
+ring_clk            in   1      clock     100 MHz
+ring_rst_n          in   1      async
+ring_in_valid       in   1      ring_clk  input delay 0 to 5.5 ns
+ring_in_data        in   8      ring_clk  input delay 0 to 5.5 ns
+ring_out_valid      out  1      ring_clk  output delay 0 to 5.5 ns
+ring_out_data       out  8      ring_clk  output delay 0 to 5.5 ns
+==================  ===  =====  ========  =============================
+
+East: package link
+------------------
+
+Two transmit lanes in the north half and two receive lanes in the south half,
+l = 0 and 1.
+
+==================  ===  =====  ==================  ==========================
+Port                Dir  Width  Clock               Budget
+==================  ===  =====  ==================  ==========================
+tx{l}_data          out  64     tx{l}_clk, both     valid from 420 ps before
+                                edges               to 420 ps after each edge
+tx{l}_frame         out  2      tx{l}_clk, both     as tx{l}_data
+                                edges
+tx{l}_clk           out  1      forwarded, 450 MHz  centred in each bit
+rx{l}_data          in   64     rx{l}_clk, both     input window 0.269 to
+                                edges               0.842 ns after each edge
+rx{l}_frame         in   2      rx{l}_clk, both     as rx{l}_data
+                                edges
+rx{l}_clk           in   1      clock, 450 MHz
+rx{l}_rst_n         in   1      async
+==================  ===  =====  ==================  ==========================
+
+The receive window is the I/O die's 380 ps of stable data either side of each
+edge, less 111 ps for its duty-cycle error. Both windows are taken at the
+pins.
+
+South: core clock, reset and scan
+---------------------------------
+
+==================  ===  =====  ========  =============================
+Port                Dir  Width  Clock     Budget
+==================  ===  =====  ========  =============================
+core_clk            in   1      clock     900 MHz
+core_rst_n          in   1      async
+scan_clk            in   1      clock     100 MHz, shift mode only
+scan_mode           in   1      static    0 in functional mode
+scan_en             in   1      scan_clk  shift mode only
+scan_in             in   8      scan_clk  shift mode only, bit k feeds
+                                          chain k
+scan_out            out  8      scan_clk  shift mode only, low until the
+                                          chains are stitched
+==================  ===  =====  ========  =============================
+
+Clocks and resets at the ports
+==============================
+
+==========  ========  =========  ===========================================
+Clock       Period    Duty       Note
+==========  ========  =========  ===========================================
+core_clk    1.111 ns  48 to 52%  every forwarded edge comes from a falling
+                                 edge of core_clk
+rx{l}_clk   2.222 ns  45 to 55%  asynchronous to core_clk and to each other
+ring_clk    10 ns                asynchronous
+scan_clk    10 ns                shift mode only
+==========  ========  =========  ===========================================
+
+A reset may be asserted at any time. core_rst_n reaches every domain through
+the crossing handshakes, rx{l}_rst_n reaches rx{l}_clk and core_clk, and
+ring_rst_n reaches ring_clk and core_clk. Every clock that a reset reaches must
+run for at least three of its cycles while that reset is asserted, so
+rx{l}_clk and ring_clk keep running during a core reset and core_clk runs
+during every reset. No port accepts a transfer while the logic behind it is
+in reset.
+
+Capsule stream (te{p}_cmd)
+==========================
+
+A beat transfers when te{p}_cmd_valid and te{p}_cmd_ready are both high at a
+rising core_clk edge. Byte k of a beat is bits [8k+7:8k], and beat n carries
+capsule bytes 16n to 16n+15. Beats 0 to 3 hold the 64-byte NVMe submission
+queue entry (SQE), and beats 4 onwards hold 1 to 16 beats (16 to 256 bytes)
+of inline write data. te{p}_cmd_first marks beat 0 and te{p}_cmd_last marks
+the final beat, which is beat 3 when there is no data.
+
+The block uses two SQE fields of beat 0, the command identifier CID (bits
+[31:16]) and the NSID (bits [63:32]). The opcode (bits [7:0]) and every other
+byte go to the I/O die unchanged, except that the CID is replaced (see
+Commands).
+
+te{p}_cmd_ready is low while the core is in reset. It falls in the same
+instant the core reset asserts, not at the next edge, and can rise from the
+second core_clk edge after core_rst_n rises. It also stays low while the
+capsule unit waits for a bank slot of the command's drive, for a write-data
+slot or for room in its port's error queue. Such a wait holds up only that
+port.
+
+Bad capsules
+------------
+
+Every bad capsule is accepted in full, so the stream never stalls on it. It
+produces no command and keeps no bank slot, write-data slot, tag or namespace
+claim afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 42 16
+
+   * - Case
+     - Outcome
+     - Status
+   * - A beat without first while no capsule is in progress (for example
+       after reset)
+     - beat dropped, no completion
+     - none
+   * - NSID 0, NSID above NUM_NS, or the namespace is disabled
+     - capsule and its data dropped, error completion
+     - 15'h400B
+   * - last on beat 0, 1 or 2
+     - capsule dropped, error completion
+     - 15'h4002
+   * - first on a beat in mid-capsule
+     - the partial capsule ends with an error completion, and the flagged
+       beat starts a new capsule
+     - 15'h4002
+   * - more than 16 data beats
+     - command dropped, the beats up to last dropped, error completion
+     - 15'h4002
+
+A capsule gets at most one error completion. When it is both malformed and
+has a bad namespace, the status is 15'h4002. The error completion carries the
+CID of beat 0, DW0 = 0 and the status shown. 15'h400B is DNR = 1 with generic
+status 0x0B (invalid namespace), and 15'h4002 is DNR = 1 with 0x02 (invalid
+field). A core reset in mid-capsule discards the partial capsule without a
+completion.
+
+Completion stream (te{p}_cpl)
+=============================
+
+te{p}_cpl_valid and te{p}_cpl_ready follow the same rule. Once valid is high,
+it stays high with the same data until the beat transfers. Each beat is a
+16-byte NVMe completion queue entry (CQE).
+
+=========  ====================  ===========================  ============
+Bits       Field                 Link completion              Error
+=========  ====================  ===========================  ============
+[31:0]     DW0                   from the drive               0
+[63:32]    DW1                   0                            0
+[95:64]    DW2 (SQ head, SQ ID)  0, filled by the engine      0
+[111:96]   CID                   host CID, restored           CID of beat 0
+[112]      phase                 0                            0
+[127:113]  status                from the drive               see above
+=========  ====================  ===========================  ============
+
+Status is {DNR, M, CRD[1:0], SCT[2:0], SC[7:0]}. Completions of one port may
+come out in any order. Each port merges its link completions and its error
+completions round robin.
+
+Package link
+============
+
+Flits
+-----
+
+Each lane has 64 data wires, 2 frame wires and its own forwarded clock. A flit
+is one cycle of the lane clock (2.222 ns) and carries two bit-times of
+1.111 ns, the same way in both directions. On transmit we drive the flit with
+tx{l}_clk, and on receive the I/O die drives it with rx{l}_clk.
+
+=========  ========================  ============  =====================
+Bit-time   Centred on                Data wires    Frame wires
+=========  ========================  ============  =====================
+0          rising edge of the clock  flit[63:0]    f[1:0], the kind
+1          falling edge              flit[127:64]  f[3:2], the sideband
+=========  ========================  ============  =====================
+
+Byte k of a flit is flit[8k+7:8k]. The kinds are 2'b00 LINK, 2'b01 HEAD,
+2'b10 BODY and 2'b11 LAST.
+
+Commands
+--------
+
+A command is sent as consecutive flits with nothing between them. For n data
+beats (n = 0 to 16):
+
+============  =======================  ===================================
+Flit          Kind                     Contents
+============  =======================  ===================================
+0             HEAD                     SQE bytes 0 to 15, with bits
+                                       [31:16] replaced by
+                                       {4'h0, drive[3:0], tag[7:0]}
+1, 2          BODY                     SQE bytes 16 to 47
+3             LAST if n = 0, else      SQE bytes 48 to 63
+              BODY
+4 to 3+n      BODY, the final one      data beats 0 to n-1 as received
+              LAST
+============  =======================  ===================================
+
+Completions
+-----------
+
+The I/O die sends each completion as a single HEAD flit. BODY and LAST flits
+received on a lane are ignored. A completion whose tag has no valid context is
+dropped after its SQHD has been checked, and it counts only in the receipt
+count. That check rests on the context valid bit, which a core reset does not
+clear, so the I/O die must still never send such a completion.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[31:0]     DW0
+[63:32]    DW1 (not passed on)
+[79:64]    SQHD, the drive's 16-bit count of freed SQ entries, taken
+           when the flit is sent
+[83:80]    SQID, the drive
+[95:84]    0
+[111:96]   CID, {4'h0, drive, tag} as we sent it
+[112]      P
+[127:113]  status
+=========  ==========================================================
+
+LINK flits
+----------
+
+A lane sends a LINK flit whenever it has nothing else to send.
+
+=========  ==========================================================
+Bits       Our LINK flit
+=========  ==========================================================
+[1:0]      state: 1 INIT, 2 RUN
+[2]        core reset flag: 1 in INIT flits sent after a core reset,
+           until the lane first enters RUN
+[21:16]    consumed completion count of port 0 (mod 64)
+[29:24]    port 1
+[37:32]    port 2
+[45:40]    port 3
+[63:48]    receipt count of this lane (16 bits)
+other      0
+=========  ==========================================================
+
+The I/O die's LINK flit holds its state in [1:0] (0 RESET, 1 INIT, 2 RUN) and
+its consumed command count for the lane (mod 256) in [15:8], with every other
+bit 0.
+
+The reset code is a LINK flit with state 0 and every data and frame bit 0,
+sideband included. A lane in reset sends it, because its registers drive 0.
+
+Sideband
+--------
+
+Each end numbers its flits from the first flit after its reset code ends, so
+its first INIT flit is flit 0, and every flit counts, LINK or not. Word w is
+sent on flits 4w to 4w+3, and flit 4w+k carries bits [2k+1:2k] of it with
+f[2] = bit 2k. The sender takes the value of word w at flit 4w.
+
+* Our word w is {port[1:0], count[5:0]}, where port = w mod 4 and count is
+  that port's consumed completion count. Each port is reported every 16
+  flits.
+* The I/O die's word is its consumed command count for the lane (mod 256).
+
+Pin order
+---------
+
+From north to south the east edge carries tx0, tx1, rx0 and rx1. Inside each
+lane, from north to south:
+
+* tx{l}: tx{l}_frame[0], tx{l}_data[0] to [31], tx{l}_clk, tx{l}_data[32] to
+  [63], tx{l}_frame[1] (67 pins).
+* rx{l}: rx{l}_frame[0], rx{l}_data[0] to [31], rx{l}_clk, rx{l}_data[32] to
+  [63], rx{l}_frame[1], rx{l}_rst_n (68 pins).
+
+Link state
+==========
+
+Each lane keeps its own state in the core domain. io_state is the state field
+of the latest LINK flit received from the I/O die on that lane, and the reset
+code reads as RESET.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - State
+     - Held while
+     - Sends
+   * - RESET
+     - the core is in reset, or rx{l} is in reset or in its reset handshake
+     - the reset code
+   * - INIT
+     - after RESET, or after RUN when io_state shows RESET, until the exit
+       condition below
+     - LINK flits with state 1, no commands
+   * - RUN
+     - until io_state shows RESET or a reset of ours
+     - commands when the lane queue holds one and a credit is free, LINK
+       flits with state 2 otherwise
+
+* On an rx{l} reset the command in progress is finished before the reset code
+  starts. On a core reset the reset code starts at once and the I/O die drops
+  the partial command.
+* A lane goes from INIT to RUN when io_state is INIT or RUN and the lane has
+  received the I/O die's reset code since it last left RUN (the first time,
+  since power-up). After a reset of
+  ours the lane therefore waits for the reset code that answers it, even when
+  io_state still shows RUN from before. At least one INIT flit is always
+  sent.
+* Entering INIT restarts the lane's command credits: the sent count becomes 0
+  and the I/O die's consumed count is taken as 0 until it reports one after
+  its reset code.
+* After a core reset or an rx{l} reset, lane l's receive side drops every
+  completion flit until it has received the I/O die's reset code. Such flits
+  were sent before the I/O die saw our reset. Their tags are discarded after
+  a core reset, and they are resent after a lane reset.
+
+Credits
+=======
+
+Every credit travels as a running count, never as an increment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Count
+     - Rule
+     - Reset by
+   * - commands sent, per lane (mod 256)
+     - A command may start on lane l when (sent - consumed) mod 256 < 16.
+       consumed comes from the I/O die's LINK flits and sideband words,
+       through a handshake synchronizer, so it may lag.
+     - entering INIT
+   * - completions consumed, per port (mod 64)
+     - Counts link completions transferred at te{p}_cpl, not error
+       completions. Sent in our LINK flits and sideband words on both lanes.
+     - core reset only
+   * - receipt, per lane (16 bits)
+     - Counts completions popped from the lane's receive FIFO, including any
+       that are later dropped. Sent in our LINK flits.
+     - core reset only
+   * - drive SQ head and tail, per drive (16 bits)
+     - tail_d increases at each pick for drive d. A completion's SQHD is
+       accepted when (SQHD - head_d) mod 65,536 <= (tail_d - head_d) mod
+       65,536, and then head_d = SQHD. Otherwise it is ignored. A drive is
+       eligible when (tail_d - head_d) mod 65,536 < 16.
+     - core reset only
+
+The SQHD of every popped completion is checked, even one that is then dropped
+for lack of a valid context. For example, with head_d = 9 and tail_d = 24,
+SQHD 11 from lane 1 is accepted (2 <= 15). If SQHD 10 then arrives late on
+lane 0, (10 - 11) mod 65,536 = 65,535 is above 13, so it is ignored and grants
+nothing.
+
+I/O die obligations
+===================
+
+The testbench model of the I/O die implements these, and the block relies on
+them.
+
+* It sends the reset code while it receives ours and while it is itself in
+  reset. Every reset code it sends lasts at least 16 flits, so that our
+  handshake synchronizer cannot miss it.
+* Before it leaves the reset code after receiving ours, it places every fully
+  received command of the lane into its drive queue, drops a partial one,
+  restarts its consumed command count for the lane at 0, and reads our first
+  INIT flit.
+* If that flit has the core reset flag set, it discards every completion for a
+  tag issued before our reset and recreates every drive queue with zero
+  pointers (SQ head count 0), and it restarts the numbering of completions on
+  both lanes at 0. It does this before either lane leaves the reset code.
+* Otherwise (a reset of our receive lane l) it resends, after leaving the
+  reset code, every completion of lane l numbered at or beyond the receipt
+  count in our INIT flit. It keeps a copy of each completion until our
+  receipt count covers it.
+* It sends at least one INIT flit before RUN, and goes to RUN when it sees our
+  INIT or RUN.
+* It keeps at most 16 completions of a port outstanding (sent and not counted
+  as consumed), takes our port counts from our LINK flits and sideband words,
+  and may send any completion on either lane.
+* It reports its consumed command count for each lane in its LINK flits and
+  sideband words. A command is consumed when it leaves the lane buffer of 16
+  commands for its drive queue. Commands for one drive may arrive on either
+  lane in any order.
+* It never sends a completion for a tag that is not outstanding, and sends
+  each completion once, apart from resends beyond our receipt count.
+* A reset of the I/O die alone must lose no command it has counted and no
+  completion. Because our lane does not send the reset code then, the I/O die
+  cannot find our sideband words afterwards, and it takes our port counts
+  from our LINK flits only until our next reset code. This specification
+  covers such a reset only through the link state.
+
+Register ring
+=============
+
+Frames
+------
+
+The ring carries bytes on ring_in_valid and ring_in_data with no back
+pressure. A frame is 7 bytes with valid high on each, and the master leaves at
+least 16 idle ring_clk cycles between frames.
+
+====  ================================================================
+Byte  Field
+====  ================================================================
+0     hop
+1     op, 8'h01 write or 8'h02 read (a response has op | 8'h80)
+2     register address
+3..6  data, little endian (byte 3 holds bits [7:0])
+====  ================================================================
+
+* hop 8'hFF is a response and is forwarded unchanged. Any other nonzero hop is
+  forwarded with hop - 1. Forwarded frames leave two ring_clk cycles after
+  they arrive.
+* hop 0 is ours. The node performs the request in core_clk and answers with a
+  response frame of hop 8'hFF, op | 8'h80, the same address, and as data the
+  value read or {31'b0, refused} for a write. The response starts within 8
+  ring_clk cycles after the last byte of the request, so it is over before a
+  frame that follows the 16 idle cycles is forwarded.
+* A hop 0 frame with any other op is dropped without a response.
+* A frame broken by a cycle with ring_in_valid low is not performed. A broken
+  frame that was passing through leaves as a broken frame, which the next node
+  drops.
+* A frame that reaches the node between the last byte of a request for it and
+  the end of its response is lost. The 16-cycle gap prevents this for frames
+  from the master.
+
+Registers
+---------
+
+Registers are 32 bits and live in the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 18 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 32'h4E515301
+     -
+   * - 0x01
+     - STATUS
+     - RO, bit 0 W1C
+     - 0
+     - [0] map_refused (sticky), [5:4] lane 0 link state, [7:6] lane 1 link
+       state (0 RESET, 1 INIT, 2 RUN)
+   * - 0x02
+     - DISPATCHED
+     - RO
+     - 0
+     - commands picked, 32-bit wrap
+   * - 0x03
+     - COMPLETED
+     - RO
+     - 0
+     - link completions transferred at the te ports
+   * - 0x04
+     - ERRORS
+     - RO
+     - 0
+     - error completions transferred at the te ports
+   * - 0x40 + ns, ns < NUM_NS
+     - NS_CFG[ns]
+     - RW
+     - enable 1, drive ns[3:0], quantum 8
+     - [0] enable, [11:8] drive, [23:16] DRR quantum in flits
+
+Addresses not listed, including 0x40 + NUM_NS to 0xFF, read 0 and ignore
+writes. Unused bits read 0, and writes to read-only registers and bits are
+ignored. None of these writes is refused, and each returns 0. The STATUS link
+state fields show the current state of each lane. The counters are
+compared with the testbench's own counts once traffic has stopped, so the
+cycle at which each one counts is free. A quantum of 0 is used as 1 by the
+scheduler and reads back as 0.
+
+A write to NS_CFG that changes the drive is refused unless the namespace is
+disabled before the write (enable = 0) and holds nothing (see Namespace
+remap). A refused write changes nothing, sets STATUS[0] and returns 1 in its
+response. A write that keeps the drive always takes effect. A remap therefore
+takes two writes, one that clears enable and, once the namespace has drained,
+one that changes the drive and may set enable again.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 27 27 21
+
+   * - What
+     - core_rst_n
+     - rx{l}_rst_n
+     - ring_rst_n
+   * - capsules in progress, queued commands, lane queues
+     - lost, without completions
+     - kept
+     - kept
+   * - outstanding tags and their contexts
+     - lost, and the I/O die discards their completions
+     - kept, and completions not yet popped from FIFO l are resent
+     - kept
+   * - command credits
+     - both lanes restart from 0
+     - lane l restarts from 0
+     - kept
+   * - port and receipt counts
+     - 0
+     - kept
+     - kept
+   * - drive SQ head and tail
+     - 0, and the I/O die recreates its queues
+     - kept
+     - kept
+   * - configuration and counters
+     - reset values
+     - kept
+     - kept
+   * - ring node
+     - a request in the handshake is dropped without response
+     - kept
+     - reset
+   * - te{p}_cmd_ready
+     - falls at once
+     - unaffected
+     - unaffected
+   * - link
+     - both lanes send the reset code, then INIT
+     - lane l sends the reset code, then INIT
+     - unaffected
+
+* rx{l}_rst_n alone resets the capture and FIFO write side of lane l. On entry
+  the write side stops writing and holds its pointer, the core side stops
+  popping and acknowledges, and then the FIFO is emptied and both pointers
+  restart equal. Completions not yet popped are lost and later resent.
+* ring_rst_n alone resets the ring node and its half of the handshake. A frame
+  in progress is lost. The node takes frames again from the eighth ring_clk
+  cycle after ring_rst_n rises, and a frame that starts earlier is dropped
+  whole. The configuration registers live in core_clk and keep their values.
+* During a core reset the ring node keeps forwarding, and frames for it are
+  dropped without a response.
+
+Contention and ordering
+=======================
+
+Where two requests can meet on one resource, the outcome is as follows.
+
+Bank slots
+  Each drive has 16 slots in its bank. The crossbar grants at most one slot
+  per cycle, round robin over the ports, and which free slot it gives is free.
+  A port waiting for a slot of a full drive stalls only itself. The dispatch
+  read of beat 3 frees the slot.
+
+Bank port
+  A read comes before a write at the same bank. The crossbar holds its write
+  while a four-cycle read stream runs.
+
+Write-data slots
+  Each buffer has 32 slots. The crossbar grants at most one data slot per
+  cycle, round robin over the ports, from the buffer with more free slots
+  (buffer 0 on a tie), and the command then leaves on that buffer's lane. The
+  slot is freed after the command's last data flit is sent. The lane's reads
+  come before writes at its buffer.
+
+Tags
+  Each port has its own pool of 64 tags, and the scheduler keeps one
+  prefetched tag per port. Which tag is used is free. A command whose port has
+  no free tag waits and holds back its own namespace only.
+
+Context SRAM
+  Completion reads come first. Dispatch writes wait in a 16-entry write
+  buffer, oldest first, and are written in cycles without a completion read.
+  Every completion read searches the buffer, and a hit takes that entry out
+  of it. While the buffer holds 12 or more entries the scheduler picks
+  nothing. A completion and its own context write can never meet in one cycle,
+  because the command must first cross the link.
+
+Completion merge and te output
+  The two receive FIFOs are served one completion per cycle, alternating when
+  both hold one. Each te port alternates between its completion queue and
+  its error queue when both hold an entry.
+
+Credit updates from both lanes
+  Heads from the two lanes pass the merge one per cycle in any order. The
+  acceptance rule makes the order free, because an older head never moves a
+  newer one back.
+
+Lane choice
+  A command without data takes a lane whose queue has room, lane 0 when both
+  have. A command with data takes the lane of its data slot.
+
+Dispatch order
+  One command is picked per cycle. Commands of one namespace leave in the
+  order their enqueue events reach the scheduler, which for one port is the
+  capsule order. The order between ports in one cycle is free. A namespace's
+  head command is eligible when its drive has SQ credit, its port has a tag,
+  the context write buffer holds fewer than 12 entries, its bank is not in a
+  read stream, and its lane has room and no other read stream.
+
+DRR
+  Each namespace has a credit in flits, and a command costs 4 plus its data
+  flits (4 to 20). A namespace may send while its credit is positive, and a
+  command that overdraws it leaves a debt. Eligible namespaces with credit are
+  served round robin. When no eligible namespace has credit left, every
+  namespace gets its quantum back at once, with leftover credit capped at one
+  quantum and debt carried. Over any interval in which namespaces a and b
+  both stay backlogged and eligible, the flits F sent for each and their
+  quanta Q satisfy ``|F_a/Q_a - F_b/Q_b| <= 2 + 60/Q_a + 60/Q_b``. Each
+  complete round gives such a namespace its quantum to within 20 flits, and
+  the two partial rounds at the ends of the interval account for the rest.
+
+Namespace remap
+  A namespace is claimed when a capsule unit reads the map for a valid,
+  enabled namespace, and it is held until the tag of that command is freed by
+  its completion, or until the capsule is dropped. A map write that changes
+  the drive is refused while anything holds the namespace, from a capsule
+  waiting for a slot to an outstanding tag. A map read in the same cycle as a
+  ring write sees the old value. Because the remap also needs the namespace
+  disabled before the write, a claim and an accepted remap can never meet.
+
+Ring write during traffic
+  A write that keeps the drive takes effect at once. An enable change applies
+  to every capsule whose map read comes after the write, and commands already
+  claimed still complete. A quantum change applies from the next pick, and the
+  deficit already earned is kept.

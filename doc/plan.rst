@@ -1,0 +1,756 @@
+==========================
+NQS specification and plan
+==========================
+
+The ``nqs`` block is the NVMe-over-Fabrics command scheduler of the drive-shelf
+controller, together with its package link to the I/O die. Four transport
+engines on the west edge hand it command capsules. The block queues each
+command for its drive in one of four submission banks, picks one eligible
+command per cycle with a deficit round robin (DRR) over the namespaces, and
+sends it to the I/O die on one of two transmit lanes on the east edge.
+Completions come back on two receive lanes, are matched to the context saved
+for their tag and travel west to the port that issued the command. The drive
+submission queue (SQ) head carried in each completion returns to the
+scheduler as drive credit.
+
+The block is one flat level in ASAP7 with seven SRAM macros. It is timed at
+0.9 GHz at the SS corner (0.63 V, 100 C) and for hold at FF. Everything seen at
+the ports and in the registers is defined in the NQS interface specification.
+This document covers the structure, the budgets and how we verify them.
+There are no partitions, so the timing of the level is the flat timing.
+
+Units
+=====
+
+Cell counts are early estimates and are replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 56 16
+
+   * - Instance
+     - Module
+     - Job
+     - Cells (estimate)
+   * - u_capsule0..3
+     - nqs_capsule
+     - Takes the te{p}_cmd stream, parses the 64-byte command, maps the
+       namespace to a drive, separates command beats from inline data and
+       answers a bad capsule with an error completion.
+     - 1,500 each
+   * - u_xbar
+     - nqs_xbar
+     - Allocates bank slots and write-data slots, steers command beats into
+       the four banks and data rows into the two write-data buffers, and
+       passes enqueue events to the scheduler.
+     - 4,000
+   * - u_bank0..3
+     - nqs_bank
+     - One 256x128 SRAM with a write port from the crossbar and a read port
+       for dispatch.
+     - 800 each
+   * - u_sched
+     - nqs_sched
+     - Namespace queues, DRR deficits, drive SQ head and tail counts, tag
+       pools with prefetch, one pick per cycle and the lane choice.
+     - 12,000 at NUM_NS = 32
+   * - u_wdata0..1
+     - nqs_wdata
+     - One 256x256 SRAM per transmit lane, 32 slots of up to 256 bytes.
+     - 1,500 each
+   * - u_tx0..1
+     - nqs_tx_lane
+     - Lane queue, command and data serializer, framing, link state, credit
+       counts and the DDR output stage for data and forwarded clock.
+     - 2,500 each
+   * - u_rx0..1
+     - nqs_rx_lane
+     - DDR capture on both edges of rx{l}_clk, link decode and the
+       asynchronous FIFO into core_clk.
+     - 3,500 each
+   * - u_cpl
+     - nqs_cpl
+     - Merges the receive FIFOs, decodes drive credit, reads the tag context,
+       restores the host command ID, runs the port completion queues and
+       counts, and frees the tag.
+     - 6,000
+   * - u_ring
+     - nqs_ring
+     - Register ring node in ring_clk, handshake into core_clk, configuration
+       and status registers.
+     - 2,500
+   * - u_clocks
+     - nqs_clocks
+     - Scan clock muxes, the transmit clock divider, reset synchronizers and
+       the reset handshakes.
+     - 150
+
+The units add up to about 49,000 cells. The scheduler is the hardest unit
+because its 32-way pick and deficit update must close in one 1.111 ns cycle at
+SS. SRAMs, clock gates, clock muxes, the divider and synchronizers are used
+only through their wrappers (nqs_sram_256x128, nqs_sram_256x256,
+nqs_sram_256x64, nqs_clock_gate, nqs_clock_mux, nqs_clock_div, nqs_sync,
+nqs_reset_sync and nqs_ddr_out).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 42
+
+   * - Macro instance
+     - Macro
+     - Size (um)
+     - Rows
+   * - u_bank{b}/u_ram/u_mem
+     - fakeram_256x128
+     - 16.72 x 84
+     - {drive[3:2], slot[3:0], beat[1:0]} for the four drives with
+       drive[1:0] = b
+   * - u_wdata{l}/u_ram/u_mem
+     - fakeram7_256x256
+     - 33.25 x 84
+     - {slot[4:0], row[2:0]}, 32 bytes a row
+   * - u_cpl/u_ram/u_mem
+     - fakeram_256x64
+     - 16.72 x 42
+     - tag, holding host CID [15:0], namespace [21:16] and valid [22]
+
+For example, beat 1 of slot 3 of drive 6 is row 77 of bank 2. Every macro is
+single-ported with a registered read (218 ps clock to output, 240 ps with the
+10% derate that the typical-only view carries), so each one has a stated
+arbiter:
+
+* A bank serves the dispatch read first and holds the crossbar write. A read
+  stream is four consecutive cycles, so a write waits at most four cycles.
+* A write-data buffer serves its lane's reads first. The lane reads one row
+  every two flits (four core cycles), so the crossbar keeps at least three
+  cycles in four for data writes.
+* The context SRAM serves completion reads first. Dispatch writes wait in a
+  16-entry write buffer that every completion read searches, and a hit takes
+  the entry out of the buffer. The scheduler issues no tag while the buffer
+  holds 12 or more entries.
+
+Tags are split by port (tag[7:6] is the port), so each port has a pool of 64
+tags and the I/O die can tell a completion's port without the context.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 10 42
+
+   * - Clock
+     - Defined on
+     - Period
+     - Reaches
+   * - core_clk
+     - port core_clk, south edge centre
+     - 1.111 ns
+     - all core logic, the seven SRAMs, the divider and the tx_clk90 register
+   * - tx_clk
+     - u_clocks/u_tx_div/u_buf/Y, core_clk divided by 2
+     - 2.222 ns
+     - serializer and DDR data registers of both lanes, one branch per lane
+   * - tx_clk90
+     - u_clocks/u_tx90_buf/Y, edges 2, 4, 6 of core_clk
+     - 2.222 ns
+     - forwarded-clock DDR registers of both lanes
+   * - tx0_fwd_clk, tx1_fwd_clk
+     - ports tx0_clk, tx1_clk, from tx_clk90
+     - 2.222 ns
+     - the I/O die, and the reference of the transmit budgets
+   * - rx0_clk, rx1_clk
+     - ports, east edge, centre of each receive lane
+     - 2.222 ns
+     - capture registers and FIFO write side of that lane
+   * - ring_clk
+     - port, north edge
+     - 10 ns
+     - ring node
+   * - scan_clk
+     - port, south edge
+     - 10 ns
+     - every scanned flop, shift mode only
+
+tx_clk is made by a divider register clocked by core_clk and reset by the core
+reset. tx_clk is defined on the buffer after it. tx_clk90 is a register on the
+falling edge of core_clk that samples the divider output, so it lags tx_clk by
+exactly a quarter period and can never start 270 degrees off. Of the two clock
+registers only the divider has a reset. The transmit registers leave reset
+(rst_tx_n) four tx_clk cycles after the divider does, so they see clock edges
+while still in reset.
+
+Data on a transmit pin changes on every tx_clk edge, and both edges of tx_clk
+are rising edges of core_clk. Each pin is driven by a rising-edge register A
+and a falling-edge register B, with A <= d0 ^ B, B <= d1 ^ A and the pin
+driven by A ^ B, so no clock is in the data path. The forwarded clock is the
+same stage (nqs_ddr_out, the same XOR and port buffer) on tx_clk90 with
+d0 = 1 and d1 = 0, fed by a branch of the same depth. Its rising edge
+therefore lands half a bit (555 ps) after the start of bit-time 0.
+
+core_clk, tx_clk and tx_clk90 are related. rx0_clk, rx1_clk and ring_clk are
+asynchronous to them and to each other. The crossings are the receive FIFOs
+(Gray pointers through nqs_sync), the handshake synchronizers that carry the
+I/O die link state and command count into core_clk, and the ring request and
+acknowledge.
+
+Two modes are constrained, func and shift. In shift, scan_mode = 1 and
+scan_en = 1. Every clock root then passes through an nqs_clock_mux that
+selects scan_clk: u_core_mux on core_clk, u_tx_mux and u_tx90_mux after the
+divider buffers, and u_rx0_mux, u_rx1_mux and u_ring_mux. The reset
+synchronizer outputs are held inactive and every clock gate is opened by its
+test enable, which is scan_en. The shift constraints define scan_clk only.
+Because the transmit muxes sit after the divider, the divider and the
+tx_clk90 register are not scanned.
+
+Resets
+======
+
+Each domain has an active-low reset port. It is asserted asynchronously and
+released through a two-stage synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Port
+     - Domain
+     - Release
+   * - core_rst_n
+     - core_clk, tx_clk, tx_clk90
+     - rst_core_n two core_clk edges after the port rises. rst_tx_n four
+       tx_clk cycles after the divider.
+   * - rx{l}_rst_n
+     - rx{l}_clk
+     - after the receive FIFO handshake below
+   * - ring_rst_n
+     - ring_clk
+     - after the ring handshake below
+
+Functional registers use synchronous resets because ASAP7 has no scan flop
+with an asynchronous reset. Only the reset synchronizers use
+asynchronous-assert cells, and they stay off the scan chains.
+te{p}_cmd_ready is gated by rst_core_n, so it falls in the same instant the
+core reset asserts.
+
+Every crossing is reset by request and acknowledge, ordered on entry and on
+exit. On entry to a receive-lane reset, the write side stops writing and holds
+its pointer, the core side stops popping and acknowledges, and only then is
+the FIFO emptied and both pointers restarted equal. A core reset runs the same
+handshake from the core side. On exit, each side leaves reset only after its
+synchronizer shows that the other side has been reset on its own clock. The
+ring handshake is ordered the same way. These handshakes need rx{l}_clk and
+ring_clk to keep running during any reset that reaches them, which the
+interface specification requires.
+
+Pipelines and budgets
+=====================
+
+Command latency
+---------------
+
+A command without inline data, arriving at an empty queue with its lane idle,
+must put its first bit on the east pins within 11 core cycles of the west port
+register that holds its last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 18 22
+
+   * - Edge
+     - Register
+     - Unit
+     - Region
+   * - 0
+     - port register holds the last beat
+     - u_capsule{p}
+     - west band
+   * - 1
+     - capsule stage (beat with drive, bank and slot)
+     - u_capsule{p}
+     - west band
+   * - 2
+     - crossbar output register at the bank
+     - u_xbar
+     - bank channel
+   * - 3
+     - SRAM write of beat 3, enqueue event registered
+     - u_bank{b}, u_xbar
+     - macro row
+   * - 4
+     - namespace queue updated, command eligible
+     - u_sched
+     - south band
+   * - 5
+     - pick register (namespace, drive, slot, tag, lane)
+     - u_sched
+     - south band
+   * - 6
+     - SRAM read of beat 0
+     - u_bank{b}
+     - macro row
+   * - 7
+     - read data register beside the bank
+     - u_bank{b}
+     - bank channel
+   * - 8
+     - lane staging register
+     - u_tx{l}
+     - east band
+   * - 9
+     - DDR output register, first bit on the pins
+     - u_tx{l}
+     - east band
+
+A flit must start on a rising edge of tx_clk, which is every second core_clk
+edge, so the first bit leaves at edge 9 or edge 10. The worst case leaves one
+cycle of the 11 for a repeater stage. The two long wires are edges 1 to 2
+(west band to the farthest channel) and 7 to 8 (first bank to the east band),
+each up to about 200 um inside one cycle.
+
+Credit loop
+-----------
+
+A credit leaving a receive FIFO must reach the SRAM read of that drive's next
+command within 6 cycles.
+
+====  ======================================================  ========
+Edge  Step                                                     Unit
+====  ======================================================  ========
+0     FIFO output register holds the completion                u_rx{l}
+1     credit decode (drive from SQID, SQHD)                    u_cpl
+2     drive head register after the acceptance check           u_sched
+3     pick register                                            u_sched
+4     SRAM read of beat 0                                      u_bank{b}
+====  ======================================================  ========
+
+The decode takes the drive from the SQID field, so it never waits for the
+context read. The loop uses 4 of the 6 cycles. The testbench assertion counts
+from a credit that makes a namespace eligible while its lane queue has a free
+entry, the context write buffer holds fewer than 12 entries, and that
+namespace is next in DRR order.
+
+Bandwidth
+---------
+
+Lanes. A 64-byte command is 512 bits, which is 8 bit-times of 64 wires or 4
+flits. A lane sends one flit per tx_clk cycle, so a command takes 8 core
+cycles and two lanes carry one command every 4 core cycles. The framing wires
+carry everything else. A command without inline data takes whichever lane
+queue has room, lane 0 first. A command with inline data takes the lane of
+the buffer that holds its data.
+
+Banks. A command costs a bank 8 accesses (4 writes and 4 reads), so one bank
+carries one command every 8 cycles. The 4.0-cycle rate therefore holds as
+long as no bank carries more than half of the commands. Traffic on drives 0 to
+3 reaches 4.0, and traffic on drives 0 and 4 alone (both in bank 0) gives 8.0.
+
+Completions. A completion is one 16-byte flit. Each receive lane delivers one
+per rx clock cycle, so the two lanes at 450 MHz bring one per core cycle. The
+merge takes one per core cycle, alternating when both FIFOs hold one, and the
+context SRAM serves one read per cycle. The 8-entry FIFO covers the pointer
+synchronizer delay and needs no flow control, because the merge serves each
+lane at least once every two core cycles and the port credits bound any run of
+completions to 64.
+
+Context SRAM. An unbroken burst of one completion per cycle leaves no cycle
+for the write buffer to drain, while dispatch adds one write every 4 cycles.
+The buffer reaches 12 entries after about 48 cycles of such a burst, and
+dispatch pauses until the burst ends. The remaining 4 entries take the picks
+already in flight (a pick enters the buffer three cycles later, and the lane
+rule allows at most two picks in four cycles). The 6-cycle credit bound is
+stated only while the buffer is below 12. After the burst the buffer drains
+one entry per free cycle.
+
+Credit depths
+-------------
+
+Commands. The I/O die buffers 16 commands (with their inline data) per lane.
+At full rate a lane sends a command every 8 core cycles, so 16 credits cover a
+round trip of 128 core cycles (142 ns) from the credit check to the returned
+count. Our part of that round trip is about 40 core cycles (estimate): 2 to
+reach the pins, 8 to send the command, up to 16 to wait for and receive the
+sideband word with the new count, 4 to capture and decode it, up to 9 for the
+handshake synchronizer and 1 for the check. We assume the I/O die moves a
+command from its lane buffer into the drive queue and counts it within about
+88 core cycles (98 ns). The drive queue always has room for it, because we
+only send within the drive SQ credit.
+
+Completions. Each port has 16 completion entries credited to the I/O die.
+Spread evenly, the four ports each take one completion every 4 core cycles, so
+16 entries cover a round trip of 64 core cycles. Our part is about 12 cycles
+from the receive pins to te{p}_cpl and 2 more to bring the consumed count to
+the lane, plus the time to send it. On an idle lane the count goes out in the
+next LINK flit (about 4 cycles). On a busy lane it waits for the port's
+sideband word, which comes every 16 flits, so up to 40 cycles. The I/O die
+therefore has about 46 core cycles (51 ns) to turn a count into the next
+completion while our lanes are idle, and about 10 core cycles while they are
+full of commands. The workload burst of 64 completions, 16 per port, needs no
+returned count at all.
+
+Tags and drive queues. At most 256 commands are outstanding (64 tags per port
+and 16 SQ entries per drive). Sustained dispatch at one command every 4 cycles
+therefore needs the I/O die to complete a command within about 1,000 core
+cycles (1.1 us) on average, or within 256 core cycles when one port carries
+all the commands. The I/O die model of the workload run answers within that
+time.
+
+Clock and port budgets
+======================
+
+Transmit
+--------
+
+Each transmit pin must be valid from 420 ps before to 420 ps after every
+forwarded-clock edge, in a bit of 1,111 ps. The data may therefore move by
+135 ps either way from the ideal transition, which lies half a bit from each
+forwarded edge. We aim the forwarded edge about 30 ps after the bit centre to
+balance the two sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term (ps)
+     - Setup side
+     - Hold side
+   * - Allowed at the pins
+     - 135
+     - 135
+   * - Forwarded edge aimed 30 ps after the centre
+     - +30
+     - -30
+   * - Clock uncertainty
+     - -67
+     - -8
+   * - core_clk duty cycle 48 to 52%
+     - -22
+     - -22
+   * - Skew between data and clock branches
+     - -30
+     - -30
+   * - Left for OCV of the unshared paths
+     - 46
+     - 45
+
+Every data edge comes from a rising edge of core_clk, while every forwarded
+edge comes from a falling edge through tx_clk90. A core_clk high time between
+48 and 52% of 1,111 ps puts the falling edge within 22 ps of its nominal place,
+and that error moves every forwarded edge against its data. It is taken off
+both sides, as the thread "Source Synchronous Interface - Hold Failure"
+explains for a duty-cycle error, and the constraints add it to the
+uncertainty between the data launch and the forwarded clocks. The limit is
+stated in the interface specification.
+
+The data and clock paths are unshared from the core_clk net that feeds both
+the divider and the tx_clk90 register. If each is about 300 ps at SS (an
+estimate until placement), 5% OCV takes about 30 ps, which leaves about 15 ps
+on each side. The DDR registers of each lane's 66 data and framing pins sit
+on one tx_clk branch and its clock pair on one tx_clk90 branch, with at most
+30 ps between any two of them.
+
+Receive
+-------
+
+The I/O die holds each bit stable 380 ps either side of each rx{l}_clk edge at
+our pins. Its clock has a 45 to 55% duty cycle, which is 111 ps of edge error
+on a 2,222 ps period, and that counts against both edges. Taken as input
+delays against the edge that launched the bit, the earliest change is
+380 - 111 = 269 ps after it and the latest settle is 1,111 - 380 + 111 = 842
+ps after it. The input window is therefore 0.269 to 0.842 ns against the pin,
+on both edges. As the thread "Setup failure for IOB register" points out, a
+source-synchronous input delay is the skew between the forwarded clock and its
+data at the pins, not the sender's clock-to-output time.
+
+Inside the block nothing compensates the capture clock, unlike the PLL modes
+discussed in "IOPLL Source Synchronous Compensation Issue? -- Arria 10". The
+lane tree insertion L counts directly against the data path D from the pin to
+a capture flop. Setup needs D - L <= 1,111 - 842 - 67 = 202 ps and hold needs
+L - D <= 269 - 8 = 261 ps, each less the flop's own setup or hold time and
+OCV. With insertion at most 350 ps and 80 ps of skew among the lane's capture
+flops (L from 270 to 350 ps), D must lie between 89 and 472 ps. With the
+capture flops beside the pins, D is about 40 ps (estimate), so either the
+lane insertion stays under about 300 ps or the data inputs get hold delay. The
+clock tree step decides which, and the lane timing report shows the result.
+
+Core and ports
+--------------
+
+The core_clk tree has at most 350 ps of insertion and 80 ps of skew over every
+core sink, including the SRAM clock pins at the top left corner of each macro
+and the far corners of the west band (about 290 um from the root). The trunk
+is planned from the south centre to a west branch (capsule units, crossbar,
+port registers) and an east branch (dividers and lanes), with the macro row
+and the scheduler between. The transmit trees start at the dividers in the
+east band and are balanced against the east branch of core_clk, because the
+lane queue is written in core_clk and read in tx_clk.
+
+The west and ring port budgets are plain shares of their clock periods and
+are listed with the ports in the interface specification.
+
+Floorplan
+=========
+
+The first outline is about 290 by 145 um. It comes from about 9,500 um2 of
+cells and 11,906 um2 of macros at 52% utilization (about 41,200 um2, or 287
+by 143 um at 2:1), rounded up. It is recomputed from the first placed cell
+area and frozen at RTL freeze. Commands flow west to east along the north half
+and completions flow east to west along the south half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Region
+     - Contents
+     - Cells (estimate)
+   * - west band, 45 um
+     - u_ring at the north end beside the ring pins, u_capsule0..3 stacked
+       north to south beside their te pins, u_xbar east of them, and the
+       completion output registers of each port
+     - 13,500 (about 38% of the band)
+   * - macro row, north edge, about 200 um
+     - B0..B3 then D0 and D1 in data-flow order, flush with the north edge,
+       each with its port registers and hold buffers in its own channel
+     - 6,200 (about 21% of the channels)
+   * - south band under the macros
+     - u_sched in the middle, the completion return bus running west, and the
+       context macro flush with the south edge east of centre with u_cpl
+       beside it
+     - 17,000 (about 28%)
+   * - east band, 45 um
+     - u_tx0 and u_tx1 in the north half with the dividers between them,
+       u_rx0 and u_rx1 in the south half
+     - 12,200 (about 35%)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 14 24
+
+   * - Macros
+     - Size (um)
+     - Area (um2)
+     - Power (mW)
+     - Channel
+   * - 4 x fakeram_256x128
+     - 16.72 x 84
+     - 4 x 1,404
+     - 7 each
+     - 10 um each
+   * - 2 x fakeram7_256x256
+     - 33.25 x 84
+     - 2 x 2,793
+     - 12 each
+     - 12 um each
+   * - 1 x fakeram_256x64
+     - 16.72 x 42
+     - 702
+     - 4
+     - beside u_cpl
+
+The row holds 133.4 um of macros and 64 um of channels, 197.4 um in all. The
+macros are unrotated (R0 or MY) so that their M4 pins face their own channel,
+and each clock pin lies at the corner next to the north edge. The south band
+is 61 um deep under the 84 um macros.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Edge
+     - Groups, in order
+     - Layers and pitch
+   * - west
+     - te0 to te3 from north to south, 262 pins each
+     - M4 and M6, alternating
+   * - east
+     - tx0, tx1 in the north half and rx0, rx1 in the south half, each lane
+       with its clock pin in the middle
+     - M4 at 0.384 um
+   * - north
+     - ring pins at the west end, over the west band
+     - M5
+   * - south
+     - core_clk at the centre, core_rst_n and the scan pins either side
+     - M5
+
+The west edge carries 1,048 te pins on 145 um, an average pitch of 0.138 um.
+That is too tight for one layer with room between the port groups, so the pins
+alternate between M4 and M6, 524 on each. On M4 (track pitch 48 nm) a pin on
+every fifth track gives a 0.240 um pitch, and on M6 (64 nm) every fourth
+track gives 0.256 um. The 524 pins then span 126 um on M4 and 134 um on M6, and
+each port group fits its 36 um slice beside its capsule unit. The pin order
+inside a lane, which the I/O die team needs, is given in the interface
+specification.
+
+Power grid
+==========
+
+The grid uses the standard-cell rails on M1 and M2, straps on M5 and M6, and a
+mesh on M8 and M9 above the signal layers (M1 to M7). The sources are a bump
+array over the block, modelled as a 50 um array on the M9 mesh with VDD and
+VSS alternating. That pitch is our assumption for the package and is handed
+to the IR check as its voltage sources instead of every top strap. Each macro
+has its own grid, with straps over its M4 power pins tied up to the mesh.
+
+The IR limit is 3% on each rail (VDD and VSS), about 19 mV at 0.63 V. The
+block is a single level fed straight from the bumps, so the whole limit is
+ours. The macros draw 4 mW (256x64), 7 mW (256x128) and 12 mW (256x256), 56
+mW together. Cell power comes from the activity of the workload run, and the
+strap pitches in the grid script are set from the first IR analysis.
+
+Scan
+====
+
+The design is full scan with eight chains. Chains never cross a clock domain,
+and each has its own scan_in and scan_out bit.
+
+=====  ==============================================================
+Chain  Flops
+=====  ==============================================================
+0..3   core_clk, balanced in length
+4      tx_clk and tx_clk90 (both lanes)
+5      rx0_clk
+6      rx1_clk
+7      ring_clk
+=====  ==============================================================
+
+Falling-edge flops come ahead of rising-edge flops in chains 4 to 6. The reset
+synchronizers, the divider and the tx_clk90 register are not scanned. Until
+the chains are stitched, scan_out is tied low.
+
+Namespace count
+===============
+
+NUM_NS sets the size of the scheduler more than anything else. The plan is 32,
+and 16 to 48 are accepted, with throughput unchanged. It is chosen after the
+first synthesis as the value that brings the synthesized standard-cell count
+nearest 50,000.
+
+Set after the first synthesis.
+
+Verification
+============
+
+The interface specification and a transaction-level reference model in
+Python come first. The testbench checks the block against that model and is
+written from the specification, independently of the RTL.
+
+The link protocol is model-checked in Murphi (``make model``, outside CI),
+at the smallest size at which requests collide (two lanes, two ports, one
+drive, with counts cut to a width that still wraps):
+
+* a message model of the link: commands, completions, tags, drive SQ head and
+  tail counts, command and completion credits, receipt counts, the link
+  states, a core reset and a lane reset with resends. A message that a state
+  does not expect is an error.
+* a cycle model of the context SRAM pipeline: completion reads, dispatch
+  writes, the 16-entry write buffer with its search and hit, and the
+  threshold that stops picks.
+
+Both check ownership (a tag or slot has one owner), data (each completion
+reaches its own host command exactly once), order and deadlock. What each
+model leaves out, and what its counterexamples were, are recorded here once
+they have run, and each counterexample becomes a testbench case.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Contents
+   * - workload
+     - The three phases below, and the bit order on the pins against the
+       forwarded clock.
+   * - inline
+     - Commands with 1 to 16 data beats on every port, filling both
+       write-data buffers, data checked flit by flit on the lanes.
+   * - bad_capsule
+     - Every error case of the capsule stream, then full traffic to the same
+       drives to show that nothing leaked.
+   * - core_reset
+     - core_rst_n at every beat position of a capsule and in mid-traffic,
+       with nonzero drive pointers before, and a capsule offered in the first
+       cycle after the reset ends.
+   * - rx_reset
+     - rx{l}_rst_n alone in mid-traffic at varied phases, with completions
+       popped but held by a stalled port. Every command gets exactly one
+       completion.
+   * - ring
+     - Every register, refused and accepted remaps, W1C, partial frames,
+       forwarding, and ring_rst_n alone in mid-frame and followed at once by
+       a frame.
+   * - port_stall
+     - One port stalled for a long time while the other three keep their
+       full completion rate.
+   * - exhaust
+     - All 64 tags of a port, full lane credits, full drive queues, and a
+       completion burst longer than 64 cycles with a hit in the write
+       buffer.
+   * - bank_skew
+     - Drives 0 to 3 at 4.0, drives 0, 4, 8 and 12 (one lane parity) at
+       4.0, and two drives of one bank at 8.0.
+   * - stale_head
+     - A pair of SQ heads delivered out of order across the lanes, including
+       the full-queue case.
+   * - remap_race
+     - A remap attempted while a command for the namespace waits in a
+       capsule unit, is queued or holds a tag, then after draining.
+   * - random
+     - Constrained random traffic with random stalls and resets, against the
+       reference model.
+
+The workload run prints three figures, each on its own phase:
+
+* ``FIGURE dispatch_interval_cycles X``: at least 1,000 commands without
+  inline data, saturated and spread over all 16 drives and the four ports.
+  X is the mean number of core cycles between successive HEAD flits leaving
+  on the two lanes together. Goal 4.0 or less.
+* ``FIGURE completion_interval_cycles X``: the I/O die model holds at least
+  64 completions spread over the four ports, then releases them. X is the
+  mean interval between completions at the te{p}_cpl ports over the burst.
+  Goal 1.0 or less.
+* ``FIGURE cmd_latency_cycles N``: single commands into an empty, idle
+  block. N is the largest count of core_clk edges from edge 0 (the edge at
+  which the last beat transfers) to the edge that launches the first bit of
+  its HEAD flit. Goal 11 or less.
+
+Own scripts
+-----------
+
+Our own scripts cover what the sign-off command does not measure: outline
+and utilization, SLVT share, clock insertion and skew per clock, scan shift
+through every chain, a four-state simulation showing that no control output
+is unknown after reset, the lane timing report (per lane and corner, the
+earliest and latest transmit pin against its clock edge and the receive
+capture slack on both edges), and the CI check of the placed design against
+this floorplan and the scan plan. Nothing here has been run yet.
+
+Open points
+===========
+
+These weaknesses follow from the budgets above and are not yet settled.
+
+* The west port budgets count from the mean clock arrival at the port
+  registers (timing constraints, section Port budgets), which assumes that
+  the transport engines see core_clk with about our insertion. If they see it
+  earlier, each of the 528 te inputs needs hold delay up to the difference,
+  which could cost several thousand cells.
+* A single port that carries all of a saturated command stream needs the I/O
+  die to turn its count around within about 10 core cycles while the lanes
+  are busy. With a slower I/O die such a stream runs below 4.0. The workload
+  spreads commands over the four ports.
+* Receipt counts reach the I/O die only in LINK flits, and a lane full of
+  commands sends none. The I/O die must keep its resend copies until the next
+  LINK flit on that lane.
+* The 132 receive data and frame inputs may need hold delay, depending on the
+  lane insertion (see Receive).
