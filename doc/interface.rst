@@ -341,8 +341,9 @@ code reads as RESET.
        flits with state 2 otherwise
 
 * On an rx{l} reset the command in progress is finished before the reset code
-  starts. On a core reset the reset code starts at once and the I/O die drops
-  the partial command.
+  starts, even when the reset handshake has ended by then. On a core reset the
+  reset code starts at once and the I/O die drops the partial command. Our
+  reset code lasts at least 16 flits.
 * A lane goes from INIT to RUN when io_state is INIT or RUN and the lane has
   received the I/O die's reset code since it last left RUN (the first time,
   since power-up). After a reset of

@@ -78,6 +78,9 @@ module nqs_tx_lane #(
 
   // clk_tx domain
   logic [1:0]             link_state_q;
+  logic                   reset_request_q;
+  logic [3:0]             reset_flits_q;
+  logic                   reset_done;
   logic [1:0]             state_next;
   logic                   in_command_q;
   logic [1:0]             command_beat_q;
@@ -260,30 +263,54 @@ module nqs_tx_lane #(
   assign credit_ok  = (sent_count_q - consumed_q) < 8'd16;
   assign boundary   = !in_command_q && !in_data_q;
 
+  // An rx reset whose handshake ends while a unit is still being sent must
+  // still give the reset code afterwards, so the request is held until the
+  // lane reaches RESET. The reset code then lasts at least 16 flits.
+  assign reset_done = !rx_reset_active && !reset_request_q && (reset_flits_q == 4'hF);
+
   always_comb begin
     state_next = link_state_q;
     if (boundary) begin
       case (link_state_q)
         STATE_RESET: begin
-          if (!rx_reset_active) begin
+          if (reset_done) begin
             state_next = STATE_INIT;
           end
         end
         STATE_INIT: begin
-          if (rx_reset_active) begin
+          if (rx_reset_active || reset_request_q) begin
             state_next = STATE_RESET;
           end else if (io_reset_seen_q && ((io_state == STATE_INIT) || (io_state == STATE_RUN))) begin
             state_next = STATE_RUN;
           end
         end
         default: begin
-          if (rx_reset_active) begin
+          if (rx_reset_active || reset_request_q) begin
             state_next = STATE_RESET;
           end else if (io_state == STATE_RESET) begin
             state_next = STATE_INIT;
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (!rst_tx_n) begin
+      reset_request_q <= 1'b0;
+      reset_flits_q   <= '0;
+    end else begin
+      if (rx_reset_active && (link_state_q != STATE_RESET)) begin
+        reset_request_q <= 1'b1;
+      end else if (link_state_q == STATE_RESET) begin
+        reset_request_q <= 1'b0;
+      end
+
+      if (link_state_q != STATE_RESET) begin
+        reset_flits_q <= '0;
+      end else if (reset_flits_q != 4'hF) begin
+        reset_flits_q <= reset_flits_q + 4'd1;
+      end
     end
   end
 
