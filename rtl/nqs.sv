@@ -1,6 +1,6 @@
 // nqs: NVMe-over-Fabrics command scheduler and its package link
 module nqs #(
-  parameter int NUM_NS = 32
+  parameter int NUM_NS = 16
 ) (
   // transport engines (west)
   input  logic         te0_cmd_valid,
