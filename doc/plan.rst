@@ -633,7 +633,31 @@ and 16 to 48 are accepted, with throughput unchanged. It is chosen after the
 first synthesis as the value that brings the synthesized standard-cell count
 nearest 50,000.
 
-Set after the first synthesis.
+The first synthesis of the whole RTL (run r06 in runs/) gave these counts with
+the flow's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_NS
+     - Standard cells
+   * - 16
+     - 61,291
+   * - 24
+     - 63,994
+   * - 32
+     - 67,742
+   * - 40
+     - 69,962
+   * - 48
+     - 72,948
+
+Each namespace costs about 360 cells, and the rest is storage that the
+sizes above fix: the scheduler's slot table, the four completion queues, the
+crossbar's output registers and the lane queues. NUM_NS is therefore 16, the
+smallest accepted count, which is still about 11,000 cells over the planned
+50,000. Throughput does not depend on it, because every drive still has its
+own namespace and the pick covers all of them in one cycle.
 
 Verification
 ============
