@@ -1,0 +1,62 @@
+# Testbench runs. Poppy is the team's simulator (four-state), and Verilator is the one sign-off
+# runs the bench in (two-state), so both are kept passing.
+#   make bench                        every run in Poppy, one log each
+#   make bench SIM=verilator          every run in Verilator
+#   make bench-run TEST=ring          one run, also with SIM=verilator
+# Include from the top Makefile; paths are relative to the project root.
+
+SIM ?= poppy
+BENCH_OUT ?= build/bench
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS ?= 1.111
+BENCH_THREADS ?= 4
+BENCH_RUNS ?= workload inline bad_capsule core_reset rx_reset ring port_stall exhaust bank_skew stale_head remap_race random
+
+BENCH_RTL = rtl/nqs_pkg.sv $(filter-out rtl/nqs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS = $(sort $(wildcard tb/models/*.v))
+BENCH_SOURCES = tb/nqs_tb_pkg.sv tb/nqs_tb_io_pkg.sv tb/nqs_tb_host.sv tb/nqs_tb_io_lane.sv tb/nqs_tb_ring.sv tb/nqs_tb.sv
+BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+BENCH_BIN = $(BENCH_OUT)/verilator/Vnqs_tb
+
+# +seed goes to the random run only, as in the sign-off list of runs
+bench_args = +test=$(1) $(2) +period_ns=$(BENCH_PERIOD_NS)
+
+# One run into $(BENCH_OUT)/$(SIM)/NAME.log. Verilator's closing report is not part of the verdict.
+ifeq ($(SIM),verilator)
+BENCH_NEEDS = $(BENCH_BIN)
+bench_cmd = $(BENCH_BIN) $(call bench_args,$(1),$(2))
+else
+BENCH_NEEDS =
+bench_cmd = poppy sim --timescale 1ns/1ps --top nqs_tb --threads 1 --build-threads $(BENCH_THREADS) \
+  --cache $(BENCH_OUT)/poppy-cache --seed $(BENCH_SEED) $(BENCH_FILES) $(call bench_args,$(1),$(2))
+endif
+bench_verdict = grep -v '^- ' $(BENCH_OUT)/$(SIM)/$(1).log | tail -1
+
+$(BENCH_BIN): $(BENCH_FILES)
+	@mkdir -p $(BENCH_OUT)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module nqs_tb -j $(BENCH_THREADS) -Mdir $(BENCH_OUT)/verilator -o Vnqs_tb \
+	  $(BENCH_FILES) > $(BENCH_OUT)/verilator.log 2>&1 || (tail -40 $(BENCH_OUT)/verilator.log; false)
+
+.PHONY: bench bench-run
+
+bench-run: $(BENCH_NEEDS)
+	@mkdir -p $(BENCH_OUT)/$(SIM)
+	$(call bench_cmd,$(TEST),$(if $(filter random,$(TEST)),+seed=$(BENCH_SEED))) > $(BENCH_OUT)/$(SIM)/$(TEST).log 2>&1; grep -v '^- ' $(BENCH_OUT)/$(SIM)/$(TEST).log | tail -20
+	@test "$$($(call bench_verdict,$(TEST)))" = "BENCH PASS"
+
+# Runs every entry, then fails if any run did not end in BENCH PASS.
+bench: $(BENCH_NEEDS)
+	@mkdir -p $(BENCH_OUT)/$(SIM)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  seed=""; [ $$run = random ] && seed=+seed=$(BENCH_SEED); \
+	  $(call bench_cmd,$$run,$$seed) > $(BENCH_OUT)/$(SIM)/$$run.log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  result=$$($(call bench_verdict,$$run)); \
+	  grep -h '^FIGURE' $(BENCH_OUT)/$(SIM)/$$run.log; \
+	  printf '%-12s %6.2f s  %s\n' $$run $$seconds "$$result"; \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
