@@ -1,0 +1,173 @@
+# nqs: synthesis, floorplan, scan and placement, and the checks that CI runs
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+include flow/settings.mk
+include tools/tools.mk
+include tools/sim.mk
+
+PYTHON ?= python3
+BUILD  ?= build/nqs
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+
+SYNTH_DIR := $(BUILD)/synth
+FP_DIR    := $(BUILD)/floorplan
+SCAN_DIR  := $(BUILD)/scan
+PLACE_DIR := $(BUILD)/place
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_NETLIST := $(PLACE_DIR)/nqs.v
+
+# Synthesis works on a copy of the sources, so that the equivalence reference
+# is written from exactly what was synthesized.
+SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS TOP TAP_CELL
+export FLOW_DIR := $(CURDIR)/flow
+
+# Content stamps: a stage runs again only when the content of its inputs or
+# the values of its settings change. The stamp is rewritten only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a command into a log, and show the log's end if it fails
+run_logged = $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+
+.PHONY: all synth floorplan scan place timing equiv early check picture ci ci-signoff model test clean FORCE
+
+all: timing
+
+# Synthesis
+SYNTH_SETTINGS := TOP NUM_NS VT_FLAVOURS SYNTH_DONT_USE SYNTH_CLOCK_GATE
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) $(FUNC_SDC) tools/synth.tcl \
+	  $(LIBS_SS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/nqs.v: $(SYNTH_DIR)/inputs.sha
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/rtl
+	@mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(call run_logged,SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(SYNTH_SOURCES)" \
+	  SYNTH_INCLUDE="$(RTL_INCLUDES)" SYNTH_PARAMS="$(if $(NUM_NS),NUM_NS=$(NUM_NS))" SYNTH_LIBS="$(LIBS_SS)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  SYNTH_THREADS=$(THREADS) $(SYNTH_RUN),$(SYNTH_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/cells.rpt
+
+synth: $(SYNTH_DIR)/nqs.v
+
+# Floorplan: outline, macros, pins, taps and power grid
+FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN WEST_BAND BANK_CHANNEL WDATA_CHANNEL CONTEXT_CHANNEL \
+  CONTEXT_X CHANNEL_DENSITY WEST_PIN_PITCH EAST_PIN_PITCH EDGE_PIN_PITCH MACRO_HALO TAP_CELL TAP_DISTANCE
+
+$(FP_DIR)/inputs.sha: $(SYNTH_DIR)/nqs.v FORCE
+	$(call stamp,$(SYNTH_DIR)/nqs.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(TECH_LEF) $(CELL_LEFS) \
+	  $(MACRO_LEFS) $(LIBS_SS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl,$(FLOORPLAN_SETTINGS))
+
+$(FP_DIR)/nqs.odb: $(FP_DIR)/inputs.sha
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/nqs.v --top $(TOP) --lef $(MACRO_LEFS) \
+	  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --die $(DIE_WIDTH) $(DIE_HEIGHT) \
+	  --core-margin $(CORE_MARGIN) --west-band $(WEST_BAND) --bank-channel $(BANK_CHANNEL) \
+	  --wdata-channel $(WDATA_CHANNEL) --context-channel $(CONTEXT_CHANNEL) --context-x $(CONTEXT_X) \
+	  --channel-density $(CHANNEL_DENSITY) --west-pitch $(WEST_PIN_PITCH) --east-pitch $(EAST_PIN_PITCH) \
+	  --edge-pitch $(EDGE_PIN_PITCH) --output $(FP_DIR)/floorplan.tcl --summary $(FP_DIR)/floorplan.txt
+	$(call run_logged,NETLIST=$(SYNTH_DIR)/nqs.v FLOORPLAN_TCL=$(FP_DIR)/floorplan.tcl STAGE_DIR=$(FP_DIR) \
+	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE) $(PNR_RUN) flow/floorplan.tcl,$(FP_DIR)/floorplan.log)
+
+floorplan: $(FP_DIR)/nqs.odb
+
+# Scan flops in place of plain ones
+$(SCAN_DIR)/inputs.sha: $(FP_DIR)/nqs.odb FORCE
+	$(call stamp,$(FP_DIR)/nqs.odb flow/scan.tcl flow/scan_swap.tcl,)
+
+$(SCAN_DIR)/nqs.odb: $(SCAN_DIR)/inputs.sha
+	$(call run_logged,FLOORPLAN_ODB=$(FP_DIR)/nqs.odb STAGE_DIR=$(SCAN_DIR) $(PNR_RUN) flow/scan.tcl,$(SCAN_DIR)/scan.log)
+	@grep '^scan_swap:' $(SCAN_DIR)/scan.log | head -3
+
+scan: $(SCAN_DIR)/nqs.odb
+
+# Placement, with the chains stitched after global placement
+PLACE_SETTINGS := PLACE_DONT_USE PLACE_DONT_TOUCH PLACE_DONT_TOUCH_NETS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
+
+$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/nqs.odb FORCE
+	$(call stamp,$(SCAN_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl \
+	  flow/rc.tcl $(PLATFORM_DIR)/setRC.tcl,$(PLACE_SETTINGS))
+
+$(PLACE_DIR)/nqs.odb: $(PLACE_DIR)/inputs.sha
+	$(call run_logged,SCAN_ODB=$(SCAN_DIR)/nqs.odb STAGE_DIR=$(PLACE_DIR) FUNC_SDC=$(FUNC_SDC) \
+	  PLACE_DONT_USE="$(PLACE_DONT_USE)" PLACE_DONT_TOUCH="$(PLACE_DONT_TOUCH)" \
+	  PLACE_DONT_TOUCH_NETS="$(PLACE_DONT_TOUCH_NETS)" PLACE_DENSITY=$(PLACE_DENSITY) \
+	  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) \
+	  $(PNR_RUN) flow/place.tcl,$(PLACE_DIR)/place.log)
+	@grep -E '^scan_stitch:|Design area' $(PLACE_DIR)/place.log
+
+$(PLACE_DIR)/nqs.def $(PLACE_DIR)/nqs.v: $(PLACE_DIR)/nqs.odb
+
+place: $(PLACE_DIR)/nqs.odb
+
+# Timing at SS in both modes
+$(PLACE_DIR)/timing-inputs.sha: $(PLACE_DIR)/nqs.odb FORCE
+	$(call stamp,$(PLACE_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) flow/timing.tcl flow/checks.tcl flow/rc.tcl \
+	  $(PLATFORM_DIR)/setRC.tcl,)
+
+$(PLACE_DIR)/timing_%.txt: $(PLACE_DIR)/timing-inputs.sha
+	$(call run_logged,PLACE_ODB=$(PLACE_DIR)/nqs.odb MODE=$* MODE_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) \
+	  SUMMARY=$@ REPORT=$(PLACE_DIR)/paths_$*.rpt $(PNR_RUN) flow/timing.tcl,$(PLACE_DIR)/timing_$*.log)
+
+$(PLACE_DIR)/timing.txt: $(PLACE_DIR)/timing_func.txt $(PLACE_DIR)/timing_shift.txt
+	cat $^ > $@
+	@grep -E '^(mode|setup_wns|setup_tns|hold_wns)' $@
+
+timing: $(PLACE_DIR)/timing.txt
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/equiv-inputs.sha: $(PLACE_DIR)/nqs.v $(SYNTH_DIR)/nqs.v FORCE
+	$(call stamp,$(PLACE_DIR)/nqs.v $(SYNTH_DIR)/nqs.v $(SYNTH_SOURCES) $(LIBS_SS) $(EQUIV_SCRIPTS),)
+
+$(EQUIV_DIR)/result.txt: $(BUILD)/equiv-inputs.sha
+	$(EQUIV_RECIPE)
+
+equiv: $(EQUIV_DIR)/result.txt
+
+# Early sign-off on the placed design
+early: $(PLACE_DIR)/nqs.def
+	signoff run signoff/nqs.toml -j $(THREADS) --early $(PLACE_DIR)/nqs.def --out $(BUILD)/signoff/early
+
+# Floorplan and scan targets
+check: $(PLACE_DIR)/nqs.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/nqs.def --settings flow/settings.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Layout picture of the placed design
+picture: doc/layout.png
+
+doc/layout.png: $(PLACE_DIR)/nqs.def flow/picture.tcl
+	$(call run_logged,QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  DEF=$(PLACE_DIR)/nqs.def IMAGE=$@ WIDTH=640 openroad -exit -no_init flow/picture.tcl,$(BUILD)/picture.log)
+
+# Model
+model:
+	$(MAKE) -C model model
+
+test:
+	$(MAKE) -C model test
+
+# Continuous integration
+# The bench, the model tests and the flow run side by side, and every part
+# runs to its end so that one failure does not hide another.
+CI_JOBS ?= 4
+
+ci-signoff:
+	signoff run signoff/nqs.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+
+ci:
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff test timing equiv early check
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,356 @@
+===================
+NQS implementation
+===================
+
+The block is built by ``make`` in stages, from the RTL to a placed design with
+scan chains. Each stage is one script, works in its own folder under
+``build/nqs``, and saves a database and a DEF there, so a change reruns the
+flow from the first stage whose inputs changed. A stage keeps a stamp of the
+content of its inputs and of the values of its settings, and it runs again only
+when that stamp changes, not when a file is merely touched. The settings live
+in ``flow/settings.mk``, grouped by stage. The tools, their versions and which
+one runs each step are listed in the README of the ``tools`` folder.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Stage
+     - Target
+     - Scripts
+     - Results in ``build/nqs``
+   * - Synthesis
+     - ``synth``
+     - ``tools/synth.tcl``
+     - ``synth/nqs.v``, ``synth/cells.rpt``, the stages and hints for the
+       equivalence check, and the copy of the RTL that was read
+   * - Floorplan
+     - ``floorplan``
+     - ``flow/floorplan.py``, ``flow/floorplan.tcl``, ``flow/pdn.tcl``
+     - ``floorplan/nqs.odb`` and ``.def``, the generated
+       ``floorplan/floorplan.tcl`` and a summary of the macro places
+   * - Scan
+     - ``scan``
+     - ``flow/scan.tcl``, ``flow/scan_swap.tcl``
+     - ``scan/nqs.odb`` and ``.def``
+   * - Placement
+     - ``place``
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
+     - ``place/nqs.odb``, ``.def`` and ``.v``
+   * - Timing
+     - ``timing``
+     - ``flow/timing.tcl``
+     - ``place/timing.txt`` (both modes), ``place/paths_func.rpt``,
+       ``place/paths_shift.rpt``
+
+The databases are the router's own format, which OpenROAD cannot read, so
+every stage also writes a DEF. Sign-off and the layout picture read the DEF.
+
+Synthesis
+=========
+
+Synthesis maps to the SS libraries, LVT first so that flops and clock buffers
+are LVT, with SLVT allowed for speed. The fakeram views come last. Registers
+are kept as the RTL writes them, each storing the RTL's value rather than its
+complement, because the sign-off register check pairs the netlist with the RTL
+by name. Clock gates are inferred with ``ICGx1``, and the flops that have no
+scan twin (``DFFHQx4``, ``DFFLQx4``) are barred, so every flop can become an
+``SDFH`` or ``SDFL`` later. Scan flops themselves are barred too. The platform's
+list of cells that congest routing (``*x1p*``, ``*xp*``) is barred as well.
+
+``synth/cells.rpt`` counts the standard cells with and without buffers and tie
+cells, and gives the SLVT share. ``make synth NUM_NS=n`` overrides the
+parameter in synthesis only. These counts come from the sweep of run r06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_NS
+     - Standard cells
+     - Without buffers and ties
+     - Flops
+     - SLVT share
+   * - 16
+     - 61,291
+     - 60,848
+     - 23,297
+     - 1.5%
+   * - 24
+     - 63,994
+     - 63,549
+     - 23,801
+     - 1.6%
+   * - 32
+     - 67,742
+     - 67,287
+     - 24,305
+     - 2.0%
+   * - 40
+     - 69,962
+     - 69,496
+     - 24,809
+     - 2.3%
+   * - 48
+     - 72,948
+     - 72,479
+     - 25,313
+     - 2.5%
+
+Each namespace costs about 360 cells, so even the smallest accepted count stays
+above 50,000. About a third of the cells are flops, most of them in u_sched
+(6,700) and u_cpl (5,600).
+
+Floorplan
+=========
+
+``flow/floorplan.py`` writes the floorplan as plain Tcl from the netlist. It
+finds the macros by their masters and orders them by instance number, and it
+finds the ports by name. A port that none of its rules places stops it.
+
+Outline
+-------
+
+The first run (r03) used the plan's 290 by 145 um and came out at 67%
+utilization, so the outline was worked out again from the placed area. With
+NUM_NS = 16 the placed cells (taps, scan flops and port buffers included) and
+macros take 25,601 um\ :sup:`2`. At 52% that needs 49,233 um\ :sup:`2` of
+core, 314 by 157 um at 2:1. On the 2.16 um step below, the nearest core is
+315.36 by 157.68 um (49,726 um\ :sup:`2`, 51.5%) inside a margin of 2.16 um,
+so the die is 319.68 by 162.00 um (run r08). The outline must be worked out
+again at RTL freeze.
+
+Every macro's lower edge sits on a multiple of 48 nm, so that its M4 pins lie
+on M4 tracks, and the rows start on a multiple of 270 nm from the die origin.
+Both hold when the core edges sit on multiples of 2.16 um, so the script rounds
+the outline to that step.
+
+Macros
+------
+
+Banks B0 to B3 and then the write-data buffers D0 and D1 stand flush with the
+north core edge, west to east in data-flow order, all R0 so that their pins face
+west into their own channel. The context macro stands flush with the south edge,
+east of the centre, with its channel on its west side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - West edge (um)
+     - Channel (um)
+   * - u_bank0 .. u_bank3
+     - 72.144, 98.874, 125.604, 152.334
+     - 9.99 each
+   * - u_wdata0, u_wdata1
+     - 181.062, 226.314
+     - 11.988 each
+   * - u_cpl (south edge)
+     - 191.376
+     - 9.99
+
+The channels are rounded to whole sites. The row starts 60 um into the core and
+leaves 57.9 um on its east side. The rows keep 1.08 um from every macro. The
+five channels that lie between two macros carry a placement blockage of 40%
+during global placement, which keeps the placer from filling them with the
+logic of the band below while leaving room for each macro's port registers.
+The blockages become soft after global placement, because the legalizer treats
+a partial blockage as a full one.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Order
+     - Layers and pitch
+   * - west
+     - te0 to te3 from north to south, each port centred in its quarter of
+       the core height: command valid, first, last, ready, data, then
+       completion valid, ready, data
+     - M4 every fifth track (0.240 um) and M6 every fourth (0.256 um),
+       alternating; a port spans 31.2 um on M4 and 33.3 um on M6
+   * - east
+     - tx0, tx1, rx0, rx1 from north to south, each centred in its quarter:
+       data 0 to 31, frame 0, clock, frame 1, data 32 to 63, and rx{l}_rst_n
+       last
+     - M4 at 0.384 um, 25.3 um a lane
+   * - north
+     - ring pins, centred over the west band
+     - M5 at 0.48 um
+   * - south
+     - core_clk at the core centre, core_rst_n, scan_clk, scan_mode,
+       scan_en and scan_in to its west, scan_out to its east
+     - M5 at 0.48 um
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - rows
+     - rails
+   * - M5
+     - 0.12
+     - 5.4
+     - straps
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 21.6
+     - one pair joining M6 to M8
+   * - M8
+     - 1.6
+     - 21.6
+     - mesh
+   * - M9
+     - 1.6
+     - 21.6
+     - mesh, block pins
+   * - M5 over macros
+     - 0.12
+     - 0.768
+     - macro grid over the M4 supply pins
+
+M6 and M8 both run east-west, so without M7 the two never meet. Without the
+sparse M7 straps the first grid left VSS of every cell cut off from the mesh.
+The vias from M6 up to M8 use a cut pitch of 0.078 um and those from M8 to M9
+0.114 um, because the default arrays break the cut spacing rules there. The
+macro straps use a pitch of 0.768 um, which keeps the last strap inside the pins
+of both macro widths. The platform gives M8 and M9 no resistance, so
+``flow/rc.tcl`` sets them for the drop analysis.
+
+Scan
+====
+
+After the floorplan every ``DFFHQN`` becomes an ``SDFH`` and every ``DFFLQN``
+an ``SDFL`` of the same drive. Both drive QN with D inverted when SE is low, so
+the logic does not change. Flops clocked straight from a port and not through a
+scan clock mux stay plain: the transmit divider and the tx_clk90 register. The
+reset synchronizers have asynchronous resets and no scan twin. Every SE pin
+goes to scan_en, and so does the test enable of every clock gate that synthesis
+tied low.
+
+The chains are stitched after global placement, as the Scan section of the
+NQS specification and plan lays out: chains 0 to 3 take the core_clk flops in
+four strips of equal length from west to east, chain 4 takes tx_clk and
+tx_clk90, and chains 5, 6 and 7 take rx0_clk, rx1_clk and ring_clk. Each chain
+runs as a snake over bands of 10 um, its falling-edge flops ahead of its
+rising-edge ones, and never ends on the first stage of a synchronizer. scan_in
+and scan_out each get a port buffer.
+
+Placement
+=========
+
+Placement buffers the ports, except the transmit pins, whose DDR output buffer
+must stay the last cell before the pin. scan_en and scan_mode, which the port
+buffering passes over because they are under case analysis, get a BUFx4 of
+their own. The DDR stages of data and forwarded clock, and the cells that the
+clocks are defined on, are kept from resizing, and nothing is put between a DDR
+stage's XOR and its port buffer, so that data and clock paths stay alike.
+Global placement is timing driven at a target density of 0.6. The chains are
+stitched, the design is repaired for slew, capacitance and fanout, and the
+cells are legalized.
+
+The flow stops when:
+
+* a name in either mode's constraints matches nothing,
+* an endpoint has neither a timing check nor a timed path in either mode (an
+  endpoint bounded only by ``set_max_delay``, such as the first scan input of
+  a chain, is timed, and a port that a forwarded clock is defined on is that
+  clock's source, not an endpoint),
+* a macro is not fixed, is turned, leaves the core or overlaps another,
+* a supply pin is unconnected, or either supply net is not in one piece,
+* the placement is not legal.
+
+The timing stage reads each mode's constraints afresh on the stitched design,
+estimates the wires from the placement, and reports at SS with the derates and
+uncertainties of the constraints. The clocks are still ideal, and a forwarded
+clock reaches its pin with the latency that the constraints give it in place of
+the delay of its own DDR stage, so the transmit pin checks are estimates until
+the clock tree is built.
+
+Rebuilding
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make``
+     - all stages and the timing reports
+   * - ``make place``
+     - up to the placed database
+   * - ``make check``
+     - the floorplan and scan check of the placed design
+   * - ``make equiv``
+     - the placed netlist proved equal to the RTL
+   * - ``make early``
+     - the early sign-off on the placed DEF
+   * - ``make picture``
+     - ``doc/layout.png`` from the placed DEF
+   * - ``make synth NUM_NS=24``
+     - synthesis with another namespace count
+   * - ``make clean``
+     - removes ``build/nqs``
+
+Continuous integration
+======================
+
+``make ci`` runs the sign-off checks of the lock, the design description and
+the bench, the model tests, the flow through placement with its timing reports
+in both modes, the equivalence of the placed netlist with the RTL, the early
+sign-off on the placed DEF, and the floorplan and scan check. They run four at
+a time, and each runs to its end so that one failure does not hide another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time on this machine
+   * - bench (twelve runs)
+     - 1 to 4 min
+   * - synthesis, floorplan, scan swap, placement
+     - 2 min
+   * - timing, both modes
+     - 0.3 min
+   * - equivalence
+     - 1 min
+   * - early sign-off
+     - 8 to 10.5 min
+   * - floorplan and scan check
+     - 0.1 min
+
+The early sign-off is the longest part. Runs from a fresh checkout took 11 to
+13 minutes in all.
+
+What is not checked yet
+=======================
+
+* The outline is sized for the RTL at NUM_NS = 16 and must be worked out again
+  at RTL freeze.
+* The transmit logic is placed by the timing-driven placer alone, and much of
+  u_tx lands south of the north half of the east band. No region holds it
+  there yet.
+* Hold is reported at SS only. Hold at FF, the clock tree, routing and the drop
+  analysis come after placement and are not part of this flow yet.
+* The power grid's vias have not been through the DRC deck, which needs a
+  routed design.
+* The reference of the equivalence check holds one constant x, so the job lets
+  the netlist take any value there.
