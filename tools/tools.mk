@@ -35,3 +35,6 @@ tool-versions:
 	@$(PNR_TOOL) -version | head -1
 	@$(EQUIV_TOOL) --version | head -1
 	@$(SIM_TOOL) --version | head -1
+
+# Simulator command of the own checks; the scripts add the top module and the files
+SIM_CHECK := $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --top
