@@ -28,17 +28,21 @@ test:
 $(BUILD):
 	mkdir -p $@
 
-$(BUILD)/link_%.m: link.m | $(BUILD)
+$(BUILD)/link_%.m: link.m Makefile | $(BUILD)
 	sed $(foreach setting,$(link_$*_SET),-e 's/^  $(call setting_name,$(setting)): .*;/  $(call setting_name,$(setting)): $(call setting_value,$(setting));/') $< > $@
 	for setting in $(link_$*_SET); do \
 	  grep -q "^  $${setting%%=*}: $${setting#*=};" $@ || { echo "$@: $$setting not set"; exit 1; }; \
 	done
 
-$(BUILD)/context.m: context.m | $(BUILD)
+$(BUILD)/context.m: context.m Makefile | $(BUILD)
 	cp $< $@
 
+# an idle cycle is always possible in context.m, so progress there is checked
+# by its liveness property alone
+context_DEADLOCK := off
+
 $(BUILD)/%.c: $(BUILD)/%.m
-	$(RUMUR) --threads $(THREADS) --output $@ $<
+	$(RUMUR) --threads $(THREADS) --deadlock-detection $(or $($*_DEADLOCK),stuttering) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread

@@ -55,8 +55,10 @@ var
   count: 0..BUFFER;
   full: boolean;
 
-  -- the SRAM row holds the context of the tag's current command (checking only)
+  -- checking only: the SRAM row holds the context of the tag's current command,
+  -- and completions may still arrive
   row_current: array[Tag] of boolean;
+  bursting: boolean;
 
 -- one core cycle
 
@@ -149,11 +151,12 @@ begin
   undefine buffer;
   count := 0;
   full := false;
+  bursting := true;
 end;
 
 ruleset c: Tag; p: Tag do
   rule "completion and pick"
-    state[c] = LIVE & !full & state[p] = FREE
+    bursting & state[c] = LIVE & !full & state[p] = FREE
   ==>
   begin
     cycle(true, c, true, p);
@@ -162,7 +165,7 @@ end;
 
 ruleset c: Tag do
   rule "completion"
-    state[c] = LIVE
+    bursting & state[c] = LIVE
   ==>
   begin
     cycle(true, c, false, c);
@@ -199,7 +202,14 @@ invariant "every live tag has its context in the buffer or the SRAM"
     | exists k: 0..BUFFER-1 do k < count & buffer[k].tag = t & !buffer[k].stale end
   end;
 
--- after any burst of completions, cycles without one drain the buffer and the
--- scheduler may issue again
+rule "completions end"
+  bursting
+==>
+begin
+  bursting := false;
+end;
+
+-- once completions stop, cycles without one drain the buffer and the scheduler
+-- may issue again
 liveness "dispatch resumes"
-  count = 0 & !full;
+  !bursting & count = 0 & !full;

@@ -541,6 +541,25 @@ def test_core_reset_waits_for_both_lanes(bench):
     assert model.tx_link(0)["core_reset"] == 0
 
 
+def test_core_flag_clears_when_a_lane_runs(bench):
+    model, die = bench
+    model.reset_core()
+    for lane in (0, 1):
+        model.rx_link(lane, LINK_RESET)
+    assert all(model.tx_link(lane)["state"] == LINK_INIT for lane in (0, 1))
+    assert model.tx_link(0)["core_reset"] == 1
+    die.reset_queues()
+    model.rx_link(1, LINK_RUN, 0)
+    assert model.lanes[1].state == LINK_RUN
+
+    # lane 0 is reset again before it runs; its next INIT is an ordinary one
+    model.reset_rx(0)
+    model.rx_link(0, LINK_RESET)
+    assert model.tx_link(0) == {"state": LINK_INIT, "core_reset": 0,
+                                "port_count": [0, 0, 0, 0], "receipt": 0}
+    assert die.start()
+
+
 def test_core_reset_drops_capsule_and_config(bench):
     model, die = bench
     model.ring_write(REG_NS_CFG + 1, ns_cfg(0, 1))
