@@ -149,6 +149,35 @@ doc/layout.png: $(PLACE_DIR)/nqs.def flow/picture.tcl
 	$(call run_logged,QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  DEF=$(PLACE_DIR)/nqs.def IMAGE=$@ WIDTH=640 openroad -exit -no_init flow/picture.tcl,$(BUILD)/picture.log)
 
+# Own checks: what sign-off does not measure
+CHECK_STAGE   := $(firstword $(foreach stage,final route cts place,$(wildcard $(BUILD)/$(stage)/nqs.def)))
+CHECK_NETLIST := $(patsubst %.def,%.v,$(CHECK_STAGE))
+CHECK_MODELS  := $(sort $(wildcard tb/models/*.v))
+export SIM_CHECK LIBS_FF FUNC_SDC
+
+.PHONY: checks lane-timing clock-check design-stats scan-shift reset-xcheck
+
+checks:
+	$(MAKE) --no-print-directory -k lane-timing clock-check design-stats scan-shift reset-xcheck
+
+lane-timing:
+	CHECK_DEF=$(CHECK_STAGE) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/lane_timing.tcl
+
+clock-check:
+	CHECK_DEF=$(CHECK_STAGE) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/clock_check.tcl
+
+design-stats:
+	$(PYTHON) scripts/design_stats.py --def $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --libs $(LIBS_SS) --macro-models $(filter tb/models/fakeram%,$(CHECK_MODELS))
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --models $(CHECK_MODELS)
+
+# Clock trees
+include flow/backend.mk
+
 # Model
 model:
 	$(MAKE) -C model model

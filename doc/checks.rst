@@ -1,0 +1,314 @@
+===========
+Own checks
+===========
+
+The sign-off command judges slack, layout and function with its own checks.
+Five short scripts of ours cover the figures that it leaves out: the lane
+timing report with the pin order for the I/O die team, clock insertion and
+skew per clock, outline, utilization and SLVT share, scan shift through every
+chain, and the four-state reset check. Each prints a short table and exits
+non-zero when a figure misses its limit. A check that cannot run fails too: a
+missing tool, file or report section, an unread line or a crash is never
+counted as a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - Check
+     - Measures
+     - Limits
+     - Status
+   * - lane timing
+     - Per transmit lane and forwarded edge, the latest and earliest data or
+       frame pin against the forwarded clock at the pins, and the SDC slack.
+       Per receive lane, the capture slack on each edge. The east pin order.
+     - valid at least 420 ps before and after every forwarded edge, slack
+       at least 0, pin order as in the interface specification
+     - fails on the clock-tree stage (transmit setup and pin order)
+   * - clock check
+     - Insertion and skew of core_clk at every register and SRAM clock pin,
+       and of rx0_clk and rx1_clk at their capture registers
+     - insertion at most 350 ps, skew at most 80 ps, at SS and at FF
+     - fails on the placed stage (no tree) and on the clock-tree stage
+       (core_clk insertion and skew)
+   * - design stats
+     - Die and core size, cell and macro area, utilization, aspect ratio and
+       the SLVT share of the standard cells
+     - aspect 1.8 to 2.2, utilization 52 +- 8%, SLVT at most 32%
+     - passes on the placed and the clock-tree stages
+   * - scan shift
+     - Every chain traced from scan_out back to scan_in, then a random
+       pattern shifted through all eight chains in simulation
+     - every scan flop on a chain, no mismatch at scan_out
+     - passes on the placed netlist
+   * - reset check
+     - Control outputs after each reset from an unknown start, on the RTL and
+       on a netlist
+     - no unknown value, forwarded clocks toggling
+     - passes on the RTL and on the synthesized and placed netlists
+
+Running them
+============
+
+Every check has a make target, and ``make checks`` runs all five. The layout
+checks take the latest stage under ``build/nqs`` (final, route, cts, then
+place), and each run leaves its logs under ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Script
+   * - ``lane-timing``
+     - ``scripts/run_corners.sh scripts/lane_timing.tcl``, which also writes
+       ``doc/lane_pins.rst`` when ``LANE_PINS_DOC`` names it
+   * - ``clock-check``
+     - ``scripts/run_corners.sh scripts/clock_check.tcl``
+   * - ``design-stats``
+     - ``scripts/design_stats.py --def DEF [--netlist NETLIST] --lef LEFS``
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py --netlist NETLIST --libs LIBERTY --macro-models
+       MODELS``
+   * - ``reset-xcheck``
+     - ``scripts/reset_xcheck.py --models MODELS [--netlist NETLIST --libs
+       LIBERTY]``
+
+The two timing scripts run in openroad, once for SS and once for FF, each
+corner in a session of its own so that no generated clock mixes the
+latencies of two corners. They read the DEF in ``CHECK_DEF``, and the SPEF
+in ``CHECK_SPEF`` when it is set. Without a SPEF they estimate the wires from
+placement, with clock wires on the layer in ``CHECK_CLOCK_LAYER`` (M5, as the
+clock tree stage estimates them). The simulations take the simulator command
+from ``SIM_CHECK`` in the tools make include, and add the top module, the
+sources and their plusargs.
+
+Lane timing
+===========
+
+The script reads the stage's DEF, the Liberty of one corner and
+``constraints/func.sdc``. It sets ``clock_tree_built`` before the SDC is read,
+and calls the tree built when no net drives more than 64 clock pins (before
+the tree, the root nets of core_clk drive thousands). With a tree, every
+clock is propagated. Without one, the forwarded clocks carry the SDC's
+stand-in latency of 120 ps and every figure is an estimate. The report heads
+each corner with the clocks and parasitics it used.
+
+A transmit bit lasts 1,111 ps and the forwarded edge lies in its centre, so a
+transition ideally comes 555.5 ps before or after an edge. The window of
+420 ps on each side therefore allows each transition to move by 135.5 ps,
+which is the skew budget of the lane. For each lane and forwarded edge the
+table gives:
+
+* ``before``, the forwarded edge less the latest arrival of the bit centred
+  on it, over the 66 data and frame pins (at least 420 ps),
+* ``after``, the earliest arrival of the next bit less the same edge (at
+  least 420 ps),
+* the skew of the earliest and the latest transition from their ideal place,
+  which is ``after`` less 555.5 and 555.5 less ``before``,
+* the worst setup and hold slack of the SDC's output delays, which also
+  take off the clock uncertainty (66.7 ps setup, 8 ps hold).
+
+``before`` and ``after`` include the derates, the core_clk duty-cycle error
+and the reconvergence credit of the clock path that data and forwarded clock
+share. For example, ``before`` = 415.2 ps with a setup slack of -71.5 ps means
+that the latest bit settles 4.8 ps too late for the window, and that the
+uncertainty takes another 66.7 ps.
+
+Each receive lane is timed from its pins to the registers that capture
+them, rising-edge registers for the first bit-time and falling-edge
+registers for the second. Bits that the block never reads have no register,
+so each lane has 34 rising and 45 falling capture registers in the current
+netlist.
+
+The script lists the east pins from north to south and compares them with
+the order in the NQS interface specification, section Pin order. In the SS
+session it also writes that list to ``doc/lane_pins.rst``, one table per
+lane, for the I/O die team. The current floorplan places each lane as
+data[0] to [31], frame[0], clock, frame[1], data[32] to [63], while the
+specification puts frame[0] first and frame[1] last. One of the two must
+change.
+
+Clock check
+===========
+
+The clock check reads the stage as the lane timing does, and fails at once
+when there is no tree to measure. Insertion is the late arrival of the rising
+clock edge at a sink, counted from the clock's source port, and skew is the
+spread of those arrivals over the sinks. core_clk counts every register and
+SRAM clock pin it reaches (21,037 on the clock-tree stage). rx0_clk and rx1_clk count the registers that
+capture the lane's pins, where the limit of the specification applies.
+
+Design stats
+============
+
+Die size comes from the DEF, and the core is the box around the rows.
+Utilization is the area of the placed standard cells (tap cells included,
+fill and decap cells left out) and the macros, over the core area. The
+aspect ratio is that of the die. The SLVT share counts the standard cells
+whose master ends in ``_SL``, out of all standard cells but the tap cells.
+When the stage also wrote a netlist, every instance and master of the
+netlist must match the DEF.
+
+Scan shift
+==========
+
+The runner traces each chain in the netlist from ``scan_out[i]`` back to
+``scan_in[i]``, through buffers, inverters and the SI pin of each scan flop,
+and stops on anything else. A netlist whose chains are not stitched yet
+fails here, because its scan outputs are driven by tie cells. Every scan
+flop of the netlist must be on a chain.
+
+The kit's SDFH and SDFL drive QN, so each flop inverts the shifted bit, and a
+chain inverts when its flops and inverters add up to an odd number. A bit
+driven on scan_in reaches scan_out after as many scan_clk cycles as the chain
+has flops, or one cycle fewer when the chain begins with falling-edge flops,
+because those take the bit half a cycle after it is driven.
+
+The testbench ``scripts/tb_scan.sv`` holds scan_mode and scan_en at 1 and
+runs scan_clk at 100 MHz with every functional clock stopped. It drives a
+random bit into each chain every cycle and compares 256 bits at each
+scan_out after the chain's latency, with its inversion. The netlist runs from
+unknown values with zero-delay cell models that the runner writes from the
+corner's Liberty into ``build/checks``, because the kit's Verilog covers only
+its RVT cells. The SRAM macros use the testbench's models in ``tb/models``.
+
+The chains of the placed netlist, as the runner found them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 14 14
+
+   * - Chain
+     - Flops
+     - Falling edge
+     - Inverted
+     - Latency
+     - Bits compared
+   * - 0
+     - 5,256
+     - 0
+     - no
+     - 5,256
+     - 257
+   * - 1
+     - 5,257
+     - 0
+     - yes
+     - 5,257
+     - 256
+   * - 2
+     - 5,256
+     - 0
+     - no
+     - 5,256
+     - 257
+   * - 3
+     - 5,257
+     - 0
+     - yes
+     - 5,257
+     - 256
+   * - 4
+     - 506
+     - 134
+     - no
+     - 505
+     - 5,008
+   * - 5
+     - 813
+     - 45
+     - yes
+     - 812
+     - 4,701
+   * - 6
+     - 813
+     - 45
+     - yes
+     - 812
+     - 4,701
+   * - 7
+     - 137
+     - 0
+     - yes
+     - 137
+     - 5,376
+
+Reset check
+===========
+
+The testbench ``scripts/tb_reset_xcheck.sv`` starts the block from unknown
+values with every clock running and the inputs idle (no capsules,
+completions taken at once, the I/O die sending its reset code). All four
+resets are asserted together for 100 ns and released, and then each reset is
+asserted alone for 50 ns, which is five ring_clk cycles, and released. Every
+phase ends 200 ns after its release. From the end of the first phase on, the
+control outputs must never be unknown:
+
+* te0_cmd_ready to te3_cmd_ready and te0_cpl_valid to te3_cpl_valid,
+* tx0_frame, tx1_frame, tx0_clk and tx1_clk,
+* ring_out_valid.
+
+A change is judged 1 ps after it happens, once the time step has settled,
+and the forwarded clocks must also toggle at least 100 times over the run.
+The RTL runs with the testbench's models of the kit cells and macros. A
+netlist runs with the same Liberty models as the scan shift, which can show
+an unknown value that the silicon would resolve, for example in a multiplexer
+built from AND and OR terms.
+
+Results
+=======
+
+These runs used the stages under ``build/nqs`` as they stood when the checks
+were written: the placed design, the clock-tree stage built from it (DEF
+only, so with estimated parasitics), the synthesized netlist and the RTL.
+Routed figures and extracted parasitics have not been checked yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Check
+     - Stage
+     - Result
+   * - lane timing
+     - cts
+     - FAIL. At SS every transmit edge misses setup, by up to 82.4 ps of
+       slack (``before`` down to 404.3 ps), while hold keeps at least 42.0 ps.
+       At FF setup misses by up to 21.8 ps. Receive capture meets on both
+       edges at both corners, with at least 77.7 ps of setup and 47.2 ps of
+       hold slack at SS. The pin order differs from the specification.
+   * - clock check
+     - place
+     - FAIL, as there is no clock tree yet
+   * - clock check
+     - cts
+     - FAIL. core_clk reaches its sinks between 185.5 and 521.3 ps at SS
+       (335.8 ps of skew) and between 126.9 and 330.3 ps at FF. rx0_clk and
+       rx1_clk reach their capture registers within 234.1 ps with at most
+       14.0 ps of skew, which meets.
+   * - design stats
+     - place
+     - PASS with a 319.68 x 162.00 um die (aspect 1.97), 51.5% utilization
+       (13,684 um2 of cells and 11,906 um2 of macros) and 10.1% SLVT among
+       66,495 cells
+   * - design stats
+     - cts
+     - PASS with 55.2% utilization (15,518 um2 of cells) and 5.4% SLVT among
+       81,912 cells
+   * - scan shift
+     - place
+     - PASS, with 23,295 scan flops on eight chains and no mismatch
+   * - reset check
+     - RTL, synth, place
+     - PASS, with no unknown control output after any reset
+
+Each script has also been seen to fail on a bad input. The design stats
+failed with the SLVT limit cut to 5% and on a truncated DEF, and the lane
+timing on the truncated DEF. The clock check fails on the placed design,
+which has no tree. The scan shift failed on the synthesized netlist, whose
+chains are not stitched, and on a copy of the placed netlist with the scan
+enable of one ring flop tied low (2,681 mismatches on chain 7). The reset
+check failed on a copy of the RTL in which the forwarded-clock registers keep
+their value in reset, with tx0_clk and tx1_clk unknown after every reset.

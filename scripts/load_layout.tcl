@@ -1,0 +1,71 @@
+# Read one stage at one corner for the layout checks: views, DEF, SDC and parasitics
+
+foreach name {CHECK_LEFS CHECK_DEF CHECK_LIBS CHECK_CORNER CHECK_REPORT FUNC_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "load_layout: $name is not set"
+    exit 1
+  }
+}
+set corner $::env(CHECK_CORNER)
+set def_file $::env(CHECK_DEF)
+if {![file exists $def_file]} {
+  puts "load_layout: no DEF $def_file"
+  exit 1
+}
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $def_file
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+
+# Clock tree
+# A built tree drives no net with more than 64 clock pins. Before the tree
+# the root nets of core_clk and of each lane drive hundreds or thousands.
+set tree_fanout_limit 64
+set clock_pins [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+    dict incr clock_pins [[$term getNet] getName]
+  }
+}
+set widest_clock_net ""
+set widest_clock_fanout 0
+dict for {net sinks} $clock_pins {
+  if {$sinks > $widest_clock_fanout} {
+    set widest_clock_net $net
+    set widest_clock_fanout $sinks
+  }
+}
+set ::clock_tree_built [expr {$widest_clock_fanout <= $tree_fanout_limit}]
+
+read_sdc $::env(FUNC_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  set clock_state "propagated through the built tree"
+} else {
+  set clock_state "ideal, no clock tree yet ($widest_clock_net drives $widest_clock_fanout clock pins)"
+}
+
+# Parasitics
+# The SPEF is read after the SDC, because a load set later would be timed
+# without it.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    puts "load_layout: no SPEF $::env(CHECK_SPEF)"
+    exit 1
+  }
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "extracted, [file tail $::env(CHECK_SPEF)]"
+} else {
+  source [file join [file dirname [info script]] .. flow rc.tcl]
+  set parasitics "estimated from placement"
+  if {[info exists ::env(CHECK_CLOCK_LAYER)] && $::env(CHECK_CLOCK_LAYER) ne ""} {
+    set_wire_rc -clock -layer $::env(CHECK_CLOCK_LAYER)
+    append parasitics ", clock wires on $::env(CHECK_CLOCK_LAYER)"
+  }
+  estimate_parasitics -placement
+}
