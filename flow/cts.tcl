@@ -1,0 +1,458 @@
+# Clock tree stage
+
+set_thread_count $::env(THREADS)
+
+# Libraries of both corners. The macros have one typical view, read once and
+# used by both scenes.
+foreach lib $::env(LIBS_SS) {
+  read_liberty $lib
+}
+set fast_cells [lrange $::env(LIBS_FF) 0 end-[llength $::env(MACRO_LIBS)]]
+foreach lib $fast_cells {
+  read_liberty $lib
+}
+
+read_db $::env(PLACE_ODB)
+source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+read_sdc -mode func $::env(FUNC_SDC)
+define_scene func_ss -mode func -liberty $::env(LIBS_SS)
+define_scene func_ff -mode func -liberty [concat $fast_cells $::env(MACRO_LIBS)]
+
+set_dont_use $::env(PLACE_DONT_USE)
+foreach pattern $::env(PLACE_DONT_TOUCH) {
+  set_dont_touch [get_cells $pattern]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_center {name} {
+  set box [[lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0] getBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc move_cell {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc find_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no instance $name"
+  }
+  return $inst
+}
+
+proc driver_of {inst pin} {
+  foreach term [[[$inst findITerm $pin] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  error "cts: [$inst getName]/$pin has no driver"
+}
+
+# Clock roots
+# The core clock mux stands at the core_clk pin in the middle of the south
+# edge, so the core trunk starts there and reaches both bands over equal
+# distances.
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+lassign [port_center core_clk] core_x core_y
+move_cell [find_cell u_clocks/u_core_mux/u_mux] [expr {$core_x - 0.5}] $core_bottom
+
+# The transmit divider and the tx_clk90 register stand between the two
+# transmit lanes with their buffers, muxes and the divider's reset gate, so
+# both lanes get short branches of the same length. The tree builder follows
+# the divider's output to every load, so a reset gate left behind would get a
+# clock branch of its own in the path of tx_clk.
+proc clock_register {buffer} {
+  set inst [driver_of $buffer A]
+  while {[$inst findITerm CLK] eq "NULL"} {
+    set inst [driver_of $inst A]
+  }
+  return $inst
+}
+
+lassign [port_center tx0_clk] lane0_x lane0_y
+lassign [port_center tx1_clk] lane1_x lane1_y
+set group_x [expr {$lane0_x - 25.0}]
+set group_y [expr {($lane0_y + $lane1_y) / 2.0}]
+set row_y $group_y
+set clock_registers {}
+foreach buffer_name {u_clocks/u_tx_div/u_buf u_clocks/u_tx90_buf} mux_name {u_clocks/u_tx_mux/u_mux u_clocks/u_tx90_mux/u_mux} {
+  set buffer [find_cell $buffer_name]
+  set register [clock_register $buffer]
+  lappend clock_registers $register
+  move_cell $register $group_x $row_y
+  regsub {x\d+_} [[$register getMaster] getName] x3_ strong_register
+  $register swapMaster [[ord::get_db] findMaster $strong_register]
+  set inst [driver_of $buffer A]
+  while {$inst ne $register} {
+    move_cell $inst [expr {$group_x + 1.5}] $row_y
+    $inst swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_L]
+    set inst [driver_of $inst A]
+  }
+  foreach term [[[$register findITerm QN] getNet] getITerms] {
+    set load [$term getInst]
+    if {$load ne $register && [string match AND* [[$load getMaster] getName]]} {
+      move_cell $load [expr {$group_x - 1.5}] $row_y
+    }
+  }
+  move_cell $buffer [expr {$group_x + 3.0}] $row_y
+  move_cell [find_cell $mux_name] [expr {$group_x + 4.5}] $row_y
+  set row_y [expr {$row_y + 0.27}]
+}
+
+# Transmit stages
+# Every data, frame and clock stage of a lane gets the same cells: registers
+# and inverters of one strong master, and the XOR straight into the port
+# buffer. Timing-driven placement had put buffers between some XORs and their
+# port buffers or inverters and sized the rest apart, which spread the pins of a lane by
+# over 100 ps. The stages are then kept from resizing.
+proc same_stage {xor register_masters inverter_master} {
+  set buffer [direct_port_buffer $xor]
+  foreach pin {A B} {
+    set inst [driver_of $xor $pin]
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+      set term [$xor findITerm $pin]
+      set input_net [[$inst findITerm A] getNet]
+      $xor setDoNotTouch 0
+      $term disconnect
+      $term connect $input_net
+      $xor setDoNotTouch 1
+      set output_net [[$inst findITerm Y] getNet]
+      if {[llength [$output_net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+      }
+      set inst [driver_of $xor $pin]
+    }
+    if {[$inst findITerm CLK] eq "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $inverter_master]
+      $inst setDoNotTouch 1
+      set inst [driver_of $inst A]
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $register_masters $pin]]
+    $inst setDoNotTouch 1
+  }
+}
+
+# The port buffer of a stage, and the buffers between it and the XOR
+proc port_buffer {xor} {
+  set net [[$xor findITerm Y] getNet]
+  set chain {}
+  while 1 {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "cts: [$xor getName] drives [llength $loads] loads"
+    }
+    set load [lindex $loads 0]
+    if {[llength [[[$load findITerm Y] getNet] getBTerms]] > 0} {
+      return [list $load $chain]
+    }
+    lappend chain $load
+    set net [[$load findITerm Y] getNet]
+  }
+}
+
+# Joins the XOR straight to its port buffer and removes what stood between
+proc direct_port_buffer {xor} {
+  lassign [port_buffer $xor] buffer chain
+  if {[llength $chain] > 0} {
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$xor findITerm Y] getNet]
+    $buffer setDoNotTouch 1
+    foreach inst $chain {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  return $buffer
+}
+
+set stage_registers {A SDFHx4_ASAP7_75t_SL B SDFLx4_ASAP7_75t_SL}
+set removed 0
+foreach lane {0 1} {
+  set names [list u_tx$lane/u_ddr_frame0 u_tx$lane/u_ddr_frame1 u_tx$lane/u_ddr_clk]
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend names u_tx$lane/u_ddr_data$bit
+  }
+  foreach name $names {
+    set xor [find_cell $name/u_xor]
+    incr removed [llength [lindex [port_buffer $xor] 1]]
+    same_stage $xor $stage_registers INVx4_ASAP7_75t_SL
+    foreach pin {A B} {
+      set register [driver_of [driver_of $xor $pin] A]
+      # Repair buffers can stand between the register and its inverter
+      while {[$register findITerm CLK] eq "NULL"} {
+        set register [driver_of $register A]
+      }
+      if {[string match *u_ddr_clk $name]} {
+        lappend clock_stage($lane) $register
+      } else {
+        lappend data_stage($lane) $register
+      }
+    }
+  }
+
+  # Each stage stands in a row at its own pin, so that every XOR drives the
+  # same short wire to its port buffer
+  foreach name $names {
+    set xor [find_cell $name/u_xor]
+    set buffer [lindex [port_buffer $xor] 0]
+    set port [[lindex [[[$buffer findITerm Y] getNet] getBTerms] 0] getName]
+    lassign [port_center $port] pin_x pin_y
+    move_cell $buffer [expr {$pin_x - 3.0}] $pin_y
+    move_cell $xor [expr {$pin_x - 5.0}] $pin_y
+    foreach pin {A B} offset {0.0 4.5} {
+      set inverter [driver_of $xor $pin]
+      move_cell $inverter [expr {$pin_x - 6.5 - $offset}] $pin_y
+      move_cell [driver_of $inverter A] [expr {$pin_x - 9.0 - $offset}] $pin_y
+    }
+  }
+}
+puts "cts: $removed buffers taken out between transmit XORs and port buffers"
+detailed_placement
+
+# Trunk to the transmit clock registers
+# Both transmit clocks are timed against each other at the pins, so their
+# common path from core_clk is built by hand as one chain of strong buffers
+# and kept out of the tree builder, which would balance it against the core
+# tree and stretch it.
+set trunk_loads {}
+foreach register $clock_registers {
+  lappend trunk_loads "[string map {\\ {}} [$register getName]]/CLK"
+}
+set trunk_points [list \
+  [list [expr {$group_x - 4.0}] [expr {$group_y - 3.0}]] \
+  [list [expr {($core_x + $group_x) / 2.0}] [expr {$group_y / 2.0}]] \
+  [list [expr {$core_x + 3.0}] [expr {$core_bottom + 6.0}]]]
+set trunk {}
+set loads $trunk_loads
+foreach point $trunk_points {
+  set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [get_pins $loads] -location $point \
+    -buffer_name tx_trunk -net_name tx_trunk]
+  set inst [sta::sta_to_db_inst $buffer]
+  lappend trunk $inst
+  set loads "[string map {\\ {}} [$inst getName]]/A"
+}
+set trunk_nets {}
+foreach inst $trunk {
+  $inst setDoNotTouch 1
+  lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+}
+set_cts_config -skip_nets $trunk_nets
+detailed_placement
+
+# SRAM clock pins
+# The tree builder would put the macros on a tree of their own, clocked well
+# before the registers they talk to. They leave the clock net here and join the
+# register tree beside them once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set term [$inst findITerm clk]
+    lappend sram_pins [list $inst [[$term getNet] getName]]
+    $term disconnect
+  }
+}
+
+# Trees
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN)
+report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+write_db $::env(STAGE_DIR)/tree.odb
+
+# SRAM clock pins onto the nearest leaf of the core_clk register tree
+# Most registers beside the macros sit behind clock gates, and a macro must not,
+# so a net into clock gates serves as a leaf as well. The macro is then clocked
+# up to one gate delay early, which hold into its inputs can spare.
+proc tree_root {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set driver ""
+    foreach term [[[$inst findITerm A] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst $driver
+  }
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc leaf_nets {root} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers 0
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ICG)} [[[$term getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && [tree_root $inst] eq $root} {
+      lappend leaves [list $inst $net]
+    }
+  }
+  return $leaves
+}
+set leaves [leaf_nets u_clocks/u_core_mux/u_mux]
+foreach item $sram_pins {
+  lassign $item macro old_net
+  set term [$macro findITerm clk]
+  lassign [$term getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf buffer net
+    lassign [[$buffer findITerm Y] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $term connect $best
+  puts [format "cts: %s clock pin on %s, %.1f um away" [$macro getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# Forwarded-clock branches
+# The tx_clk90 tree of a lane reaches two registers and comes out shallower
+# than the tx_clk tree of its 132 data registers. Buffers go in front of the
+# lane's clock registers until these are clocked TX_CLOCK_LEAD ps after the
+# mean of its data registers, which puts each forwarded edge near the middle
+# of the window at the pins.
+proc clock_pin {inst} {
+  return [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
+}
+
+proc mean_arrival {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [get_property [clock_pin $inst] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+set_propagated_clock [all_clocks]
+set tx90_rise [sta::time_sta_ui [lindex [[get_clocks tx_clk90] waveform] 0]]
+foreach lane {0 1} {
+  for {set added 0} {$added <= 12} {incr added} {
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $clock_stage($lane)] - $tx90_rise - [mean_arrival $data_stage($lane)]}]
+    if {$lead >= $::env(TX_CLOCK_LEAD)} {
+      break
+    }
+    set loads [concat {*}[lmap inst $clock_stage($lane) {clock_pin $inst}]]
+    lassign [[lindex $clock_stage($lane) 0] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $::env(TX_CLOCK_DELAY_CELL) -load_pins $loads \
+      -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name tx${lane}_clock_delay -net_name tx${lane}_clock_delay]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  }
+  puts [format "cts: lane %d forwarded-clock registers %.1f ps after the data registers, %d buffers added" \
+    $lane $lead $added]
+}
+detailed_placement
+
+# Timing after the tree
+# The port budgets count from the mean clock arrival at the registers, so both
+# modes are read again now that the tree is built.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene shift_ss -mode shift -liberty $::env(LIBS_SS)
+define_scene shift_ff -mode shift -liberty [concat $fast_cells $::env(MACRO_LIBS)]
+set_propagated_clock [all_clocks]
+
+# Scan clock
+# In shift mode every tree hangs from scan_clk through its mux, and the core
+# tree is the deepest by about 200 ps. Each other mux gets delay cells in front
+# of its scan input until its registers see scan_clk no earlier than the core
+# registers, or the paths between the domains and the port budgets of shift
+# mode all need hold buffers.
+proc shift_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {
+      report_arrival -scene shift_ss -digits 3 $pin
+    }
+    if {[regexp {\(scan_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      set sum [expr {$sum + $late}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc sample {pins step} {
+  set kept {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend kept [lindex $pins $index]
+  }
+  return $kept
+}
+
+estimate_parasitics -placement
+set core_sinks [sample [all_registers -clock [get_clocks core_clk] -rise_clock [get_clocks core_clk] -clock_pins] 40]
+set core_arrival [shift_arrival $core_sinks]
+foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk tx_clk90 rx0_clk rx1_clk ring_clk} {
+  set sinks [sample [all_registers -clock [get_clocks -mode func $clock] -clock_pins] 5]
+  set scan_input [get_pins u_clocks/$mux/u_mux/B1]
+  lassign [[sta::sta_to_db_inst [get_cells u_clocks/$mux/u_mux]] getLocation] x y
+  for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT)} {incr added} {
+    set arrival [shift_arrival $sinks]
+    if {$arrival >= $core_arrival - $::env(SCAN_DELAY_STEP)} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $::env(SCAN_DELAY_CELL) -load_pins $scan_input \
+      -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${mux}_scan_delay -net_name ${mux}_scan_delay]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s registers see scan_clk at %.1f ps against %.1f at the core, %d delay cells" \
+    $clock $arrival $core_arrival $added]
+}
+detailed_placement
+estimate_parasitics -placement
+stage_summary $::env(STAGE_DIR)/tree.txt tree
+
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_summary $::env(STAGE_DIR)/timing.txt cts
+report_design_area
+
+write_db $::env(STAGE_DIR)/nqs.odb
+write_def $::env(STAGE_DIR)/nqs.def
