@@ -1,0 +1,9 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+r01-early-grid,2026-12-22,uncommitted,floorplan,-,-,-,-,-,-
+r02-channel-blockages,2026-12-22,uncommitted,place,-,-,-,0.0996,-,13415
+r03-place-290x145,2026-12-22,uncommitted,place,-63.6,-4949.2,19.8,0.0998,-,26663
+r04-place-326x164,2026-12-22,uncommitted,place,-1.7,-1.7,24.5,0.0991,-,26508
+r05-equiv-moving-rtl,2026-12-22,uncommitted,place,-,-,-,-,-,-
+r06-num-ns-sweep,2026-12-22,uncommitted,synth,-,-,-,-,-,23670
+r07-place-committed-sdc,2026-12-22,uncommitted,place,11.5,0.0,20.2,0.0984,-,26466
+r08-place-320x162,2026-12-22,uncommitted,place,-29.7,-29.7,23.6,0.0983,-,25591
