@@ -372,10 +372,15 @@ foreach lane {0 1} {
     }
     set loads [concat {*}[lmap inst $clock_stage($lane) {clock_pin $inst}]]
     lassign [[lindex $clock_stage($lane) 0] getLocation] x y
+    foreach inst $clock_stage($lane) {
+      $inst setDoNotTouch 0
+    }
     set buffer [insert_buffer -buffer_cell $::env(TX_CLOCK_DELAY_CELL) -load_pins $loads \
       -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
       -buffer_name tx${lane}_clock_delay -net_name tx${lane}_clock_delay]
-    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    foreach inst [concat $clock_stage($lane) [list [sta::sta_to_db_inst $buffer]]] {
+      $inst setDoNotTouch 1
+    }
   }
   puts [format "cts: lane %d forwarded-clock registers %.1f ps after the data registers, %d buffers added" \
     $lane $lead $added]
@@ -422,10 +427,10 @@ proc sample {pins step} {
 }
 
 estimate_parasitics -placement
-set core_sinks [sample [all_registers -clock [get_clocks core_clk] -rise_clock [get_clocks core_clk] -clock_pins] 40]
+set core_sinks [sample [all_registers -clock [get_clocks core_clk] -clock_pins] 40]
 set core_arrival [shift_arrival $core_sinks]
 foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk tx_clk90 rx0_clk rx1_clk ring_clk} {
-  set sinks [sample [all_registers -clock [get_clocks -mode func $clock] -clock_pins] 5]
+  set sinks [sample [all_registers -clock [get_clocks $clock] -clock_pins] 5]
   set scan_input [get_pins u_clocks/$mux/u_mux/B1]
   lassign [[sta::sta_to_db_inst [get_cells u_clocks/$mux/u_mux]] getLocation] x y
   for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT)} {incr added} {
@@ -433,9 +438,12 @@ foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk t
     if {$arrival >= $core_arrival - $::env(SCAN_DELAY_STEP)} {
       break
     }
+    set mux_cell [sta::sta_to_db_inst [get_cells u_clocks/$mux/u_mux]]
+    $mux_cell setDoNotTouch 0
     set buffer [insert_buffer -buffer_cell $::env(SCAN_DELAY_CELL) -load_pins $scan_input \
       -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
       -buffer_name ${mux}_scan_delay -net_name ${mux}_scan_delay]
+    $mux_cell setDoNotTouch 1
     [sta::sta_to_db_inst $buffer] setDoNotTouch 1
     estimate_parasitics -placement
   }
