@@ -264,6 +264,10 @@ Bits       Field
 [127:113]  status
 =========  ==========================================================
 
+The block takes the drive from SQID and does not read DW1, CID[15:8] or P.
+Data wires 40 to 48 of a receive lane carry only those fields in a completion,
+and nothing in a LINK flit, so they drive nothing inside the block.
+
 LINK flits
 ----------
 
@@ -309,10 +313,10 @@ Pin order
 From north to south the east edge carries tx0, tx1, rx0 and rx1. Inside each
 lane, from north to south:
 
-* tx{l}: tx{l}_frame[0], tx{l}_data[0] to [31], tx{l}_clk, tx{l}_data[32] to
-  [63], tx{l}_frame[1] (67 pins).
-* rx{l}: rx{l}_frame[0], rx{l}_data[0] to [31], rx{l}_clk, rx{l}_data[32] to
-  [63], rx{l}_frame[1], rx{l}_rst_n (68 pins).
+* tx{l}: tx{l}_data[0] to [31], tx{l}_frame[0], tx{l}_clk, tx{l}_frame[1],
+  tx{l}_data[32] to [63] (67 pins).
+* rx{l}: rx{l}_data[0] to [31], rx{l}_frame[0], rx{l}_clk, rx{l}_frame[1],
+  rx{l}_data[32] to [63], rx{l}_rst_n (68 pins).
 
 Link state
 ==========

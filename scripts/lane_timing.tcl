@@ -183,15 +183,13 @@ set east_pins [lsort -real -decreasing -index 0 $east_pins]
 # The order that the interface specification gives the I/O die team
 set expected {}
 foreach lane {tx0 tx1 rx0 rx1} {
-  lappend expected ${lane}_frame\[0\]
   for {set bit 0} {$bit < 32} {incr bit} {
     lappend expected ${lane}_data\[$bit\]
   }
-  lappend expected ${lane}_clk
+  lappend expected ${lane}_frame\[0\] ${lane}_clk ${lane}_frame\[1\]
   for {set bit 32} {$bit < 64} {incr bit} {
     lappend expected ${lane}_data\[$bit\]
   }
-  lappend expected ${lane}_frame\[1\]
   if {[string match rx* $lane]} {
     lappend expected ${lane}_rst_n
   }
