@@ -38,3 +38,6 @@ tool-versions:
 
 # Simulator command of the own checks; the scripts add the top module and the files
 SIM_CHECK := $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --top
+
+# GDS of the final layout
+GDS_RUN = $(PNR_TOOL) -exit tools/gds.tcl
