@@ -470,7 +470,8 @@ Byte  Field
   frame that was passing through leaves as a broken frame, which the next node
   drops.
 * A frame that reaches the node between the last byte of a request for it and
-  the end of its response is lost. The 16-cycle gap prevents this for frames
+  the end of its response is lost, and it can move the start of the response
+  one cycle later than the 8 above. The 16-cycle gap prevents this for frames
   from the master.
 
 Registers
