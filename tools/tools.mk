@@ -41,3 +41,6 @@ SIM_CHECK := $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --top
 
 # GDS of the final layout
 GDS_RUN = $(PNR_TOOL) -exit tools/gds.tcl
+
+# Repair rounds of the ECO stage on the routed layout
+ECO_REPAIR := tools/eco_repair.tcl
