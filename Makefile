@@ -2,6 +2,7 @@
 
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
 include flow/settings.mk
 include tools/tools.mk
@@ -30,7 +31,7 @@ export FLOW_DIR := $(CURDIR)/flow
 # the values of its settings change. The stamp is rewritten only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
+	@{ sha256sum $(1) | sed "s| $(BUILD)/| |"; printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -152,6 +153,7 @@ doc/layout.png: $(PLACE_DIR)/nqs.def flow/picture.tcl
 # Own checks: what sign-off does not measure
 CHECK_STAGE   := $(firstword $(foreach stage,final route cts place,$(wildcard $(BUILD)/$(stage)/nqs.def)))
 CHECK_NETLIST := $(patsubst %.def,%.v,$(CHECK_STAGE))
+CHECK_RCX      = $(if $(filter $(BUILD)/final/%,$(CHECK_STAGE)),$(RCX_RULES))
 CHECK_MODELS  := $(sort $(wildcard tb/models/*.v))
 export SIM_CHECK LIBS_FF FUNC_SDC
 
@@ -161,10 +163,10 @@ checks:
 	$(MAKE) --no-print-directory -k lane-timing clock-check design-stats scan-shift reset-xcheck
 
 lane-timing:
-	CHECK_DEF=$(CHECK_STAGE) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/lane_timing.tcl
+	CHECK_DEF=$(CHECK_STAGE) CHECK_RCX=$(CHECK_RCX) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/lane_timing.tcl
 
 clock-check:
-	CHECK_DEF=$(CHECK_STAGE) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/clock_check.tcl
+	CHECK_DEF=$(CHECK_STAGE) CHECK_RCX=$(CHECK_RCX) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/clock_check.tcl
 
 design-stats:
 	$(PYTHON) scripts/design_stats.py --def $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -177,6 +179,7 @@ reset-xcheck:
 
 # Clock trees
 include flow/backend.mk
+include flow/handoff.mk
 
 # Model
 model:

@@ -5,22 +5,36 @@ LIBS_TT := $(call kit_libs,TT) $(MACRO_LIBS)
 
 # Clock tree
 # The trunk is estimated on M5, where the router will put it (19 ohm/um
-# against the platform's 51 for clock wires). The skew limit leaves half of
-# the 80 ps for routing and for the SRAM clock pins, which join the tree after it
-# is built.
+# against the platform's 51 for clock wires). The tree builder's skew limit
+# includes its own reserve for legalizing and routing, so it gets the
+# specification's 80 ps. The tree and the clock muxes are SLVT, which takes
+# about a seventh off the insertion delay for under 2% of the instances.
+CLOCK_MUX_CELL    := AO22x2_ASAP7_75t_SL
 CTS_WIRE_LAYER    := M5
-CTS_BUFFERS       := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
-CTS_MAX_SKEW      := 40
+CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_SL
+CTS_MAX_SKEW      := 80
 CTS_MAX_SLEW      := 60
 CTS_CLUSTER_SIZE  := 24
 CTS_CLUSTER_SPAN  := 30
 
-# Each lane's forwarded-clock registers are clocked this much after the mean
-# of its data registers (late arrivals at SS). With the stages alike, 40 ps
-# gave the pins equal setup and hold slack in the first tree.
-TX_CLOCK_LEAD       := 40
-TX_CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+# Transmit lanes
+# Each lane has a two-level tree of its own for its data registers and one of
+# the same cells for its forwarded-clock registers, and its output stages are
+# strong SLVT cells, because every ps from the core_clk pin to a transmit pin
+# costs a tenth of a ps of the pin window in derates. The forwarded-clock
+# registers are then clocked TX_CLOCK_LEAD ps after the mean of the lane's data
+# registers, by delay cells of about 15 ps at SS. With derates of 5% on about
+# 450 ps a side, 30 ps gives the pins equal setup and hold slack at SS
+# (doc/lane_pins.rst).
+TX_XOR_CELL         := XOR2x2_ASAP7_75t_SL
+TX_PORT_BUFFER      := BUFx6f_ASAP7_75t_SL
+TX_CLOCK_BUFFER     := BUFx8_ASAP7_75t_SL
+TX_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
+TX_LEAF_BUFFER      := BUFx8_ASAP7_75t_SL
+TX_LEAF_SIZE        := 16
+TX_CLOCK_LEAD       := 30
+TX_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 
 # Delay in front of the scan inputs of the clock muxes other than the core's,
 # one cell (about 25 ps at SS) at a time
@@ -28,6 +42,25 @@ SCAN_DELAY_CELL  := BUFx4_ASAP7_75t_L
 SCAN_DELAY_STEP  := 25
 SCAN_DELAY_LIMIT := 16
 
+# Hold delay in front of the scan inputs after the forwarded-clock registers
+SCAN_HOLD_CELL := BUFx2_ASAP7_75t_L
+
 # Timing repair after the tree, in ps
 SETUP_MARGIN := 0
 HOLD_MARGIN  := 10
+
+# Global routing
+# M2 carries the cells' pin access under the M1 rails, so it gets less of the
+# global router's capacity than the layers above it.
+M2_ADJUSTMENT := 0.5
+
+# Detailed routing
+ROUTE_ITERATIONS := 64
+
+# Final stage
+FILL_CELLS := $(foreach flavour,L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# ECO
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

@@ -67,9 +67,22 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 lassign [port_center core_clk] core_x core_y
 move_cell [find_cell u_clocks/u_core_mux/u_mux] [expr {$core_x - 0.5}] $core_bottom
 
+# Every clock mux drives the root buffer of a whole tree, so it gets the
+# faster cell of the same function.
+foreach mux [$block getInsts] {
+  if {[string match {u_clocks/u_*_mux/u_mux} [string map {\\ {}} [$mux getName]]]} {
+    $mux setDoNotTouch 0
+    $mux swapMaster [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+    $mux setDoNotTouch 1
+  }
+}
+
 # The transmit divider and the tx_clk90 register stand between the two
 # transmit lanes with their buffers, muxes and the divider's reset gate, so
-# both lanes get short branches of the same length. The tree builder follows
+# both lanes get short branches of the same length. Everything from the
+# core_clk pin to a transmit pin is timed with 5% derates and no credit for
+# the common part, since data and forwarded clock start from opposite core_clk
+# edges, so these cells are strong and SLVT. The tree builder follows
 # the divider's output to every load, so a reset gate left behind would get a
 # clock branch of its own in the path of tx_clk.
 proc clock_register {buffer} {
@@ -91,14 +104,17 @@ foreach buffer_name {u_clocks/u_tx_div/u_buf u_clocks/u_tx90_buf} mux_name {u_cl
   set register [clock_register $buffer]
   lappend clock_registers $register
   move_cell $register $group_x $row_y
-  regsub {x\d+_} [[$register getMaster] getName] x3_ strong_register
+  regsub {x\d+_ASAP7_75t_.*} [[$register getMaster] getName] x3_ASAP7_75t_SL strong_register
   $register swapMaster [[ord::get_db] findMaster $strong_register]
   set inst [driver_of $buffer A]
   while {$inst ne $register} {
     move_cell $inst [expr {$group_x + 1.5}] $row_y
-    $inst swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_L]
+    $inst swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_SL]
     set inst [driver_of $inst A]
   }
+  $buffer setDoNotTouch 0
+  $buffer swapMaster [[ord::get_db] findMaster $::env(TX_CLOCK_BUFFER)]
+  $buffer setDoNotTouch 1
   foreach term [[[$register findITerm QN] getNet] getITerms] {
     set load [$term getInst]
     if {$load ne $register && [string match AND* [[$load getMaster] getName]]} {
@@ -118,6 +134,11 @@ foreach buffer_name {u_clocks/u_tx_div/u_buf u_clocks/u_tx90_buf} mux_name {u_cl
 # over 100 ps. The stages are then kept from resizing.
 proc same_stage {xor register_masters inverter_master} {
   set buffer [direct_port_buffer $xor]
+  foreach inst [list $xor $buffer] master [list $::env(TX_XOR_CELL) $::env(TX_PORT_BUFFER)] {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch 1
+  }
   foreach pin {A B} {
     set inst [driver_of $xor $pin]
     while {[string match BUF* [[$inst getMaster] getName]]} {
@@ -230,6 +251,75 @@ foreach lane {0 1} {
 puts "cts: $removed buffers taken out between transmit XORs and port buffers"
 detailed_placement
 
+# Lane trees
+# Each lane's registers of tx_clk, and its forwarded-clock registers of
+# tx_clk90, get a tree of their own of two levels: a root buffer at the lane
+# and leaf buffers over groups of neighbouring registers. The tree builder
+# would give them the depth of the core tree and tens of ps of skew, which the
+# pin window cannot spare. Both trees of a lane have the same cells and depth.
+proc clock_pins {insts} {
+  return [concat {*}[lmap inst $insts {get_pins [string map {\\ {}} [$inst getName]]/CLK}]]
+}
+
+proc centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / [llength $insts] / $dbu}] [expr {$y / [llength $insts] / $dbu}]]
+}
+
+proc lane_tree {registers group_size name} {
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+  }}} $registers]
+  # Groups of equal size, so that every leaf drives the same load. A short
+  # last group made the pins at the north end of each lane the earliest.
+  set count [llength $sorted]
+  set groups [expr {($count + $group_size - 1) / $group_size}]
+  set leaves {}
+  for {set index 0} {$index < $groups} {incr index} {
+    set first [expr {$index * $count / $groups}]
+    set last [expr {($index + 1) * $count / $groups - 1}]
+    set group [lrange $sorted $first $last]
+    foreach inst $group {
+      $inst setDoNotTouch 0
+    }
+    set leaf [insert_buffer -buffer_cell $::env(TX_LEAF_BUFFER) -load_pins [clock_pins $group] \
+      -location [centre $group] -buffer_name ${name}_leaf$index -net_name ${name}_leaf$index]
+    foreach inst $group {
+      $inst setDoNotTouch 1
+    }
+    lappend leaves [sta::sta_to_db_inst $leaf]
+  }
+  set loads [concat {*}[lmap inst $leaves {get_pins [string map {\\ {}} [$inst getName]]/A}]]
+  set root [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(TX_ROOT_BUFFER) -load_pins $loads \
+    -location [centre $leaves] -buffer_name ${name}_root -net_name ${name}_root]]
+  set nets {}
+  foreach inst [concat $leaves [list $root]] {
+    $inst setDoNotTouch 1
+    lappend nets [[[$inst findITerm Y] getNet] getName]
+  }
+  return $nets
+}
+
+set lane_nets {}
+foreach lane {0 1} {
+  lappend lane_nets {*}[lane_tree $data_stage($lane) $::env(TX_LEAF_SIZE) tx${lane}_data_clock]
+  lappend lane_nets {*}[lane_tree $clock_stage($lane) $::env(TX_LEAF_SIZE) tx${lane}_forward_clock]
+}
+
+# The tx_clk90 mux drives the two forwarded-clock roots alone. tx_clk also
+# clocks the lane logic behind the data registers, so its mux net gets a tree
+# from the tree builder, with the two lane roots among its sinks.
+lappend lane_nets [[[[find_cell u_clocks/u_tx90_mux/u_mux] findITerm Y] getNet] getName]
+set_cts_config -skip_nets $lane_nets
+detailed_placement
+
 # Trunk to the transmit clock registers
 # Both transmit clocks are timed against each other at the pins, so their
 # common path from core_clk is built by hand as one chain of strong buffers
@@ -257,6 +347,11 @@ foreach inst $trunk {
   $inst setDoNotTouch 1
   lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
 }
+
+# The core_clk pin drives the core mux and the trunk a few um away. Left to
+# the tree builder, its net gets a chain of buffers ahead of the mux that
+# delays the whole core tree to match the trunk's registers.
+lappend trunk_nets [[[$block findBTerm core_clk] getNet] getName]
 set_cts_config -skip_nets $trunk_nets
 detailed_placement
 
@@ -274,7 +369,9 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+# The core tree is not delayed to meet the later transmit trees: that would
+# spend the core insertion limit to save hold buffers.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -no_tree_balance \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN)
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
@@ -370,15 +467,23 @@ foreach lane {0 1} {
     if {$lead >= $::env(TX_CLOCK_LEAD)} {
       break
     }
-    set loads [concat {*}[lmap inst $clock_stage($lane) {clock_pin $inst}]]
-    lassign [[lindex $clock_stage($lane) 0] getLocation] x y
+    # The tree builder may put the two registers on different leaves, and a
+    # buffer can only take loads of one net, so each leaf gets its own.
+    set groups [dict create]
     foreach inst $clock_stage($lane) {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
       $inst setDoNotTouch 0
     }
-    set buffer [insert_buffer -buffer_cell $::env(TX_CLOCK_DELAY_CELL) -load_pins $loads \
-      -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
-      -buffer_name tx${lane}_clock_delay -net_name tx${lane}_clock_delay]
-    foreach inst [concat $clock_stage($lane) [list [sta::sta_to_db_inst $buffer]]] {
+    set buffers {}
+    dict for {net insts} $groups {
+      set loads [concat {*}[lmap inst $insts {clock_pin $inst}]]
+      lassign [[lindex $insts 0] getLocation] x y
+      set buffer [insert_buffer -buffer_cell $::env(TX_CLOCK_DELAY_CELL) -load_pins $loads \
+        -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+        -buffer_name tx${lane}_clock_delay -net_name tx${lane}_clock_delay]
+      lappend buffers [sta::sta_to_db_inst $buffer]
+    }
+    foreach inst [concat $clock_stage($lane) $buffers] {
       $inst setDoNotTouch 1
     }
   }
@@ -389,13 +494,21 @@ detailed_placement
 
 # Timing after the tree
 # The port budgets count from the mean clock arrival at the registers, so both
-# modes are read again now that the tree is built.
+# modes are read again now that the tree is built. A mode's scenes must exist
+# before its constraints are read, or the mean arrival finds no register and
+# the port delays stay at the ideal clock edge.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
+estimate_parasitics -placement
+set_mode shift
 define_scene shift_ss -mode shift -liberty $::env(LIBS_SS)
 define_scene shift_ff -mode shift -liberty [concat $fast_cells $::env(MACRO_LIBS)]
-set_propagated_clock [all_clocks]
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
 
 # Scan clock
 # In shift mode every tree hangs from scan_clk through its mux, and the core
@@ -429,8 +542,17 @@ proc sample {pins step} {
 estimate_parasitics -placement
 set core_sinks [sample [all_registers -clock [get_clocks core_clk] -clock_pins] 40]
 set core_arrival [shift_arrival $core_sinks]
+# The transmit muxes are judged by the lane output registers, the earliest of
+# their trees, because those drive the transmit pins, which keep a hold check
+# in shift mode against the mean core arrival.
+set lane_registers(tx_clk) [clock_pins [concat $data_stage(0) $data_stage(1)]]
+set lane_registers(tx_clk90) [clock_pins [concat $clock_stage(0) $clock_stage(1)]]
 foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk tx_clk90 rx0_clk rx1_clk ring_clk} {
-  set sinks [sample [all_registers -clock [get_clocks $clock] -clock_pins] 5]
+  if {[info exists lane_registers($clock)]} {
+    set sinks [sample $lane_registers($clock) 5]
+  } else {
+    set sinks [sample [all_registers -clock [get_clocks $clock] -clock_pins] 5]
+  }
   set scan_input [get_pins u_clocks/$mux/u_mux/B1]
   lassign [[sta::sta_to_db_inst [get_cells u_clocks/$mux/u_mux]] getLocation] x y
   for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT)} {incr added} {
@@ -449,6 +571,43 @@ foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk t
   }
   puts [format "cts: %s registers see scan_clk at %.1f ps against %.1f at the core, %d delay cells" \
     $clock $arrival $core_arrival $added]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Scan links out of the forwarded-clock registers
+# These registers are clocked TX_CLOCK_LEAD ps after the lane, so in shift
+# mode the next register of their chain misses hold. Timing repair leaves
+# nets of kept cells alone, so delay cells go in front of that register's
+# scan input here until it meets hold in both shift scenes.
+proc hold_slack {pin} {
+  set worst 1e6
+  foreach path [find_timing_paths -to $pin -path_delay min -scenes {shift_ss shift_ff}] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+foreach lane {0 1} {
+  foreach register $clock_stage($lane) {
+    foreach term [[[$register findITerm QN] getNet] getITerms] {
+      if {[[$term getMTerm] getName] ne "SI"} {
+        continue
+      }
+      set load [$term getInst]
+      set pin [get_pins "[string map {\\ {}} [$load getName]]/SI"]
+      set kept [$load isDoNotTouch]
+      for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT) && [hold_slack $pin] < $::env(HOLD_MARGIN)} {incr added} {
+        $load setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell $::env(SCAN_HOLD_CELL) -load_pins $pin \
+          -buffer_name scan_hold -net_name scan_hold]
+        [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+        $load setDoNotTouch $kept
+        estimate_parasitics -placement
+      }
+      puts [format "cts: %s/SI %.1f ps of hold in shift mode, %d delay cells" [$load getName] [hold_slack $pin] $added]
+    }
+  }
 }
 detailed_placement
 estimate_parasitics -placement
