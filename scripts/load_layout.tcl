@@ -60,6 +60,11 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   }
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted, [file tail $::env(CHECK_SPEF)]"
+} elseif {[info exists ::env(CHECK_RCX)] && $::env(CHECK_RCX) ne ""} {
+  # A routed stage is extracted with the platform's rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(CHECK_RCX)
+  set parasitics "extracted from the routed wires"
 } else {
   source [file join [file dirname [info script]] .. flow rc.tcl]
   set parasitics "estimated from placement"
