@@ -1,6 +1,13 @@
-# Repair of timing, slew and capacitance on the routed layout. Each round
-# routes the changed nets, extracts them again and is undone if it loses.
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -route_args [list -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]]
+# Repair of the routed layout, each round routed and extracted again and
+# undone if it loses
+
+set route_args [list -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
+  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]]
+set extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Clock trees evened out to the skew limit on their routed wires
+repair_clock_tree -max_skew $::env(CLOCK_SKEW_LIMIT) -route_args $route_args -extract_args $extract_args
+
+# Timing, slew and capacitance
+repair_routed_timing -extract_args $extract_args -setup_margin $::env(SETUP_MARGIN) \
+  -hold_margin $::env(HOLD_MARGIN) -route_args $route_args
