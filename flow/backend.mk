@@ -21,12 +21,12 @@ CTS_SETTINGS := CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MA
   TX_CLOCK_LEAD TX_CLOCK_DELAY_CELL SCAN_DELAY_CELL SCAN_DELAY_STEP SCAN_DELAY_LIMIT SCAN_HOLD_CELL SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/nqs.odb FORCE
-	$(call stamp,$(PLACE_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/cts.tcl flow/stage_report.tcl \
+	$(call stamp,$(PLACE_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/cts.tcl flow/scenes.tcl flow/stage_report.tcl \
 	  flow/rc.tcl $(PLATFORM_DIR)/setRC.tcl,$(CTS_SETTINGS))
 
 $(CTS_DIR)/nqs.odb: $(CTS_DIR)/inputs.sha
 	$(call run_logged,PLACE_ODB=$(PLACE_DIR)/nqs.odb STAGE_DIR=$(CTS_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	  $(call settings_env,$(CTS_SETTINGS)) $(PNR_RUN) flow/cts.tcl,$(CTS_DIR)/cts.log)
+	  $(call settings_env,$(CTS_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/cts.tcl,$(CTS_DIR)/cts.log)
 	@grep -E '^func_(ss|ff) (setup|hold)_wns' $(CTS_DIR)/timing.txt
 
 $(CTS_DIR)/nqs.def: $(CTS_DIR)/nqs.odb
@@ -37,12 +37,12 @@ cts: $(CTS_DIR)/nqs.odb
 GRT_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT M2_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH
 
 $(GRT_DIR)/inputs.sha: $(CTS_DIR)/nqs.odb FORCE
-	$(call stamp,$(CTS_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/grt.tcl flow/stage_report.tcl \
+	$(call stamp,$(CTS_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/grt.tcl flow/scenes.tcl flow/stage_report.tcl \
 	  flow/rc.tcl $(PLATFORM_DIR)/setRC.tcl,$(GRT_SETTINGS))
 
 $(GRT_DIR)/nqs.odb: $(GRT_DIR)/inputs.sha
 	$(call run_logged,CTS_ODB=$(CTS_DIR)/nqs.odb STAGE_DIR=$(GRT_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	  $(call settings_env,$(GRT_SETTINGS)) $(PNR_RUN) flow/grt.tcl,$(GRT_DIR)/grt.log)
+	  $(call settings_env,$(GRT_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/grt.tcl,$(GRT_DIR)/grt.log)
 	@grep -E '^func_(ss|ff) (setup|hold)_wns' $(GRT_DIR)/timing.txt
 
 grt: $(GRT_DIR)/nqs.odb
@@ -55,20 +55,20 @@ $(ROUTE_DIR)/inputs.sha: $(GRT_DIR)/nqs.odb FORCE
 
 $(ROUTE_DIR)/nqs.odb: $(ROUTE_DIR)/inputs.sha
 	$(call run_logged,GRT_ODB=$(GRT_DIR)/nqs.odb GRT_GUIDE=$(GRT_DIR)/nqs.guide STAGE_DIR=$(ROUTE_DIR) \
-	  $(call settings_env,$(ROUTE_SETTINGS)) $(PNR_RUN) flow/route.tcl,$(ROUTE_DIR)/route.log)
+	  $(call settings_env,$(ROUTE_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/route.tcl,$(ROUTE_DIR)/route.log)
 
 route: $(ROUTE_DIR)/nqs.odb
 
 # ECO: repair on extracted parasitics of the routed layout
-ECO_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH RCX_RULES
+ECO_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH RCX_RULES CLOCK_SKEW_LIMIT
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/nqs.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) $(RCX_RULES) flow/eco.tcl \
+	$(call stamp,$(ROUTE_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) $(RCX_RULES) flow/eco.tcl flow/scenes.tcl \
 	  flow/stage_report.tcl flow/rc.tcl $(ECO_REPAIR),$(ECO_SETTINGS))
 
 $(ECO_DIR)/nqs.odb: $(ECO_DIR)/inputs.sha
 	$(call run_logged,ROUTE_ODB=$(ROUTE_DIR)/nqs.odb STAGE_DIR=$(ECO_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	  ECO_REPAIR=$(ECO_REPAIR) $(call settings_env,$(ECO_SETTINGS)) $(PNR_RUN) flow/eco.tcl,$(ECO_DIR)/eco.log)
+	  ECO_REPAIR=$(ECO_REPAIR) $(call settings_env,$(ECO_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/eco.tcl,$(ECO_DIR)/eco.log)
 	@grep -E '^func_(ss|ff) (setup|hold)_wns' $(ECO_DIR)/timing.txt
 
 eco: $(ECO_DIR)/nqs.odb
@@ -81,7 +81,7 @@ $(FINAL_DIR)/inputs.sha: $(ECO_DIR)/nqs.odb FORCE
 
 $(FINAL_DIR)/nqs.odb: $(FINAL_DIR)/inputs.sha
 	$(call run_logged,ECO_ODB=$(ECO_DIR)/nqs.odb STAGE_DIR=$(FINAL_DIR) \
-	  $(call settings_env,$(FINAL_SETTINGS)) $(PNR_RUN) flow/final.tcl,$(FINAL_DIR)/final.log)
+	  $(call settings_env,$(FINAL_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/final.tcl,$(FINAL_DIR)/final.log)
 
 $(FINAL_DIR)/nqs.def $(FINAL_DIR)/nqs.v: $(FINAL_DIR)/nqs.odb
 

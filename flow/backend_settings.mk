@@ -1,5 +1,9 @@
 # Settings of the clock tree stage
 
+# The stages from the clock tree on run at a thread count of their own,
+# since a run repeats exactly only at the same count.
+BACKEND_THREADS := 4
+
 LIBS_FF := $(call kit_libs,FF) $(MACRO_LIBS)
 LIBS_TT := $(call kit_libs,TT) $(MACRO_LIBS)
 
@@ -24,16 +28,18 @@ CTS_CLUSTER_SPAN  := 30
 # strong SLVT cells, because every ps from the core_clk pin to a transmit pin
 # costs a tenth of a ps of the pin window in derates. The forwarded-clock
 # registers are then clocked TX_CLOCK_LEAD ps after the mean of the lane's data
-# registers, by delay cells of about 15 ps at SS. With derates of 5% on about
-# 450 ps a side, 30 ps gives the pins equal setup and hold slack at SS
-# (doc/lane_pins.rst).
+# registers by the tree stage's estimate, by delay cells of about 15 ps at SS.
+# The stage lands up to one cell above the target. A target of 30 ps (36 to
+# 40 ps reached) left the routed pins 7 to 10 ps of setup and 32 to 37 ps of
+# hold at SS, and one of 18 ps (20 to 21 ps reached) -6 and 49 ps, so the
+# forwarded edge needs one cell more than at 30 ps (plan, section Transmit).
 TX_XOR_CELL         := XOR2x2_ASAP7_75t_SL
 TX_PORT_BUFFER      := BUFx6f_ASAP7_75t_SL
 TX_CLOCK_BUFFER     := BUFx8_ASAP7_75t_SL
 TX_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
 TX_LEAF_BUFFER      := BUFx8_ASAP7_75t_SL
 TX_LEAF_SIZE        := 16
-TX_CLOCK_LEAD       := 30
+TX_CLOCK_LEAD       := 42
 TX_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 
 # Delay in front of the scan inputs of the clock muxes other than the core's,
@@ -63,4 +69,7 @@ GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # ECO
-RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# The trees are evened out on their routed wires to 10 ps inside the
+# specification's 80 ps of skew.
+RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
+CLOCK_SKEW_LIMIT  := 70

@@ -2,29 +2,18 @@
 
 set_thread_count $::env(THREADS)
 
-# Libraries of both corners. The macros have one typical view, read once and
-# used by both scenes.
-foreach lib $::env(LIBS_SS) {
-  read_liberty $lib
-}
-set fast_cells [lrange $::env(LIBS_FF) 0 end-[llength $::env(MACRO_LIBS)]]
-foreach lib $fast_cells {
-  read_liberty $lib
-}
+source $::env(FLOW_DIR)/scenes.tcl
+read_corner_libraries
 
 read_db $::env(PLACE_ODB)
 source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+define_mode_scenes func
 read_sdc -mode func $::env(FUNC_SDC)
-define_scene func_ss -mode func -liberty $::env(LIBS_SS)
-define_scene func_ff -mode func -liberty [concat $fast_cells $::env(MACRO_LIBS)]
 
-set_dont_use $::env(PLACE_DONT_USE)
-foreach pattern $::env(PLACE_DONT_TOUCH) {
-  set_dont_touch [get_cells $pattern]
-}
+keep_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -377,10 +366,13 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 write_db $::env(STAGE_DIR)/tree.odb
 
-# SRAM clock pins onto the nearest leaf of the core_clk register tree
+# SRAM clock pins beside the nearest leaf of the core_clk register tree
 # Most registers beside the macros sit behind clock gates, and a macro must not,
-# so a net into clock gates serves as a leaf as well. The macro is then clocked
-# up to one gate delay early, which hold into its inputs can spare.
+# so a net into clock gates serves as a leaf as well. Each macro gets a buffer
+# of its own, a copy of that leaf's buffer on the same input net, placed at
+# its clock pin. Hung on the leaf net itself, two macros and 47 um of wire had
+# slowed a BUFx4 leaf to a 141 ps slew and made its registers the latest of
+# the tree.
 proc tree_root {inst} {
   while {[string match BUF* [[$inst getMaster] getName]]} {
     set driver ""
@@ -432,11 +424,18 @@ foreach item $sram_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $buffer
     }
   }
-  $term connect $best
-  puts [format "cts: %s clock pin on %s, %.1f um away" [$macro getName] [$best getName] \
+  regsub -all {\W} [$macro getName] _ stem
+  set copy [odb::dbInst_create $block [$best getMaster] ${stem}_clock_buffer]
+  [$copy findITerm A] connect [[$best findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${stem}_clock]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  $term connect $copy_net
+  move_cell $copy [expr {$pin_x / double($dbu) - 1.5}] [expr {$pin_y / double($dbu)}]
+  puts [format "cts: %s clock pin on a copy of %s, %.1f um from it" [$macro getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
 
@@ -494,21 +493,13 @@ detailed_placement
 
 # Timing after the tree
 # The port budgets count from the mean clock arrival at the registers, so both
-# modes are read again now that the tree is built. A mode's scenes must exist
-# before its constraints are read, or the mean arrival finds no register and
-# the port delays stay at the ideal clock edge.
+# modes are read again now that the tree is built.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set_mode shift
-define_scene shift_ss -mode shift -liberty $::env(LIBS_SS)
-define_scene shift_ff -mode shift -liberty [concat $fast_cells $::env(MACRO_LIBS)]
+define_mode_scenes shift
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+propagate_clocks
 
 # Scan clock
 # In shift mode every tree hangs from scan_clk through its mux, and the core

@@ -2,14 +2,8 @@
 
 set_thread_count $::env(THREADS)
 
-foreach lib $::env(LIBS_SS) {
-  read_liberty $lib
-}
-set fast_cells [lrange $::env(LIBS_FF) 0 end-[llength $::env(MACRO_LIBS)]]
-foreach lib $fast_cells {
-  read_liberty $lib
-}
-
+source $::env(FLOW_DIR)/scenes.tcl
+read_corner_libraries
 read_db $::env(CTS_ODB)
 source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
@@ -18,23 +12,13 @@ source $::env(FLOW_DIR)/stage_report.tcl
 # each mode's own scenes.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-foreach mode {func shift} {
-  set_mode $mode
-  define_scene ${mode}_ss -mode $mode -liberty $::env(LIBS_SS)
-  define_scene ${mode}_ff -mode $mode -liberty [concat $fast_cells $::env(MACRO_LIBS)]
-}
+define_mode_scenes func
+define_mode_scenes shift
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+propagate_clocks
 
-set_dont_use $::env(PLACE_DONT_USE)
-foreach pattern $::env(PLACE_DONT_TOUCH) {
-  set_dont_touch [get_cells $pattern]
-}
+keep_cells
 
 # Routing resources
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
