@@ -143,12 +143,14 @@ check: $(PLACE_DIR)/nqs.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/nqs.def --settings flow/settings.mk \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# Layout picture of the placed design
+# Layout picture of the final layout, or of the placed design before routing
+PICTURE_DEF := $(firstword $(wildcard $(BUILD)/final/nqs.def) $(PLACE_DIR)/nqs.def)
+
 picture: doc/layout.png
 
-doc/layout.png: $(PLACE_DIR)/nqs.def flow/picture.tcl
+doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	$(call run_logged,QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	  DEF=$(PLACE_DIR)/nqs.def IMAGE=$@ WIDTH=640 openroad -exit -no_init flow/picture.tcl,$(BUILD)/picture.log)
+	  DEF=$(PICTURE_DEF) IMAGE=$@ WIDTH=640 openroad -exit -no_init flow/picture.tcl,$(BUILD)/picture.log)
 
 # Own checks: what sign-off does not measure
 CHECK_STAGE   := $(firstword $(foreach stage,final route cts place,$(wildcard $(BUILD)/$(stage)/nqs.def)))
@@ -194,7 +196,7 @@ test:
 CI_JOBS ?= 4
 
 ci-signoff:
-	signoff run signoff/nqs.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run signoff/nqs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci:
 	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff test timing equiv early check

@@ -1,11 +1,11 @@
-# Picture of the placed design, drawn by openroad from the DEF
+# Picture of a layout, drawn by openroad from its DEF
 
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 
-# Cells and macros without wires; the view only exists inside the hidden window
+# Cells, macros and the clock nets; the view only exists inside the hidden window
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -13,7 +13,9 @@ set view {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   save_image -width $::env(WIDTH) $::env(IMAGE)
