@@ -418,23 +418,23 @@ balance the two sides.
      - Setup side
      - Hold side
    * - Allowed at the pins
-     - 135
-     - 135
-   * - Forwarded edge aimed 30 ps after the centre
-     - +30
-     - -30
+     - 135.5
+     - 135.5
    * - Clock uncertainty
-     - -67
+     - -66.7
      - -8
    * - core_clk duty cycle 48 to 52%
-     - -22
-     - -22
-   * - Skew between data and clock branches
+     - -22.2
+     - -22.2
+   * - Derates, 5% of about 450 ps on each path
+     - -45
+     - -45
+   * - Forwarded edge aimed L = 30 ps after the mean data edge
+     - +30
      - -30
-     - -30
-   * - Left for OCV of the unshared paths
-     - 46
-     - 45
+   * - Left for the spread of the lane's pins
+     - 31.6
+     - 30.3
 
 Every data edge comes from a rising edge of core_clk, while every forwarded
 edge comes from a falling edge through tx_clk90. A core_clk high time between
@@ -445,12 +445,36 @@ explains for a duty-cycle error, and the constraints add it to the
 uncertainty between the data launch and the forwarded clocks. The limit is
 stated in the interface specification.
 
-The data and clock paths are unshared from the core_clk net that feeds both
-the divider and the tx_clk90 register. If each is about 300 ps at SS (an
-estimate until placement), 5% OCV takes about 30 ps, which leaves about 15 ps
-on each side. The DDR registers of each lane's 66 data and framing pins sit
-on one tx_clk branch and its clock pair on one tx_clk90 branch, with at most
-30 ps between any two of them.
+Data and forwarded clock start from opposite core_clk edges, so the timer
+gives the path that they share (the core_clk pin and the trunk to the
+divider) no reconvergence credit, and the 5% derates apply to each whole
+path, about 450 ps at SS from the core_clk pin to a transmit pin. A check
+between a data pin with path D and the clock pin with path C then loses
+0.05 (D + C), about 45 ps, on each side. With the forwarded edge L ps later
+than the mean data edge, the setup side keeps about 47 - 45 + L and the hold
+side about 105 - 45 - L, less the spread of the lane's pins. The two sides
+are equal at L of about 30 ps on estimated wires. On the routed layout the
+data edges came out later against the clock than the tree stage estimated:
+L = 36 to 40 ps by that estimate left 7 to 10 ps of setup and 32 to 37 ps of
+hold at SS. The stage now aims at 42 ps, which takes one more delay cell.
+
+Every ps on these paths costs a tenth of a ps of the window, and every ps
+of spread among a lane's 67 pins costs a whole one. The transmit path is
+built for both:
+
+* The divider and the tx_clk90 register are strong SLVT flops beside each
+  other between the lanes, fed by a hand-built trunk of three BUFx16f from
+  the core_clk pin that the tree builder leaves alone.
+* Each lane's 132 DDR data and framing registers hang from a tree of their
+  own: one BUFx16f root and nine BUFx8 leaves over groups of equal size in
+  pin order. The lane's two forwarded-clock registers hang from a root and a
+  leaf of the same cells on tx_clk90. The tree builder would give them the
+  depth of the core tree and tens of ps of skew.
+* Every pin has the same output stage, SDFHx4 and SDFLx4 registers, INVx4,
+  XOR2x2 and BUFx6f, all SLVT, in a row at its pin, with nothing put between
+  them by repair.
+* Delay cells of about 15 ps in front of the forwarded-clock registers set
+  L, since the clock side is otherwise as fast as the data side.
 
 Receive
 -------
@@ -481,12 +505,20 @@ Core and ports
 
 The core_clk tree has at most 350 ps of insertion and 80 ps of skew over every
 core sink, including the SRAM clock pins at the top left corner of each macro
-and the far corners of the west band (about 290 um from the root). The trunk
-is planned from the south centre to a west branch (capsule units, crossbar,
-port registers) and an east branch (dividers and lanes), with the macro row
-and the scheduler between. The transmit trees start at the dividers in the
-east band and are balanced against the east branch of core_clk, because the
-lane queue is written in core_clk and read in tx_clk.
+and the far corners of the west band (about 290 um from the root). The core
+mux stands at the core_clk pin in the middle of the south edge, and the tree
+builder builds the tree below it with SLVT buffers, aiming at the whole 80 ps
+since its limit includes its own reserve for routing. The pin's own net is
+kept from the tree builder: left to it, that net got three buffers ahead of
+the mux to match the transmit trunk, about 60 ps on every core sink. The
+SRAM clock pins leave the clock net while the tree is built and then join the
+nearest leaf, so that the macros are not put on a tree of their own. The
+ECO stage evens the trees out on their routed wires to 70 ps of skew.
+
+The transmit divider and the tx_clk90 register hang from their own trunk and
+are no sinks of the core tree. The tx_clk tree of the lane logic comes from
+the tree builder with the two lane roots among its sinks, because the lane
+queue is written in core_clk and read in tx_clk.
 
 The west and ring port budgets are plain shares of their clock periods and
 are listed with the ports in the interface specification.
@@ -593,11 +625,18 @@ Power grid
 ==========
 
 The grid uses the standard-cell rails on M1 and M2, straps on M5 and M6, and a
-mesh on M8 and M9 above the signal layers (M1 to M7). The sources are a bump
-array over the block, modelled as a 50 um array on the M9 mesh with VDD and
-VSS alternating. That pitch is our assumption for the package and is handed
-to the IR check as its voltage sources instead of every top strap. Each macro
-has its own grid, with straps over its M4 power pins tied up to the mesh.
+mesh on M8 and M9 above the signal layers (M1 to M7). M6 and M8 both run east
+to west, so a sparse pair of M7 straps (0.544 um wide, every 21.6 um) joins
+them and leaves M7 to the signals. Each macro has its own grid, with M5
+straps over its M4 power pins tied up to the mesh.
+
+The sources are micro-bumps of the die-to-die package over the block, 16 um
+pads on the M9 straps, which run north to south every 21.6 um for each rail.
+VDD and VSS bumps stand on alternate straps of their own net, so each rail
+has a bump every 43.2 um across and 40.5 um up: 32 VDD and 28 VSS bumps.
+That pitch is our assumption for the package. The IR check gets three feed
+points on the strap under each pad as its voltage sources, instead of every
+top strap. scripts/bump_map.py writes them from the final DEF.
 
 The IR limit is 3% on each rail (VDD and VSS), about 19 mV at 0.63 V. The
 block is a single level fed straight from the bumps, so the whole limit is
@@ -757,7 +796,7 @@ through every chain, a four-state simulation showing that no control output
 is unknown after reset, the lane timing report (per lane and corner, the
 earliest and latest transmit pin against its clock edge and the receive
 capture slack on both edges), and the CI check of the placed design against
-this floorplan and the scan plan. Nothing here has been run yet.
+this floorplan and the scan plan.
 
 Open points
 ===========
