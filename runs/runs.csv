@@ -7,3 +7,7 @@ r05-equiv-moving-rtl,2026-12-22,uncommitted,place,-,-,-,-,-,-
 r06-num-ns-sweep,2026-12-22,uncommitted,synth,-,-,-,-,-,23670
 r07-place-committed-sdc,2026-12-22,uncommitted,place,11.5,0.0,20.2,0.0984,-,26466
 r08-place-320x162,2026-12-22,uncommitted,place,-29.7,-29.7,23.6,0.0983,-,25591
+r09-cts-scenes-and-lane-trees,2026-12-22,8bb9c54,cts,-11.6,-988.9,-17.0,-,-,26830
+r10-first-route-and-signoff,2026-12-22,8bb9c54,signoff,-130.1,-485.3,-17.0,358,0,27206
+r11-eco-and-core-pin-net,2026-12-22,86e0ab2,final,-9.2,-699.4,-18.7,382,0,-
+r12-macro-clock-buffers-and-aim,2026-12-22,86e0ab2,final,4.5,0.0,-12.7,-,0,-

@@ -10,68 +10,78 @@ SRAM and travel back to the issuing port. It is one flat ASAP7 block with seven
 SRAMs, timed at 0.9 GHz at the SS corner, in a functional and a scan shift
 mode.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture is the placed design of run r08 (319.68 x 162.00 um).
+The picture is the routed layout of run r12 (319.68 x 162.00 um), with the
+clock nets drawn.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the models, the
-constraints for both modes and the flow through placement are in place; the
-clock tree stage is a first pass that does not meet its limits, and routing,
-GDS and the hand-off views do not exist yet. No whole sign-off run has been
-made. signoff/pending lists every check that cannot pass yet.
+The design is **not signed off**: SIGNOFF PASS has not been reached yet.
+The whole sign-off run r13 on the routed layout of commit 9935e5e is
+described in runs/r13-whole-signoff.rst, and signoff/pending lists every
+item that it did not pass, with its figure. Figures below come from that
+commit's flow (runs r12 and r13) unless a row names another run.
+
+**RTL freeze.** The RTL is frozen at NUM_NS = 16 as of commit 5dd050c (it
+has not changed since commit 15531b9). Later RTL changes need a reason from a
+report, a review or a failing test. The outline was derived from the placed
+cell area of this RTL (run r08) at 52% utilization and is fixed: die 319.68 x
+162.00 um, core 315.36 x 157.68 um.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench run workload, Verilator, commit 15531b9 |
-| Completion interval | at most 1.0 cycle | 1.00 | same run |
-| Command latency, empty block | at most 11 cycles | 9 | same run |
-| Bench runs | 12 pass | 12 pass | Verilator and the four-state simulator, commit 15531b9 |
-| Line and branch coverage | 90% | 100% and 100% | `signoff run --only design,bench,coverage,mutants`, commit 15531b9 |
-| Mutants | sign-off bars | met, 6 survivors listed below | same run |
-| Standard cells | about 50,000 | 61,348 (NUM_NS = 16) | synthesis of run r08 |
-| Setup at SS, func, placed | within 5% (-56 ps) | -29.7 ps, ideal clocks | run r08 |
-| Setup at SS, shift, placed | 0 | +387 ps | run r08 |
-| Utilization | 52% | 51.5% | run r08 |
-| SLVT share | at most 32% | 1.6% after synthesis, 9.0% placed | runs r08 |
-| Equivalence, placed netlist against RTL | proved | proved (exit 0) | run r08 |
-| Early sign-off (constraints, taps) | pass | SIGNOFF PARTIAL, every judged check passes | run r08 |
-| Core clock insertion and skew | 350 ps, 80 ps | 361 to 452 ps, 91 ps (first tree, not converged) | clock tree stage, not recorded as a run |
-| Setup and hold after the tree, both corners | 0 | not met; hold not repaired yet | open |
-| Routing, DRC, LVS, IR drop, power | clean, 3% IR | not run | open |
-| Transmit pin window, receive capture slack | as specified | only estimated before the tree | open |
+| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, sign-off run r13 |
+| Completion interval | at most 1.0 cycle | 1.00 | same |
+| Command latency, empty block | at most 11 cycles | 9 | same |
+| Line and branch coverage | 90% | 100% and 100% | r13 |
+| Mutants | sign-off bars | 28 of 30, 19 of 20 in the control draw; 3 survivors (below) | r13 |
+| Synthesized standard cells | about 50,000 | 61,348 (NUM_NS = 16); 85,803 placed with scan, tree, repair and hold cells | r12 |
+| Utilization (cells and macros over the core) | 52% | 54.9% after routing (51.5% placed, r08) | r12 |
+| SLVT share of instances | at most 32% | 6.5% | r12, own check |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 159 to 223 ps, 64.5 ps (FF 99 to 133 ps, 35 ps) | r12, own check on extracted wires |
+| rx0_clk, rx1_clk insertion and skew at the capture registers, SS | 350 ps, 80 ps | 132 to 139 ps, 7.2 ps; 127 to 138 ps, 11.2 ps | r12, own check |
+| Transmit pins against the forwarded clock, SS | slack at least 0 | setup 22.5 ps, hold 14.4 ps (FF 29.4 ps, 59.9 ps) | r12, lane timing report |
+| Receive capture from the pins, SS | slack at least 0 | setup 151.4 ps, hold 140.5 ps | r12, lane timing report |
+| Scan shift through all eight chains | every bit | 23,295 flops, 0 mismatches | r12, own check |
+| No unknown control output after each reset | 0 | 0 | own check on the RTL |
+| Setup, hold, slew, DRC, LVS, IR drop, power | sign-off | see runs/r13-whole-signoff.rst | r13 |
 
-Figures of runs r01 to r08 come from uncommitted trees of the commits before
-f14bae1; each record in runs/ says what it ran on.
+The flat block is one level, so its own timing is the flat timing.
 
-Open items, besides the layout stages above:
-- Six mutants survive (RAM write enable stuck on at an idle read in two banks,
-  one tag prefix bit, the length of our reset code, the receive FIFO merge
-  preference, and a ring response flag); they need better tests.
-- The DRR shares are printed by the bench but not judged.
-- The cell count is about 11,000 over the plan at the smallest accepted
-  namespace count; the storage that the sizes fix dominates.
-- The Murphi models and the reference model run in `make model` and
-  `make test`; their sizes and what they leave out are in their files.
+Open items:
+- The items that run r13 did not pass, listed in signoff/pending.
+- Three mutants survive: the write enable of u_wdata1 and of u_bank3 held
+  on during a read of the same SRAM (the row being read is written and is
+  never read before it is rewritten, so no port shows it), and the lane that
+  the completion merge prefers first after reset, which the specification
+  leaves free. No test was added for them.
+- The synthesized cell count is about 11,000 over the plan at the smallest
+  accepted namespace count; the storage that the sizes fix dominates.
+- The write buffer of the context SRAM pauses dispatch after about 48 cycles
+  of a completion burst; the specification states 48.
+- Global routing ends with about 380 tracks of overflow in the macro channels
+  of the north-west and along the top edge; the detailed router clears them.
 
 ## Using it
 
 The repository needs the ASAP7 platform of OpenROAD-flow-scripts, the sign-off
 command `signoff`, Verilator, OpenROAD, KLayout and the synthesis, layout,
 simulation and equivalence tools that tools/README.rst names with their
-versions. The sign-off command is the project's sign-off; only SIGNOFF PASS
-counts as signed off.
+versions and the step each one runs. The sign-off command is the project's
+sign-off; only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, model tests, synthesis, floorplan, scan, placement with its guards, equivalence, early sign-off, floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model tests, synthesis, floorplan, scan, placement with its guards, equivalence, early sign-off, floorplan check |
 | `make bench` | every bench run (`SIM=verilator` for Verilator) |
 | `make model`, `make test` | the Murphi models, the reference model's tests |
 | `make place`, `make timing` | the flow through placement and its timing in both modes |
-| `make cts` | the clock tree stage |
+| `make final` | clock trees, global and detailed routing, the ECO stage, fillers and GDS |
+| `make views` | hand-off views: abstract LEF, netlists, SPEF and Liberty per corner |
 | `make checks` | the project's own checks (doc/checks.rst) |
+| `signoff run signoff/nqs.toml` | the whole sign-off run, about 90 minutes |
 
 The documents are in doc/: the specification and plan, the interface
-specification, the constraints, the design review table, the flow and the
-checks.
+specification with the lane pin order, the constraints, the design review
+table, the flow and the checks. runs/ holds the run table and the records.
