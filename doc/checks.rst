@@ -78,8 +78,9 @@ place), and each run leaves its logs under ``build/checks``.
 The two timing scripts run in openroad, once for SS and once for FF, each
 corner in a session of its own so that no generated clock mixes the
 latencies of two corners. They read the DEF in ``CHECK_DEF``, and the SPEF
-in ``CHECK_SPEF`` when it is set. Without a SPEF they estimate the wires from
-placement, with clock wires on the layer in ``CHECK_CLOCK_LAYER`` (M5, as the
+in ``CHECK_SPEF`` when it is set. On the final stage, which is routed, they
+extract the wires with the platform's rules (``CHECK_RCX``). Otherwise they
+estimate the wires from placement, with clock wires on the layer in ``CHECK_CLOCK_LAYER`` (M5, as the
 clock tree stage estimates them). The simulations take the simulator command
 from ``SIM_CHECK`` in the tools make include, and add the top module, the
 sources and their plusargs.
@@ -137,7 +138,9 @@ The clock check reads the stage as the lane timing does, and fails at once
 when there is no tree to measure. Insertion is the late arrival of the rising
 clock edge at a sink, counted from the clock's source port, and skew is the
 spread of those arrivals over the sinks. core_clk counts every register and
-SRAM clock pin it reaches (21,037 on the clock-tree stage). rx0_clk and rx1_clk count the registers that
+SRAM clock pin it reaches, apart from the transmit divider and the tx_clk90
+register, which make clocks, hang from their own trunk and exchange data only
+with each other (21,035 sinks). rx0_clk and rx1_clk count the registers that
 capture the lane's pins, where the limit of the specification applies.
 
 Design stats
@@ -260,10 +263,40 @@ built from AND and OR terms.
 Results
 =======
 
-These runs used the stages under ``build/nqs`` as they stood when the checks
-were written: the placed design, the clock-tree stage built from it (DEF
-only, so with estimated parasitics), the synthesized netlist and the RTL.
-Routed figures and extracted parasitics have not been checked yet.
+Run r12, on the final routed layout with extracted wires, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Check
+     - Stage
+     - Result
+   * - lane timing
+     - final
+     - PASS. Transmit pins at SS: setup at least 22.5 ps, hold at least
+       14.4 ps; at FF 29.4 and 59.9 ps. Receive capture at SS: setup at least
+       151.4 ps, hold at least 140.5 ps. The 270 east pins stand in the
+       order that the interface specification gives.
+   * - clock check
+     - final
+     - PASS. core_clk 158.7 to 223.2 ps at SS (64.5 ps of skew) and 98.5 to
+       133.2 ps at FF (34.8 ps); rx0_clk and rx1_clk within 138.9 ps with at
+       most 11.2 ps of skew.
+   * - design stats
+     - final
+     - PASS. 54.9% utilization (15,376 um2 of cells, 11,906 um2 of macros),
+       6.5% SLVT among 85,803 cells, the netlist equal to the DEF.
+   * - scan shift
+     - final
+     - PASS. 23,295 flops on eight chains, no mismatch.
+   * - reset X check
+     - RTL
+     - PASS. No unknown control output after any reset.
+
+The first results follow. They used the placed design, the first clock-tree
+stage built from it (DEF only, so with estimated parasitics), the synthesized
+netlist and the RTL.
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,8 @@
 NQS implementation
 ===================
 
-The block is built by ``make`` in stages, from the RTL to a placed design with
-scan chains. Each stage is one script, works in its own folder under
+The block is built by ``make`` in stages, from the RTL to a routed design and
+its GDS. Each stage is one script, works in its own folder under
 ``build/nqs``, and saves a database and a DEF there, so a change reruns the
 flow from the first stage whose inputs changed. A stage keeps a stamp of the
 content of its inputs and of the values of its settings, and it runs again only
@@ -120,7 +120,8 @@ macros take 25,601 um\ :sup:`2`. At 52% that needs 49,233 um\ :sup:`2` of
 core, 314 by 157 um at 2:1. On the 2.16 um step below, the nearest core is
 315.36 by 157.68 um (49,726 um\ :sup:`2`, 51.5%) inside a margin of 2.16 um,
 so the die is 319.68 by 162.00 um (run r08). The outline must be worked out
-again at RTL freeze.
+again at RTL freeze. The RTL has not changed since, and the outline is frozen
+at these sizes.
 
 Every macro's lower edge sits on a multiple of 48 nm, so that its M4 pins lie
 on M4 tracks, and the rows start on a multiple of 270 nm from the die origin.
@@ -340,17 +341,44 @@ a time, and each runs to its end so that one failure does not hide another.
 The early sign-off is the longest part. Runs from a fresh checkout took 11 to
 13 minutes in all.
 
+Clock trees, routing and ECO
+============================
+
+These stages run with four threads of their own (``BACKEND_THREADS``), since a
+run repeats exactly only at the same count, and each saves its database.
+
+* ``make cts`` moves the clock muxes, the transmit divider and the tx_clk90
+  register to their planned places, builds the transmit output stages and the
+  lane trees by hand, keeps the trunk and the core_clk pin net from the tree
+  builder, builds the other trees, puts each SRAM clock pin on a buffer of its
+  own, aims the forwarded-clock registers, aligns the scan clock of the other
+  domains to the core's, and repairs setup and hold at both corners in both
+  modes. The plan's sections Transmit and Core and ports give the reasons.
+* ``make grt`` routes globally and repairs on the global routes' parasitics.
+* ``make route`` routes in detail on M2 to M7.
+* ``make eco`` repairs on extracted parasitics: it evens out the routed
+  trees, then repairs timing, slew and capacitance, and each round is routed,
+  extracted again and undone if it loses.
+* ``make final`` places the fillers and writes the final DEF, the netlist and
+  the GDS; ``make views`` writes the hand-off views.
+
+Every timed stage defines a mode's scenes before it reads that mode's
+constraints, because the port budgets count from the mean clock arrival of
+the mode's own registers (see the constraints document). Run r13 took about
+35 minutes from the placed design to GDS on four threads, and a whole sign-off
+run about 90 minutes.
+
 What is not checked yet
 =======================
 
-* The outline is sized for the RTL at NUM_NS = 16 and must be worked out again
-  at RTL freeze.
 * The transmit logic is placed by the timing-driven placer alone, and much of
   u_tx lands south of the north half of the east band. No region holds it
   there yet.
-* Hold is reported at SS only. Hold at FF, the clock tree, routing and the drop
-  analysis come after placement and are not part of this flow yet.
-* The power grid's vias have not been through the DRC deck, which needs a
-  routed design.
+* ``make timing`` reports hold of the placed design at SS only; the stages
+  from the clock tree on repair and report it at both corners.
+* The router's own summaries time both corners in one session, where a
+  generated clock's latency mixes them. The transmit pins and the scan links
+  next to the forwarded-clock registers are therefore judged one corner at a
+  time, by the lane timing check and by sign-off.
 * The reference of the equivalence check holds one constant x, so the job lets
   the netlist take any value there.
