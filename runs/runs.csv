@@ -11,3 +11,4 @@ r09-cts-scenes-and-lane-trees,2026-12-22,8bb9c54,cts,-11.6,-988.9,-17.0,-,-,2683
 r10-first-route-and-signoff,2026-12-22,8bb9c54,signoff,-130.1,-485.3,-17.0,358,0,27206
 r11-eco-and-core-pin-net,2026-12-22,86e0ab2,final,-9.2,-699.4,-18.7,382,0,-
 r12-macro-clock-buffers-and-aim,2026-12-22,86e0ab2,final,4.5,0.0,-12.7,-,0,-
+r13-whole-signoff,2026-12-22,9935e5e,signoff,18.7,0.0,-4.2,-,0,27065

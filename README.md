@@ -18,9 +18,12 @@ clock nets drawn.
 ## Status
 
 The design is **not signed off**: SIGNOFF PASS has not been reached yet.
-The whole sign-off run r13 on the routed layout of commit 9935e5e is
-described in runs/r13-whole-signoff.rst, and signoff/pending lists every
-item that it did not pass, with its figure. Figures below come from that
+The whole sign-off run r13 on the routed layout of commit 9935e5e passed 25
+checks and failed three: IR drop at the bumps (3.13% on VDD, 3.45% on VSS,
+limit 3%), shift-mode hold of one scan link (-4.2 ps at FF) and slew on 20
+scan enable pins at SS (369 ps, limit 320 ps). It ended SIGNOFF FAIL because
+signoff/pending was empty while it ran; the three now stand there with their
+figures and causes (runs/r13-whole-signoff.rst). Figures below come from that
 commit's flow (runs r12 and r13) unless a row names another run.
 
 **RTL freeze.** The RTL is frozen at NUM_NS = 16 as of commit 5dd050c (it
@@ -45,12 +48,24 @@ cell area of this RTL (run r08) at 52% utilization and is fixed: die 319.68 x
 | Receive capture from the pins, SS | slack at least 0 | setup 151.4 ps, hold 140.5 ps | r12, lane timing report |
 | Scan shift through all eight chains | every bit | 23,295 flops, 0 mismatches | r12, own check |
 | No unknown control output after each reset | 0 | 0 | own check on the RTL |
-| Setup, hold, slew, DRC, LVS, IR drop, power | sign-off | see runs/r13-whole-signoff.rst | r13 |
+| Setup at SS, func | 0 | +18.7 ps | r13 |
+| Hold, func, SS and FF | 0 | +0.9 ps, +9.7 ps | r13 |
+| Hold, shift, FF | 0 | -4.2 ps, one scan link (open) | r13 |
+| Slew | 320 ps | 20 scan enable pins at 369 ps (open) | r13 |
+| IR drop at the bumps | 3% | 3.13% VDD, 3.45% VSS (open) | r13 |
+| Router violations, DRC, LVS | clean | 0, 0, pass | r13 |
+| Power of the workload | none set | 94.1 mW, of which 74.1 mW in the macros | r13 |
 
 The flat block is one level, so its own timing is the flat timing.
 
 Open items:
-- The items that run r13 did not pass, listed in signoff/pending.
+- The three items that run r13 did not pass, listed in signoff/pending. The
+  fixes for the first two (more delay cells on the scan link, splitting the
+  long scan enable nets in the ECO stage) are planned but not in the flow;
+  the IR drop needs a denser M8/M9 mesh or a finer bump pitch.
+- `make ci` passed in a fresh clone in 9.5 minutes, apart from the model
+  tests, which stopped because the machine lacked pytest (which `.ci/run`
+  installs); with it installed, all 44 pass.
 - Three mutants survive: the write enable of u_wdata1 and of u_bank3 held
   on during a read of the same SRAM (the row being read is written and is
   never read before it is rewritten, so no port shows it), and the lane that
