@@ -26,11 +26,12 @@ signoff/pending was empty while it ran; the three now stand there with their
 figures and causes (runs/r13-whole-signoff.rst). Figures below come from that
 commit's flow (runs r12 and r13) unless a row names another run.
 
-**RTL freeze.** The RTL is frozen at NUM_NS = 16 as of commit 5dd050c (it
-has not changed since commit 15531b9). Later RTL changes need a reason from a
+**RTL freeze.** The RTL is frozen at NUM_NS = 16; its last change is commit
+5cfa338. Later RTL changes need a reason from a
 report, a review or a failing test. The outline was derived from the placed
-cell area of this RTL (run r08) at 52% utilization and is fixed: die 319.68 x
-162.00 um, core 315.36 x 157.68 um.
+cell area of this RTL (run r08: 13,685 um2 of cells and 11,906 um2 of macros)
+at 52% utilization, rounded to the 2.16 um step, and is fixed: die 319.68 x
+162.00 um (51,788 um2), core 315.36 x 157.68 um.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
