@@ -10,7 +10,7 @@ lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $::env(STAGE_DIR)/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -save_guide_updates -verbose 1
+  -verbose 1
 
 write_db $::env(STAGE_DIR)/nqs.odb
 write_def $::env(STAGE_DIR)/nqs.def
