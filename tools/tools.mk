@@ -44,3 +44,6 @@ GDS_RUN = $(PNR_TOOL) -exit tools/gds.tcl
 
 # Repair rounds of the ECO stage on the routed layout
 ECO_REPAIR := tools/eco_repair.tcl
+
+# Hold, and setup at the slow corner, in the one-corner sessions of the ECO
+ECO_HOLD := tools/eco_hold.tcl
