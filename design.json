@@ -65,6 +65,7 @@
       "+test=bank_skew",
       "+test=stale_head",
       "+test=remap_race",
+      "+test=merge_order",
       "+test=random +seed=1"
     ]
   },

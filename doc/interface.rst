@@ -197,9 +197,10 @@ Bits       Field                 Link completion              Error
 [127:113]  status                from the drive               see above
 =========  ====================  ===========================  ============
 
-Status is {DNR, M, CRD[1:0], SCT[2:0], SC[7:0]}. Completions of one port may
-come out in any order. Each port merges its link completions and its error
-completions round robin.
+Status is {DNR, M, CRD[1:0], SCT[2:0], SC[7:0]}. Link completions of one port
+come out in the order in which the completion merge takes them, and its error
+completions may fall anywhere between them. Each port merges its link
+completions and its error completions round robin.
 
 Package link
 ============
@@ -630,8 +631,14 @@ Context SRAM
   because the command must first cross the link.
 
 Completion merge and te output
-  The two receive FIFOs are served one completion per cycle, alternating when
-  both hold one. Each te port alternates between its completion queue and
+  The two receive FIFOs are served one completion per cycle. When both hold
+  one, the merge takes the lane it did not take last, remembered across
+  cycles in which neither held one, and lane 1 if it has taken none since the
+  core reset. Both receive paths take the same number of core cycles from the
+  pins to the merge, so a completion whose head flit reaches the rx pins
+  later than one on the other lane is never taken first. Two heads that
+  arrive within a synchronizer's resolution time of each other (a few ps) may
+  be taken in either order. Each te port alternates between its completion queue and
   its error queue when both hold an entry.
 
 Credit updates from both lanes
