@@ -3,13 +3,20 @@ NQS design review
 =================
 
 Each row is a fault found in the plan by working a concrete case through it,
-with the fix now in the specification and the test or run that must show it.
+with the fix now in the specification and the test or run that shows it.
 Rows R1 to R13 come from the first review of the plan and rows S1 to S6 from a
-second one. The status column records whether the covering test has run.
+second one. The last column gives the outcome of the runs made so far.
+
+A bench run is one of the twelve testbench runs that the NQS specification and
+plan lists in section Testbench runs. Sign-off run r13, the last whole sign-off
+run, ran all twelve in its bench check and passed them, along with 24 other
+checks. It failed its IR, slack and electrical checks. The one slack miss is
+a shift-mode scan link inside u_tx0, not a pin, so the functional timing of the
+transmit pins met.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 20 10
+   :widths: 5 24 7 22 21 21
 
    * - ID
      - Failing case
@@ -24,9 +31,10 @@ second one. The status column records whether the covering test has run.
      - serious
      - Bank = drive[1:0], row = {drive[3:2], slot, beat}. The plan states that
        4.0 holds while no bank carries more than half of the commands.
-     - bench run bank_skew (drives 0 to 3 at 4.0, two drives of one bank at
-       8.0)
-     - not yet run
+     - bench run bank_skew (drives 0 to 3 judged against 4.0, the one-bank
+       phases printed without a limit)
+     - Passing in sign-off run r13's bench check. The 8.0 of one bank is
+       printed, not judged.
    * - R2
      - A burst of one completion per cycle fills a 4-entry context write
        buffer within 14 cycles. Dispatch stops, and a credit in the burst
@@ -36,8 +44,11 @@ second one. The status column records whether the covering test has run.
        it holds 12 entries is stated, and the credit-loop assertion counts
        only below that.
      - Murphi cycle model of the context pipeline (make model), bench run
-       exhaust (burst over 64 cycles, hit in the buffer)
-     - not yet run
+       exhaust (two completion bursts over 64 cycles, the first with buffer
+       hits and dispatch going on, the second with at most 16 dispatches)
+     - exhaust passing in sign-off run r13's bench check. No run of the
+       Murphi model is recorded, and the credit-loop assertion is not
+       written.
    * - R3
      - Drive 5 reports head 10 on rx0 and head 11 on rx1, and the merge
        delivers 11 first. Taking 10 as an advance grants 63 false credits.
@@ -45,8 +56,10 @@ second one. The status column records whether the covering test has run.
      - Head and tail per drive in the scheduler, and a head is accepted only
        when it lies between the current head and the tail (now with 16-bit
        counts, see S1).
-     - Murphi message model, bench run stale_head
-     - not yet run
+     - Murphi message model, bench run stale_head (an older head arriving
+       on the other lane with the queue full lets no command through)
+     - stale_head passing in sign-off run r13's bench check. No run of the
+       Murphi model is recorded.
    * - R4
      - A single saturated run cannot show a completion interval below the
        dispatch interval, and a command queued behind another first leaves
@@ -55,8 +68,10 @@ second one. The status column records whether the covering test has run.
      - The workload run has three phases, and each figure is defined on its
        own phase. The credit assertion requires a free lane-queue entry and
        DRR order.
-     - bench run workload (three FIGURE lines against the goals)
-     - not yet run
+     - bench run workload (three FIGURE lines, judged by the goals check of
+       sign-off)
+     - Passed in run r13, bench and goals checks, with 4.00, 1.00 and 9
+       cycles. The credit assertion is not written.
    * - R5
      - With lane = drive[0], traffic on drives 0, 4, 8 and 12 balances the
        banks but uses lane 0 only, so dispatch runs at 8.0.
@@ -64,8 +79,9 @@ second one. The status column records whether the covering test has run.
      - A command without data takes any lane with room, and a command with
        data takes the lane of its data. Commands for one drive may arrive on
        either lane in any order.
-     - bench run bank_skew (drives of one parity at 4.0)
-     - not yet run
+     - bench run bank_skew (the even drives, one lane parity, judged against
+       4.0), bench run inline (data commands leave on their data's lane)
+     - Passing in sign-off run r13's bench check.
    * - R6
      - After a core reset alone, the I/O die still holds old credits and old
        completions complete reissued tags. After rx0_rst_n alone, up to 16
@@ -74,16 +90,20 @@ second one. The status column records whether the covering test has run.
      - A link state with a reset code on the framing wires, credits as
        running counts restarted from zero, old completions discarded after a
        core reset and resent after a lane reset (see S2 and S3).
-     - Murphi message model, bench runs core_reset and rx_reset
-     - not yet run
+     - Murphi message model, bench runs core_reset and rx_reset (every
+       command completes exactly once, and a repeated or unknown completion
+       fails the run)
+     - Both runs passing in sign-off run r13's bench check. No run of the
+       Murphi model is recorded.
    * - R7
      - te0_cpl_ready held low for 10 us fills the common completion path, and
        ports 1 to 3 lose their completions and then their dispatches.
      - serious
      - Tags split by port (tag[7:6]) and a completion credit pool per port,
        so the I/O die holds only the stalled port's completions.
-     - bench run port_stall
-     - not yet run
+     - bench run port_stall (te0 stalled for 18,000 cycles, about 20 us,
+       while ports 1 to 3 must keep 90% of their rate)
+     - Passing in sign-off run r13's bench check.
    * - R8
      - core_rst_n between beats 1 and 2 of a capsule: a registered ready is
        still high at the next edge, beat 2 is lost, and after reset beat 3 is
@@ -92,8 +112,10 @@ second one. The status column records whether the covering test has run.
      - te{p}_cmd_ready falls as soon as the reset asserts, and the
        te{p}_cmd_first flag lets the capsule unit drop beats until a capsule
        starts.
-     - bench run core_reset (every beat position, first access after reset)
-     - not yet run
+     - bench run core_reset (reset after beats 0, 1, 2, 3, 5 and 9, ready
+       checked 1 ps after it, the rest of a capsule sent without first, and
+       the first access after the release)
+     - Passing in sign-off run r13's bench check.
    * - R9
      - Namespace 5 is moved from drive 3 to drive 8 with commands queued. The
        pick reads drive 8's slot, sends another namespace's command twice and
@@ -101,8 +123,9 @@ second one. The status column records whether the covering test has run.
      - serious
      - The drive may change only while the namespace is disabled and holds
        nothing. Any other remap is refused and flagged in STATUS.
-     - bench runs remap_race and ring
-     - not yet run
+     - bench runs remap_race and ring (a remap with commands queued or held
+       is refused and flagged, and is taken after draining)
+     - Passing in sign-off run r13's bench check.
    * - R10
      - A core reset of four cycles leaves the ring side's request standing, so
        a write that the reset should discard is performed. With rx0_clk
@@ -113,7 +136,8 @@ second one. The status column records whether the covering test has run.
        requires rx{l}_clk and ring_clk to run three cycles during any reset
        that reaches them.
      - bench runs core_reset, rx_reset and ring, crossings check of sign-off
-     - not yet run
+     - All passing in sign-off run r13, the crossings check on structure
+       only. No run has a four-cycle core reset with a ring write standing.
    * - R11
      - At SS the data path to a transmit pin is about 300 ps and the
        forwarded-clock path about 155 ps. Setup at the pins allows 68 ps of
@@ -121,10 +145,12 @@ second one. The status column records whether the covering test has run.
      - serious
      - The forwarded clock uses the data pins' own DDR stage on tx_clk90,
        from a branch of the same depth, with 30 ps of branch skew and the
-       edge aimed 30 ps after the bit centre.
+       edge aimed 42 ps after the bit centre (30 ps before routing).
      - port budgets of the transmit pins in every sign-off run, lane timing
        report
-     - not yet run
+     - Lane timing report passed in run r12, with 22.5 ps of setup and
+       14.4 ps of hold at SS. On the same layout, run r13 met functional
+       setup and hold at SS and FF, transmit pins included.
    * - R12
      - Two toggles released by one reset start tx_clk90 270 degrees off. STA
        and the lane report pass, but every bit pair reaches the I/O die
@@ -133,18 +159,25 @@ second one. The status column records whether the covering test has run.
      - tx_clk90 is a falling-edge core_clk register that samples tx_clk. Only
        the divider is reset, and it leaves reset before the transmit
        registers.
-     - bit-order check on the pins in the bench (every run), four-state reset
-       check on tx{l}_clk and tx{l}_frame
-     - not yet run
+     - bit order on the pins in every bench run (the I/O die model decodes
+       each flit from both forwarded edges, so a swapped pair fails), four-state
+       reset check on tx{l}_clk and tx{l}_frame
+     - All twelve runs passing in sign-off run r13's bench check. The reset
+       check passed on the RTL in run r12 and on the synthesized and placed
+       netlists before it (Own checks, section Results).
    * - R13
      - 290 um less bands of 60 and 45 um leaves 185 um, while six macros
        (133.4 um) with 8 to 10 um channels need 181 to 193 um. A 256x256
        channel of 8.6 um is 54% full before the clock tree and straps.
      - minor
-     - A 45 um west band and a macro row of about 200 um, with 10 um bank
-       channels and 12 um write-data channels.
-     - floorplan script, placement check in CI
-     - not yet run
+     - A macro row of about 200 um with 10 um bank channels and 12 um
+       write-data channels. The west band was cut to 45 um, and is 60 um
+       again in the wider outline since run r04.
+     - floorplan script, placement check in CI, routing
+     - The floorplan and scan check passed all 30 items on the placement of
+       run r08, which r13 keeps. Run r13 routed with no violation and a clean
+       DRC, but global routing leaves about 380 tracks of overflow in the
+       north-west macro channels (open).
    * - S1
      - Q = 16, head 9, tail 8 (full). Completion A (head 10) waits behind a
        stalled te0 while B (head 11) arrives and two more commands fill the
@@ -154,8 +187,9 @@ second one. The status column records whether the covering test has run.
      - The I/O die sends a 16-bit free-running count of freed SQ entries,
        taken when the completion is sent, and the scheduler compares it
        modulo 65,536 with 16-bit head and tail counts.
-     - bench run stale_head
-     - not yet run
+     - bench run stale_head (with the queue full, a head 16 entries old and
+       equal modulo 16 lets no command through)
+     - Passing in sign-off run r13's bench check.
    * - S2
      - The completion for tag 5 is popped and waits for a stalled te0. After
        rx0_rst_n alone the I/O die resends beyond the port count, so tag 5
@@ -163,8 +197,9 @@ second one. The status column records whether the covering test has run.
      - serious
      - A receipt count per lane in core_clk that survives a lane reset, and
        the I/O die resends only beyond it.
-     - bench run rx_reset
-     - not yet run
+     - bench run rx_reset (rx0_rst_n while te0 holds popped completions,
+       every command completed exactly once)
+     - Passing in sign-off run r13's bench check.
    * - S3
      - A drive's SQ head and tail are 1 when core_rst_n is asserted alone. The
        scheduler restarts at 0 while the drive stays at 1, and after 15 single
@@ -173,8 +208,9 @@ second one. The status column records whether the covering test has run.
      - serious
      - After our core reset, the I/O die recreates every drive queue with
        zero pointers before it leaves the reset code.
-     - bench run core_reset, with nonzero drive pointers before the reset
-     - not yet run
+     - bench run core_reset, with nonzero drive pointers before the reset and
+       20 commands to every drive after it
+     - Passing in sign-off run r13's bench check.
    * - S4
      - The rx0 FIFO is empty with both pointers at 5. rx0_rst_n clears the
        write pointer while the core still reads, the pointer synchronizer
@@ -184,8 +220,10 @@ second one. The status column records whether the covering test has run.
      - Reset entry is ordered: the write side holds its pointer until the
        core side has stopped popping and acknowledged, and only then is the
        FIFO emptied.
-     - bench run rx_reset, crossings check of sign-off for the structure
-     - not yet run
+     - bench run rx_reset (lane resets at drawn phases, one while a burst is
+       popped), crossings check of sign-off for the structure
+     - Both passing in sign-off run r13. The bench reaches the empty-FIFO
+       race only as far as its drawn phases do.
    * - S5
      - Namespace 7 maps to drive 2, whose slots are full, and a command for it
        waits in a capsule unit. The namespace is disabled and moved to drive
@@ -194,8 +232,9 @@ second one. The status column records whether the covering test has run.
      - serious
      - The namespace is claimed at the capsule unit's map read and held until
        its tag is freed, and a remap is refused while it is held.
-     - bench run remap_race
-     - not yet run
+     - bench run remap_race (the remap is refused while the command waits in
+       its unit, which then completes on the old drive)
+     - Passing in sign-off run r13's bench check.
    * - S6
      - At a 55% core_clk duty cycle every forwarded edge moves 56 ps. The
        hold side then keeps 11 ps for OCV, which about 110 ps of unshared
@@ -204,6 +243,23 @@ second one. The status column records whether the covering test has run.
      - The interface specification limits the core_clk duty cycle to 48 to
        52%. The 22 ps this allows is taken off both sides of the transmit
        budget and modelled in the constraints.
-     - port budgets of the transmit pins in each sign-off run, lane timing
-       report
-     - not yet run
+     - lane timing report, port budgets of the transmit pins in each
+       sign-off run
+     - Lane timing report, whose figures carry the 22 ps, passed in run r12.
+       On the same layout, run r13 met functional setup and hold at SS and
+       FF on the transmit pins.
+
+What is not covered yet
+=======================
+
+* No run of the Murphi models is recorded, so R2, R3 and R6 rest on the bench
+  alone. ``make model`` with its result written here would close that.
+* The credit-loop assertion of R2 and R4 (6 cycles from a credit to the bank
+  read while the write buffer holds fewer than 12 entries) is in neither the
+  testbench nor the RTL.
+* bank_skew prints the interval of its one-bank phases without judging it, so
+  the 8.0 side of R1 is seen but not checked.
+* No bench run holds core_rst_n for only four cycles while a ring write is
+  standing, which is the first case of R10. The core_reset run holds it for
+  about 40 cycles. A stopped rx{l}_clk is outside the interface specification
+  and is not run.

@@ -22,7 +22,7 @@ There are no partitions, so the timing of the level is the flat timing.
 Units
 =====
 
-Cell counts are early estimates and are replaced by the first synthesis.
+The cell counts below are the first estimates, made before any synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,10 @@ Cell counts are early estimates and are replaced by the first synthesis.
        the reset handshakes.
      - 150
 
-The units add up to about 49,000 cells. The scheduler is the hardest unit
+These estimates add up to about 49,000 cells. Synthesis gives about 61,000
+at NUM_NS = 16, which is now the planned size (see Namespace count). No
+per-unit count of the synthesized netlist has been recorded, so the table keeps
+the first estimates. The scheduler is the hardest unit
 because its 32-way pick and deficit update must close in one 1.111 ns cycle at
 SS. SRAMs, clock gates, clock muxes, the divider and synchronizers are used
 only through their wrappers (nqs_sram_256x128, nqs_sram_256x256,
@@ -667,12 +670,12 @@ the chains are stitched, scan_out is tied low.
 Namespace count
 ===============
 
-NUM_NS sets the size of the scheduler more than anything else. The plan is 32,
-and 16 to 48 are accepted, with throughput unchanged. It is chosen after the
-first synthesis as the value that brings the synthesized standard-cell count
-nearest 50,000.
+NUM_NS sets the size of the scheduler more than anything else. The plan was
+32, and 16 to 48 are accepted with throughput unchanged. The first estimate of
+the block was about 50,000 cells, and NUM_NS was to be the accepted value that
+brings the synthesized standard-cell count nearest it.
 
-The first synthesis of the whole RTL (run r06 in runs/) gave these counts with
+The first synthesis of the whole RTL (run r06) swept the accepted range with
 the flow's settings:
 
 .. list-table::
@@ -680,23 +683,35 @@ the flow's settings:
 
    * - NUM_NS
      - Standard cells
+     - Flops
    * - 16
      - 61,291
+     - 23,297
    * - 24
      - 63,994
+     - 23,801
    * - 32
      - 67,742
+     - 24,305
    * - 40
      - 69,962
+     - 24,809
    * - 48
      - 72,948
+     - 25,313
 
-Each namespace costs about 360 cells, and the rest is storage that the
-sizes above fix: the scheduler's slot table, the four completion queues, the
-crossbar's output registers and the lane queues. NUM_NS is therefore 16, the
-smallest accepted count, which is still about 11,000 cells over the planned
-50,000. Throughput does not depend on it, because every drive still has its
-own namespace and the pick covers all of them in one cycle.
+Each namespace costs about 360 cells, 63 of them flops. Everything else is set
+by the fixed queue, buffer and lane sizes, which hold about 22,300 flops
+(23,297 at NUM_NS = 16 less 16 namespaces of 63), and synthesis adds about
+2,800 clock gates. Taken down to no namespace at all, the count would still be
+about 55,500, so no accepted value comes near 50,000.
+
+NUM_NS is therefore 16, the accepted count nearest the first estimate, and the
+planned size is corrected to about 61,000 synthesized standard cells. The RTL
+was still changing during the sweep, and the frozen RTL gives 61,348 cells at
+NUM_NS = 16 (runs r08 and r13). The design is neither padded nor cut to meet
+the first estimate. Throughput does not depend on NUM_NS, because every drive
+still has its own namespace and the pick covers all of them in one cycle.
 
 Verification
 ============
