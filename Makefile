@@ -63,7 +63,8 @@ synth: $(SYNTH_DIR)/nqs.v
 
 # Floorplan: outline, macros, pins, taps and power grid
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN WEST_BAND BANK_CHANNEL WDATA_CHANNEL CONTEXT_CHANNEL \
-  CONTEXT_X CHANNEL_DENSITY WEST_PIN_PITCH EAST_PIN_PITCH EDGE_PIN_PITCH MACRO_HALO TAP_CELL TAP_DISTANCE
+  CONTEXT_X CHANNEL_DENSITY WEST_PIN_PITCH EAST_PIN_PITCH EDGE_PIN_PITCH MACRO_HALO TAP_CELL TAP_DISTANCE \
+  NORTH_MARGIN_LAYERS
 
 $(FP_DIR)/inputs.sha: $(SYNTH_DIR)/nqs.v FORCE
 	$(call stamp,$(SYNTH_DIR)/nqs.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(TECH_LEF) $(CELL_LEFS) \
@@ -77,7 +78,8 @@ $(FP_DIR)/nqs.odb: $(FP_DIR)/inputs.sha
 	  --channel-density $(CHANNEL_DENSITY) --west-pitch $(WEST_PIN_PITCH) --east-pitch $(EAST_PIN_PITCH) \
 	  --edge-pitch $(EDGE_PIN_PITCH) --output $(FP_DIR)/floorplan.tcl --summary $(FP_DIR)/floorplan.txt
 	$(call run_logged,NETLIST=$(SYNTH_DIR)/nqs.v FLOORPLAN_TCL=$(FP_DIR)/floorplan.tcl STAGE_DIR=$(FP_DIR) \
-	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE) $(PNR_RUN) flow/floorplan.tcl,$(FP_DIR)/floorplan.log)
+	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE) NORTH_MARGIN_LAYERS="$(NORTH_MARGIN_LAYERS)" \
+	  $(PNR_RUN) flow/floorplan.tcl,$(FP_DIR)/floorplan.log)
 
 floorplan: $(FP_DIR)/nqs.odb
 
@@ -92,10 +94,11 @@ $(SCAN_DIR)/nqs.odb: $(SCAN_DIR)/inputs.sha
 scan: $(SCAN_DIR)/nqs.odb
 
 # Placement, with the chains stitched after global placement
-PLACE_SETTINGS := PLACE_DONT_USE PLACE_DONT_TOUCH PLACE_DONT_TOUCH_NETS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
+PLACE_SETTINGS := PLACE_DONT_USE PLACE_DONT_TOUCH PLACE_DONT_TOUCH_NETS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT \
+  HELD_PORTS HELD_NET_BUFFER HELD_NET_FANOUT
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/nqs.odb FORCE
-	$(call stamp,$(SCAN_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl \
+	$(call stamp,$(SCAN_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) flow/place.tcl flow/scan_stitch.tcl flow/held_nets.tcl flow/checks.tcl \
 	  flow/rc.tcl $(PLATFORM_DIR)/setRC.tcl,$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/nqs.odb: $(PLACE_DIR)/inputs.sha
@@ -103,8 +106,9 @@ $(PLACE_DIR)/nqs.odb: $(PLACE_DIR)/inputs.sha
 	  PLACE_DONT_USE="$(PLACE_DONT_USE)" PLACE_DONT_TOUCH="$(PLACE_DONT_TOUCH)" \
 	  PLACE_DONT_TOUCH_NETS="$(PLACE_DONT_TOUCH_NETS)" PLACE_DENSITY=$(PLACE_DENSITY) \
 	  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) \
+	  HELD_PORTS="$(HELD_PORTS)" HELD_NET_BUFFER=$(HELD_NET_BUFFER) HELD_NET_FANOUT=$(HELD_NET_FANOUT) \
 	  $(PNR_RUN) flow/place.tcl,$(PLACE_DIR)/place.log)
-	@grep -E '^scan_stitch:|Design area' $(PLACE_DIR)/place.log
+	@grep -E '^scan_stitch:|^held_nets:|Design area' $(PLACE_DIR)/place.log
 
 $(PLACE_DIR)/nqs.def $(PLACE_DIR)/nqs.v: $(PLACE_DIR)/nqs.odb
 
@@ -159,13 +163,22 @@ CHECK_RCX      = $(if $(filter $(BUILD)/final/%,$(CHECK_STAGE)),$(RCX_RULES))
 CHECK_MODELS  := $(sort $(wildcard tb/models/*.v))
 export SIM_CHECK LIBS_FF FUNC_SDC
 
-.PHONY: checks lane-timing clock-check design-stats scan-shift reset-xcheck
+.PHONY: checks lane-timing lane-report clock-check design-stats scan-shift reset-xcheck
 
 checks:
 	$(MAKE) --no-print-directory -k lane-timing clock-check design-stats scan-shift reset-xcheck
 
 lane-timing:
 	CHECK_DEF=$(CHECK_STAGE) CHECK_RCX=$(CHECK_RCX) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/lane_timing.tcl
+
+# Lane timing of the routed layout on its extracted wires, both corners in one report
+LANE_REPORT_DIR := $(BUILD)/checks/lane_report
+
+lane-report:
+	@mkdir -p $(LANE_REPORT_DIR) && rm -f $(LANE_REPORT_DIR)/lane_timing.txt
+	CHECK_DEF=$(BUILD)/final/nqs.def CHECK_RCX=$(RCX_RULES) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  CHECK_OUT=$(LANE_REPORT_DIR) LANE_PINS_DOC=$(LANE_REPORT_DIR)/lane_pins.rst scripts/run_corners.sh scripts/lane_timing.tcl \
+	  | tee $(LANE_REPORT_DIR)/lane_timing.txt
 
 clock-check:
 	CHECK_DEF=$(CHECK_STAGE) CHECK_RCX=$(CHECK_RCX) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/clock_check.tcl
@@ -182,6 +195,26 @@ reset-xcheck:
 # Clock trees
 include flow/backend.mk
 include flow/handoff.mk
+
+# Supply bumps of the IR check, from the M9 straps of the final layout
+signoff/bumps.toml: $(FINAL_DIR)/nqs.def scripts/bump_map.py
+	$(PYTHON) scripts/bump_map.py --def $(FINAL_DIR)/nqs.def --output $@
+
+bumps: signoff/bumps.toml
+
+# Sign-off from the sources: every stage to GDS, the sign-off command and the
+# own checks. Every part runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff bumps
+
+signoff:
+	$(MAKE) --no-print-directory final equiv
+	$(MAKE) --no-print-directory signoff/bumps.toml
+	@failed=0; \
+	signoff run signoff/nqs.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(MAKE) --no-print-directory -k checks lane-report || failed=1; \
+	exit $$failed
 
 # Model
 model:

@@ -19,6 +19,26 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 
 source $::env(FLOW_DIR)/pdn.tcl
 
+# The core margin north of the macro row is a strip 2.16 um high along the
+# die edge. Global routing crowded it with wires that bypass the macros'
+# top corners, so the layers below M6 are closed there and those wires cross
+# over the macros on M6.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set row_west [$die xMax]
+set row_east [$die xMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMax] == [$core yMax]} {
+    set row_west [expr {min($row_west, [$box xMin])}]
+    set row_east [expr {max($row_east, [$box xMax])}]
+  }
+}
+foreach layer $::env(NORTH_MARGIN_LAYERS) {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $row_west [$core yMax] $row_east [$die yMax]
+}
+
 # Supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -114,6 +114,7 @@ foreach blockage [$block getBlockages] {
 }
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/held_nets.tcl
 
 estimate_parasitics -placement
 repair_design

@@ -52,6 +52,8 @@ EDGE_PIN_PITCH  := 0.48
 MACRO_HALO      := 1.08
 TAP_CELL        := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE    := 25
+# Layers closed in the core margin north of the macro row
+NORTH_MARGIN_LAYERS := M1 M2 M3 M4 M5
 
 # Placement
 # The DDR output stages of data and forwarded clock must stay the same cells
@@ -65,3 +67,8 @@ PLACE_DENSITY    := 0.60
 SIGNAL_LAYERS    := M2-M7
 CLOCK_LAYERS     := M4-M7
 LAYER_ADJUSTMENT := 0.25
+
+# Trees of the nets under case analysis
+HELD_PORTS      := scan_en scan_mode
+HELD_NET_BUFFER := BUFx4_ASAP7_75t_L
+HELD_NET_FANOUT := 24

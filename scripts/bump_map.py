@@ -1,24 +1,27 @@
 #!/usr/bin/env python3
 """Write the supply bumps over the block as sign-off's IR-drop sources.
 
-The bumps stand in columns over every other M9 strap of their net and in
-rows BUMP_ROW_PITCH apart, VDD and VSS columns taking turns. Each bump feeds
-its strap at three points under its pad.
+The bumps form a staggered array: each rail has a bump every BUMP_PITCH_X
+across and BUMP_PITCH_Y up, and the VSS array is shifted by half of each
+from the VDD array. A bump's pad stands between two M9 straps of its net, and
+its feed points cover every strap of that net that lies wholly under the pad,
+one strap-wide square after another over the pad's height.
 """
 
 import argparse
 import re
 import sys
 
-BUMP_ROW_PITCH = 40.5
+BUMP_PITCH_X = 43.2
+BUMP_PITCH_Y = 40.0
 PAD = 16.0
-POINTS_PER_PAD = 3
 
 
 def m9_straps(def_file):
-    """x of every M9 strap of VDD and VSS, and the straps' common y span, in um"""
+    """x of every M9 strap of VDD and VSS, the strap width, and the straps' common y span, in um"""
     straps = {"VDD": set(), "VSS": set()}
     span = None
+    width = None
     net = None
     units = None
     inside = False
@@ -36,33 +39,67 @@ def m9_straps(def_file):
             name = re.match(r"\s*- (\S+)", line)
             if name:
                 net = name.group(1)
-            strap = re.search(r" M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( \S+ (\d+) \)", line)
+            strap = re.search(r" M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( \S+ (\d+) \)", line)
             if strap and net in straps:
-                x, low, high = (int(value) for value in strap.groups())
+                strap_width, x, low, high = (int(value) for value in strap.groups())
                 straps[net].add(x)
+                width = strap_width if width is None else width
+                if strap_width != width:
+                    sys.exit(f"bump_map: M9 straps of two widths in {def_file}")
                 span = (low, high) if span is None else (max(span[0], low), min(span[1], high))
     if units is None or span is None or not straps["VDD"] or not straps["VSS"]:
         sys.exit(f"bump_map: no M9 straps of VDD and VSS found in {def_file}")
-    return ({net: sorted(x / units for x in xs) for net, xs in straps.items()},
+    return ({net: sorted(x / units for x in xs) for net, xs in straps.items()}, width / units,
             (span[0] / units, span[1] / units))
 
 
-def bumps(straps, span):
-    """Feed points of each net: (x, y) in um"""
-    rows = []
-    y = span[0] + BUMP_ROW_PITCH / 2
-    while y + PAD / 2 <= span[1]:
-        rows.append(y)
-        y += BUMP_ROW_PITCH
-    points = {}
-    for net, first in (("VDD", 0), ("VSS", 1)):
-        points[net] = []
-        for x in straps[net][first::2]:
-            for row in rows:
-                for index in range(POINTS_PER_PAD):
-                    offset = (index - (POINTS_PER_PAD - 1) / 2) * PAD / POINTS_PER_PAD
-                    points[net].append((x, round(row + offset, 3)))
-    return rows, points
+def columns(straps, first_x, last_x, start):
+    """Pad centres between neighbouring straps of one net, every BUMP_PITCH_X from near start"""
+    middles = [(left + right) / 2 for left, right in zip(straps, straps[1:])]
+    middles = [x for x in middles if first_x <= x <= last_x]
+    step = round(BUMP_PITCH_X / (straps[1] - straps[0]))
+    first = min(range(len(middles)), key=lambda index: abs(middles[index] - start))
+    return middles[first % step::step]
+
+
+def centred_columns(straps, left, right):
+    """VDD and VSS columns, half a pitch apart, with the most columns and even margins"""
+    best = None
+    for start in straps["VDD"][:round(BUMP_PITCH_X / (straps["VDD"][1] - straps["VDD"][0]))]:
+        vdd = columns(straps["VDD"], left, right, start)
+        vss = columns(straps["VSS"], left, right, vdd[0] + BUMP_PITCH_X / 2)
+        every = sorted(vdd + vss)
+        score = (len(every), -abs((every[0] - left) - (right - every[-1])))
+        if best is None or score > best[0]:
+            best = (score, vdd, vss)
+    return best[1], best[2]
+
+
+def bumps(straps, width, span):
+    """Pad centres of each net, and the feed points under each pad: (x, y) in um"""
+    left = min(straps["VDD"][0], straps["VSS"][0]) + PAD / 2
+    right = max(straps["VDD"][-1], straps["VSS"][-1]) - PAD / 2
+    row_pitch = BUMP_PITCH_Y / 2
+    rows = int((span[1] - span[0] - PAD) // row_pitch) + 1
+    bottom = span[0] + (span[1] - span[0] - (rows - 1) * row_pitch) / 2
+    vdd_columns, vss_columns = centred_columns(straps, left, right)
+    centres = {"VDD": [], "VSS": []}
+    for row in range(rows):
+        y = round(bottom + row * row_pitch, 3)
+        net = "VDD" if row % 2 == 0 else "VSS"
+        for x in (vdd_columns if net == "VDD" else vss_columns):
+            centres[net].append((x, y))
+    points = {"VDD": [], "VSS": []}
+    squares = round(PAD / width)
+    for net, pads in centres.items():
+        for x, y in pads:
+            under = [strap for strap in straps[net] if abs(strap - x) <= (PAD - width) / 2 + 1e-6]
+            if not under:
+                sys.exit(f"bump_map: no {net} strap lies under the pad at ({x:.3f}, {y:.3f})")
+            for strap in under:
+                for index in range(squares):
+                    points[net].append((strap, round(y - PAD / 2 + width / 2 + index * width, 3)))
+    return centres, points
 
 
 def main():
@@ -71,20 +108,22 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    straps, span = m9_straps(args.def_file)
-    rows, points = bumps(straps, span)
+    straps, width, span = m9_straps(args.def_file)
+    centres, points = bumps(straps, width, span)
     with open(args.output, "w") as output:
         output.write("# Generated by scripts/bump_map.py from the M9 straps of the final DEF. Do not edit.\n")
-        output.write(f"# {len(points['VDD']) // POINTS_PER_PAD} VDD and {len(points['VSS']) // POINTS_PER_PAD} "
-                     f"VSS bumps in {len(rows)} rows, {POINTS_PER_PAD} feed points under each pad\n")
+        output.write(f"# {len(centres['VDD'])} VDD and {len(centres['VSS'])} VSS bumps, {PAD:g} um pads, "
+                     f"{BUMP_PITCH_X:g} x {BUMP_PITCH_Y:g} um for each rail, staggered\n")
+        for net in ("VDD", "VSS"):
+            output.write(f"# {net} pads: " + " ".join(f"({x:.2f},{y:.2f})" for x, y in centres[net]) + "\n")
         output.write("[power]\n")
         for net in ("VDD", "VSS"):
             output.write(f"sources.{net} = [\n")
             for x, y in points[net]:
                 output.write(f'  ["M9", {x:.3f}, {y:.3f}],\n')
             output.write("]\n")
-    print(f"bump_map: {len(points['VDD']) // POINTS_PER_PAD} VDD and {len(points['VSS']) // POINTS_PER_PAD} VSS bumps "
-          f"written to {args.output}")
+    print(f"bump_map: {len(centres['VDD'])} VDD and {len(centres['VSS'])} VSS bumps, "
+          f"{len(points['VDD'])} and {len(points['VSS'])} feed points, written to {args.output}")
 
 
 if __name__ == "__main__":
