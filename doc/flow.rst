@@ -213,23 +213,29 @@ Power grid
      - straps
    * - M7
      - 0.544
-     - 21.6
+     - 10.8
      - one pair joining M6 to M8
    * - M8
      - 1.6
-     - 21.6
+     - 10.8
      - mesh
    * - M9
      - 1.6
-     - 21.6
-     - mesh, block pins
+     - 10.8
+     - mesh, block pins, bump landing
    * - M5 over macros
      - 0.12
      - 0.768
      - macro grid over the M4 supply pins
 
 M6 and M8 both run east-west, so without M7 the two never meet. Without the
-sparse M7 straps the first grid left VSS of every cell cut off from the mesh.
+M7 straps the first grid left VSS of every cell cut off from the mesh. The
+first routed grid had its M7, M8 and M9 straps every 21.6 um and dropped
+3.13% on VDD and 3.45% on VSS (run r13), most of it across the M8 and M9 mesh
+between bumps and along the sparse M7 joins over the macro row, where the
+macros draw three quarters of the power. Halving those three pitches, with
+each bump modelled over its whole pad, took the drop of the same layout to
+about 1% (run r14). The M7 pairs then take 15% of M7's tracks.
 The vias from M6 up to M8 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the default arrays break the cut spacing rules there. The
 macro straps use a pitch of 0.768 um, which keeps the last strap inside the pins
@@ -261,7 +267,19 @@ Placement
 Placement buffers the ports, except the transmit pins, whose DDR output buffer
 must stay the last cell before the pin. scan_en and scan_mode, which the port
 buffering passes over because they are under case analysis, get a BUFx4 of
-their own. The DDR stages of data and forwarded clock, and the cells that the
+their own.
+
+Timing repair also passes over nets under case analysis, and in run r13 the
+tree that repair had left on scan_en was 15 levels deep, with up to 66 loads a
+net and 369 ps of slew at 20 SE pins. After stitching, ``flow/held_nets.tcl``
+therefore builds a tree for each such port (``HELD_PORTS``): the loads are
+split at the median of their positions along the longer side until no group
+has more than 24, each group gets a BUFx4 at its centre, and the buffers are
+grouped the same way up to the port buffer. scan_en reaches 24,968 pins (every
+SE pin and every clock gate's test enable) through about 1,500 buffers in three
+levels, and scan_mode, with 7 loads, needs none. The reset synchronizer outputs
+are held only in shift mode. They drive 5 to 42 gates each and are timed in
+func mode, so repair treats them like any other net. The DDR stages of data and forwarded clock, and the cells that the
 clocks are defined on, are kept from resizing, and nothing is put between a DDR
 stage's XOR and its port buffer, so that data and clock paths stay alike.
 Global placement is timing driven at a target density of 0.6. The chains are
@@ -356,11 +374,52 @@ run repeats exactly only at the same count, and each saves its database.
   modes. The plan's sections Transmit and Core and ports give the reasons.
 * ``make grt`` routes globally and repairs on the global routes' parasitics.
 * ``make route`` routes in detail on M2 to M7.
-* ``make eco`` repairs on extracted parasitics: it evens out the routed
-  trees, then repairs timing, slew and capacitance, and each round is routed,
-  extracted again and undone if it loses.
+* ``make eco`` repairs on extracted parasitics with both corners loaded: it
+  evens out the routed trees, then repairs timing, slew and capacitance, and
+  each round is routed, extracted again and undone if it loses.
+* ``make eco-ff`` and ``make eco-ss`` repair hold in both modes with one
+  corner loaded at a time, FF first, and setup at SS, each round routed and
+  extracted again.
 * ``make final`` places the fillers and writes the final DEF, the netlist and
   the GDS; ``make views`` writes the hand-off views.
+
+Global routing
+--------------
+
+The write-data rows of the four banks and both write-data buffers come from
+the crossbar in the west band, so about a thousand wires cross the macro row
+past each macro, and over a macro M6 is the only horizontal layer. With the
+usual 25% of every layer held back for detailed routing, global routing left
+about 380 tracks of overflow on M2 and M6 (runs r10 to r12), most of it along
+the top of u_bank0 and in the 2.16 um core margin north of the macros. No
+cell has a pin above M2, so M6 now keeps 10% in reserve (``M6_ADJUSTMENT``),
+and the floorplan closes M1 to M5 in the north margin over the macro row, so
+that wires cross the row on M6 instead of squeezing along the die edge. Two
+other attempts made it worse: extra cuts over the cell areas around a lower
+reserve over the macros (about 10,000 tracks, because each cut rounds down
+per routing cell), and a lower reserve over the macros alone as a region cut
+(region adjustments only take capacity away). Run r15 ended global routing
+with 6 tracks of overflow before repair and 30 after it, one each, in the
+channel of u_bank1 where the hold buffers of its pins sit.
+
+ECO and hold margin
+-------------------
+
+With both corners loaded in one session, a generated clock's latency mixes
+the corners, so the ECO stage's last step repairs hold one corner at a time
+(``flow/eco_corner.tcl``), in both modes, FF first and then SS, where setup
+is repaired as well. The delay cells after the forwarded-clock registers are
+released for this step, since the clock tree stage sized them on estimates.
+
+The hold margin of these sessions (``HOLD_MARGIN_FF`` and ``HOLD_MARGIN_SS``,
+8 ps) comes from the gap between the flow's figure and sign-off's, measured
+on the layout of run r12 (run r14): over the register endpoints within 40 ps
+of their limit, a one-corner session read at most 5.3 ps more hold slack than
+sign-off, at FF in func mode, and 3.9 ps at SS in shift mode, with a median
+gap under 1 ps. The margin is that 5.3 ps rounded up to 6, and 2 ps for the
+wires that the repair's own routing changes. The transmit pins read 14 to
+34 ps worse in the flow than in sign-off. Their cells are kept, so no repair
+changes them, and they are judged by the lane timing report and sign-off.
 
 Every timed stage defines a mode's scenes before it reads that mode's
 constraints, because the port budgets count from the mean clock arrival of
@@ -376,9 +435,9 @@ What is not checked yet
   there yet.
 * ``make timing`` reports hold of the placed design at SS only; the stages
   from the clock tree on repair and report it at both corners.
-* The router's own summaries time both corners in one session, where a
-  generated clock's latency mixes them. The transmit pins and the scan links
-  next to the forwarded-clock registers are therefore judged one corner at a
-  time, by the lane timing check and by sign-off.
+* The flow's timing of the transmit pins differs from sign-off's by 14 to
+  34 ps, in either corner and with one corner loaded. The cause was not
+  found. The transmit pins are judged by the lane timing report and by
+  sign-off only.
 * The reference of the equivalence check holds one constant x, so the job lets
   the netlist take any value there.

@@ -59,6 +59,9 @@ HOLD_MARGIN  := 10
 # M2 carries the cells' pin access under the M1 rails, so it gets less of the
 # global router's capacity than the layers above it.
 M2_ADJUSTMENT := 0.5
+# M6 carries the write-data rows over the macro row (flow document, section
+# Global routing).
+M6_ADJUSTMENT := 0.1
 
 # Detailed routing
 ROUTE_ITERATIONS := 64
@@ -73,3 +76,7 @@ CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)
 # specification's 80 ps of skew.
 RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
 CLOCK_SKEW_LIMIT  := 70
+
+# Hold margins of the one-corner ECO sessions, in ps (flow document, section ECO)
+HOLD_MARGIN_FF := 8
+HOLD_MARGIN_SS := 8

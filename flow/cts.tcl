@@ -3,15 +3,11 @@
 set_thread_count $::env(THREADS)
 
 source $::env(FLOW_DIR)/scenes.tcl
-read_corner_libraries
-
-read_db $::env(PLACE_ODB)
-source $::env(FLOW_DIR)/rc.tcl
-source $::env(FLOW_DIR)/stage_report.tcl
+open_stage $::env(PLACE_ODB) {ss ff}
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-define_mode_scenes func
-read_sdc -mode func $::env(FUNC_SDC)
+define_mode_scenes func {ss ff}
+read_mode_constraints func
 
 keep_cells
 
@@ -246,8 +242,12 @@ detailed_placement
 # and leaf buffers over groups of neighbouring registers. The tree builder
 # would give them the depth of the core tree and tens of ps of skew, which the
 # pin window cannot spare. Both trees of a lane have the same cells and depth.
+proc clock_pin {inst} {
+  return [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
+}
+
 proc clock_pins {insts} {
-  return [concat {*}[lmap inst $insts {get_pins [string map {\\ {}} [$inst getName]]/CLK}]]
+  return [concat {*}[lmap inst $insts {clock_pin $inst}]]
 }
 
 proc centre {insts} {
@@ -445,10 +445,6 @@ foreach item $sram_pins {
 # lane's clock registers until these are clocked TX_CLOCK_LEAD ps after the
 # mean of its data registers, which puts each forwarded edge near the middle
 # of the window at the pins.
-proc clock_pin {inst} {
-  return [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
-}
-
 proc mean_arrival {insts} {
   set sum 0.0
   foreach inst $insts {
@@ -496,9 +492,9 @@ detailed_placement
 # modes are read again now that the tree is built.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-define_mode_scenes shift
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
+define_mode_scenes shift {ss ff}
+read_mode_constraints func
+read_mode_constraints shift
 propagate_clocks
 
 # Scan clock

@@ -3,22 +3,13 @@
 set_thread_count $::env(THREADS)
 
 source $::env(FLOW_DIR)/scenes.tcl
-read_corner_libraries
-read_db $::env(ROUTE_ODB)
-source $::env(FLOW_DIR)/rc.tcl
-source $::env(FLOW_DIR)/stage_report.tcl
+open_stage $::env(ROUTE_ODB) {ss ff}
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 keep_cells
 
 # Scenes first, as in the global routing stage
-set ::clock_tree_built 1
-estimate_parasitics -placement
-define_mode_scenes func
-define_mode_scenes shift
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-propagate_clocks
+read_modes {ss ff}
 
 # The platform's rules hold one process corner, which every scene reads
 define_process_corner -ext_model_index 0 X

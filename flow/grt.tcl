@@ -3,27 +3,23 @@
 set_thread_count $::env(THREADS)
 
 source $::env(FLOW_DIR)/scenes.tcl
-read_corner_libraries
-read_db $::env(CTS_ODB)
-source $::env(FLOW_DIR)/rc.tcl
-source $::env(FLOW_DIR)/stage_report.tcl
+open_stage $::env(CTS_ODB) {ss ff}
 
 # Scenes first: the port budgets are read against the mean clock arrival of
 # each mode's own scenes.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-define_mode_scenes func
-define_mode_scenes shift
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-propagate_clocks
+read_modes {ss ff}
 
 keep_cells
 
 # Routing resources
+# Every write-data row crosses the macro row on its way east, about a
+# thousand wires past each macro, and M6 is the only horizontal layer over a
+# macro. No cell has a pin above M2, so M6 keeps a smaller reserve than the
+# layers below it.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)
+set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
 
 global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -1,22 +1,41 @@
-# Libraries and scenes of the stages from the clock tree on
+# Libraries, database and scenes of the stages from the clock tree on
 
-# Both corners. The macros have one typical view, which is read once and
-# serves both corners.
-proc read_corner_libraries {} {
-  foreach lib $::env(LIBS_SS) {
-    read_liberty $lib
+# The macros have one typical view, which is read once and serves every corner.
+proc read_corner_libraries {corners} {
+  set read {}
+  foreach corner $corners {
+    foreach lib $::env(LIBS_[string toupper $corner]) {
+      if {$lib in $read} {
+        continue
+      }
+      read_liberty $lib
+      lappend read $lib
+    }
   }
-  foreach lib [lrange $::env(LIBS_FF) 0 end-[llength $::env(MACRO_LIBS)]] {
-    read_liberty $lib
-  }
+}
+
+proc open_stage {odb corners} {
+  read_corner_libraries $corners
+  read_db $odb
+  uplevel #0 {source $::env(FLOW_DIR)/rc.tcl}
+  uplevel #0 {source $::env(FLOW_DIR)/stage_report.tcl}
 }
 
 # A mode's scenes must exist before its constraints are read, or the mean
 # clock arrival that the port budgets count from finds no register.
-proc define_mode_scenes {mode} {
+proc define_mode_scenes {mode corners} {
   set_mode $mode
-  define_scene ${mode}_ss -mode $mode -liberty $::env(LIBS_SS)
-  define_scene ${mode}_ff -mode $mode -liberty $::env(LIBS_FF)
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(LIBS_[string toupper $corner])
+    if {"${mode}_$corner" ni $::scenes} {
+      lappend ::scenes ${mode}_$corner
+    }
+  }
+}
+
+# The constraints source helpers that expect the global level
+proc read_mode_constraints {mode} {
+  uplevel #0 [list read_sdc -mode $mode $::env([string toupper $mode]_SDC)]
 }
 
 proc propagate_clocks {} {
@@ -27,6 +46,19 @@ proc propagate_clocks {} {
   set_mode func
 }
 
+# Both modes on a built tree, at the given corners
+proc read_modes {corners} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  foreach mode {func shift} {
+    define_mode_scenes $mode $corners
+  }
+  foreach mode {func shift} {
+    read_mode_constraints $mode
+  }
+  propagate_clocks
+}
+
 # The cells that no step may use, and those that no step may change
 proc keep_cells {} {
   set_dont_use $::env(PLACE_DONT_USE)
@@ -34,3 +66,5 @@ proc keep_cells {} {
     set_dont_touch [get_cells $pattern]
   }
 }
+
+set ::scenes {}

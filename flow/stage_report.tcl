@@ -3,7 +3,7 @@
 proc stage_summary {file stage} {
   set summary [open $file w]
   puts $summary "stage $stage"
-  foreach scene {func_ss func_ff shift_ss shift_ff} {
+  foreach scene $::scenes {
     puts $summary [format "%s setup_wns_ps %.1f" $scene [worst_slack -max -scene $scene]]
     puts $summary [format "%s setup_tns_ps %.1f" $scene [total_negative_slack -max -scene $scene]]
     puts $summary [format "%s hold_wns_ps %.1f" $scene [worst_slack -min -scene $scene]]
@@ -11,7 +11,7 @@ proc stage_summary {file stage} {
   }
 
   # Latency and skew of every clock at the register clock pins
-  foreach scene {func_ss func_ff} {
+  foreach scene [lsearch -all -inline $::scenes func_*] {
     with_output_to_variable latency {
       report_clock_latency -scenes $scene -digits 1
     }
@@ -23,7 +23,7 @@ proc stage_summary {file stage} {
   }
 
   # Worst paths of each kind
-  foreach scene {func_ss func_ff shift_ss shift_ff} {
+  foreach scene $::scenes {
     foreach delay {max min} {
       set kind [expr {$delay eq "max" ? "setup" : "hold"}]
       foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 5 -endpoint_path_count 1 \

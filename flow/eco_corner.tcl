@@ -1,0 +1,39 @@
+# ECO at one corner: hold in both modes, and setup at the slow corner, on the
+# extracted wires of the routed layout
+
+set_thread_count $::env(THREADS)
+
+# One corner a session. With both loaded, a generated clock's latency mixes
+# the corners, and the forwarded clocks and the scan links after them read
+# up to 15 ps apart from sign-off.
+set corner $::env(CORNER)
+source $::env(FLOW_DIR)/scenes.tcl
+open_stage $::env(ECO_ODB) $corner
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+keep_cells
+read_modes $corner
+
+# The delay cells after the forwarded-clock registers were sized at the clock
+# tree stage on estimates. Here they may grow or get company.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match scan_hold* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_DIR)/route_$corner.spef
+read_spef $::env(STAGE_DIR)/route_$corner.spef
+stage_summary $::env(STAGE_DIR)/before_$corner.txt eco_$corner
+
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) ne ""} {
+  set hold_margin $::env(HOLD_MARGIN_[string toupper $corner])
+  source $::env(ECO_HOLD)
+  stage_summary $::env(STAGE_DIR)/timing_$corner.txt eco_$corner
+  report_design_area
+  write_db $::env(STAGE_DIR)/nqs.odb
+  write_def $::env(STAGE_DIR)/nqs.def
+}
