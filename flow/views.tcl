@@ -1,10 +1,10 @@
-# Hand-off views of nqs: abstract and netlists, or one corner's parasitics and timing model
+# Hand-off views of nqs: abstract and netlists, one corner's parasitics and timing model, or one mode's constraints
 
 set_thread_count $::env(THREADS)
 
 set views_dir $::env(VIEWS_DIR)
-set work_dir $views_dir/work
-file mkdir $work_dir
+set work_dir $::env(VIEWS_WORK)
+file mkdir $views_dir $work_dir
 
 # Only one corner's libraries are read. With a second corner in the session
 # the fast model takes the slow corner's clock-to-output delays.
@@ -33,19 +33,33 @@ if {$::env(VIEWS) eq "abstract"} {
   exit
 }
 
+source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/checks.tcl
+set ::clock_tree_built 1
+
+if {$::env(VIEWS) eq "shift"} {
+  # Shift-mode constraints, written back with the port budgets resolved
+  read_sdc_checked $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc $views_dir/nqs_shift.sdc
+  puts "views: wrote $views_dir/nqs_shift.sdc"
+  exit
+}
+
 set corner $::env(VIEWS)
 
 # Constraints without the input drivers
 # write_timing_model would count a driving cell into every arc from an
-# input, so the set_driving_cell lines of the SDC are dropped for the views.
+# input, so the set_driving_cell lines of the SDC are dropped for the model
+# and put back before the constraints are written out.
 set source [open $::env(FUNC_SDC)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set kept {}
-set dropped 0
+set drivers {}
 foreach line [split $text "\n"] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
-    incr dropped
+    lappend drivers $line
   } else {
     lappend kept $line
   }
@@ -54,11 +68,8 @@ set views_sdc $work_dir/func_$corner.sdc
 set sdc [open $views_sdc w]
 puts $sdc [join $kept "\n"]
 close $sdc
-puts "views: $dropped set_driving_cell lines dropped from $::env(FUNC_SDC)"
+puts "views: [llength $drivers] set_driving_cell lines dropped from $::env(FUNC_SDC)"
 
-source $::env(FLOW_DIR)/rc.tcl
-source $::env(FLOW_DIR)/checks.tcl
-set ::clock_tree_built 1
 read_sdc_checked $views_sdc
 set_propagated_clock [all_clocks]
 
@@ -81,6 +92,12 @@ if {$::env(VIEWS_PARASITICS) eq "extract"} {
 # Timing model
 set lib $views_dir/nqs_$corner.lib
 write_timing_model -library_name nqs_$corner -cell_name nqs $lib
+
+# Functional constraints, whole again
+foreach line $drivers {
+  uplevel #0 $line
+}
+write_sdc $work_dir/nqs_func_$corner.sdc
 
 # The model must have every signal port of the block as a pin
 read_liberty $lib

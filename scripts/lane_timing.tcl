@@ -1,16 +1,40 @@
 # Lane timing at one corner: every transmit pin against its forwarded clock
-# edges, the receive capture slack on both edges, and the east pin order.
+# edges, the receive capture slack and lane clock on both edges, and the east
+# pin order.
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
+  # The extraction stays in the database, where the timer does not see it,
+  # until it is written out and read back.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(CHECK_RCX)
+  set spef_file [file rootname $::env(CHECK_REPORT)].spef
+  write_spef $spef_file
+  read_spef $spef_file
+  set parasitics "extracted from the routed wires"
 set half_bit 555.5
 set window 420.0
+set skew_budget [expr {$half_bit - $window}]
+set insertion_limit 350.0
+set skew_limit 80.0
 set misses 0
+set unreadable {}
 set lines {}
 
 # Path ends give their times in seconds
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
+}
+
+# A figure that is not a finite number, or lies beyond 100 ns, is counted
+# and reported instead of being used.
+proc figure {value what} {
+  if {![string is double -strict $value] || [string match -nocase *inf* $value]
+      || [string match -nocase *nan* $value] || abs($value) > 1e5} {
+    lappend ::unreadable "$what ($value)"
+    return 0.0
+  }
+  return $value
 }
 
 lappend lines "lane timing at $corner"
@@ -43,14 +67,16 @@ foreach lane {0 1} {
       exit 1
     }
     set clock_edge [$path target_clk_edge]
-    set period [ps [[$clock_edge clock] period]]
-    set required [ps [$path data_required_time]]
-    set margin [ps [$path margin]]
-    set edge_arrival [expr {[ps [$clock_edge time]] + [ps [$path target_clk_delay]]}]
+    set period [figure [ps [[$clock_edge clock] period]] "tx$lane period"]
+    set required [figure [ps [$path data_required_time]] "tx$lane $delay required time"]
+    set margin [figure [ps [$path margin]] "tx$lane $delay margin"]
+    set edge_arrival [expr {[ps [$clock_edge time]] + [figure [ps [$path target_clk_delay]] "tx$lane clock delay"]}]
     set estimate [expr {$delay eq "max" ? $required + $margin : $required - $margin}]
-    set edge_arrival [expr {$edge_arrival + $period * round(($estimate - $edge_arrival) / $period)}]
-    set data_arrival [ps [$path data_arrival_time]]
-    set slack [ps [$path slack]]
+    if {$period > 0} {
+      set edge_arrival [expr {$edge_arrival + $period * round(($estimate - $edge_arrival) / $period)}]
+    }
+    set data_arrival [figure [ps [$path data_arrival_time]] "tx$lane $delay arrival"]
+    set slack [figure [ps [$path slack]] "tx$lane $delay slack"]
     if {$delay eq "max"} {
       set uncertainty($lane,max) [expr {$edge_arrival - $data_arrival - $margin - $slack}]
     } else {
@@ -61,14 +87,20 @@ foreach lane {0 1} {
 sta::set_crpr_enabled 1
 
 lappend lines ""
-lappend lines "Transmit: valid at least $window ps before and after each forwarded edge, SDC slack at least 0 (ps)"
-lappend lines [format "Clock uncertainty in the slack: setup %.1f and %.1f ps, hold %.1f and %.1f ps (tx0, tx1)" \
+lappend lines "Transmit: each of the 66 data and frame pins of a lane valid $window ps before and after every forwarded edge (ps)"
+lappend lines "  latest     the pin whose bit starts last, and when it starts against the edge (ideal -$half_bit)"
+lappend lines "  earliest   the pin whose next bit starts first, and when it starts against the edge (ideal +$half_bit)"
+lappend lines "  skew       latest and earliest start against the ideal place, budget +-$skew_budget"
+lappend lines "  window     slack against $window ps before and after the edge"
+lappend lines "  SDC        setup and hold slack of the output delays, with the clock uncertainty"
+lappend lines [format "  clock uncertainty in the SDC slack: setup %.1f and %.1f, hold %.1f and %.1f (tx0, tx1)" \
   $uncertainty(0,max) $uncertainty(1,max) $uncertainty(0,min) $uncertainty(1,min)]
-lappend lines [format "%-5s %-5s %-14s %7s %-14s %7s %16s %7s %7s  %s" \
-  lane edge "latest pin" before "earliest pin" after "skew early/late" setup hold result]
+lappend lines [format "%-5s %-5s %-14s %7s  %-14s %7s  %15s  %15s  %15s  %s" \
+  lane edge latest at earliest at "skew late/early" "window bef/aft" "SDC setup/hold" result]
 
 foreach lane {0 1} {
   set ports [get_ports "tx${lane}_data* tx${lane}_frame*"]
+  set port_names [lsort [lmap port $ports {get_full_name $port}]]
   foreach edge {rise fall} {
     set before($edge) {}
     set after($edge) {}
@@ -83,8 +115,9 @@ foreach lane {0 1} {
       }
       set edge [expr {[$clock_edge transition] eq "^" ? "rise" : "fall"}]
       set pin [get_full_name [get_property $path endpoint]]
-      set slack [ps [$path slack]]
-      set window_side [expr {$slack + [ps [$path margin]] + $uncertainty($lane,$delay)}]
+      set slack [figure [ps [$path slack]] "$pin $delay slack"]
+      set margin [figure [ps [$path margin]] "$pin $delay margin"]
+      set window_side [expr {$slack + $margin + $uncertainty($lane,$delay)}]
       if {$delay eq "max"} {
         lappend before($edge) [list $window_side $pin]
         lappend setup($edge) $slack
@@ -98,11 +131,17 @@ foreach lane {0 1} {
   foreach edge {rise fall} {
     # Every pin is paired with both forwarded edges, and the nearest pairing
     # is the one that binds, so the smallest value of each pin counts.
-    set timed_before [llength [lsort -unique [lmap item $before($edge) {lindex $item 1}]]]
-    set timed_after [llength [lsort -unique [lmap item $after($edge) {lindex $item 1}]]]
-    if {$timed_before != [llength $ports] || $timed_after != [llength $ports]} {
-      lappend lines [format "%-5s %-5s only %d and %d of %d pins are timed against this edge" \
-        tx$lane $edge $timed_before $timed_after [llength $ports]]
+    set timed_before [lsort -unique [lmap item $before($edge) {lindex $item 1}]]
+    set timed_after [lsort -unique [lmap item $after($edge) {lindex $item 1}]]
+    if {$timed_before ne $port_names || $timed_after ne $port_names} {
+      set untimed {}
+      foreach name $port_names {
+        if {$name ni $timed_before || $name ni $timed_after} {
+          lappend untimed $name
+        }
+      }
+      lappend lines [format "%-5s %-5s MISS, %d of %d pins timed against this edge, untimed: %s" \
+        tx$lane $edge [expr {[llength $port_names] - [llength $untimed]}] [llength $port_names] [join $untimed " "]]
       incr misses
       continue
     }
@@ -110,30 +149,41 @@ foreach lane {0 1} {
     lassign [lindex [lsort -real -index 0 $after($edge)] 0] valid_after earliest_pin
     set worst_setup [tcl::mathfunc::min {*}$setup($edge)]
     set worst_hold [tcl::mathfunc::min {*}$hold($edge)]
-    set skew [format "%+.1f/%+.1f" [expr {$valid_after - $half_bit}] [expr {$half_bit - $valid_before}]]
-    set ok [expr {$valid_before >= $window && $valid_after >= $window && $worst_setup >= 0 && $worst_hold >= 0}]
+    set late [expr {$half_bit - $valid_before}]
+    set early [expr {$valid_after - $half_bit}]
+    set ok [expr {$valid_before >= $window && $valid_after >= $window && abs($late) <= $skew_budget
+                  && abs($early) <= $skew_budget && $worst_setup >= 0 && $worst_hold >= 0}]
     if {!$ok} {
       incr misses
     }
-    lappend lines [format "%-5s %-5s %-14s %7.1f %-14s %7.1f %16s %7.1f %7.1f  %s" tx$lane $edge \
-      $latest_pin $valid_before $earliest_pin $valid_after $skew $worst_setup $worst_hold [expr {$ok ? "ok" : "MISS"}]]
+    lappend lines [format "%-5s %-5s %-14s %7.1f  %-14s %+7.1f  %+7.1f/%+7.1f  %7.1f/%7.1f  %7.1f/%7.1f  %s" \
+      tx$lane $edge $latest_pin [expr {-$valid_before}] $earliest_pin $valid_after $late $early \
+      [expr {$valid_before - $window}] [expr {$valid_after - $window}] $worst_setup $worst_hold \
+      [expr {$ok ? "ok" : "MISS"}]]
   }
 }
 
 # Receive lanes
 # Rising-edge registers take the first bit-time, falling-edge registers the
 # second. Both are timed from the pins against the lane clock. Bits that the
-# block never reads (DW1 and the zero fields of a completion) have no register.
+# block never reads (DW1 and the zero fields of a completion) have no load,
+# and every pin with a load must start a timed capture path.
 lappend lines ""
 lappend lines "Receive: capture slack from the pins on each edge of the lane clock, at least 0 (ps)"
 lappend lines [format "%-5s %-5s %6s %7s %-36s %7s %-36s %s" lane edge regs setup "worst setup register" hold "worst hold register" result]
+set clock_lines {}
 foreach lane {0 1} {
   set ports [get_ports "rx${lane}_data* rx${lane}_frame*"]
+  set clock [get_clocks rx${lane}_clk]
+  set waveform [$clock waveform]
+  set edge_time(rise) [ps [lindex $waveform 0]]
+  set edge_time(fall) [ps [lindex $waveform 1]]
   foreach edge {rise fall} {
     set worst(max,$edge) {}
     set worst(min,$edge) {}
     set flops($edge) {}
   }
+  set started {}
   foreach delay {max min} {
     foreach path [find_timing_paths -from $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 4] {
       set clock_edge [$path target_clk_edge]
@@ -141,15 +191,39 @@ foreach lane {0 1} {
         continue
       }
       set edge [expr {[$clock_edge transition] eq "^" ? "rise" : "fall"}]
-      set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-      lappend worst($delay,$edge) [list [ps [$path slack]] $register]
+      set register [get_cells -of_objects [get_property $path endpoint]]
+      set name [get_full_name $register]
+      lappend worst($delay,$edge) [list [figure [ps [$path slack]] "$name $delay slack"] $name]
       lappend flops($edge) $register
+      lappend started [get_full_name [get_property $path startpoint]]
     }
   }
+  set started [lsort -unique $started]
+
+  set unread {}
+  set untimed {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      lappend ::unreadable "net of $name"
+    } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      lappend unread $name
+    } elseif {$name ni $started} {
+      lappend untimed $name
+    }
+  }
+  if {[llength $untimed] > 0} {
+    lappend lines [format "%-5s MISS, %d pins have a load but no timed capture path: %s" rx$lane \
+      [llength $untimed] [join $untimed " "]]
+    incr misses
+  }
+
   foreach edge {rise fall} {
-    set count [llength [lsort -unique $flops($edge)]]
+    set registers [lsort -unique $flops($edge)]
+    set count [llength $registers]
     if {$count == 0} {
-      lappend lines [format "%-5s %-5s no register captures the lane's pins on this edge" rx$lane $edge]
+      lappend lines [format "%-5s %-5s MISS, no register captures the lane's pins on this edge" rx$lane $edge]
       incr misses
       continue
     }
@@ -161,8 +235,34 @@ foreach lane {0 1} {
     }
     lappend lines [format "%-5s %-5s %6d %7.1f %-36s %7.1f %-36s %s" rx$lane $edge $count \
       $setup_slack $setup_register $hold_slack $hold_register [expr {$ok ? "ok" : "MISS"}]]
+
+    # Insertion is the late arrival of the capturing edge at each register's
+    # clock pin, from the lane clock port, and skew is their spread.
+    set arrivals {}
+    foreach register $registers {
+      set clock_pin [get_pins -of_objects $register -filter "is_register_clock"]
+      set name [get_full_name $clock_pin]
+      set arrival [figure [get_property $clock_pin arrival_max_$edge] "$name arrival"]
+      lappend arrivals [list [expr {$arrival - $edge_time($edge)}] $name]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] earliest
+    lassign [lindex $arrivals end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    set ok [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
+    if {!$ok} {
+      incr misses
+    }
+    lappend clock_lines [format "%-7s %-5s %6d %9.1f %9.1f %7.1f  %-40s %s" rx${lane}_clk $edge $count \
+      $earliest $latest $skew $latest_pin [expr {$ok ? "ok" : "MISS"}]]
   }
+  lappend lines [format "%-5s %d pins without a load (never read): %s" rx$lane [llength $unread] \
+    [expr {[llength $unread] ? [join $unread " "] : "none"}]]
 }
+lappend lines ""
+lappend lines "Receive lane clocks at the capture registers: insertion at most $insertion_limit ps, skew at most $skew_limit ps"
+lappend lines [format "%-7s %-5s %6s %9s %9s %7s  %-40s %s" clock edge regs earliest latest skew "latest clock pin" result]
+lappend lines {*}$clock_lines
 
 # East pins, north to south
 set block [ord::get_db_block]
@@ -240,6 +340,12 @@ if {[info exists ::env(LANE_PINS_DOC)] && $::env(LANE_PINS_DOC) ne ""} {
   }
   close $doc
   lappend lines "Pin order written to $::env(LANE_PINS_DOC)"
+}
+
+if {[llength $unreadable] > 0} {
+  lappend lines ""
+  lappend lines "MISS, [llength $unreadable] figures could not be read, such as [lindex $unreadable 0]"
+  incr misses
 }
 
 lappend lines ""

@@ -62,9 +62,27 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set parasitics "extracted, [file tail $::env(CHECK_SPEF)]"
 } elseif {[info exists ::env(CHECK_RCX)] && $::env(CHECK_RCX) ne ""} {
   # A routed stage is extracted with the platform's rules
+  # The extraction stays in the database, where the timer does not see it,
+  # until it is written out and read back.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(CHECK_RCX)
+  set spef_file [file rootname $::env(CHECK_REPORT)].spef
+  write_spef $spef_file
+  read_spef $spef_file
   set parasitics "extracted from the routed wires"
+
+  # Nets with one pin or none are the only ones left without parasitics
+  with_output_to_variable annotation {
+    report_parasitic_annotation
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "load_layout: the parasitic annotation report could not be read"
+    exit 1
+  }
+  if {$unannotated > $::env(CHECK_UNANNOTATED_LIMIT)} {
+    puts "load_layout: $unannotated drivers have no parasitics after reading $spef_file"
+    exit 1
+  }
 } else {
   source [file join [file dirname [info script]] .. flow rc.tcl]
   set parasitics "estimated from placement"

@@ -18,12 +18,19 @@ if ! command -v openroad > /dev/null; then
   exit 1
 fi
 
+# CHECK_SPEF_SS and CHECK_SPEF_FF give each corner parasitics of its own
+export CHECK_UNANNOTATED_LIMIT=${CHECK_UNANNOTATED_LIMIT:-200}
 status=0
-for corner in SS FF; do
+for corner in ${CHECK_CORNERS:-SS FF}; do
   libs=LIBS_$corner
+  spef=CHECK_SPEF_$corner
   report=$out/$corner.txt
   rm -f "$report"
-  CHECK_CORNER=$corner CHECK_LIBS="${!libs}" CHECK_REPORT=$report \
+  if [ -z "${!libs:-}" ]; then
+    echo "$name: no corner $corner"
+    exit 1
+  fi
+  CHECK_CORNER=$corner CHECK_LIBS="${!libs}" CHECK_REPORT=$report CHECK_SPEF="${!spef:-${CHECK_SPEF:-}}" \
     timeout "${CHECK_TIMEOUT:-1800}" openroad -no_init -exit -threads 4 "$check" > "$out/$corner.log" 2>&1
   result=$?
   if [ -s "$report" ]; then
