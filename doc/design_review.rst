@@ -46,9 +46,8 @@ transmit pins met.
      - Murphi cycle model of the context pipeline (make model), bench run
        exhaust (two completion bursts over 64 cycles, the first with buffer
        hits and dispatch going on, the second with at most 16 dispatches)
-     - exhaust passing in sign-off run r13's bench check. No run of the
-       Murphi model is recorded, and the credit-loop assertion is not
-       written.
+     - exhaust passing in sign-off run r13's bench check, and the context
+       model passing in run r16. The credit-loop assertion is not written.
    * - R3
      - Drive 5 reports head 10 on rx0 and head 11 on rx1, and the merge
        delivers 11 first. Taking 10 as an advance grants 63 false credits.
@@ -58,8 +57,8 @@ transmit pins met.
        counts, see S1).
      - Murphi message model, bench run stale_head (an older head arriving
        on the other lane with the queue full lets no command through)
-     - stale_head passing in sign-off run r13's bench check. No run of the
-       Murphi model is recorded.
+     - stale_head passing in sign-off run r13's bench check, and the message
+       model passing in its three cuts in run r16.
    * - R4
      - A single saturated run cannot show a completion interval below the
        dispatch interval, and a command queued behind another first leaves
@@ -93,8 +92,8 @@ transmit pins met.
      - Murphi message model, bench runs core_reset and rx_reset (every
        command completes exactly once, and a repeated or unknown completion
        fails the run)
-     - Both runs passing in sign-off run r13's bench check. No run of the
-       Murphi model is recorded.
+     - Both runs passing in sign-off run r13's bench check, and the message
+       model with one and two resets passing in run r16.
    * - R7
      - te0_cpl_ready held low for 10 us fills the common completion path, and
        ports 1 to 3 lose their completions and then their dispatches.
@@ -252,8 +251,6 @@ transmit pins met.
 What is not covered yet
 =======================
 
-* No run of the Murphi models is recorded, so R2, R3 and R6 rest on the bench
-  alone. ``make model`` with its result written here would close that.
 * The credit-loop assertion of R2 and R4 (6 cycles from a credit to the bank
   read while the write buffer holds fewer than 12 entries) is in neither the
   testbench nor the RTL.
