@@ -80,11 +80,7 @@ foreach clock {core_clk rx0_clk rx1_clk} {
   foreach pin $clock_sinks($clock) {
     lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
   }
-  set arrivals [lsort -real -index 0 $arrivals]
-  lassign [lindex $arrivals 0] earliest
-  lassign [lindex $arrivals end] latest latest_pin
-  set skew [expr {$latest - $earliest}]
-  set ok [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
+  lassign [arrival_spread $arrivals $insertion_limit $skew_limit] earliest latest latest_pin skew ok
   if {!$ok} {
     incr misses
   }

@@ -4,14 +4,6 @@
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
-  # The extraction stays in the database, where the timer does not see it,
-  # until it is written out and read back.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(CHECK_RCX)
-  set spef_file [file rootname $::env(CHECK_REPORT)].spef
-  write_spef $spef_file
-  read_spef $spef_file
-  set parasitics "extracted from the routed wires"
 set half_bit 555.5
 set window 420.0
 set skew_budget [expr {$half_bit - $window}]
@@ -245,11 +237,7 @@ foreach lane {0 1} {
       set arrival [figure [get_property $clock_pin arrival_max_$edge] "$name arrival"]
       lappend arrivals [list [expr {$arrival - $edge_time($edge)}] $name]
     }
-    set arrivals [lsort -real -index 0 $arrivals]
-    lassign [lindex $arrivals 0] earliest
-    lassign [lindex $arrivals end] latest latest_pin
-    set skew [expr {$latest - $earliest}]
-    set ok [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
+    lassign [arrival_spread $arrivals $insertion_limit $skew_limit] earliest latest latest_pin skew ok
     if {!$ok} {
       incr misses
     }

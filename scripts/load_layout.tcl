@@ -92,3 +92,14 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   }
   estimate_parasitics -placement
 }
+
+# Earliest and latest of a list of {arrival pin}, with the latest pin, the
+# spread and whether both meet the insertion and skew limits
+proc arrival_spread {arrivals insertion_limit skew_limit} {
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest
+  lassign [lindex $arrivals end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  set ok [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
+  return [list $earliest $latest $latest_pin $skew $ok]
+}
