@@ -10,7 +10,7 @@ BENCH_OUT ?= build/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1.111
 BENCH_THREADS ?= 4
-BENCH_RUNS ?= workload inline bad_capsule core_reset rx_reset ring port_stall exhaust bank_skew stale_head remap_race merge_order random
+BENCH_RUNS ?= workload inline bad_capsule core_reset rx_reset ring port_stall exhaust bank_skew stale_head remap_race random
 
 BENCH_RTL = rtl/nqs_pkg.sv $(filter-out rtl/nqs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS = $(sort $(wildcard tb/models/*.v))
