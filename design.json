@@ -65,7 +65,6 @@
       "+test=bank_skew",
       "+test=stale_head",
       "+test=remap_race",
-      "+test=merge_order",
       "+test=random +seed=1"
     ]
   },
