@@ -377,9 +377,11 @@ run repeats exactly only at the same count, and each saves its database.
 * ``make eco`` repairs on extracted parasitics with both corners loaded: it
   evens out the routed trees, then repairs timing, slew and capacitance, and
   each round is routed, extracted again and undone if it loses.
-* ``make eco-ff`` and ``make eco-ss`` repair hold in both modes with one
-  corner loaded at a time, FF first, and setup at SS, each round routed and
-  extracted again.
+* ``make eco-ss`` and ``make eco-ff`` repair setup and hold in both modes at
+  SS and then hold at FF, with one corner loaded at a time, each round routed
+  and extracted again.
+* ``make aim`` gives each transmit lane delay cells in front of its
+  forwarded-clock registers where the routed pins need the edge later.
 * ``make final`` places the fillers and writes the final DEF, the netlist and
   the GDS; ``make views`` writes the hand-off views.
 
@@ -405,11 +407,11 @@ channel of u_bank1 where the hold buffers of its pins sit.
 ECO and hold margin
 -------------------
 
-With both corners loaded in one session, a generated clock's latency mixes
-the corners, so the ECO stage's last step repairs hold one corner at a time
-(``flow/eco_corner.tcl``), in both modes, FF first and then SS, where setup
-is repaired as well. The delay cells after the forwarded-clock registers are
-released for this step, since the clock tree stage sized them on estimates.
+Sign-off times one corner at a time, so after the two-corner ECO the flow
+repairs one corner at a time as well (``flow/eco_corner.tcl``), in both
+modes: setup and hold at SS, then hold at FF. The delay cells after the
+forwarded-clock registers are released for this step, since the clock tree
+stage sized them on estimates.
 
 The hold margin of these sessions (``HOLD_MARGIN_FF`` and ``HOLD_MARGIN_SS``,
 8 ps) comes from the gap between the flow's figure and sign-off's, measured
@@ -426,6 +428,21 @@ constraints, because the port budgets count from the mean clock arrival of
 the mode's own registers (see the constraints document). Run r13 took about
 35 minutes from the placed design to GDS on four threads, and a whole sign-off
 run about 90 minutes.
+
+Forwarded-clock aim
+-------------------
+
+The clock tree stage aims each lane's forwarded-clock registers on
+placement estimates, and the repairs after it move the core tree that both
+transmit clocks hang from. In run r15 both lanes came out with the edge
+too early: setup at the pins -7.5 ps at SS with 10.8 ps and 25.7 ps of hold.
+So after the last repair ``flow/lane_aim.tcl`` reads each lane's worst setup
+and hold at its pins at SS and adds delay cells (BUFx2, about 15 ps each,
+``LANE_AIM_STEP``) in front of the two forwarded-clock registers until the
+two slacks differ by no more than one cell. The router reads the transmit
+pins 13 to 15 ps worse than sign-off on setup and hold alike (runs r14 and
+r15), so their difference still holds there. The new cells are placed and
+routed, and nothing else is changed after them.
 
 What is not checked yet
 =======================

@@ -8,11 +8,12 @@ ROUTE_DIR := $(BUILD)/route
 ECO_DIR   := $(BUILD)/eco
 ECO_FF_DIR := $(BUILD)/eco_ff
 ECO_SS_DIR := $(BUILD)/eco_ss
+AIM_DIR    := $(BUILD)/aim
 FINAL_DIR := $(BUILD)/final
 
 export LIBS_FF LIBS_TT MACRO_LIBS THREADS
 
-.PHONY: cts grt route eco eco-ff eco-ss final
+.PHONY: cts grt route eco eco-ff eco-ss aim final
 
 # A stage's settings, passed to its script by name
 settings_env = $(foreach name,$(1),$(name)="$($(name))")
@@ -75,41 +76,54 @@ $(ECO_DIR)/nqs.odb: $(ECO_DIR)/inputs.sha
 
 eco: $(ECO_DIR)/nqs.odb
 
-# Hold at FF, then hold and setup at SS, each corner in a session of its own
+# Setup and hold at SS, then hold at FF, each corner in a session of its own
 CORNER_ECO_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN_FF HOLD_MARGIN_SS PLACE_DONT_USE PLACE_DONT_TOUCH \
   RCX_RULES
 
-$(ECO_FF_DIR)/inputs.sha: $(ECO_DIR)/nqs.odb FORCE
-	$(call stamp,$(ECO_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_FF) $(RCX_RULES) flow/eco_corner.tcl flow/scenes.tcl \
+$(ECO_SS_DIR)/inputs.sha: $(ECO_DIR)/nqs.odb FORCE
+	$(call stamp,$(ECO_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(RCX_RULES) flow/eco_corner.tcl flow/scenes.tcl \
 	  flow/stage_report.tcl flow/rc.tcl $(ECO_HOLD),$(CORNER_ECO_SETTINGS))
 
-$(ECO_SS_DIR)/inputs.sha: $(ECO_FF_DIR)/nqs.odb FORCE
-	$(call stamp,$(ECO_FF_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(RCX_RULES) flow/eco_corner.tcl flow/scenes.tcl \
+$(ECO_FF_DIR)/inputs.sha: $(ECO_SS_DIR)/nqs.odb FORCE
+	$(call stamp,$(ECO_SS_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_FF) $(RCX_RULES) flow/eco_corner.tcl flow/scenes.tcl \
 	  flow/stage_report.tcl flow/rc.tcl $(ECO_HOLD),$(CORNER_ECO_SETTINGS))
 
 corner_eco_run = $(call run_logged,CORNER=$(1) ECO_ODB=$(2) STAGE_DIR=$(3) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   ECO_HOLD=$(ECO_HOLD) $(call settings_env,$(CORNER_ECO_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) \
   flow/eco_corner.tcl,$(3)/eco.log)
 
-$(ECO_FF_DIR)/nqs.odb: $(ECO_FF_DIR)/inputs.sha
-	$(call corner_eco_run,ff,$(ECO_DIR)/nqs.odb,$(ECO_FF_DIR))
-	@grep -E '^(func|shift)_ff hold_wns' $(ECO_FF_DIR)/timing_ff.txt
-
 $(ECO_SS_DIR)/nqs.odb: $(ECO_SS_DIR)/inputs.sha
-	$(call corner_eco_run,ss,$(ECO_FF_DIR)/nqs.odb,$(ECO_SS_DIR))
+	$(call corner_eco_run,ss,$(ECO_DIR)/nqs.odb,$(ECO_SS_DIR))
 	@grep -E '^(func|shift)_ss (setup|hold)_wns' $(ECO_SS_DIR)/timing_ss.txt
+
+$(ECO_FF_DIR)/nqs.odb: $(ECO_FF_DIR)/inputs.sha
+	$(call corner_eco_run,ff,$(ECO_SS_DIR)/nqs.odb,$(ECO_FF_DIR))
+	@grep -E '^(func|shift)_ff hold_wns' $(ECO_FF_DIR)/timing_ff.txt
 
 eco-ff: $(ECO_FF_DIR)/nqs.odb
 eco-ss: $(ECO_SS_DIR)/nqs.odb
 
+# Forwarded-clock aim after the last repair
+AIM_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS RCX_RULES LANE_AIM_STEP TX_CLOCK_DELAY_CELL
+
+$(AIM_DIR)/inputs.sha: $(ECO_FF_DIR)/nqs.odb FORCE
+	$(call stamp,$(ECO_FF_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) $(RCX_RULES) flow/lane_aim.tcl flow/rc.tcl,$(AIM_SETTINGS))
+
+$(AIM_DIR)/nqs.odb: $(AIM_DIR)/inputs.sha
+	$(call run_logged,AIM_ODB=$(ECO_FF_DIR)/nqs.odb STAGE_DIR=$(AIM_DIR) FUNC_SDC=$(FUNC_SDC) \
+	  $(call settings_env,$(AIM_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/lane_aim.tcl,$(AIM_DIR)/aim.log)
+	@cat $(AIM_DIR)/aim.txt
+
+aim: $(AIM_DIR)/nqs.odb
+
 # Fillers and the final database
 FINAL_SETTINGS := FILL_CELLS TAP_CELL
 
-$(FINAL_DIR)/inputs.sha: $(ECO_SS_DIR)/nqs.odb FORCE
-	$(call stamp,$(ECO_SS_DIR)/nqs.odb flow/final.tcl,$(FINAL_SETTINGS))
+$(FINAL_DIR)/inputs.sha: $(AIM_DIR)/nqs.odb FORCE
+	$(call stamp,$(AIM_DIR)/nqs.odb flow/final.tcl,$(FINAL_SETTINGS))
 
 $(FINAL_DIR)/nqs.odb: $(FINAL_DIR)/inputs.sha
-	$(call run_logged,ECO_ODB=$(ECO_SS_DIR)/nqs.odb STAGE_DIR=$(FINAL_DIR) \
+	$(call run_logged,ECO_ODB=$(AIM_DIR)/nqs.odb STAGE_DIR=$(FINAL_DIR) \
 	  $(call settings_env,$(FINAL_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/final.tcl,$(FINAL_DIR)/final.log)
 
 $(FINAL_DIR)/nqs.def $(FINAL_DIR)/nqs.v: $(FINAL_DIR)/nqs.odb

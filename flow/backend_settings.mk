@@ -80,3 +80,6 @@ CLOCK_SKEW_LIMIT  := 70
 # Hold margins of the one-corner ECO sessions, in ps (flow document, section ECO)
 HOLD_MARGIN_FF := 8
 HOLD_MARGIN_SS := 8
+
+# Delay of one forwarded-clock delay cell at SS, for the lane aim of the ECO
+LANE_AIM_STEP := 15

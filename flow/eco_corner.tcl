@@ -1,11 +1,9 @@
-# ECO at one corner: hold in both modes, and setup at the slow corner, on the
-# extracted wires of the routed layout
+# ECO at one corner on the extracted wires of the routed layout: setup and
+# hold in both modes at SS, hold in both modes at FF
 
 set_thread_count $::env(THREADS)
 
-# One corner a session. With both loaded, a generated clock's latency mixes
-# the corners, and the forwarded clocks and the scan links after them read
-# up to 15 ps apart from sign-off.
+# One corner a session, as sign-off times them
 set corner $::env(CORNER)
 source $::env(FLOW_DIR)/scenes.tcl
 open_stage $::env(ECO_ODB) $corner

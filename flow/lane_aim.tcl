@@ -1,0 +1,102 @@
+# Forwarded-clock aim on the routed layout, after the last repair
+# The clock tree stage aims each lane's forwarded-clock registers on
+# placement estimates, and the repairs after it move the core tree that both
+# transmit clocks hang from. So once they are done, each lane gets delay
+# cells in front of its forwarded-clock registers while the hold slack of its
+# pins at SS exceeds their setup slack by more than one cell's delay. The
+# flow reads the transmit pins 13 to 15 ps worse than sign-off on setup and
+# on hold alike (run r15), so the difference between the two holds.
+
+set_thread_count $::env(THREADS)
+
+foreach lib $::env(LIBS_SS) {
+  read_liberty $lib
+}
+read_db $::env(AIM_ODB)
+source $::env(FLOW_DIR)/rc.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+proc extract_wires {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(STAGE_DIR)/$name.spef
+  read_spef $::env(STAGE_DIR)/$name.spef
+}
+
+proc clock_pin {inst} {
+  return [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
+}
+
+proc lane_slack {lane delay} {
+  set worst 1e6
+  foreach path [find_timing_paths -to [get_ports [list tx${lane}_data* tx${lane}_frame*]] -path_delay $delay \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  if {$worst == 1e6} {
+    error "lane_aim: no timed path to the pins of lane $lane"
+  }
+  return $worst
+}
+
+extract_wires before_aim
+set block [ord::get_db_block]
+set summary [open $::env(STAGE_DIR)/aim.txt w]
+set aimed 0
+foreach lane {0 1} {
+  set setup [lane_slack $lane max]
+  set hold [lane_slack $lane min]
+  set cells [expr {int(($hold - $setup) / (2.0 * $::env(LANE_AIM_STEP)) + 0.5)}]
+  puts $summary [format "lane %d setup %.1f ps hold %.1f ps at SS, %d delay cells" $lane $setup $hold $cells]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_tx$lane/clock_*_q*" $name] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 2} {
+    error "lane_aim: lane $lane has [llength $registers] forwarded-clock registers"
+  }
+
+  # A buffer takes the loads of one net, so the two registers share one
+  # only while they hang from one net
+  for {set added 0} {$added < $cells} {incr added} {
+    set groups [dict create]
+    foreach inst $registers {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+      $inst setDoNotTouch 0
+    }
+    dict for {net insts} $groups {
+      set loads [lmap inst $insts {clock_pin $inst}]
+      set buffer [insert_buffer -buffer_cell $::env(TX_CLOCK_DELAY_CELL) -load_pins $loads \
+        -buffer_name tx${lane}_clock_aim -net_name tx${lane}_clock_aim]
+      [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    }
+    foreach inst $registers {
+      $inst setDoNotTouch 1
+    }
+    incr aimed
+  }
+}
+
+# The new cells are placed and their nets routed; the rest keeps its wires
+if {$aimed > 0} {
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
+    -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]
+  extract_wires after_aim
+  foreach lane {0 1} {
+    puts $summary [format "lane %d setup %.1f ps hold %.1f ps at SS after the aim" $lane \
+      [lane_slack $lane max] [lane_slack $lane min]]
+  }
+}
+close $summary
+
+write_db $::env(STAGE_DIR)/nqs.odb
+write_def $::env(STAGE_DIR)/nqs.def
