@@ -80,8 +80,10 @@ proc build_held_tree {root_net stem} {
     set next {}
     set index 0
     foreach group [split_groups $items $fanout_limit] {
+      # A net named like an instance reads back from SPEF as that
+      # instance's pins, so the two names differ.
       set name ${stem}_tree_${level}_$index
-      set buffer [odb::dbInst_create $block $held_master $name]
+      set buffer [odb::dbInst_create $block $held_master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $net
       set x 0
