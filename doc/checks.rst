@@ -79,7 +79,13 @@ The two timing scripts run in openroad, once for SS and once for FF, each
 corner in a session of its own so that no generated clock mixes the
 latencies of two corners. They read the DEF in ``CHECK_DEF``, and the SPEF
 in ``CHECK_SPEF`` when it is set. On the final stage, which is routed, they
-extract the wires with the platform's rules (``CHECK_RCX``). Otherwise they
+extract the wires with the platform's rules (``CHECK_RCX``), write them as
+SPEF and read that back, because an extraction alone stays in the database
+and the timer does not see it. Until this was found (run r15) the figures of
+both scripts on routed layouts had no wires in them. A session now stops when
+more than 200 drivers are left without parasitics (``CHECK_UNANNOTATED_LIMIT``,
+against 81 on the final layout), and with the limit at 0 it
+was seen to stop. Otherwise they
 estimate the wires from placement, with clock wires on the layer in ``CHECK_CLOCK_LAYER`` (M5, as the
 clock tree stage estimates them). The simulations take the simulator command
 from ``SIM_CHECK`` in the tools make include, and add the top module, the
@@ -125,11 +131,11 @@ netlist.
 
 The script lists the east pins from north to south and compares them with
 the order in the NQS interface specification, section Pin order. In the SS
-session it also writes that list to ``doc/lane_pins.rst``, one table per
-lane, for the I/O die team. The current floorplan places each lane as
-data[0] to [31], frame[0], clock, frame[1], data[32] to [63], while the
-specification puts frame[0] first and frame[1] last. One of the two must
-change.
+session it also writes that list, one table per lane, for the I/O die team.
+``make lane-report`` runs it on the final layout at both corners, and fails
+on a missing path, an untimed pin or a figure it cannot read. It was seen to
+fail on a copy of the layout with the net of tx0_data[5] cut off
+(``make lane-report-test``).
 
 Clock check
 ===========

@@ -324,6 +324,15 @@ Rebuilding
      - the early sign-off on the placed DEF
    * - ``make picture``
      - ``doc/layout.png`` from the placed DEF
+   * - ``make final``
+     - every stage to the final layout and its GDS
+   * - ``make signoff``
+     - every stage to GDS, the bump map, the whole sign-off run (recorded in
+       ``runs/signoff.csv``) and the own checks; fails if any of them fails
+   * - ``make lane-report``
+     - the lane timing report of the final layout at SS and FF
+   * - ``make handoff``, ``make handoff-check``
+     - the hand-off folder and the integrator's check of its views
    * - ``make synth NUM_NS=24``
      - synthesis with another namespace count
    * - ``make clean``
@@ -425,9 +434,8 @@ changes them, and they are judged by the lane timing report and sign-off.
 
 Every timed stage defines a mode's scenes before it reads that mode's
 constraints, because the port budgets count from the mean clock arrival of
-the mode's own registers (see the constraints document). Run r13 took about
-35 minutes from the placed design to GDS on four threads, and a whole sign-off
-run about 90 minutes.
+the mode's own registers (see the constraints document). ``flow/scenes.tcl``
+holds that set-up for every stage from the clock tree on.
 
 Forwarded-clock aim
 -------------------
