@@ -144,12 +144,14 @@ transmit pins met.
      - serious
      - The forwarded clock uses the data pins' own DDR stage on tx_clk90,
        from a branch of the same depth, with 30 ps of branch skew and the
-       edge aimed 42 ps after the bit centre (30 ps before routing).
+       edge aimed 42 ps after the bit centre by the clock tree stage, then
+       aimed again on the routed wires after the last repair (run r17).
      - port budgets of the transmit pins in every sign-off run, lane timing
        report
-     - Lane timing report passed in run r12, with 22.5 ps of setup and
-       14.4 ps of hold at SS. On the same layout, run r13 met functional
-       setup and hold at SS and FF, transmit pins included.
+     - Sign-off's port budgets of the transmit pins passed in run r17, with
+       2.5 ps of setup and 8.9 ps of hold at SS, and the lane report passed
+       at SS on the same layout. The lane report figures of run r12 were
+       timed without wires and do not count (run r15).
    * - R12
      - Two toggles released by one reset start tx_clk90 270 degrees off. STA
        and the lane report pass, but every bit pair reaches the I/O die
@@ -244,9 +246,9 @@ transmit pins met.
        budget and modelled in the constraints.
      - lane timing report, port budgets of the transmit pins in each
        sign-off run
-     - Lane timing report, whose figures carry the 22 ps, passed in run r12.
-       On the same layout, run r13 met functional setup and hold at SS and
-       FF on the transmit pins.
+     - Sign-off's port budgets, whose constraints carry the 22 ps, passed on
+       the transmit pins at SS and FF in run r17, and the lane report, which
+       carries them too, passed at SS on the same layout.
 
 What is not covered yet
 =======================

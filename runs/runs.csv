@@ -12,3 +12,7 @@ r10-first-route-and-signoff,2026-12-22,8bb9c54,signoff,-130.1,-485.3,-17.0,358,0
 r11-eco-and-core-pin-net,2026-12-22,86e0ab2,final,-9.2,-699.4,-18.7,382,0,-
 r12-macro-clock-buffers-and-aim,2026-12-22,86e0ab2,final,4.5,0.0,-12.7,-,0,-
 r13-whole-signoff,2026-12-22,9935e5e,signoff,18.7,0.0,-4.2,-,0,27065
+r14-grid-and-one-corner-timing,2026-12-22,766ac55,ir,-,-,-,-,-,-
+r15-rebuild-grid-tree-routing,2026-12-22,2dd382d,signoff,-7.5,-760.1,6.1,30,-,-
+r16-protocol-models,2026-12-22,5327e26,model,-,-,-,-,-,-
+r17-lane-aim,2026-12-22,dd7b5af,signoff,2.5,0.0,6.1,30,-,27630
