@@ -41,6 +41,16 @@ there, which the drop analysis does not see) and only the IR check was run
 The worst point stayed in the same channel. The layout itself was then
 rebuilt with the new grid (run r15).
 
+The drop maps of VDD below are drawn by ``scripts/drop_map.py`` from the IR
+check's voltage file, one pixel a square micron, the worst cell pin in each,
+green at no drop and red at the limit of 3%. Before, the drop gathers in the
+channels between the macros of the north row and in the south band under
+them; after, no point reaches a third of the limit.
+
+.. image:: r14-drop-vdd-before.png
+
+.. image:: r14-drop-vdd-after.png
+
 .. list-table::
    :header-rows: 1
 
