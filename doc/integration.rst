@@ -334,9 +334,10 @@ every signal pin touches the edge planned for its group and that the
 obstructions cover M1 to M9. It then constrains the top ports with the
 clocks, budgets, input drivers, loads, uncertainties and derates of the
 block's functional constraints, times the lane pins from the model, and
-compares each lane, edge and check with the lane report. All 1,359 signal
-pins stood on their planned edges, and the Liberty agreed with the lane
-report as follows (Liberty less lane report, in ps):
+compares each lane, edge and check with the lane report. On the released
+layout (run r18) all 1,359 signal pins stood on their planned edges, and the
+Liberty agreed with the lane report as follows (Liberty less lane report, in
+ps):
 
 .. list-table::
    :header-rows: 1
@@ -345,21 +346,25 @@ report as follows (Liberty less lane report, in ps):
    * - Slack
      - SS
      - FF
-   * - transmit setup
-     - -15.0 to -9.9
-     - -12.7 to -8.4
-   * - transmit hold
-     - -16.4 to -9.6
-     - -11.8 to -7.1
+   * - transmit setup, rising / falling edge
+     - -10.9 to -6.9 / -25.7 to -24.4
+     - -9.0 to -8.9 / -18.2 to -16.4
+   * - transmit hold, rising / falling edge
+     - -13.0 to -9.3 / -24.5 to -24.4
+     - -9.2 to -8.2 / -16.3 to -16.2
    * - receive setup
-     - -6.6 to -5.6
+     - -6.6 to -5.7
      - -2.9 to -2.7
    * - receive hold
-     - +9.1 to +9.7
-     - +4.3 to +4.7
+     - +9.0 to +9.8
+     - +4.4 to +4.6
 
 The check allows 20 ps on the transmit lanes and 15 ps on the receive
-lanes. These differences have three causes:
+lanes, which were set on an earlier layout, and at SS the falling-edge
+transmit windows exceed it by up to 5.7 ps, so ``make handoff-check`` fails
+at SS on this layout. This is a known gap of the model, not of the block:
+sign-off and the lane report both pass the transmit pins there. These
+differences have three causes:
 
 * The model states every arc against core_clk. The transmit registers on
   the falling edge of tx_clk appear as arcs from the falling edge of
@@ -377,9 +382,11 @@ lanes. These differences have three causes:
   inside the block. The model hides that path, so the top can give it no
   reconvergence credit, which the block's own timing does (14.0 ps on the
   hold check of tx0_data[5] at SS). With the derates the Liberty therefore
-  reads the transmit slack 7 to 16 ps lower, and at SS it shows a hold miss
-  of -9.0 ps on tx0 where the block has +0.8 ps. The transmit window should
-  be judged by the lane report.
+  reads the transmit slack 7 to 26 ps lower, most on the falling edges,
+  whose shared path also carries the 22.2 ps of core_clk duty-cycle error
+  that the constraints put on every falling core_clk edge. At SS the model
+  shows misses of up to -11.5 ps on the transmit pins where the block has
+  at least +2.5 ps. The transmit window should be judged by the lane report.
 
 The receive differences stay under 10 ps. The model folds the data and
 clock paths behind each receive pin into one setup and one hold figure, and
@@ -425,9 +432,9 @@ centre and the feed points of the IR check, and ``make bumps`` writes it from
 the final layout.
 
 The IR limit of the specification is 3% on each rail, and the block's own
-static drop on the workload's activity is about 1% on either rail (VDD
-1.05%, VSS 0.97% in run r14, on the grid that the released layout uses), so
-the package and the board may use the remaining 2%. The activity is that of
+static drop on the workload's activity is 0.87% on either rail (VDD 6.11 mV,
+VSS 6.07 mV at 0.7 V, run r18), so the package and the board may use the
+remaining 2.1%. The activity is that of
 one workload run at typical supply, so the margin should not be spent on it.
 The macro currents rest on the assumed 4, 7 and 12 mW of the SRAMs, whose
 views are typical only, so the drop is an estimate.

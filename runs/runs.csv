@@ -16,3 +16,4 @@ r14-grid-and-one-corner-timing,2026-12-22,766ac55,ir,-,-,-,-,-,-
 r15-rebuild-grid-tree-routing,2026-12-22,2dd382d,signoff,-7.5,-760.1,6.1,30,-,-
 r16-protocol-models,2026-12-22,5327e26,model,-,-,-,-,-,-
 r17-lane-aim,2026-12-22,dd7b5af,signoff,2.5,0.0,6.1,30,-,27630
+r18-release-signoff,2026-12-23,d5fdebd,signoff,2.5,0.0,6.1,30,0,27413

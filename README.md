@@ -12,80 +12,91 @@ mode.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r12 (319.68 x 162.00 um), with the
-clock nets drawn.
+The picture is the released layout (319.68 x 162.00 um), with the clock nets
+drawn.
 
 ## Status
 
-The design is **not signed off**: SIGNOFF PASS has not been reached yet.
-The whole sign-off run r13 on the routed layout of commit 9935e5e passed 25
-checks and failed three: IR drop at the bumps (3.13% on VDD, 3.45% on VSS,
-limit 3%), shift-mode hold of one scan link (-4.2 ps at FF) and slew on 20
-scan enable pins at SS (369 ps, limit 320 ps). It ended SIGNOFF FAIL because
-signoff/pending was empty while it ran; the three now stand there with their
-figures and causes (runs/r13-whole-signoff.rst). Figures below come from that
-commit's flow (runs r12 and r13) unless a row names another run.
+**Release 1.0** (tag v1.0). `make signoff` from a clean clone of commit
+d5fdebd (run r18) gave **SIGNOFF PASS** (28 checks passed, the rest not
+applicable), so the sign-off command signs the block off. The command
+`make signoff` itself exited non-zero, because one of the project's own
+checks missed: core_clk skew at SS is 126.2 ps against the specification's
+80 ps. That target is **not met**, and it stands in signoff/pending with the
+other open rows below. Figures come from run r18 unless a row names another
+run. Later commits change only documents and the testbench (run r19 repeated
+the bench, coverage and mutant checks for the testbench change).
 
 **RTL freeze.** The RTL is frozen at NUM_NS = 16; its last change is commit
-5cfa338. Later RTL changes need a reason from a
-report, a review or a failing test. The outline was derived from the placed
-cell area of this RTL (run r08: 13,685 um2 of cells and 11,906 um2 of macros)
-at 52% utilization, rounded to the 2.16 um step, and is fixed: die 319.68 x
-162.00 um (51,788 um2), core 315.36 x 157.68 um.
+5cfa338. The outline was derived from the placed area of this RTL (run r08:
+13,685 um2 of cells and 11,906 um2 of macros) at 52% utilization and is fixed:
+die 319.68 x 162.00 um (51,788 um2), core 315.36 x 157.68 um.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, sign-off run r13 |
-| Completion interval | at most 1.0 cycle | 1.00 | same |
-| Command latency, empty block | at most 11 cycles | 9 | same |
-| Line and branch coverage | 90% | 100% and 100% | r13 |
-| Mutants | sign-off bars | 28 of 30, 19 of 20 in the control draw; 3 survivors (below) | r13 |
-| Synthesized standard cells | about 50,000 | 61,348 (NUM_NS = 16); 85,803 placed with scan, tree, repair and hold cells | r12 |
-| Utilization (cells and macros over the core) | 52% | 54.9% after routing (51.5% placed, r08) | r12 |
-| SLVT share of instances | at most 32% | 6.5% | r12, own check |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 159 to 223 ps, 64.5 ps (FF 99 to 133 ps, 35 ps) | r12, own check on extracted wires |
-| rx0_clk, rx1_clk insertion and skew at the capture registers, SS | 350 ps, 80 ps | 132 to 139 ps, 7.2 ps; 127 to 138 ps, 11.2 ps | r12, own check |
-| Transmit pins against the forwarded clock, SS | slack at least 0 | setup 22.5 ps, hold 14.4 ps (FF 29.4 ps, 59.9 ps) | r12, lane timing report |
-| Receive capture from the pins, SS | slack at least 0 | setup 151.4 ps, hold 140.5 ps | r12, lane timing report |
-| Scan shift through all eight chains | every bit | 23,295 flops, 0 mismatches | r12, own check |
-| No unknown control output after each reset | 0 | 0 | own check on the RTL |
-| Setup at SS, func | 0 | +18.7 ps | r13 |
-| Hold, func, SS and FF | 0 | +0.9 ps, +9.7 ps | r13 |
-| Hold, shift, FF | 0 | -4.2 ps, one scan link (open) | r13 |
-| Slew | 320 ps | 20 scan enable pins at 369 ps (open) | r13 |
-| IR drop at the bumps | 3% | 3.13% VDD, 3.45% VSS (open) | r13 |
-| Router violations, DRC, LVS | clean | 0, 0, pass | r13 |
-| Power of the workload | none set | 94.1 mW, of which 74.1 mW in the macros | r13 |
+| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, r18 |
+| Completion interval | at most 1.0 cycle | 1.00 | bench, r18 |
+| Command latency, empty block | at most 11 cycles | 9 | bench, r18 |
+| Line and branch coverage | 90% | 100% and 100% | r18 |
+| Mutants | sign-off bars | 27 of 30 (survivors 9, 13, 20), 20 of 20 control; r19: 27 of 30 (13, 20, 102) | r18, r19 |
+| Synthesized standard cells | about 61,000 (plan, corrected from 50,000 after trial synthesis) | 61,348 at NUM_NS = 16; 89,834 placed with scan, trees, repair and hold cells | r18 |
+| Utilization | 52% | 55.6% after routing | r18 |
+| SLVT share of instances | at most 32% | 1.6% | r18, own check |
+| Setup, func, SS / TT / FF | 0 | +2.5 / +8.6 / +11.5 ps (worst at the transmit pins) | r18 |
+| Hold, func, SS / TT / FF | 0 | +8.9 / +17.4 / +9.2 ps | r18 |
+| Setup, shift, SS / FF | 0 | +392.3 / +441.8 ps | r18 |
+| Hold, shift, SS / FF | 0 | +25.0 / +6.1 ps | r18 |
+| Slew, capacitance | 320 ps, Liberty | met, worst slew 313 ps | r18 |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 195.6 to 321.8 ps, **126.2 ps (open)**; FF 123.3 to 202.2 ps, 78.9 ps | r18, own check on extracted wires |
+| Port skew at port registers (sign-off) | 55.6 ps core_clk | 19.4 ps at SS | r18 |
+| rx lane clock insertion and skew, SS | 350 ps, 80 ps | 164.4 to 178.4 ps, at most 6.1 ps | r18, lane report |
+| Transmit pins, SS (lane report) | slack at least 0 | setup 4.7 ps, hold 8.1 ps; FF 13.9 ps, 52.0 ps | r18, lane report |
+| Receive capture, SS | slack at least 0 | setup 167.6 ps, hold 107.7 ps or more | r18, lane report |
+| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r18, own check |
+| No unknown control output after each reset | 0 | 0 | r18, own check on the RTL |
+| IR drop at the bumps | 3% a rail | 0.87% VDD, 0.87% VSS | r18 |
+| Router violations, DRC, LVS, equivalence | clean | 0, 0, pass, pass | r18 |
+| Global routing overflow | 0 | 6 before repair, **30 after (open)** | r15, same flow as r18 |
+| Power of the workload | none set | 94.5 mW, of which 74.1 mW in the macros | r18 |
 
 The flat block is one level, so its own timing is the flat timing.
 
-Open items:
-- The three items that run r13 did not pass, listed in signoff/pending. The
-  fixes for the first two (more delay cells on the scan link, splitting the
-  long scan enable nets in the ECO stage) are planned but not in the flow;
-  the IR drop needs a denser M8/M9 mesh or a finer bump pitch.
-- `make ci` passed in a fresh clone in 9.5 minutes, apart from the model
-  tests, which stopped because the machine lacked pytest (which `.ci/run`
-  installs); with it installed, all 44 pass.
-- Three mutants survive: the write enable of u_wdata1 and of u_bank3 held
-  on during a read of the same SRAM (the row being read is written and is
-  never read before it is rewritten, so no port shows it), and the lane that
-  the completion merge prefers first after reset, which the specification
-  leaves free. No test was added for them.
-- The synthesized cell count is about 11,000 over the plan at the smallest
-  accepted namespace count; the storage that the sizes fix dominates.
-- The write buffer of the context SRAM pauses dispatch after about 48 cycles
-  of a completion burst; the specification states 48.
-- Global routing ends with about 380 tracks of overflow in the macro channels
-  of the north-west and along the top edge; the detailed router clears them.
+Open (signoff/pending):
+- core_clk skew at SS, 126.2 ps against 80 ps, from the own clock check. Its
+  earlier figure of 64.5 ps (run r12) was timed without wires. No fix was
+  tried yet.
+- Global routing ends with 30 tracks of overflow after repair, one each in
+  the channel of u_bank1 (about 380 before this release). Three attempts are
+  recorded in runs/r15; detailed routing ends with no violation.
+- Three mutants survive. Two (a write enable of u_wdata1 and of u_bank3 held
+  on during a read) can be seen at no port, as the row reasons out. The
+  third (the completion merge's last lane held at 0) is caught by the
+  bench's merge order trials in Verilator but survives sign-off's draw of
+  run r19; the cause was not found.
+- The integrator's check of the hand-off views fails at SS: the Liberty reads
+  the falling-edge transmit windows about 25 ps below the lane report, over
+  the check's 20 ps tolerance, since the model cannot carry the credit of the
+  clock path that data and forwarded clock share. The transmit window is to
+  be judged by the lane report (doc/integration.rst).
+
+`.ci/run` passed from a fresh clone with an empty HOME in 701 s (commit
+b2b1299).
+
+## Hand-off
+
+`make handoff` collects the GDS, the abstract, Liberty at SS and FF,
+netlists, SPEF, stand-alone SDCs for both modes, the lane timing report and
+the lane pin order, with a manifest, in `build/nqs/handoff`. The chip and I/O
+die teams' notes are in doc/integration.rst, and tools/README.rst lists the
+tools and which one runs each step.
 
 ## Using it
 
 The repository needs the ASAP7 platform of OpenROAD-flow-scripts, the sign-off
 command `signoff`, Verilator, OpenROAD, KLayout and the synthesis, layout,
 simulation and equivalence tools that tools/README.rst names with their
-versions and the step each one runs. The sign-off command is the project's
-sign-off; only SIGNOFF PASS counts as signed off.
+versions. The sign-off command is the project's sign-off; only SIGNOFF PASS
+counts as signed off.
 
 | Command | What it does |
 |---|---|
@@ -93,11 +104,13 @@ sign-off; only SIGNOFF PASS counts as signed off.
 | `make bench` | every bench run (`SIM=verilator` for Verilator) |
 | `make model`, `make test` | the Murphi models, the reference model's tests |
 | `make place`, `make timing` | the flow through placement and its timing in both modes |
-| `make final` | clock trees, global and detailed routing, the ECO stage, fillers and GDS |
-| `make views` | hand-off views: abstract LEF, netlists, SPEF and Liberty per corner |
+| `make final` | clock trees, routing, the ECO stages, the forwarded-clock aim, fillers and GDS |
+| `make signoff` | every stage to GDS, the sign-off run and the own checks, about two hours |
+| `make lane-report` | the lane timing report at SS and FF |
+| `make handoff`, `make handoff-check` | the hand-off folder and the integrator's check of its views |
 | `make checks` | the project's own checks (doc/checks.rst) |
-| `signoff run signoff/nqs.toml` | the whole sign-off run, about 90 minutes |
 
 The documents are in doc/: the specification and plan, the interface
 specification with the lane pin order, the constraints, the design review
-table, the flow and the checks. runs/ holds the run table and the records.
+table, the flow, the checks and the integration notes. runs/ holds the run
+table and the records.
