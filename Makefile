@@ -213,7 +213,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff/bumps.toml
 	@failed=0; \
 	signoff run signoff/nqs.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(MAKE) --no-print-directory -k checks lane-report || failed=1; \
+	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck || failed=1; \
 	exit $$failed
 
 # Model

@@ -25,23 +25,23 @@ counted as a pass.
        Per receive lane, the capture slack on each edge. The east pin order.
      - valid at least 420 ps before and after every forwarded edge, slack
        at least 0, pin order as in the interface specification
-     - fails on the clock-tree stage (transmit setup and pin order)
+     - passes on the final layout of run r18 at SS and FF
    * - clock check
      - Insertion and skew of core_clk at every register and SRAM clock pin,
        and of rx0_clk and rx1_clk at their capture registers
      - insertion at most 350 ps, skew at most 80 ps, at SS and at FF
-     - fails on the placed stage (no tree) and on the clock-tree stage
-       (core_clk insertion and skew)
+     - fails on the final layout of run r18 at SS (core_clk skew 126.2 ps),
+       passes at FF
    * - design stats
      - Die and core size, cell and macro area, utilization, aspect ratio and
        the SLVT share of the standard cells
      - aspect 1.8 to 2.2, utilization 52 +- 8%, SLVT at most 32%
-     - passes on the placed and the clock-tree stages
+     - passes on the final layout of run r18
    * - scan shift
      - Every chain traced from scan_out back to scan_in, then a random
        pattern shifted through all eight chains in simulation
      - every scan flop on a chain, no mismatch at scan_out
-     - passes on the placed netlist
+     - passes on the final netlist of run r18
    * - reset check
      - Control outputs after each reset from an unknown start, on the RTL and
        on a netlist
