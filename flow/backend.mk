@@ -107,7 +107,8 @@ eco-ss: $(ECO_SS_DIR)/nqs.odb
 AIM_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS RCX_RULES LANE_AIM_STEP TX_CLOCK_DELAY_CELL
 
 $(AIM_DIR)/inputs.sha: $(ECO_FF_DIR)/nqs.odb FORCE
-	$(call stamp,$(ECO_FF_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) $(RCX_RULES) flow/lane_aim.tcl flow/rc.tcl,$(AIM_SETTINGS))
+	$(call stamp,$(ECO_FF_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) $(RCX_RULES) flow/lane_aim.tcl flow/scenes.tcl \
+	  flow/stage_report.tcl flow/rc.tcl,$(AIM_SETTINGS))
 
 $(AIM_DIR)/nqs.odb: $(AIM_DIR)/inputs.sha
 	$(call run_logged,AIM_ODB=$(ECO_FF_DIR)/nqs.odb STAGE_DIR=$(AIM_DIR) FUNC_SDC=$(FUNC_SDC) \

@@ -242,10 +242,6 @@ detailed_placement
 # and leaf buffers over groups of neighbouring registers. The tree builder
 # would give them the depth of the core tree and tens of ps of skew, which the
 # pin window cannot spare. Both trees of a lane have the same cells and depth.
-proc clock_pin {inst} {
-  return [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
-}
-
 proc clock_pins {insts} {
   return [concat {*}[lmap inst $insts {clock_pin $inst}]]
 }

@@ -12,10 +12,7 @@ keep_cells
 read_modes {ss ff}
 
 # The platform's rules hold one process corner, which every scene reads
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/route.spef
-read_spef $::env(STAGE_DIR)/route.spef
+extract_wires route
 stage_summary $::env(STAGE_DIR)/before_eco.txt route
 
 # Repair rounds, each routed and extracted again

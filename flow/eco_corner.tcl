@@ -21,10 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/route_$corner.spef
-read_spef $::env(STAGE_DIR)/route_$corner.spef
+extract_wires route_$corner
 stage_summary $::env(STAGE_DIR)/before_$corner.txt eco_$corner
 
 if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) ne ""} {

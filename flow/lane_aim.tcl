@@ -9,26 +9,12 @@
 
 set_thread_count $::env(THREADS)
 
-foreach lib $::env(LIBS_SS) {
-  read_liberty $lib
-}
-read_db $::env(AIM_ODB)
-source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/scenes.tcl
+open_stage $::env(AIM_ODB) ss
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-
-proc extract_wires {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(STAGE_DIR)/$name.spef
-  read_spef $::env(STAGE_DIR)/$name.spef
-}
-
-proc clock_pin {inst} {
-  return [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
-}
 
 proc lane_slack {lane delay} {
   set worst 1e6

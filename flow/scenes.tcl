@@ -33,9 +33,22 @@ proc define_mode_scenes {mode corners} {
   }
 }
 
-# The constraints source helpers that expect the global level
+# The constraints source files that expect the global level
 proc read_mode_constraints {mode} {
   uplevel #0 [list read_sdc -mode $mode $::env([string toupper $mode]_SDC)]
+}
+
+# Extraction reaches timing only once it is written as SPEF and read back
+proc extract_wires {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(STAGE_DIR)/$name.spef
+  read_spef $::env(STAGE_DIR)/$name.spef
+}
+
+# Clock pin of a register, with the bus brackets of its name escaped
+proc clock_pin {inst} {
+  return [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
 }
 
 proc propagate_clocks {} {
