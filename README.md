@@ -24,8 +24,10 @@ applicable), so the sign-off command signs the block off. The command
 checks missed: core_clk skew at SS is 126.2 ps against the specification's
 80 ps. That target is **not met**, and it stands in signoff/pending with the
 other open rows below. Figures come from run r18 unless a row names another
-run. Later commits change only documents and the testbench (run r19 repeated
-the bench, coverage and mutant checks for the testbench change).
+run. Commits after d5fdebd change documents, the testbench (run r19 repeated
+the bench, coverage and mutant checks for it) and the back-end scripts
+without changing the layout: rebuilt at commit 89bd104, the final DEF has
+the same sha256 as that of run r18.
 
 **RTL freeze.** The RTL is frozen at NUM_NS = 16; its last change is commit
 5cfa338. The outline was derived from the placed area of this RTL (run r08:
