@@ -378,7 +378,8 @@ run repeats exactly only at the same count, and each saves its database.
   register to their planned places, builds the transmit output stages and the
   lane trees by hand, keeps the trunk and the core_clk pin net from the tree
   builder, builds the other trees, puts each SRAM clock pin on a buffer of its
-  own, aims the forwarded-clock registers, aligns the scan clock of the other
+  own, aims the forwarded-clock registers, delays each SRAM clock pin to the
+  mean arrival of the core registers, aligns the scan clock of the other
   domains to the core's, and repairs setup and hold at both corners in both
   modes. The plan's sections Transmit and Core and ports give the reasons.
 * ``make grt`` routes globally and repairs on the global routes' parasitics.

@@ -515,8 +515,15 @@ since its limit includes its own reserve for routing. The pin's own net is
 kept from the tree builder: left to it, that net got three buffers ahead of
 the mux to match the transmit trunk, about 60 ps on every core sink. The
 SRAM clock pins leave the clock net while the tree is built and then join the
-nearest leaf, so that the macros are not put on a tree of their own. The
-ECO stage evens the trees out on their routed wires to 70 ps of skew.
+nearest leaf, so that the macros are not put on a tree of their own. Each
+macro gets a buffer of its own on that leaf's input net, which clocks it at
+the leaf's depth, and a leaf near the root had clocked u_bank1 about 50 ps
+ahead of every register (126 ps of skew at SS in run r18, against 73 ps among
+the registers alone). Delay cells therefore go in front of each macro's
+buffer until the macro is clocked no earlier than 10 ps before the mean of
+the core registers. A macro clock pin is a 25 fF load, so the delay cell is
+a strong buffer, which adds about 15 ps where a BUFx2 added 50. The ECO stage
+evens the trees out on their routed wires to 70 ps of skew.
 
 The transmit divider and the tx_clk90 register hang from their own trunk and
 are no sinks of the core tree. The tx_clk tree of the lane logic comes from

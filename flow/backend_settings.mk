@@ -42,6 +42,15 @@ TX_LEAF_SIZE        := 16
 TX_CLOCK_LEAD       := 42
 TX_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 
+# SRAM clock pins
+# Each macro is clocked no earlier than 10 ps before the mean of the core_clk
+# registers by the tree stage's estimate. A macro clock pin loads its driver
+# with 25 fF, so a strong delay cell adds the least: about 15 ps a cell at SS,
+# where a BUFx2 added 50.
+SRAM_CLOCK_DELAY_CELL  := BUFx12f_ASAP7_75t_SL
+SRAM_CLOCK_BELOW_MEAN  := 10
+SRAM_CLOCK_DELAY_LIMIT := 10
+
 # Delay in front of the scan inputs of the clock muxes other than the core's,
 # one cell (about 25 ps at SS) at a time
 SCAN_DELAY_CELL  := BUFx4_ASAP7_75t_L

@@ -483,6 +483,41 @@ foreach lane {0 1} {
 }
 detailed_placement
 
+# SRAM clock arrival
+# A macro's buffer sits at the depth of the leaf that it copies, and a leaf
+# near the root had clocked u_bank1 50 ps ahead of every register, which alone
+# took the core tree over its skew limit. Delay cells go in front of each macro
+# buffer until the macro is clocked no earlier than SRAM_CLOCK_BELOW_MEAN ps
+# before the mean of the core registers.
+estimate_parasitics -placement
+set core_registers [all_registers -clock [get_clocks core_clk] -clock_pins]
+set core_sum 0.0
+foreach pin $core_registers {
+  set core_sum [expr {$core_sum + [get_property $pin arrival_max_rise]}]
+}
+set core_mean [expr {$core_sum / [llength $core_registers]}]
+foreach item $sram_pins {
+  set macro [lindex $item 0]
+  set name [string map {\\ {}} [$macro getName]]
+  regsub -all {\W} $name _ stem
+  set pin [get_pins $name/clk]
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+  for {set added 0} {$added < $::env(SRAM_CLOCK_DELAY_LIMIT)} {incr added} {
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $core_mean - $::env(SRAM_CLOCK_BELOW_MEAN)} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins $pin \
+      -location [list [expr {$pin_x / double($dbu) - 3.0}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name ${stem}_clock_delay -net_name ${stem}_clock_delay_net]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  }
+  puts [format "cts: %s clocked at %.1f ps against a register mean of %.1f ps, %d delay cells" \
+    $name $arrival $core_mean $added]
+}
+detailed_placement
+
 # Timing after the tree
 # The port budgets count from the mean clock arrival at the registers, so both
 # modes are read again now that the tree is built.
