@@ -79,7 +79,7 @@ eco: $(ECO_DIR)/nqs.odb
 
 # Setup and hold at SS, then hold at FF, each corner in a session of its own
 CORNER_ECO_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN_FF HOLD_MARGIN_SS PLACE_DONT_USE PLACE_DONT_TOUCH \
-  RCX_RULES
+  RCX_RULES ECO_MAX_SLEW_SS
 
 $(ECO_SS_DIR)/inputs.sha: $(ECO_DIR)/nqs.odb FORCE
 	$(call stamp,$(ECO_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(RCX_RULES) flow/eco_corner.tcl flow/scenes.tcl \

@@ -86,6 +86,9 @@ CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)
 RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
 CLOCK_SKEW_LIMIT  := 70
 
+# Slew limit of the SS ECO session, in ps, 5% under the libraries' 320 ps
+ECO_MAX_SLEW_SS := 304
+
 # Hold margins of the one-corner ECO sessions, in ps (flow document, section ECO)
 HOLD_MARGIN_FF := 8
 HOLD_MARGIN_SS := 8

@@ -12,6 +12,18 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 keep_cells
 read_modes $corner
 
+# Slew margin at SS
+# The repair reads most nets quickly, about 2% off, and it had left a net
+# that sign-off read at 325 ps against the libraries' 320 ps (run r20). The SS
+# session therefore repairs to a lower limit in both modes.
+if {$corner eq "ss"} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $::env(ECO_MAX_SLEW_SS) [current_design]
+  }
+  set_mode func
+}
+
 # The delay cells after the forwarded-clock registers were sized at the clock
 # tree stage on estimates. Here they may grow or get company.
 set block [ord::get_db_block]
