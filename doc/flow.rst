@@ -412,7 +412,10 @@ reserve over the macros (about 10,000 tracks, because each cut rounds down
 per routing cell), and a lower reserve over the macros alone as a region cut
 (region adjustments only take capacity away). Run r15 ended global routing
 with 6 tracks of overflow before repair and 30 after it, one each, in the
-channel of u_bank1 where the hold buffers of its pins sit.
+channel of u_bank1 where the hold buffers of its pins sit. Run r20 ended
+with 3 before repair and 20 after it, at the edges of u_bank0 and u_bank1
+and in the channel between them, and the router reports free tracks on each
+of those gcell edges, so the overflow is against the reserve only.
 
 ECO and hold margin
 -------------------
@@ -432,6 +435,11 @@ gap under 1 ps. The margin is that 5.3 ps rounded up to 6, and 2 ps for the
 wires that the repair's own routing changes. The transmit pins read 14 to
 34 ps worse in the flow than in sign-off. Their cells are kept, so no repair
 changes them, and they are judged by the lane timing report and sign-off.
+
+The SS session also repairs slew to 304 ps (``ECO_MAX_SLEW_SS``), 5% under
+the libraries' 320 ps. The repair extracts nets near the worst slack or a
+limit exactly and reads the rest quickly, about 2% off, and on the layout of
+run r20 it had left one net that sign-off read at 325 ps.
 
 Every timed stage defines a mode's scenes before it reads that mode's
 constraints, because the port budgets count from the mean clock arrival of
