@@ -335,7 +335,7 @@ obstructions cover M1 to M9. It then constrains the top ports with the
 clocks, budgets, input drivers, loads, uncertainties and derates of the
 block's functional constraints, times the lane pins from the model, and
 compares each lane, edge and check with the lane report. On the released
-layout (run r18) all 1,359 signal pins stood on their planned edges, and the
+layout (run r21) all 1,359 signal pins stood on their planned edges, and the
 Liberty agreed with the lane report as follows (Liberty less lane report, in
 ps):
 
@@ -347,21 +347,21 @@ ps):
      - SS
      - FF
    * - transmit setup, rising / falling edge
-     - -10.9 to -6.9 / -25.7 to -24.4
-     - -9.0 to -8.9 / -18.2 to -16.4
+     - -11.0 to -7.0 / -24.7 to -23.8
+     - -9.0 / -16.8 to -16.6
    * - transmit hold, rising / falling edge
-     - -13.0 to -9.3 / -24.5 to -24.4
-     - -9.2 to -8.2 / -16.3 to -16.2
+     - -13.0 to -10.0 / -24.6 to -8.5
+     - -9.2 to -7.1 / -16.6 to -5.9
    * - receive setup
-     - -6.6 to -5.7
-     - -2.9 to -2.7
+     - -6.7 to -5.8
+     - -3.0 to -2.8
    * - receive hold
-     - +9.0 to +9.8
-     - +4.4 to +4.6
+     - +9.0 to +9.6
+     - +4.3 to +4.6
 
 The check allows 20 ps on the transmit lanes and 15 ps on the receive
-lanes, which were set on an earlier layout, and at SS the falling-edge
-transmit windows exceed it by up to 5.7 ps, so ``make handoff-check`` fails
+lanes, which were set on an earlier layout, and at SS three falling-edge
+transmit figures exceed it by up to 4.7 ps, so ``make handoff-check`` fails
 at SS on this layout. This is a known gap of the model, not of the block:
 sign-off and the lane report both pass the transmit pins there. These
 differences have three causes:
@@ -380,13 +380,15 @@ differences have three causes:
   transmit slack 25 to 32 ps higher than the lane report.
 * Data and forwarded clock share the core_clk pin and the transmit trunk
   inside the block. The model hides that path, so the top can give it no
-  reconvergence credit, which the block's own timing does (14.0 ps on the
-  hold check of tx0_data[5] at SS). With the derates the Liberty therefore
-  reads the transmit slack 7 to 26 ps lower, most on the falling edges,
-  whose shared path also carries the 22.2 ps of core_clk duty-cycle error
-  that the constraints put on every falling core_clk edge. At SS the model
-  shows misses of up to -11.5 ps on the transmit pins where the block has
-  at least +2.5 ps. The transmit window should be judged by the lane report.
+  reconvergence credit, which the block's own timing does (13.8 ps on every
+  edge of tx0_data[5] at SS in run r21). With the derates the Liberty
+  therefore reads the transmit slack 7 to 13 ps lower on the rising edges of
+  the forwarded clock, as that credit predicts, and up to 25 ps lower on
+  the falling edges. The block charges the core_clk duty-cycle error on the
+  falling forwarded edges as the top does, without credit, so it is not the
+  cause of the remaining 11 ps, which we have not traced. At SS the model
+  shows misses of up to -10.9 ps on the transmit pins where the block has
+  at least +3.1 ps. The transmit window should be judged by the lane report.
 
 The receive differences stay under 10 ps. The model folds the data and
 clock paths behind each receive pin into one setup and one hold figure, and

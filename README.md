@@ -17,17 +17,14 @@ drawn.
 
 ## Status
 
-**Release 1.0** (tag v1.0). `make signoff` from a clean clone of commit
-d5fdebd (run r18) gave **SIGNOFF PASS** (28 checks passed, the rest not
-applicable), so the sign-off command signs the block off. The command
-`make signoff` itself exited non-zero, because one of the project's own
-checks missed: core_clk skew at SS is 126.2 ps against the specification's
-80 ps. That target is **not met**, and it stands in signoff/pending with the
-other open rows below. Figures come from run r18 unless a row names another
-run. Commits after d5fdebd change documents, the testbench (run r19 repeated
-the bench, coverage and mutant checks for it) and the back-end scripts
-without changing the layout: rebuilt at commit 89bd104, the final DEF has
-the same sha256 as that of run r18.
+**Release 1.1** (tag v1.1). `make signoff` ran from a clean clone of commit
+c496c82 (run r21): every stage was rebuilt to GDS, and every own check
+passed, the clock check included. The sign-off command ended SIGNOFF FAIL
+in that run only because its constraint audit at SS ran past the default
+60-minute time-out, which failed four checks that read it. With the time-out
+raised (commit 5bd2ffd) the sign-off command ran again on the same layout
+(run r22), whose verdict this commit does not yet hold. Figures come from runs r21 and r22 on that one
+layout unless a row names another run.
 
 **RTL freeze.** The RTL is frozen at NUM_NS = 16; its last change is commit
 5cfa338. The outline was derived from the placed area of this RTL (run r08:
@@ -36,53 +33,53 @@ die 319.68 x 162.00 um (51,788 um2), core 315.36 x 157.68 um.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, r18 |
-| Completion interval | at most 1.0 cycle | 1.00 | bench, r18 |
-| Command latency, empty block | at most 11 cycles | 9 | bench, r18 |
-| Line and branch coverage | 90% | 100% and 100% | r18 |
-| Mutants | sign-off bars | 27 of 30 (survivors 9, 13, 20), 20 of 20 control; r19: 27 of 30 (13, 20, 102) | r18, r19 |
-| Synthesized standard cells | about 61,000 (plan, corrected from 50,000 after trial synthesis) | 61,348 at NUM_NS = 16; 89,834 placed with scan, trees, repair and hold cells | r18 |
-| Utilization | 52% | 55.6% after routing | r18 |
-| SLVT share of instances | at most 32% | 1.6% | r18, own check |
-| Setup, func, SS / TT / FF | 0 | +2.5 / +8.6 / +11.5 ps (worst at the transmit pins) | r18 |
-| Hold, func, SS / TT / FF | 0 | +8.9 / +17.4 / +9.2 ps | r18 |
-| Setup, shift, SS / FF | 0 | +392.3 / +441.8 ps | r18 |
-| Hold, shift, SS / FF | 0 | +25.0 / +6.1 ps | r18 |
-| Slew, capacitance | 320 ps, Liberty | met, worst slew 313 ps | r18 |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 195.6 to 321.8 ps, **126.2 ps (open)**; FF 123.3 to 202.2 ps, 78.9 ps | r18, own check on extracted wires |
-| Port skew at port registers (sign-off) | 55.6 ps core_clk | 19.4 ps at SS | r18 |
-| rx lane clock insertion and skew, SS | 350 ps, 80 ps | 164.4 to 178.4 ps, at most 6.1 ps | r18, lane report |
-| Transmit pins, SS (lane report) | slack at least 0 | setup 4.7 ps, hold 8.1 ps; FF 13.9 ps, 52.0 ps | r18, lane report |
-| Receive capture, SS | slack at least 0 | setup 167.6 ps, hold 107.7 ps or more | r18, lane report |
-| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r18, own check |
-| No unknown control output after each reset | 0 | 0 | r18, own check on the RTL |
-| IR drop at the bumps | 3% a rail | 0.87% VDD, 0.87% VSS | r18 |
-| Router violations, DRC, LVS, equivalence | clean | 0, 0, pass, pass | r18 |
-| Global routing overflow | 0 | 6 before repair, **30 after (open)** | r15, same flow as r18 |
-| Power of the workload | none set | 94.5 mW, of which 74.1 mW in the macros | r18 |
+| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, r22 |
+| Completion interval | at most 1.0 cycle | 1.00 | bench, r22 |
+| Command latency, empty block | at most 11 cycles | 9 | bench, r22 |
+| Line and branch coverage | 90% | 100% and 100% | r22 |
+| Mutants | sign-off bars | 28 of 30 (survivors 13 and 20), 20 of 20 control | r22 |
+| Synthesized standard cells | about 61,000 (plan, corrected from 50,000 after trial synthesis) | 61,348 at NUM_NS = 16; 91,357 placed with scan, trees, repair and hold cells | r21 |
+| Utilization | 52% | 55.9% after routing | r21, own check |
+| SLVT share of instances | at most 32% | 6.3% | r21, own check |
+| Setup, func, SS / TT / FF | 0 | +3.1 / +9.5 / +12.6 ps (worst at the transmit pins) | r22 |
+| Hold, func, SS / TT / FF | 0 | +7.0 / +17.8 / +10.0 ps | r22 |
+| Setup, shift, SS / FF | 0 | +401.4 / +441.6 ps | r22 |
+| Hold, shift, SS / FF | 0 | +25.2 / +4.0 ps | r22 |
+| Slew, capacitance | 320 ps, Liberty | met | r22 |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 249.3 to 326.0 ps, 76.7 ps; FF 156.2 to 220.0 ps, 63.8 ps | r21, own check on extracted wires |
+| rx lane clock insertion and skew, SS | 350 ps, 80 ps | 160.9 to 178.3 ps, at most 13.8 ps | r21, own check |
+| Transmit pins, SS (lane report) | slack at least 0 | setup 5.3 ps, hold 6.1 ps; FF 15.0 ps, 51.0 ps | r21, lane report |
+| Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r21, lane report |
+| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r21, own check |
+| No unknown control output after each reset | 0 | 0 | r21, own check on the RTL |
+| IR drop at the bumps | 3% a rail | passed, figures not yet recorded | r21 |
+| Router violations, DRC, LVS, equivalence | clean | 0, 0, pass, pass | r22 |
+| Global routing overflow | 0 | 3 before repair, **20 after (open)** | r21 |
+| Power of the workload | none set | 94.7 mW | r21 |
 
 The flat block is one level, so its own timing is the flat timing.
 
 Open (signoff/pending):
-- core_clk skew at SS, 126.2 ps against 80 ps, from the own clock check. Its
-  earlier figure of 64.5 ps (run r12) was timed without wires. No fix was
-  tried yet.
-- Global routing ends with 30 tracks of overflow after repair, one each in
-  the channel of u_bank1 (about 380 before this release). Three attempts are
-  recorded in runs/r15; detailed routing ends with no violation.
-- Three mutants survive. Two (a write enable of u_wdata1 and of u_bank3 held
-  on during a read) can be seen at no port, as the row reasons out. The
-  third (the completion merge's last lane held at 0) is caught by the
-  bench's merge order trials in Verilator but survives sign-off's draw of
-  run r19; the cause was not found.
-- The integrator's check of the hand-off views fails at SS: the Liberty reads
-  the falling-edge transmit windows about 25 ps below the lane report, over
-  the check's 20 ps tolerance, since the model cannot carry the credit of the
-  clock path that data and forwarded clock share. The transmit window is to
-  be judged by the lane report (doc/integration.rst).
+- Global routing ends with 20 tracks of overflow after repair, one each at
+  the edges of u_bank0 and u_bank1 and in the channel between them, where
+  the router reports free tracks (about 380 before release 1.0). Three
+  attempts are recorded in runs/r15; detailed routing ends with no
+  violation.
+- Two mutants survive: a write enable of u_wdata1 and of u_bank3 held on
+  during a read. No port can see either, as the row reasons out.
+- The integrator's check of the hand-off views fails at SS: the Liberty
+  reads three falling-edge transmit figures 23.8 to 24.7 ps below the lane
+  report, over the check's 20 ps tolerance. A Liberty cell cannot carry the
+  reconvergence credit of the clock path that data and forwarded clock
+  share (13.8 ps); the rest on the falling edges was not traced. The
+  transmit window is to be judged by the lane report (doc/integration.rst).
 
-`.ci/run` passed from a fresh clone with an empty HOME in 701 s (commit
-b2b1299).
+Closed since release 1.0: the core_clk skew at SS (126.2 ps in run r18),
+whose cause was the SRAM clock pins (runs/r20), and the mutant that
+survived sign-off's draw in run r19.
+
+`.ci/run` passed from a fresh clone of commit c496c82 with an empty HOME in
+681 s.
 
 ## Hand-off
 
