@@ -62,3 +62,49 @@ as in run r20. The hand-off views of this layout were written from the main
 build of run r20, whose layout is the same, and ``make handoff-check``
 failed at SS on three falling-edge transmit figures (23.8 to 24.7 ps against
 20 ps), as the pending list says; FF passed.
+
+r22: the sign-off command again, with a longer time-out
+-------------------------------------------------------
+
+``signoff run signoff/nqs.toml -j 8 --record`` ran on the layout of run r21
+in the same clone, at commit 5bd2ffd (patience 5), from 07:40 to 09:05
+(85 min). The two constraint audits took 58 and 56 minutes this time. It
+ended::
+
+    PASS  constrained  19 of 19 items passed, 5093 s
+    PASS  sdc          24 of 24 items passed, 5095 s
+    SIGNOFF PASS nqs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +3.1 ps (transmit pins)
+     - +9.5 ps
+     - +12.6 ps
+   * - hold, func
+     - +7.0 ps
+     - +17.8 ps
+     - +10.0 ps
+   * - setup, shift
+     - +401.4 ps
+     - +426.4 ps
+     - +441.6 ps
+   * - hold, shift
+     - +25.2 ps
+     - +13.5 ps
+     - +4.0 ps
+
+IR drop (typical corner, workload activity): VDD 1.13% (7.9 mV, at the
+clock buffer of u_wdata0's clock pin), VSS 0.99% (6.94 mV, at that of
+u_bank1), limit 3%. In r18 both rails read 0.87%; the strong delay cells
+at the macro clock pins, next to the north edge, are the new worst points.
+Power 94.7 mW, of it 74.1 mW in the macros. DRC 0 (93,136 markers in 15
+rules that stock blocks also break are not judged), LVS, routing and
+equivalence pass. Mutants 28 of 30 (survivors 13 and 20) and 20 of 20 in
+the control draw; lines and branches 100%. Not run again here: the own
+checks, which r21 ran on this layout.

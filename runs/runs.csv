@@ -17,3 +17,6 @@ r15-rebuild-grid-tree-routing,2026-12-22,2dd382d,signoff,-7.5,-760.1,6.1,30,-,-
 r16-protocol-models,2026-12-22,5327e26,model,-,-,-,-,-,-
 r17-lane-aim,2026-12-22,dd7b5af,signoff,2.5,0.0,6.1,30,-,27630
 r18-release-signoff,2026-12-23,d5fdebd,signoff,2.5,0.0,6.1,30,0,27413
+r20-sram-clock-balance,2026-12-23,a9ff2b9,signoff,3.1,0.0,4.0,20,-,27555
+r21-release-signoff,2026-12-23,c496c82,signoff,3.1,0.0,4.0,20,0,27555
+r22-release-signoff,2026-12-23,5bd2ffd,signoff,3.1,0.0,4.0,20,0,27555

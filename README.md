@@ -23,8 +23,11 @@ passed, the clock check included. The sign-off command ended SIGNOFF FAIL
 in that run only because its constraint audit at SS ran past the default
 60-minute time-out, which failed four checks that read it. With the time-out
 raised (commit 5bd2ffd) the sign-off command ran again on the same layout
-(run r22), whose verdict this commit does not yet hold. Figures come from runs r21 and r22 on that one
-layout unless a row names another run.
+(run r22) and gave **SIGNOFF PASS** (28 checks passed, the rest not
+applicable). The block is signed off by the sign-off command, every own
+check passed, and the three rows below stay open in signoff/pending.
+Figures come from runs r21 and r22 on that one layout unless a row names
+another run.
 
 **RTL freeze.** The RTL is frozen at NUM_NS = 16; its last change is commit
 5cfa338. The outline was derived from the placed area of this RTL (run r08:
@@ -52,10 +55,10 @@ die 319.68 x 162.00 um (51,788 um2), core 315.36 x 157.68 um.
 | Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r21, lane report |
 | Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r21, own check |
 | No unknown control output after each reset | 0 | 0 | r21, own check on the RTL |
-| IR drop at the bumps | 3% a rail | passed, figures not yet recorded | r21 |
+| IR drop at the bumps | 3% a rail | 1.13% VDD, 0.99% VSS | r22 |
 | Router violations, DRC, LVS, equivalence | clean | 0, 0, pass, pass | r22 |
 | Global routing overflow | 0 | 3 before repair, **20 after (open)** | r21 |
-| Power of the workload | none set | 94.7 mW | r21 |
+| Power of the workload | none set | 94.7 mW, of which 74.1 mW in the macros | r22 |
 
 The flat block is one level, so its own timing is the flat timing.
 
