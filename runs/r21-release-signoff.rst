@@ -106,5 +106,16 @@ at the macro clock pins, next to the north edge, are the new worst points.
 Power 94.7 mW, of it 74.1 mW in the macros. DRC 0 (93,136 markers in 15
 rules that stock blocks also break are not judged), LVS, routing and
 equivalence pass. Mutants 28 of 30 (survivors 13 and 20) and 20 of 20 in
-the control draw; lines and branches 100%. Not run again here: the own
-checks, which r21 ran on this layout.
+the control draw; lines and branches 100%. Port skew at the core_clk port
+registers 21.2 ps at SS (limit 55.6 ps), worst slew 310.8 ps at SS on a
+scan-enable pin, which the held-net tree drives and the ECO leaves alone.
+Not run again here: the own checks, which r21 ran on this layout. Its lane
+report and the hand-off manifest of this layout are in r21-lane-timing.txt
+and r21-handoff-manifest.txt.
+
+The drop maps, drawn by ``scripts/drop_map.py`` from the IR check's voltage
+files as for r18, red at 3%:
+
+.. image:: r22-drop-vdd.png
+
+.. image:: r22-drop-vss.png

@@ -48,8 +48,9 @@ die 319.68 x 162.00 um (51,788 um2), core 315.36 x 157.68 um.
 | Hold, func, SS / TT / FF | 0 | +7.0 / +17.8 / +10.0 ps | r22 |
 | Setup, shift, SS / FF | 0 | +401.4 / +441.6 ps | r22 |
 | Hold, shift, SS / FF | 0 | +25.2 / +4.0 ps | r22 |
-| Slew, capacitance | 320 ps, Liberty | met | r22 |
+| Slew, capacitance | 320 ps, Liberty | met, worst slew 310.8 ps at SS | r22 |
 | core_clk insertion and skew, SS | 350 ps, 80 ps | 249.3 to 326.0 ps, 76.7 ps; FF 156.2 to 220.0 ps, 63.8 ps | r21, own check on extracted wires |
+| Port skew at port registers (sign-off) | 55.6 ps core_clk | 21.2 ps at SS | r22 |
 | rx lane clock insertion and skew, SS | 350 ps, 80 ps | 160.9 to 178.3 ps, at most 13.8 ps | r21, own check |
 | Transmit pins, SS (lane report) | slack at least 0 | setup 5.3 ps, hold 6.1 ps; FF 15.0 ps, 51.0 ps | r21, lane report |
 | Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r21, lane report |
