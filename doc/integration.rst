@@ -287,7 +287,7 @@ Lane timing
 -----------
 
 The lane report in the folder times the block flat, from the DEF and the
-handed-off SPEF, one corner per session. For the hand-off of the run r12
+handed-off SPEF, one corner per session. For the hand-off of the run r21
 layout it gave, in ps:
 
 .. list-table::
@@ -298,32 +298,32 @@ layout it gave, in ps:
      - SS
      - FF
    * - transmit setup slack, worst lane and edge
-     - 17.5 (tx1, fall)
-     - 24.7 (tx1, fall)
+     - 3.1 (tx0, rise)
+     - 12.7 (tx0, rise)
    * - transmit hold slack, worst lane and edge
-     - 0.8 (tx0, rise)
-     - 50.7 (tx0, rise)
-   * - transmit window left before and after the edge (420 ps asked)
-     - 504.2 and 428.8
-     - 511.4 and 478.7
+     - 6.1 (tx0, rise and fall)
+     - 52.7 (tx1, rise)
+   * - transmit window kept before and after the edge (420 ps asked)
+     - 489.8 and 434.1
+     - 499.4 and 480.7
    * - transmit skew of the latest and earliest pin (budget +-135.5)
-     - +51.3 and -126.7
-     - +44.1 and -76.8
+     - +65.7 and -121.4
+     - +56.1 and -74.8
    * - receive setup and hold slack, worst
-     - 186.0 and 103.7
-     - 208.6 and 160.9
+     - 112.9 and 106.2
+     - 173.7 and 162.7
    * - rx0_clk and rx1_clk insertion at the capture registers
-     - 167.8 to 181.3
-     - 105.4 to 112.5
+     - 170.2 to 184.5
+     - 107.0 to 115.0
    * - skew among the capture registers of one lane and edge
-     - 6.6 at most
-     - 4.4 at most
+     - 5.4 at most
+     - 5.1 at most
 
-The transmit hold slack at SS is thin. The same report on the wires that
-OpenROAD extracts from the DEF reads -0.9 ps there (tx0, rising edge), and
-the worst functional hold slack that sign-off found at SS on this layout was
-+0.9 ps (run r13). Nine pins of each receive lane (rx{l}_data[40] to [48]) have no load,
-because the block never reads those bits.
+The transmit slack at SS is thin, and the earliest pin of each lane sits
+close to the skew budget. Sign-off on the same layout found the same worst
+setup slack, +3.1 ps at a transmit pin (run r22). Nine pins of each receive
+lane (rx{l}_data[40] to [48]) have no load, because the block never reads
+those bits.
 
 Integrator's check
 ------------------
@@ -347,11 +347,11 @@ ps):
      - SS
      - FF
    * - transmit setup, rising / falling edge
-     - -11.0 to -7.0 / -24.7 to -23.8
-     - -9.0 / -16.8 to -16.6
+     - -11.0 to -7.0 / -10.1
+     - -9.0 / -8.6
    * - transmit hold, rising / falling edge
-     - -13.0 to -10.0 / -24.6 to -8.5
-     - -9.2 to -7.1 / -16.6 to -5.9
+     - -13.0 to -5.9 / -12.5 to -8.5
+     - -9.2 to -6.3 / -9.0 to -5.9
    * - receive setup
      - -6.7 to -5.8
      - -3.0 to -2.8
@@ -360,35 +360,34 @@ ps):
      - +4.3 to +4.6
 
 The check allows 20 ps on the transmit lanes and 15 ps on the receive
-lanes, which were set on an earlier layout, and at SS three falling-edge
-transmit figures exceed it by up to 4.7 ps, so ``make handoff-check`` fails
-at SS on this layout. This is a known gap of the model, not of the block:
-sign-off and the lane report both pass the transmit pins there. These
-differences have three causes:
+lanes, and passes at both corners. A top that times the model must do
+three things that the check does:
 
-* The model states every arc against core_clk. The transmit registers on
-  the falling edge of tx_clk appear as arcs from the falling edge of
-  core_clk, although that edge of tx_clk comes from a rising edge of
-  core_clk. Timed as they stand, they launch half a core period early, and
-  the top reads a transmit hold slack of about -495 ps at SS. The top must put a
-  second clock on the core_clk port, half a period later
-  (``-waveform {555.5 1111} -add``), let only its falling edges reach the
-  transmit pins and let core_clk reach them only from its rising edges. The
-  check does so.
-* The model's arcs are plain delays, and the top derates them as the block
-  derates its paths (5% each way). Without the derates the Liberty reads the
+* Launch the transmit arcs from a clock of twice the core period on the
+  core_clk port (``create_clock -period 2222 -waveform {0 1111} -add``),
+  and cut core_clk itself from the transmit pins. The model states every
+  arc against core_clk, the registers on the rising edge of tx_clk as
+  rising-edge arcs and those on its falling edge as falling-edge arcs. Both
+  edges of tx_clk come from rising edges of core_clk, every other one, so
+  the divided clock launches each kind of arc on exactly the edges that its
+  registers see. Timed from core_clk alone, the falling-edge arcs launch half
+  a core period early, and the top reads a transmit hold slack of about
+  -495 ps at SS. Timed from a second 1111 ps clock half a period later, each
+  kind of arc launches on every core edge instead of every other one, and
+  the top reads the falling forwarded edges up to 25 ps lower than the block
+  (run r21).
+* Derate the model's arcs as the block derates its paths (5% each way). The
+  arcs are plain delays, and without the derates the Liberty reads the
   transmit slack 25 to 32 ps higher than the lane report.
-* Data and forwarded clock share the core_clk pin and the transmit trunk
-  inside the block. The model hides that path, so the top can give it no
-  reconvergence credit, which the block's own timing does (13.8 ps on every
-  edge of tx0_data[5] at SS in run r21). With the derates the Liberty
-  therefore reads the transmit slack 7 to 13 ps lower on the rising edges of
-  the forwarded clock, as that credit predicts, and up to 25 ps lower on
-  the falling edges. The block charges the core_clk duty-cycle error on the
-  falling forwarded edges as the top does, without credit, so it is not the
-  cause of the remaining 11 ps, which we have not traced. At SS the model
-  shows misses of up to -10.9 ps on the transmit pins where the block has
-  at least +3.1 ps. The transmit window should be judged by the lane report.
+* Expect no reconvergence credit on the transmit pins. Data and forwarded
+  clock share the core_clk pin and the transmit trunk inside the block,
+  which the block's own timing credits (13.8 ps on every edge of
+  tx0_data[5] at SS in run r21). The model hides that shared path, so the
+  Liberty reads the transmit slack 5.9 to 13.0 ps lower at SS and 5.9 to
+  9.2 ps lower at FF. At SS it
+  shows misses of up to -11.0 ps on the transmit pins where the block has
+  at least +3.1 ps, so the transmit window should be judged by the lane
+  report.
 
 The receive differences stay under 10 ps. The model folds the data and
 clock paths behind each receive pin into one setup and one hold figure, and

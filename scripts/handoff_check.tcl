@@ -22,7 +22,7 @@ foreach file [list $::env(CHECK_LEF) $liberty $lane_report] {
 # The Liberty and the lane report must agree within these many ps on every
 # lane slack. Data and forwarded clock share the core_clk pin and trunk
 # inside the block, which the model hides, so the top gives them no
-# reconvergence credit and reads the transmit slack up to about 17 ps lower
+# reconvergence credit and reads the transmit slack up to about 14 ps lower
 # than the block does. The setup and hold arcs of the receive pins fold the
 # data and clock paths behind each pin into one figure, which agrees with
 # the block's own slack within about 10 ps.
@@ -180,19 +180,19 @@ create_clock -name core_clk -period 1111 [get_ports core_clk]
 set_clock_latency -source -fall -early -22.2 [get_clocks core_clk]
 set_clock_latency -source -fall -late 22.2 [get_clocks core_clk]
 
-# The model gives the transmit registers on the falling edge of tx_clk as
-# falling-edge arcs of core_clk, although that edge of tx_clk comes from a
-# rising edge of core_clk. A second clock on the port, half a period later,
-# launches those arcs at the right time, and each clock keeps only its own
-# kind of arc into the transmit pins.
-create_clock -name core_clk_shifted -period 1111 -waveform {555.5 1111} -add [get_ports core_clk]
+# The model states the transmit arcs against core_clk, rising-edge arcs for
+# the registers on the rising edge of tx_clk and falling-edge arcs for those
+# on its falling edge. Both edges of tx_clk come from rising edges of
+# core_clk, every other one. A clock of twice the period on the port, which
+# rises at 0 and falls at 1111 ps, launches each kind of arc on exactly the
+# edges that its registers see, and core_clk itself launches none of them.
+create_clock -name core_clk_div -period 2222 -waveform {0 1111} -add [get_ports core_clk]
 foreach lane {0 1} {
   create_generated_clock -name tx${lane}_fwd_clk -source [get_ports core_clk] -master_clock core_clk -edges {2 4 6} [get_ports tx${lane}_clk]
   create_clock -name rx${lane}_clk -period 2222 [get_ports rx${lane}_clk]
 }
 set transmit_pins [get_ports {tx*_data* tx*_frame*}]
-set_false_path -fall_from [get_clocks core_clk] -to $transmit_pins
-set_false_path -rise_from [get_clocks core_clk_shifted] -to $transmit_pins
+set_false_path -from [get_clocks core_clk] -to $transmit_pins
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 66.7 [get_clocks {tx0_fwd_clk tx1_fwd_clk rx0_clk rx1_clk}]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -25,7 +25,7 @@ in that run only because its constraint audit at SS ran past the default
 raised (commit 5bd2ffd) the sign-off command ran again on the same layout
 (run r22) and gave **SIGNOFF PASS** (28 checks passed, the rest not
 applicable). The block is signed off by the sign-off command, every own
-check passed, and the three rows below stay open in signoff/pending.
+check passed, and the two rows below stay open in signoff/pending.
 Figures come from runs r21 and r22 on that one layout unless a row names
 another run.
 
@@ -71,12 +71,11 @@ Open (signoff/pending):
   violation.
 - Two mutants survive: a write enable of u_wdata1 and of u_bank3 held on
   during a read. No port can see either, as the row reasons out.
-- The integrator's check of the hand-off views fails at SS: the Liberty
-  reads three falling-edge transmit figures 23.8 to 24.7 ps below the lane
-  report, over the check's 20 ps tolerance. A Liberty cell cannot carry the
-  reconvergence credit of the clock path that data and forwarded clock
-  share (13.8 ps); the rest on the falling edges was not traced. The
-  transmit window is to be judged by the lane report (doc/integration.rst).
+
+Closed since release 1.1: the integrator's check of the hand-off views.
+It launched each kind of transmit arc of the Liberty on every core_clk edge,
+where the block's transmit registers see every other one, and now passes at
+SS and FF on the run r21 views (doc/integration.rst).
 
 Closed since release 1.0: the core_clk skew at SS (126.2 ps in run r18),
 whose cause was the SRAM clock pins (runs/r20), and the mutant that
