@@ -397,7 +397,10 @@ The lane report names the latest and earliest pin of each lane and edge,
 which the model cannot show. Both checks have been seen to fail on a bad
 input: the lane report on a copy of the layout with the net of tx0_data[5]
 cut off from its output stage (65 of 66 pins timed), and the integrator's
-check on a copy of the abstract with tx1_data[7] moved to the west edge.
+check on a copy of the abstract with tx1_data[7] moved to the west edge and
+on a folder whose FF model is a copy of the SS one, as a model written with
+both corners loaded would be (8 misses at FF, on transmit hold and on
+receive setup and hold).
 
 What the views leave out or estimate
 ------------------------------------

@@ -114,7 +114,7 @@ CHECK_DRIVER_LIB_ss := $(strip $(foreach lib,$(LIBS_SS),$(if $(findstring _INVBU
 CHECK_DRIVER_LIB_ff := $(strip $(foreach lib,$(LIBS_FF),$(if $(findstring _INVBUF_LVT_FF_,$(lib)),$(lib))))
 
 handoff_check_run = CHECK_CORNER=$(1) CHECK_LEF=$(2) CHECK_REPORT_OUT=$(3) CHECK_DRIVER_LIB=$(CHECK_DRIVER_LIB_$(1)) \
-  CHECK_OUTLINE="$(DIE_WIDTH) $(DIE_HEIGHT)" HANDOFF_DIR=$(HANDOFF_DIR) TECH_LEF=$(TECH_LEF) timeout 600 openroad -no_init -exit -threads 4 scripts/handoff_check.tcl \
+  CHECK_OUTLINE="$(DIE_WIDTH) $(DIE_HEIGHT)" HANDOFF_DIR=$(or $(4),$(HANDOFF_DIR)) TECH_LEF=$(TECH_LEF) timeout 600 openroad -no_init -exit -threads 4 scripts/handoff_check.tcl \
   > $(basename $(3)).log 2>&1
 
 handoff-check: $(HANDOFF_DIR)/manifest.txt
@@ -128,7 +128,8 @@ handoff-check: $(HANDOFF_DIR)/manifest.txt
 # Each check must fail on a planted fault: the lane report on a copy of the
 # layout with one transmit pin's net cut off from its output stage, and the
 # integrator's check on a copy of the abstract with one transmit pin moved
-# to the west edge.
+# to the west edge and on a folder whose FF model is the SS one, as a view
+# written with both corners loaded would be.
 TEST_DIR := $(BUILD)/tests
 
 lane-report-test:
@@ -148,7 +149,13 @@ handoff-check-test: $(HANDOFF_DIR)/manifest.txt
 	@if $(call handoff_check_run,ss,$(TEST_DIR)/moved_pin/nqs.lef,$(TEST_DIR)/moved_pin/ss.txt); then \
 	  echo "handoff-check-test: FAIL, the check passed an abstract with tx1_data[7] on the west edge"; exit 1; fi
 	@grep -F 'tx1_data[7]' $(TEST_DIR)/moved_pin/ss.txt
-	@echo "handoff-check-test: PASS, the check fails on the moved pin"
+	@rm -rf $(TEST_DIR)/slow_fast_view && mkdir -p $(TEST_DIR)/slow_fast_view
+	ln -s $(abspath $(addprefix $(HANDOFF_DIR)/,$(filter-out nqs_ff.lib,$(HANDOFF_FILES)))) $(TEST_DIR)/slow_fast_view
+	cp $(HANDOFF_DIR)/nqs_ss.lib $(TEST_DIR)/slow_fast_view/nqs_ff.lib
+	@if $(call handoff_check_run,ff,$(HANDOFF_DIR)/nqs.lef,$(TEST_DIR)/slow_fast_view/ff.txt,$(TEST_DIR)/slow_fast_view); then \
+	  echo "handoff-check-test: FAIL, the check passed an FF model with SS delays"; exit 1; fi
+	@grep -E '^hand-off check at FF: FAIL' $(TEST_DIR)/slow_fast_view/ff.txt
+	@echo "handoff-check-test: PASS, the check fails on the moved pin and on the SS delays in the FF model"
 
 handoff-tests:
 	$(MAKE) --no-print-directory -k lane-report-test handoff-check-test
