@@ -17,11 +17,7 @@ read_modes $corner
 # that sign-off read at 325 ps against the libraries' 320 ps (run r20). The SS
 # session therefore repairs to a lower limit in both modes.
 if {$corner eq "ss"} {
-  foreach mode {func shift} {
-    set_mode $mode
-    set_max_transition $::env(ECO_MAX_SLEW_SS) [current_design]
-  }
-  set_mode func
+  in_each_mode {set_max_transition $::env(ECO_MAX_SLEW_SS) [current_design]}
 }
 
 # The delay cells after the forwarded-clock registers were sized at the clock

@@ -51,12 +51,17 @@ proc clock_pin {inst} {
   return [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
 }
 
-proc propagate_clocks {} {
+# Constraints that both modes take, after which func is current again
+proc in_each_mode {body} {
   foreach mode {func shift} {
     set_mode $mode
-    set_propagated_clock [all_clocks]
+    uplevel 1 $body
   }
   set_mode func
+}
+
+proc propagate_clocks {} {
+  in_each_mode {set_propagated_clock [all_clocks]}
 }
 
 # Both modes on a built tree, at the given corners
