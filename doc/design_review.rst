@@ -8,11 +8,9 @@ Rows R1 to R13 come from the first review of the plan and rows S1 to S6 from a
 second one. The last column gives the outcome of the runs made so far.
 
 A bench run is one of the twelve testbench runs that the NQS specification and
-plan lists in section Testbench runs. Sign-off run r13, the last whole sign-off
-run, ran all twelve in its bench check and passed them, along with 24 other
-checks. It failed its IR, slack and electrical checks. The one slack miss is
-a shift-mode scan link inside u_tx0, not a pin, so the functional timing of the
-transmit pins met.
+plan lists in section Testbench runs. Sign-off run r22, the last whole sign-off
+run, on the released layout of run r21, ran all twelve in its bench check and
+passed them, along with 27 other checks (SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +31,7 @@ transmit pins met.
        4.0 holds while no bank carries more than half of the commands.
      - bench run bank_skew (drives 0 to 3 judged against 4.0, the one-bank
        phases printed without a limit)
-     - Passing in sign-off run r13's bench check. The 8.0 of one bank is
+     - Passing in sign-off run r22's bench check. The 8.0 of one bank is
        printed, not judged.
    * - R2
      - A burst of one completion per cycle fills a 4-entry context write
@@ -46,7 +44,7 @@ transmit pins met.
      - Murphi cycle model of the context pipeline (make model), bench run
        exhaust (two completion bursts over 64 cycles, the first with buffer
        hits and dispatch going on, the second with at most 16 dispatches)
-     - exhaust passing in sign-off run r13's bench check, and the context
+     - exhaust passing in sign-off run r22's bench check, and the context
        model passing in run r16. The credit-loop assertion is not written.
    * - R3
      - Drive 5 reports head 10 on rx0 and head 11 on rx1, and the merge
@@ -57,7 +55,7 @@ transmit pins met.
        counts, see S1).
      - Murphi message model, bench run stale_head (an older head arriving
        on the other lane with the queue full lets no command through)
-     - stale_head passing in sign-off run r13's bench check, and the message
+     - stale_head passing in sign-off run r22's bench check, and the message
        model passing in its three cuts in run r16.
    * - R4
      - A single saturated run cannot show a completion interval below the
@@ -69,7 +67,7 @@ transmit pins met.
        DRR order.
      - bench run workload (three FIGURE lines, judged by the goals check of
        sign-off)
-     - Passed in run r13, bench and goals checks, with 4.00, 1.00 and 9
+     - Passed in run r22, bench and goals checks, with 4.00, 1.00 and 9
        cycles. The credit assertion is not written.
    * - R5
      - With lane = drive[0], traffic on drives 0, 4, 8 and 12 balances the
@@ -80,7 +78,7 @@ transmit pins met.
        either lane in any order.
      - bench run bank_skew (the even drives, one lane parity, judged against
        4.0), bench run inline (data commands leave on their data's lane)
-     - Passing in sign-off run r13's bench check.
+     - Passing in sign-off run r22's bench check.
    * - R6
      - After a core reset alone, the I/O die still holds old credits and old
        completions complete reissued tags. After rx0_rst_n alone, up to 16
@@ -92,7 +90,7 @@ transmit pins met.
      - Murphi message model, bench runs core_reset and rx_reset (every
        command completes exactly once, and a repeated or unknown completion
        fails the run)
-     - Both runs passing in sign-off run r13's bench check, and the message
+     - Both runs passing in sign-off run r22's bench check, and the message
        model with one and two resets passing in run r16.
    * - R7
      - te0_cpl_ready held low for 10 us fills the common completion path, and
@@ -102,7 +100,7 @@ transmit pins met.
        so the I/O die holds only the stalled port's completions.
      - bench run port_stall (te0 stalled for 18,000 cycles, about 20 us,
        while ports 1 to 3 must keep 90% of their rate)
-     - Passing in sign-off run r13's bench check.
+     - Passing in sign-off run r22's bench check.
    * - R8
      - core_rst_n between beats 1 and 2 of a capsule: a registered ready is
        still high at the next edge, beat 2 is lost, and after reset beat 3 is
@@ -114,7 +112,7 @@ transmit pins met.
      - bench run core_reset (reset after beats 0, 1, 2, 3, 5 and 9, ready
        checked 1 ps after it, the rest of a capsule sent without first, and
        the first access after the release)
-     - Passing in sign-off run r13's bench check.
+     - Passing in sign-off run r22's bench check.
    * - R9
      - Namespace 5 is moved from drive 3 to drive 8 with commands queued. The
        pick reads drive 8's slot, sends another namespace's command twice and
@@ -124,7 +122,7 @@ transmit pins met.
        nothing. Any other remap is refused and flagged in STATUS.
      - bench runs remap_race and ring (a remap with commands queued or held
        is refused and flagged, and is taken after draining)
-     - Passing in sign-off run r13's bench check.
+     - Passing in sign-off run r22's bench check.
    * - R10
      - A core reset of four cycles leaves the ring side's request standing, so
        a write that the reset should discard is performed. With rx0_clk
@@ -135,7 +133,7 @@ transmit pins met.
        requires rx{l}_clk and ring_clk to run three cycles during any reset
        that reaches them.
      - bench runs core_reset, rx_reset and ring, crossings check of sign-off
-     - All passing in sign-off run r13, the crossings check on structure
+     - All passing in sign-off run r22, the crossings check on structure
        only. No run has a four-cycle core reset with a ring write standing.
    * - R11
      - At SS the data path to a transmit pin is about 300 ps and the
@@ -148,9 +146,10 @@ transmit pins met.
        aimed again on the routed wires after the last repair (run r17).
      - port budgets of the transmit pins in every sign-off run, lane timing
        report
-     - Sign-off's port budgets of the transmit pins passed in run r17, with
-       2.5 ps of setup and 8.9 ps of hold at SS, and the lane report passed
-       at SS on the same layout. The lane report figures of run r12 were
+     - Sign-off's port budgets of the transmit pins passed in run r22, with
+       3.1 ps of setup at SS, and the lane report of run r21 passed at SS
+       and FF on the same layout (at SS setup at least 5.3 ps, hold at least
+       6.1 ps). The lane report figures of run r12 were
        timed without wires and do not count (run r15).
    * - R12
      - Two toggles released by one reset start tx_clk90 270 degrees off. STA
@@ -163,9 +162,9 @@ transmit pins met.
      - bit order on the pins in every bench run (the I/O die model decodes
        each flit from both forwarded edges, so a swapped pair fails), four-state
        reset check on tx{l}_clk and tx{l}_frame
-     - All twelve runs passing in sign-off run r13's bench check. The reset
-       check passed on the RTL in run r12 and on the synthesized and placed
-       netlists before it (Own checks, section Results).
+     - All twelve runs passing in sign-off run r22's bench check. The reset
+       check passed on the RTL in run r21, and on the synthesized and placed
+       netlists in earlier runs (Own checks, section Results).
    * - R13
      - 290 um less bands of 60 and 45 um leaves 185 um, while six macros
        (133.4 um) with 8 to 10 um channels need 181 to 193 um. A 256x256
@@ -176,9 +175,10 @@ transmit pins met.
        again in the wider outline since run r04.
      - floorplan script, placement check in CI, routing
      - The floorplan and scan check passed all 30 items on the placement of
-       run r08, which r13 keeps. Run r13 routed with no violation and a clean
-       DRC, but global routing leaves about 380 tracks of overflow in the
-       north-west macro channels (open).
+       run r08. Run r21 routed with no violation and run r22 found a clean
+       DRC, but global routing ends with 20 tracks of overflow after repair
+       (3 before it) at the edges of u_bank0 and u_bank1 and in the channel
+       between them (open).
    * - S1
      - Q = 16, head 9, tail 8 (full). Completion A (head 10) waits behind a
        stalled te0 while B (head 11) arrives and two more commands fill the
@@ -190,7 +190,7 @@ transmit pins met.
        modulo 65,536 with 16-bit head and tail counts.
      - bench run stale_head (with the queue full, a head 16 entries old and
        equal modulo 16 lets no command through)
-     - Passing in sign-off run r13's bench check.
+     - Passing in sign-off run r22's bench check.
    * - S2
      - The completion for tag 5 is popped and waits for a stalled te0. After
        rx0_rst_n alone the I/O die resends beyond the port count, so tag 5
@@ -200,7 +200,7 @@ transmit pins met.
        the I/O die resends only beyond it.
      - bench run rx_reset (rx0_rst_n while te0 holds popped completions,
        every command completed exactly once)
-     - Passing in sign-off run r13's bench check.
+     - Passing in sign-off run r22's bench check.
    * - S3
      - A drive's SQ head and tail are 1 when core_rst_n is asserted alone. The
        scheduler restarts at 0 while the drive stays at 1, and after 15 single
@@ -211,7 +211,7 @@ transmit pins met.
        zero pointers before it leaves the reset code.
      - bench run core_reset, with nonzero drive pointers before the reset and
        20 commands to every drive after it
-     - Passing in sign-off run r13's bench check.
+     - Passing in sign-off run r22's bench check.
    * - S4
      - The rx0 FIFO is empty with both pointers at 5. rx0_rst_n clears the
        write pointer while the core still reads, the pointer synchronizer
@@ -223,7 +223,7 @@ transmit pins met.
        FIFO emptied.
      - bench run rx_reset (lane resets at drawn phases, one while a burst is
        popped), crossings check of sign-off for the structure
-     - Both passing in sign-off run r13. The bench reaches the empty-FIFO
+     - Both passing in sign-off run r22. The bench reaches the empty-FIFO
        race only as far as its drawn phases do.
    * - S5
      - Namespace 7 maps to drive 2, whose slots are full, and a command for it
@@ -235,7 +235,7 @@ transmit pins met.
        its tag is freed, and a remap is refused while it is held.
      - bench run remap_race (the remap is refused while the command waits in
        its unit, which then completes on the old drive)
-     - Passing in sign-off run r13's bench check.
+     - Passing in sign-off run r22's bench check.
    * - S6
      - At a 55% core_clk duty cycle every forwarded edge moves 56 ps. The
        hold side then keeps 11 ps for OCV, which about 110 ps of unshared
@@ -247,8 +247,8 @@ transmit pins met.
      - lane timing report, port budgets of the transmit pins in each
        sign-off run
      - Sign-off's port budgets, whose constraints carry the 22 ps, passed on
-       the transmit pins at SS and FF in run r17, and the lane report, which
-       carries them too, passed at SS on the same layout.
+       the transmit pins at SS and FF in run r22, and the lane report, which
+       carries them too, passed at SS and FF on the same layout (run r21).
 
 What is not covered yet
 =======================

@@ -89,7 +89,7 @@ These estimates add up to about 49,000 cells. Synthesis gives about 61,000
 at NUM_NS = 16, which is now the planned size (see Namespace count). No
 per-unit count of the synthesized netlist has been recorded, so the table keeps
 the first estimates. The scheduler is the hardest unit
-because its 32-way pick and deficit update must close in one 1.111 ns cycle at
+because its 16-way pick and deficit update must close in one 1.111 ns cycle at
 SS. SRAMs, clock gates, clock muxes, the divider and synchronizers are used
 only through their wrappers (nqs_sram_256x128, nqs_sram_256x256,
 nqs_sram_256x64, nqs_clock_gate, nqs_clock_mux, nqs_clock_div, nqs_sync,
@@ -205,7 +205,8 @@ scan_en = 1. Every clock root then passes through an nqs_clock_mux that
 selects scan_clk: u_core_mux on core_clk, u_tx_mux and u_tx90_mux after the
 divider buffers, and u_rx0_mux, u_rx1_mux and u_ring_mux. The reset
 synchronizer outputs are held inactive and every clock gate is opened by its
-test enable, which is scan_en. The shift constraints define scan_clk only.
+test enable, which is scan_en. The shift constraints define scan_clk, and
+core_clk only for the divider and the tx_clk90 register.
 Because the transmit muxes sit after the divider, the divider and the
 tx_clk90 register are not scanned.
 
@@ -460,6 +461,11 @@ are equal at L of about 30 ps on estimated wires. On the routed layout the
 data edges came out later against the clock than the tree stage estimated:
 L = 36 to 40 ps by that estimate left 7 to 10 ps of setup and 32 to 37 ps of
 hold at SS. The stage now aims at 42 ps, which takes one more delay cell.
+After the last repair, the aim stage puts further delay cells in front of
+each lane's forwarded-clock registers on the routed wires, half the
+difference of the lane's hold and setup slack at SS in whole cells (run r17).
+The lane report then gives at least 5.3 ps of setup and 6.1 ps of hold at SS
+(run r21).
 
 Every ps on these paths costs a tenth of a ps of the window, and every ps
 of spread among a lane's 67 pins costs a whole one. The transmit path is
@@ -501,7 +507,14 @@ OCV. With insertion at most 350 ps and 80 ps of skew among the lane's capture
 flops (L from 270 to 350 ps), D must lie between 89 and 472 ps. With the
 capture flops beside the pins, D is about 40 ps (estimate), so either the
 lane insertion stays under about 300 ps or the data inputs get hold delay. The
-clock tree step decides which, and the lane timing report shows the result.
+clock tree step decides which, and the lane timing report shows the result. In
+run r21 the lane clocks reach their capture registers at 164 to 178 ps at SS,
+so functional capture needs no hold delay. The inputs on the worst setup
+paths of both lanes still carry seven and eight hold buffers (about 170 ps at
+SS), which the flow adds for their hold in shift mode, where they are timed against scan_clk with no input delay
+and the capture registers are clocked about 40 ps after the mean scan_clk
+arrival. The captures keep at least 109.4 ps of setup and 110.3 ps of hold at
+SS.
 
 Core and ports
 --------------
@@ -523,7 +536,10 @@ the registers alone). Delay cells therefore go in front of each macro's
 buffer until the macro is clocked no earlier than 10 ps before the mean of
 the core registers. A macro clock pin is a 25 fF load, so the delay cell is
 a strong buffer, which adds about 15 ps where a BUFx2 added 50. The ECO stage
-evens the trees out on their routed wires to 70 ps of skew.
+then tries to even the trees out to 70 ps of skew on their routed wires and
+undoes its round if it loses, as it did in runs r18 and r20. The released
+layout therefore keeps the trees of the clock tree stage, with 76.7 ps of
+core_clk skew at SS (run r21).
 
 The transmit divider and the tx_clk90 register hang from their own trunk and
 are no sinks of the core tree. The tx_clk tree of the lane logic comes from
@@ -538,9 +554,11 @@ Floorplan
 
 The first outline is about 290 by 145 um. It comes from about 9,500 um2 of
 cells and 11,906 um2 of macros at 52% utilization (about 41,200 um2, or 287
-by 143 um at 2:1), rounded up. It is recomputed from the first placed cell
-area and frozen at RTL freeze. Commands flow west to east along the north half
-and completions flow east to west along the south half.
+by 143 um at 2:1), rounded up. It was recomputed from the first placed cell
+area and frozen at RTL freeze, at a die of 319.68 by 162.00 um and a core of
+315.36 by 157.68 um (run r08). The cell counts and shares below are the first
+estimates, made for the first outline. Commands flow west to east along the
+north half and completions flow east to west along the south half.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +567,7 @@ and completions flow east to west along the south half.
    * - Region
      - Contents
      - Cells (estimate)
-   * - west band, 45 um
+   * - west band, 60 um
      - u_ring at the north end beside the ring pins, u_capsule0..3 stacked
        north to south beside their te pins, u_xbar east of them, and the
        completion output registers of each port
@@ -563,7 +581,7 @@ and completions flow east to west along the south half.
        context macro flush with the south edge east of centre with u_cpl
        beside it
      - 17,000 (about 28%)
-   * - east band, 45 um
+   * - east band, about 58 um
      - u_tx0 and u_tx1 in the north half with the dividers between them,
        u_rx0 and u_rx1 in the south half
      - 12,200 (about 35%)
@@ -594,9 +612,9 @@ and completions flow east to west along the south half.
      - beside u_cpl
 
 The row holds 133.4 um of macros and 64 um of channels, 197.4 um in all. The
-macros are unrotated (R0 or MY) so that their M4 pins face their own channel,
+macros are unrotated (R0) so that their M4 pins face their own channel,
 and each clock pin lies at the corner next to the north edge. The south band
-is 61 um deep under the 84 um macros.
+is about 74 um deep under the 84 um macros.
 
 Pins
 ----
@@ -622,12 +640,12 @@ Pins
      - core_clk at the centre, core_rst_n and the scan pins either side
      - M5
 
-The west edge carries 1,048 te pins on 145 um, an average pitch of 0.138 um.
+The west edge carries 1,048 te pins on 157.7 um, an average pitch of 0.150 um.
 That is too tight for one layer with room between the port groups, so the pins
 alternate between M4 and M6, 524 on each. On M4 (track pitch 48 nm) a pin on
 every fifth track gives a 0.240 um pitch, and on M6 (64 nm) every fourth
 track gives 0.256 um. The 524 pins then span 126 um on M4 and 134 um on M6, and
-each port group fits its 36 um slice beside its capsule unit. The pin order
+each port group fits its 39.4 um slice beside its capsule unit. The pin order
 inside a lane, which the I/O die team needs, is given in the interface
 specification.
 
@@ -636,23 +654,26 @@ Power grid
 
 The grid uses the standard-cell rails on M1 and M2, straps on M5 and M6, and a
 mesh on M8 and M9 above the signal layers (M1 to M7). M6 and M8 both run east
-to west, so a sparse pair of M7 straps (0.544 um wide, every 21.6 um) joins
-them and leaves M7 to the signals. Each macro has its own grid, with M5
+to west, so a pair of M7 straps (0.544 um wide, every 10.8 um) joins them
+and takes about 15% of M7's tracks. Each macro has its own grid, with M5
 straps over its M4 power pins tied up to the mesh.
 
 The sources are micro-bumps of the die-to-die package over the block, 16 um
-pads on the M9 straps, which run north to south every 21.6 um for each rail.
-VDD and VSS bumps stand on alternate straps of their own net, so each rail
-has a bump every 43.2 um across and 40.5 um up: 32 VDD and 28 VSS bumps.
-That pitch is our assumption for the package. The IR check gets three feed
-points on the strap under each pad as its voltage sources, instead of every
-top strap. scripts/bump_map.py writes them from the final DEF.
+pads over the M9 straps, which run north to south every 10.8 um for each
+rail. Each pad stands between two straps of its own net, and each rail has a
+bump every 43.2 um across and 40 um up, the VSS array offset by half of each
+pitch: 28 VDD and 28 VSS bumps. That pitch is our assumption for the package.
+The IR check gets feed points on every strap of the pad's net that lies
+wholly under the pad as its voltage sources, instead of every top strap.
+scripts/bump_map.py writes them from the final DEF.
 
 The IR limit is 3% on each rail (VDD and VSS), about 19 mV at 0.63 V. The
 block is a single level fed straight from the bumps, so the whole limit is
 ours. The macros draw 4 mW (256x64), 7 mW (256x128) and 12 mW (256x256), 56
-mW together. Cell power comes from the activity of the workload run, and the
-strap pitches in the grid script are set from the first IR analysis.
+mW together. Cell power comes from the activity of the workload run. The
+M7 to M9 pitches were halved to 10.8 um after the first IR analysis at the
+bumps (run r14), and the released layout drops 1.13% on VDD and 0.99% on VSS
+(run r22).
 
 Scan
 ====
@@ -716,7 +737,7 @@ about 55,500, so no accepted value comes near 50,000.
 NUM_NS is therefore 16, the accepted count nearest the first estimate, and the
 planned size is corrected to about 61,000 synthesized standard cells. The RTL
 was still changing during the sweep, and the frozen RTL gives 61,348 cells at
-NUM_NS = 16 (runs r08 and r13). The design is neither padded nor cut to meet
+NUM_NS = 16 (runs r08 and r21). The design is neither padded nor cut to meet
 the first estimate. Throughput does not depend on NUM_NS, because every drive
 still has its own namespace and the pick covers all of them in one cycle.
 
@@ -837,5 +858,8 @@ These weaknesses follow from the budgets above and are not yet settled.
 * Receipt counts reach the I/O die only in LINK flits, and a lane full of
   commands sends none. The I/O die must keep its resend copies until the next
   LINK flit on that lane.
-* The 132 receive data and frame inputs may need hold delay, depending on the
-  lane insertion (see Receive).
+* The receive inputs get more hold delay than shift mode needs. On the run
+  r21 layout the worst of them keeps 146 ps of shift-mode hold slack at SS
+  and 69 ps at FF, and the same buffers take about 170 ps of receive setup
+  at SS, where 109.4 ps remain. The cause within the repair steps has not been
+  traced.
