@@ -25,28 +25,29 @@ counted as a pass.
        Per receive lane, the capture slack on each edge. The east pin order.
      - valid at least 420 ps before and after every forwarded edge, slack
        at least 0, pin order as in the interface specification
-     - passes on the final layout of run r18 at SS and FF
+     - passes on the final layout of run r21 at SS and FF
    * - clock check
      - Insertion and skew of core_clk at every register and SRAM clock pin,
        and of rx0_clk and rx1_clk at their capture registers
      - insertion at most 350 ps, skew at most 80 ps, at SS and at FF
-     - fails on the final layout of run r18 at SS (core_clk skew 126.2 ps),
-       passes at FF
+     - passes on the final layout of run r21 at SS and FF (core_clk skew
+       76.7 ps at SS)
    * - design stats
      - Die and core size, cell and macro area, utilization, aspect ratio and
        the SLVT share of the standard cells
      - aspect 1.8 to 2.2, utilization 52 +- 8%, SLVT at most 32%
-     - passes on the final layout of run r18
+     - passes on the final layout of run r21
    * - scan shift
      - Every chain traced from scan_out back to scan_in, then a random
        pattern shifted through all eight chains in simulation
      - every scan flop on a chain, no mismatch at scan_out
-     - passes on the final netlist of run r18
+     - passes on the final netlist of run r21
    * - reset check
      - Control outputs after each reset from an unknown start, on the RTL and
        on a netlist
      - no unknown value, forwarded clocks toggling
-     - passes on the RTL and on the synthesized and placed netlists
+     - passes on the RTL (run r21), and passed on the synthesized and placed
+       netlists
 
 Running them
 ============
@@ -63,7 +64,8 @@ place), and each run leaves its logs under ``build/checks``.
      - Script
    * - ``lane-timing``
      - ``scripts/run_corners.sh scripts/lane_timing.tcl``, which also writes
-       ``doc/lane_pins.rst`` when ``LANE_PINS_DOC`` names it
+       the lane pin order to the file that ``LANE_PINS_DOC`` names
+       (``make lane-report`` sets it)
    * - ``clock-check``
      - ``scripts/run_corners.sh scripts/clock_check.tcl``
    * - ``design-stats``
@@ -84,10 +86,10 @@ SPEF and read that back, because an extraction alone stays in the database
 and the timer does not see it. Until this was found (run r15) the figures of
 both scripts on routed layouts had no wires in them. A session now stops when
 more than 200 drivers are left without parasitics (``CHECK_UNANNOTATED_LIMIT``,
-against 81 on the final layout), and with the limit at 0 it
-was seen to stop. Otherwise they
-estimate the wires from placement, with clock wires on the layer in ``CHECK_CLOCK_LAYER`` (M5, as the
-clock tree stage estimates them). The simulations take the simulator command
+against 81 on the final layout of run r17), and with the limit at 0 it was
+seen to stop. Otherwise they estimate the wires from placement, with clock
+wires on the layer in ``CHECK_CLOCK_LAYER`` (M5, as the clock tree stage
+estimates them). The simulations take the simulator command
 from ``SIM_CHECK`` in the tools make include, and add the top module, the
 sources and their plusargs.
 
@@ -146,8 +148,9 @@ clock edge at a sink, counted from the clock's source port, and skew is the
 spread of those arrivals over the sinks. core_clk counts every register and
 SRAM clock pin it reaches, apart from the transmit divider and the tx_clk90
 register, which make clocks, hang from their own trunk and exchange data only
-with each other (21,035 sinks). rx0_clk and rx1_clk count the registers that
-capture the lane's pins, where the limit of the specification applies.
+with each other (21,035 sinks in run r18). rx0_clk and rx1_clk count the
+registers that capture the lane's pins, where the limit of the specification
+applies.
 
 Design stats
 ============
@@ -269,7 +272,7 @@ built from AND and OR terms.
 Results
 =======
 
-Run r12, on the final routed layout with extracted wires, gave:
+Run r21, on the released layout with extracted wires, gave:
 
 .. list-table::
    :header-rows: 1
@@ -280,19 +283,19 @@ Run r12, on the final routed layout with extracted wires, gave:
      - Result
    * - lane timing
      - final
-     - PASS. Transmit pins at SS: setup at least 22.5 ps, hold at least
-       14.4 ps; at FF 29.4 and 59.9 ps. Receive capture at SS: setup at least
-       151.4 ps, hold at least 140.5 ps. The 270 east pins stand in the
+     - PASS. Transmit pins at SS: setup at least 5.3 ps, hold at least
+       6.1 ps; at FF 15.0 and 51.0 ps. Receive capture at SS: setup at least
+       109.4 ps, hold at least 110.3 ps. The 270 east pins stand in the
        order that the interface specification gives.
    * - clock check
      - final
-     - PASS. core_clk 158.7 to 223.2 ps at SS (64.5 ps of skew) and 98.5 to
-       133.2 ps at FF (34.8 ps); rx0_clk and rx1_clk within 138.9 ps with at
-       most 11.2 ps of skew.
+     - PASS. core_clk 249.3 to 326.0 ps at SS (76.7 ps of skew) and 156.2 to
+       220.0 ps at FF (63.8 ps). rx0_clk 160.9 to 170.4 ps and rx1_clk
+       164.5 to 178.3 ps at SS, with at most 13.8 ps of skew.
    * - design stats
      - final
-     - PASS. 54.9% utilization (15,376 um2 of cells, 11,906 um2 of macros),
-       6.5% SLVT among 85,803 cells, the netlist equal to the DEF.
+     - PASS. 55.9% utilization, 6.3% SLVT among 91,357 cells, the netlist
+       equal to the DEF.
    * - scan shift
      - final
      - PASS. 23,295 flops on eight chains, no mismatch.

@@ -8,8 +8,9 @@ its GDS. Each stage is one script, works in its own folder under
 flow from the first stage whose inputs changed. A stage keeps a stamp of the
 content of its inputs and of the values of its settings, and it runs again only
 when that stamp changes, not when a file is merely touched. The settings live
-in ``flow/settings.mk``, grouped by stage. The tools, their versions and which
-one runs each step are listed in the README of the ``tools`` folder.
+in ``flow/settings.mk`` and, from the clock tree on, in
+``flow/backend_settings.mk``, grouped by stage. The tools, their versions and
+which one runs each step are listed in the README of the ``tools`` folder.
 
 Stages
 ======
@@ -63,7 +64,8 @@ list of cells that congest routing (``*x1p*``, ``*xp*``) is barred as well.
 
 ``synth/cells.rpt`` counts the standard cells with and without buffers and tie
 cells, and gives the SLVT share. ``make synth NUM_NS=n`` overrides the
-parameter in synthesis only. These counts come from the sweep of run r06.
+parameter in synthesis only. These counts come from the sweep of run r06. At
+the frozen NUM_NS = 16, run r21 synthesized 61,348 cells.
 
 .. list-table::
    :header-rows: 1
@@ -275,14 +277,15 @@ net and 369 ps of slew at 20 SE pins. After stitching, ``flow/held_nets.tcl``
 therefore builds a tree for each such port (``HELD_PORTS``): the loads are
 split at the median of their positions along the longer side until no group
 has more than 24, each group gets a BUFx4 at its centre, and the buffers are
-grouped the same way up to the port buffer. scan_en reaches 24,968 pins (every
-SE pin and every clock gate's test enable) through about 1,500 buffers in three
-levels, and scan_mode, with 7 loads, needs none. The reset synchronizer outputs
-are held only in shift mode. They drive 5 to 42 gates each and are timed in
-func mode, so repair treats them like any other net. The DDR stages of data and forwarded clock, and the cells that the
-clocks are defined on, are kept from resizing, and nothing is put between a DDR
-stage's XOR and its port buffer, so that data and clock paths stay alike.
-Global placement is timing driven at a target density of 0.6. The chains are
+grouped the same way up to the port buffer. In run r15 scan_en reached 24,968
+pins (every SE pin and every clock gate's test enable) through about 1,500
+buffers in three levels, and scan_mode, with 7 loads, needs none. The reset
+synchronizer outputs are held only in shift mode. They drive 5 to 42 gates
+each and are timed in func mode, so repair treats them like any other net. The
+DDR stages of data and forwarded clock, and the cells that the clocks are
+defined on, are kept from resizing, and nothing is put between a DDR stage's
+XOR and its port buffer, so that data and clock paths stay alike. Global
+placement is timing driven at a target density of 0.6. The chains are
 stitched, the design is repaired for slew, capacitance and fanout, and the
 cells are legalized.
 
@@ -313,7 +316,7 @@ Rebuilding
    * - Command
      - Result
    * - ``make``
-     - all stages and the timing reports
+     - synthesis to placement and the timing reports
    * - ``make place``
      - up to the placed database
    * - ``make check``
@@ -323,12 +326,14 @@ Rebuilding
    * - ``make early``
      - the early sign-off on the placed DEF
    * - ``make picture``
-     - ``doc/layout.png`` from the placed DEF
+     - ``doc/layout.png`` from the final DEF, or from the placed DEF before
+       routing
    * - ``make final``
      - every stage to the final layout and its GDS
    * - ``make signoff``
-     - every stage to GDS, the bump map, the whole sign-off run (recorded in
-       ``runs/signoff.csv``) and the own checks; fails if any of them fails
+     - every stage to GDS, the equivalence check, the bump map, the whole
+       sign-off run (recorded in ``runs/signoff.csv``) and the own checks,
+       and fails if any of them fails
    * - ``make lane-report``
      - the lane timing report of the final layout at SS and FF
    * - ``make handoff``, ``make handoff-check``
@@ -341,11 +346,12 @@ Rebuilding
 Continuous integration
 ======================
 
-``make ci`` runs the sign-off checks of the lock, the design description and
-the bench, the model tests, the flow through placement with its timing reports
-in both modes, the equivalence of the placed netlist with the RTL, the early
-sign-off on the placed DEF, and the floorplan and scan check. They run four at
-a time, and each runs to its end so that one failure does not hide another.
+``make ci`` runs the sign-off checks of the lock, the design description, the
+bench, the coverage and the mutants, the model tests, the flow through
+placement with its timing reports in both modes, the equivalence of the placed
+netlist with the RTL, the early sign-off on the placed DEF, and the floorplan
+and scan check. They run four at a time, and each runs to its end so that one
+failure does not hide another.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +399,7 @@ run repeats exactly only at the same count, and each saves its database.
 * ``make aim`` gives each transmit lane delay cells in front of its
   forwarded-clock registers where the routed pins need the edge later.
 * ``make final`` places the fillers and writes the final DEF, the netlist and
-  the GDS; ``make views`` writes the hand-off views.
+  the GDS. ``make views`` writes the hand-off views.
 
 Global routing
 --------------
@@ -403,19 +409,19 @@ the crossbar in the west band, so about a thousand wires cross the macro row
 past each macro, and over a macro M6 is the only horizontal layer. With the
 usual 25% of every layer held back for detailed routing, global routing left
 about 380 tracks of overflow on M2 and M6 (runs r10 to r12), most of it along
-the top of u_bank0 and in the 2.16 um core margin north of the macros. No
-cell has a pin above M2, so M6 now keeps 10% in reserve (``M6_ADJUSTMENT``),
-and the floorplan closes M1 to M5 in the north margin over the macro row, so
-that wires cross the row on M6 instead of squeezing along the die edge. Two
-other attempts made it worse: extra cuts over the cell areas around a lower
-reserve over the macros (about 10,000 tracks, because each cut rounds down
-per routing cell), and a lower reserve over the macros alone as a region cut
-(region adjustments only take capacity away). Run r15 ended global routing
-with 6 tracks of overflow before repair and 30 after it, one each, in the
-channel of u_bank1 where the hold buffers of its pins sit. Run r20 ended
-with 3 before repair and 20 after it, at the edges of u_bank0 and u_bank1
-and in the channel between them, and the router reports free tracks on each
-of those gcell edges, so the overflow is against the reserve only.
+the top of u_bank0 and in the 2.16 um core margin north of the macros. No cell
+has a pin above M2, so M6 now keeps 10% in reserve (``M6_ADJUSTMENT``), and
+the floorplan closes M1 to M5 in the north margin over the macro row, so that
+wires cross the row on M6 instead of squeezing along the die edge. Two other
+attempts made it worse: extra cuts over the cell areas around a lower reserve
+over the macros (about 10,000 tracks, because each cut rounds down per routing
+cell), and a lower reserve over the macros alone as a region cut (region
+adjustments only take capacity away). Run r15 ended global routing with 6
+tracks of overflow before repair and 30 after it, one each, in the channel of
+u_bank1 where the hold buffers of its pins sit. Runs r20 and r21 ended with 3
+before repair and 20 after it, at the edges of u_bank0 and u_bank1 and in the
+channel between them, and the router reports free tracks on each of those
+gcell edges, so the overflow is against the reserve only.
 
 ECO and hold margin
 -------------------
@@ -457,8 +463,8 @@ So after the last repair ``flow/lane_aim.tcl`` reads each lane's worst setup
 and hold at its pins at SS and adds delay cells (BUFx2, about 15 ps each,
 ``LANE_AIM_STEP``) in front of the two forwarded-clock registers until the
 two slacks differ by no more than one cell. The router reads the transmit
-pins 13 to 15 ps worse than sign-off on setup and hold alike (runs r14 and
-r15), so their difference still holds there. The new cells are placed and
+pins 13 to 15 ps worse than sign-off on setup and hold alike (runs r15 and
+r17), so their difference still holds there. The new cells are placed and
 routed, and nothing else is changed after them.
 
 What is not checked yet
@@ -467,11 +473,11 @@ What is not checked yet
 * The transmit logic is placed by the timing-driven placer alone, and much of
   u_tx lands south of the north half of the east band. No region holds it
   there yet.
-* ``make timing`` reports hold of the placed design at SS only; the stages
+* ``make timing`` reports hold of the placed design at SS only. The stages
   from the clock tree on repair and report it at both corners.
-* The flow's timing of the transmit pins differs from sign-off's by 14 to
-  34 ps, in either corner and with one corner loaded. The cause was not
-  found. The transmit pins are judged by the lane timing report and by
-  sign-off only.
+* The flow reads the transmit pins 13 to 15 ps worse than sign-off on setup
+  and hold alike (runs r15 and r17), and read them 14 to 34 ps worse on the
+  layout of run r12 (run r14). The cause was not found. The transmit pins
+  are judged by the lane timing report and by sign-off only.
 * The reference of the equivalence check holds one constant x, so the job lets
   the netlist take any value there.

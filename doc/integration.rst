@@ -46,8 +46,9 @@ signal pin sits on the edge that its group is planned for:
      - M5, 0.48 um
 
 VDD and VSS are pins on the M9 straps, 1.6 um wide, which run north to south
-across the block every 21.6 um for each rail. The abstract blocks every layer from M1
-to M9 over the whole outline, so the top routes nothing across the block.
+across the block every 10.8 um for each rail. The abstract blocks every
+layer from M1 to M9 over the whole outline, so the top routes nothing across
+the block.
 
 Lane pin order
 --------------
@@ -103,13 +104,14 @@ must run during every reset, or the reset handshakes cannot finish.
 
 The budgets of the west ports (444 ps outside the block, 40% of the
 core_clk period) and of the ring ports count from the mean arrival of their
-clock at the block's registers, not from the clock pin. The handed-off
-functional constraints name one register clock pin as the reference of each
-group, u_xbar/hold_command_q[0][0]$_DFFE_PP_/CLK for the te ports and
-u_ring/u_response/dst_data_q[0]$_DFFE_PP_/CLK for the ring ports. The
-transport engines should therefore see core_clk about as late as these
-registers do, 287 ps after the pin at SS and 181 ps at FF by sign-off (run
-r13). Engines that see it earlier need hold delay on the te inputs.
+clock at the block's registers, not from the clock pin. The functional
+constraints handed off with the layout of run r21 name one register clock
+pin as the reference of each group, u_xbar/hold_command_q[0][10]$_DFFE_PP_/CLK
+for the te ports and u_ring/u_request/held_q[13]$_DFFE_PP_/CLK for the ring
+ports. The transport engines should therefore see core_clk about as late as
+these registers do, 260.4 ps after the pin at SS and 168.8 ps at FF by
+sign-off (run r23, on the same layout). Engines that see it earlier need
+hold delay on the te inputs.
 
 The block drives tx0_clk and tx1_clk, the forwarded clocks of the transmit
 lanes. They run at 450 MHz, and each edge lies in the middle of a bit, so
@@ -234,15 +236,16 @@ one scan_clk cycle early.
      - yes
      - 137
 
-These are the chains of the placed netlist as the scan shift check traced
-them (Own checks, section Scan shift), and the final netlist shifts the same
-23,295 flops without a mismatch (Own checks, section Results). The reset synchronizers, the transmit
-divider and the tx_clk90 register are not on any chain.
+These are the chains of the placed netlist as the scan shift check traced them
+(Own checks, section Scan shift), and the final netlist shifts the same 23,295
+flops without a mismatch (Own checks, section Results). The reset
+synchronizers, the transmit divider and the tx_clk90 register are not on any
+chain.
 
 Views
 =====
 
-``make handoff HANDOFF_RUN=r12`` collects the views of the final layout
+``make handoff HANDOFF_RUN=r23`` collects the views of the final layout
 into ``$(BUILD)/handoff``, ``make handoff-check`` reads them back as the chip
 team would, and ``make handoff-tests`` shows that the lane report and that
 check fail on a planted fault. The hand-off takes the final layout as it
@@ -408,7 +411,7 @@ What the views leave out or estimate
 * The SRAM macros have a typical view only, which the constraints derate by
   10% at both corners. Every figure that runs through a macro, such as the
   core_clk insertion at the SRAM clock pins, is therefore an estimate. The
-  lane figures below do not touch a macro.
+  lane figures above do not touch a macro.
 * The GDS has the SRAM macros as empty cells, because the kit has no layout
   for them. The sign-off checks read them by their LEF.
 * The extraction rules hold one model, so ``nqs_ss.spef`` and
@@ -436,9 +439,9 @@ centre and the feed points of the IR check, and ``make bumps`` writes it from
 the final layout.
 
 The IR limit of the specification is 3% on each rail, and the block's own
-static drop on the workload's activity is 0.87% on either rail (VDD 6.11 mV,
-VSS 6.07 mV at 0.7 V, run r18), so the package and the board may use the
-remaining 2.1%. The activity is that of
-one workload run at typical supply, so the margin should not be spent on it.
+static drop on the workload's activity is 1.13% on VDD (7.9 mV at 0.7 V)
+and 0.99% on VSS (6.94 mV, run r22), so the package and the board may use
+the remaining 1.87%. The activity is that of one workload run at typical
+supply, so the margin should not be spent on it.
 The macro currents rest on the assumed 4, 7 and 12 mW of the SRAMs, whose
 views are typical only, so the drop is an estimate.
