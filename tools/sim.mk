@@ -3,6 +3,7 @@
 #   make bench                        every run in Poppy, one log each
 #   make bench SIM=verilator          every run in Verilator
 #   make bench-run TEST=ring          one run, also with SIM=verilator
+#   make credit-loop                  the white-box credit loop check, also with SIM=verilator
 # Include from the top Makefile; paths are relative to the project root.
 
 SIM ?= poppy
@@ -60,3 +61,50 @@ bench: $(BENCH_NEEDS)
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Credit loop check
+# The checker reads the scheduler's state inside the design, which sign-off's
+# bench may not do, so it is built into a bench of its own under a define.
+# These runs fill a drive queue and then return its heads, so each must judge
+# at least one credit.
+CREDIT_LOOP_RUNS ?= exhaust stale_head remap_race
+CREDIT_LOOP_OUT = $(BENCH_OUT)/credit_loop
+CREDIT_LOOP_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(filter-out tb/nqs_tb.sv,$(BENCH_SOURCES)) tb/nqs_tb_credit_loop.sv tb/nqs_tb.sv
+CREDIT_LOOP_BIN = $(CREDIT_LOOP_OUT)/verilator/Vnqs_tb
+
+$(CREDIT_LOOP_BIN): $(CREDIT_LOOP_FILES)
+	@mkdir -p $(CREDIT_LOOP_OUT)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+NQS_CREDIT_LOOP \
+	  --top-module nqs_tb -j $(BENCH_THREADS) -Mdir $(CREDIT_LOOP_OUT)/verilator -o Vnqs_tb \
+	  $(CREDIT_LOOP_FILES) > $(CREDIT_LOOP_OUT)/verilator.log 2>&1 || (tail -40 $(CREDIT_LOOP_OUT)/verilator.log; false)
+
+ifeq ($(SIM),verilator)
+CREDIT_LOOP_NEEDS = $(CREDIT_LOOP_BIN)
+credit_loop_cmd = $(CREDIT_LOOP_BIN) $(call bench_args,$(1),$(2))
+else
+CREDIT_LOOP_NEEDS =
+credit_loop_cmd = poppy sim --timescale 1ns/1ps --top nqs_tb --threads 1 --build-threads $(BENCH_THREADS) \
+  --cache $(CREDIT_LOOP_OUT)/poppy-cache --seed $(BENCH_SEED) -D NQS_CREDIT_LOOP $(CREDIT_LOOP_FILES) $(call bench_args,$(1),$(2))
+endif
+
+.PHONY: credit-loop credit-loop-test
+
+credit-loop: $(CREDIT_LOOP_NEEDS)
+	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
+	@failed=0; \
+	for run in $(CREDIT_LOOP_RUNS); do \
+	  $(call credit_loop_cmd,$$run,) > $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log 2>&1; \
+	  result=$$(grep -v '^- ' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | tail -1); \
+	  grep -h 'credit loop' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
+	  [ "$$result" = "BENCH PASS" ] || { echo "$$run: $$result"; failed=1; }; \
+	done; \
+	[ $$failed = 0 ] && echo "credit-loop: PASS" || { echo "credit-loop: FAIL"; exit 1; }
+
+# The check must fail once its limit lies below the 4 cycles that the loop takes
+credit-loop-test: $(CREDIT_LOOP_NEEDS)
+	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
+	@$(call credit_loop_cmd,stale_head,+credit_loop_limit=3) > $(CREDIT_LOOP_OUT)/$(SIM)/limit3.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(CREDIT_LOOP_OUT)/$(SIM)/limit3.log | tail -1)" = "BENCH PASS" ]; then \
+	  echo "credit-loop-test: FAIL, stale_head passed with a limit of 3 cycles"; exit 1; fi; \
+	grep -m1 'credit loop: drive' $(CREDIT_LOOP_OUT)/$(SIM)/limit3.log; \
+	echo "credit-loop-test: PASS, the check fails with a limit of 3 cycles"
