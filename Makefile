@@ -166,7 +166,7 @@ export SIM_CHECK LIBS_FF FUNC_SDC
 .PHONY: checks lane-timing lane-report clock-check design-stats scan-shift reset-xcheck
 
 checks:
-	$(MAKE) --no-print-directory -k lane-timing clock-check design-stats scan-shift reset-xcheck
+	$(MAKE) --no-print-directory -k lane-timing clock-check design-stats scan-shift reset-xcheck credit-loop
 
 lane-timing:
 	CHECK_DEF=$(CHECK_STAGE) CHECK_RCX=$(CHECK_RCX) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/lane_timing.tcl
@@ -213,7 +213,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff/bumps.toml
 	@failed=0; \
 	signoff run signoff/nqs.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck || failed=1; \
+	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop || failed=1; \
 	exit $$failed
 
 # Model
@@ -232,7 +232,7 @@ ci-signoff:
 	signoff run signoff/nqs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci:
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff test timing equiv early check
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff test timing equiv early check credit-loop
 
 clean:
 	rm -rf $(BUILD)

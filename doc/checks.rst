@@ -48,11 +48,19 @@ counted as a pass.
      - no unknown value, forwarded clocks toggling
      - passes on the RTL (run r21), and passed on the synthesized and placed
        netlists
+   * - credit loop
+     - Each credit that reopens a full drive with commands queued, from the
+       receive FIFO output register to the SRAM read of beat 0 of that
+       drive's next command, in bench runs exhaust, stale_head and
+       remap_race, with a white-box checker built into the bench
+     - at most 6 core cycles, at least one credit judged in each run
+     - passes in Verilator and the simulator (2, 34 and 2 credits judged,
+       all at 4 cycles), and fails with the limit at 3 cycles
 
 Running them
 ============
 
-Every check has a make target, and ``make checks`` runs all five. The layout
+Every check has a make target, and ``make checks`` runs all six. The layout
 checks take the latest stage under ``build/nqs`` (final, route, cts, then
 place), and each run leaves its logs under ``build/checks``.
 

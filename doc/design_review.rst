@@ -45,7 +45,8 @@ passed them, along with 27 other checks (SIGNOFF PASS).
        exhaust (two completion bursts over 64 cycles, the first with buffer
        hits and dispatch going on, the second with at most 16 dispatches)
      - exhaust passing in sign-off run r22's bench check, and the context
-       model passing in run r16. The credit-loop assertion is not written.
+       model passing in run r16. The credit-loop check (make credit-loop)
+       passes, with every judged credit read after 4 cycles.
    * - R3
      - Drive 5 reports head 10 on rx0 and head 11 on rx1, and the merge
        delivers 11 first. Taking 10 as an advance grants 63 false credits.
@@ -68,7 +69,8 @@ passed them, along with 27 other checks (SIGNOFF PASS).
      - bench run workload (three FIGURE lines, judged by the goals check of
        sign-off)
      - Passed in run r22, bench and goals checks, with 4.00, 1.00 and 9
-       cycles. The credit assertion is not written.
+       cycles. The credit-loop check (make credit-loop) passes, with every
+       judged credit read after 4 cycles.
    * - R5
      - With lane = drive[0], traffic on drives 0, 4, 8 and 12 balances the
        banks but uses lane 0 only, so dispatch runs at 8.0.
@@ -253,9 +255,21 @@ passed them, along with 27 other checks (SIGNOFF PASS).
 What is not covered yet
 =======================
 
-* The credit-loop assertion of R2 and R4 (6 cycles from a credit to the bank
-  read while the write buffer holds fewer than 12 entries) is in neither the
-  testbench nor the RTL.
+* The credit loop of R2 and R4 is checked by ``make credit-loop`` only, a
+  build of the bench with a white-box checker that reads the scheduler's
+  state. Sign-off's bench never reaches inside the design, so sign-off does
+  not run it. The check follows each credit that reopens a full drive with
+  commands queued, and judges it when, in the cycle after the drive head
+  register takes it, a namespace of that drive is eligible, still holds DRR
+  credit and is the first such namespace from the turn, while the context
+  write buffer holds fewer than 12 entries. The time from the FIFO output
+  register to the SRAM read of beat 0 must then be within the specification's
+  6 cycles. Bench runs exhaust, stale_head and remap_race must judge at least
+  one credit, and they judged 2, 34 and 2 in both simulators, all at 4
+  cycles. A credit for a namespace that has spent its DRR credit waits a
+  cycle for the refill and is not judged (34 of the 68 in stale_head). No
+  judged credit waited in the completion merge, so only the 4-cycle path has
+  been seen.
 * bank_skew prints the interval of its one-bank phases without judging it, so
   the 8.0 side of R1 is seen but not checked.
 * No bench run holds core_rst_n for only four cycles while a ring write is
