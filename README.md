@@ -17,17 +17,14 @@ drawn.
 
 ## Status
 
-**Release 1.1** (tag v1.1). `make signoff` ran from a clean clone of commit
-c496c82 (run r21): every stage was rebuilt to GDS, and every own check
-passed, the clock check included. The sign-off command ended SIGNOFF FAIL
-in that run only because its constraint audit at SS ran past the default
-60-minute time-out, which failed four checks that read it. With the time-out
-raised (commit 5bd2ffd) the sign-off command ran again on the same layout
-(run r22) and gave **SIGNOFF PASS** (28 checks passed, the rest not
-applicable). The block is signed off by the sign-off command, every own
-check passed, and the two rows below stay open in signoff/pending.
-Figures come from runs r21 and r22 on that one layout unless a row names
-another run.
+**Release 1.2** (tag v1.2). `make signoff` ran once from a clean clone of
+commit 62f66ba (run r23) and exited 0: every stage was rebuilt to GDS, the
+sign-off command gave **SIGNOFF PASS** (28 checks passed, the rest not
+applicable), and every own check passed. The block is signed off, and the
+two rows below stay open in signoff/pending. The layout is the same, to the
+last byte of its DEF, as that of runs r21 and r22 (release 1.1), and later
+commits change no stage's output (runs/r23). Figures come from run r23
+unless a row names another run.
 
 **RTL freeze.** The RTL is frozen at NUM_NS = 16; its last change is commit
 5cfa338. The outline was derived from the placed area of this RTL (run r08:
@@ -36,30 +33,32 @@ die 319.68 x 162.00 um (51,788 um2), core 315.36 x 157.68 um.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, r22 |
-| Completion interval | at most 1.0 cycle | 1.00 | bench, r22 |
-| Command latency, empty block | at most 11 cycles | 9 | bench, r22 |
-| Line and branch coverage | 90% | 100% and 100% | r22 |
-| Mutants | sign-off bars | 28 of 30 (survivors 13 and 20), 20 of 20 control | r22 |
-| Synthesized standard cells | about 61,000 (plan, corrected from 50,000 after trial synthesis) | 61,348 at NUM_NS = 16; 91,357 placed with scan, trees, repair and hold cells | r21 |
-| Utilization | 52% | 55.9% after routing | r21, own check |
-| SLVT share of instances | at most 32% | 6.3% | r21, own check |
-| Setup, func, SS / TT / FF | 0 | +3.1 / +9.5 / +12.6 ps (worst at the transmit pins) | r22 |
-| Hold, func, SS / TT / FF | 0 | +7.0 / +17.8 / +10.0 ps | r22 |
-| Setup, shift, SS / FF | 0 | +401.4 / +441.6 ps | r22 |
-| Hold, shift, SS / FF | 0 | +25.2 / +4.0 ps | r22 |
-| Slew, capacitance | 320 ps, Liberty | met, worst slew 310.8 ps at SS | r22 |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 249.3 to 326.0 ps, 76.7 ps; FF 156.2 to 220.0 ps, 63.8 ps | r21, own check on extracted wires |
-| Port skew at port registers (sign-off) | 55.6 ps core_clk | 21.2 ps at SS | r22 |
-| rx lane clock insertion and skew, SS | 350 ps, 80 ps | 160.9 to 178.3 ps, at most 13.8 ps | r21, own check |
-| Transmit pins, SS (lane report) | slack at least 0 | setup 5.3 ps, hold 6.1 ps; FF 15.0 ps, 51.0 ps | r21, lane report |
-| Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r21, lane report |
-| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r21, own check |
-| No unknown control output after each reset | 0 | 0 | r21, own check on the RTL |
-| IR drop at the bumps | 3% a rail | 1.13% VDD, 0.99% VSS | r22 |
-| Router violations, DRC, LVS, equivalence | clean | 0, 0, pass, pass | r22 |
-| Global routing overflow | 0 | 3 before repair, **20 after (open)** | r21 |
-| Power of the workload | none set | 94.7 mW, of which 74.1 mW in the macros | r22 |
+| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, r23 |
+| Completion interval | at most 1.0 cycle | 1.00 | bench, r23 |
+| Command latency, empty block | at most 11 cycles | 9 | bench, r23 |
+| Line and branch coverage | 90% | 100% and 100% | r23 |
+| Mutants | sign-off bars | 28 of 30 (survivors 13 and 20), 20 of 20 control | r23 |
+| Synthesized standard cells | about 61,000 (plan, corrected from 50,000 after trial synthesis) | 61,348 at NUM_NS = 16; 91,357 placed with scan, trees, repair and hold cells | r23 |
+| Utilization | 52% | 55.9% after routing | r23, own check |
+| SLVT share of instances | at most 32% | 6.3% | r23, own check |
+| Setup, func, SS / TT / FF | 0 | +3.1 / +9.5 / +12.6 ps (worst at the transmit pins) | r23 |
+| Hold, func, SS / TT / FF | 0 | +7.0 / +17.8 / +10.0 ps | r23 |
+| Setup, shift, SS / FF | 0 | +401.4 / +441.6 ps | r23 |
+| Hold, shift, SS / FF | 0 | +25.2 / +4.0 ps | r23 |
+| Slew, capacitance | 320 ps, Liberty | met, worst slew 310.8 ps at SS | r23 |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 249.3 to 326.0 ps, 76.7 ps; FF 156.2 to 220.0 ps, 63.8 ps | r23, own check on extracted wires |
+| Port skew at port registers (sign-off) | 55.6 ps core_clk | 21.2 ps at SS | r23 |
+| rx lane clock insertion and skew, SS | 350 ps, 80 ps | 160.9 to 178.3 ps, at most 13.8 ps | r23, own check |
+| Transmit pins, SS (lane report) | slack at least 0 | setup 5.3 ps, hold 6.1 ps; FF 15.0 ps, 51.0 ps | r23, lane report |
+| Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r23, lane report |
+| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r23, own check |
+| No unknown control output after each reset | 0 | 0 | r23, own check on the RTL |
+| Credit loop, receive FIFO to bank read | at most 6 cycles | 4 cycles, 38 credits judged in three runs | own check, commit 6e93653 |
+| Integrator's check of the hand-off views | the check's own 20 ps between Liberty and lane report | transmit 5.9 to 13.0 ps below at SS, pass at SS and FF | r23 hand-off |
+| IR drop at the bumps | 3% a rail | 1.13% VDD, 0.99% VSS | r23 |
+| Router violations, DRC, LVS, equivalence | clean | 0, 0, pass, pass | r23 |
+| Global routing overflow | 0 | 3 before repair, **20 after (open)** | r23 |
+| Power of the workload | none set | 94.7 mW, of which 74.1 mW in the macros | r23 |
 
 The flat block is one level, so its own timing is the flat timing.
 
@@ -72,10 +71,16 @@ Open (signoff/pending):
 - Two mutants survive: a write enable of u_wdata1 and of u_bank3 held on
   during a read. No port can see either, as the row reasons out.
 
-Closed since release 1.1: the integrator's check of the hand-off views.
-It launched each kind of transmit arc of the Liberty on every core_clk edge,
-where the block's transmit registers see every other one, and now passes at
-SS and FF on the run r21 views (doc/integration.rst).
+Closed since release 1.1:
+- The integrator's check of the hand-off views. It launched each kind of
+  transmit arc of the Liberty on every core_clk edge, where the block's
+  transmit registers see every other one, and now passes at SS and FF on
+  the run r23 views (doc/integration.rst).
+- A single `make signoff` now gives SIGNOFF PASS. In run r21 the constraint
+  audit ran past the default time-out, and patience 5 let it finish.
+- The credit loop of the specification (6 cycles from a receive FIFO to the
+  bank read) has a check, `make credit-loop`, which reads the scheduler's
+  state in a build of the bench of its own.
 
 Closed since release 1.0: the core_clk skew at SS (126.2 ps in run r18),
 whose cause was the SRAM clock pins (runs/r20), and the mutant that
@@ -110,7 +115,7 @@ counts as signed off.
 | `make signoff` | every stage to GDS, the sign-off run and the own checks, about two hours |
 | `make lane-report` | the lane timing report at SS and FF |
 | `make handoff`, `make handoff-check` | the hand-off folder and the integrator's check of its views |
-| `make checks` | the project's own checks (doc/checks.rst) |
+| `make checks`, `make credit-loop` | the project's own checks, the credit loop among them (doc/checks.rst) |
 
 The documents are in doc/: the specification and plan, the interface
 specification with the lane pin order, the constraints, the design review
