@@ -86,8 +86,8 @@ Closed since release 1.0: the core_clk skew at SS (126.2 ps in run r18),
 whose cause was the SRAM clock pins (runs/r20), and the mutant that
 survived sign-off's draw in run r19.
 
-`.ci/run` passed from a fresh clone of commit c496c82 with an empty HOME in
-681 s.
+`.ci/run` passed from a fresh clone of commit 6e93653 with an empty HOME in
+546 s, the credit-loop check included.
 
 ## Hand-off
 
