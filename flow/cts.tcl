@@ -441,12 +441,16 @@ foreach item $sram_pins {
 # lane's clock registers until these are clocked TX_CLOCK_LEAD ps after the
 # mean of its data registers, which puts each forwarded edge near the middle
 # of the window at the pins.
-proc mean_arrival {insts} {
+proc mean_pin_arrival {pins} {
   set sum 0.0
-  foreach inst $insts {
-    set sum [expr {$sum + [get_property [clock_pin $inst] arrival_max_rise]}]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
-  return [expr {$sum / [llength $insts]}]
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc mean_arrival {insts} {
+  return [mean_pin_arrival [clock_pins $insts]]
 }
 
 set_propagated_clock [all_clocks]
@@ -490,12 +494,7 @@ detailed_placement
 # buffer until the macro is clocked no earlier than SRAM_CLOCK_BELOW_MEAN ps
 # before the mean of the core registers.
 estimate_parasitics -placement
-set core_registers [all_registers -clock [get_clocks core_clk] -clock_pins]
-set core_sum 0.0
-foreach pin $core_registers {
-  set core_sum [expr {$core_sum + [get_property $pin arrival_max_rise]}]
-}
-set core_mean [expr {$core_sum / [llength $core_registers]}]
+set core_mean [mean_pin_arrival [all_registers -clock [get_clocks core_clk] -clock_pins]]
 foreach item $sram_pins {
   set macro [lindex $item 0]
   set name [string map {\\ {}} [$macro getName]]
