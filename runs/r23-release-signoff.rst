@@ -128,6 +128,16 @@ remains, up to 13 ps, is the reconvergence credit of the shared clock path,
 unchanged. The check also fails, as it should, on a planted abstract with a
 moved pin and on a folder whose FF model is the SS one (8 misses).
 
+Later flow commits
+------------------
+
+Two later commits change flow scripts without changing what they do:
+aa7e355 (one proc for constraints that both modes take) and 879b34a (one
+proc for the mean clock arrival in the clock tree stage). The main build,
+rebuilt from the clock tree stage after each, gave the same tree, global
+route, ECO and aim DEFs and the same final DEF (7ab104a0...), so run r23
+stands for the flow at both.
+
 Not run here
 ------------
 
