@@ -147,3 +147,14 @@ Verilator and the simulator, with the bench unchanged for sign-off
 (``signoff run --only lock,design,bench,coverage,mutants`` passed on that
 commit, 28 of 30 mutants). Global routing ended with 3 tracks of overflow
 before repair and 20 after, as in runs r20 and r21.
+
+r24: make signoff again at the final flow commit
+------------------------------------------------
+
+``make signoff`` ran once more in a fresh clone of commit d148cbb (tag v1.2),
+which holds the two refactors above and runs the credit-loop check among
+the own checks. It exited 0 after 1 h 56 min with SIGNOFF PASS (28 checks
+passed) and every own check passing, the credit loop included (2, 34 and 2
+credits judged, all at 4 cycles). The final DEF has the sha256 of run r23
+(7ab104a0...), and every sign-off figure, the global routing overflow (3
+before repair, 20 after) and every own-check figure equal run r23's.

@@ -21,3 +21,4 @@ r20-sram-clock-balance,2026-12-23,a9ff2b9,signoff,3.1,0.0,4.0,20,-,27555
 r21-release-signoff,2026-12-23,c496c82,signoff,3.1,0.0,4.0,20,0,27555
 r22-release-signoff,2026-12-23,5bd2ffd,signoff,3.1,0.0,4.0,20,0,27555
 r23-release-signoff,2026-12-23,62f66ba,signoff,3.1,0.0,4.0,20,0,27555
+r24-release-signoff,2026-12-23,d148cbb,signoff,3.1,0.0,4.0,20,0,27555

@@ -17,14 +17,15 @@ drawn.
 
 ## Status
 
-**Release 1.2** (tag v1.2). `make signoff` ran once from a clean clone of
-commit 62f66ba (run r23) and exited 0: every stage was rebuilt to GDS, the
-sign-off command gave **SIGNOFF PASS** (28 checks passed, the rest not
-applicable), and every own check passed. The block is signed off, and the
-two rows below stay open in signoff/pending. The layout is the same, to the
-last byte of its DEF, as that of runs r21 and r22 (release 1.1), and later
-commits change no stage's output (runs/r23). Figures come from run r23
-unless a row names another run.
+**Release 1.2** (tag v1.2 on commit d148cbb). `make signoff` ran from a
+clean clone of that commit (run r24) and exited 0: every stage was rebuilt
+to GDS, the sign-off command gave **SIGNOFF PASS** (28 checks passed, the
+rest not applicable), and every own check passed, the credit loop included.
+The block is signed off, and the two rows below stay open in
+signoff/pending. Run r23, the same command on commit 62f66ba, gave the same
+layout to the last byte of its DEF and the same figures, as did runs r21
+and r22 (release 1.1). The figures below come from run r23 and hold for r24
+(runs/r23) unless a row names another run.
 
 **RTL freeze.** The RTL is frozen at NUM_NS = 16; its last change is commit
 5cfa338. The outline was derived from the placed area of this RTL (run r08:
@@ -53,7 +54,7 @@ die 319.68 x 162.00 um (51,788 um2), core 315.36 x 157.68 um.
 | Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r23, lane report |
 | Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r23, own check |
 | No unknown control output after each reset | 0 | 0 | r23, own check on the RTL |
-| Credit loop, receive FIFO to bank read | at most 6 cycles | 4 cycles, 38 credits judged in three runs | own check, commit 6e93653 |
+| Credit loop, receive FIFO to bank read | at most 6 cycles | 4 cycles, 38 credits judged in three runs | r24, own check |
 | Integrator's check of the hand-off views | the check's own 20 ps between Liberty and lane report | transmit 5.9 to 13.0 ps below at SS, pass at SS and FF | r23 hand-off |
 | IR drop at the bumps | 3% a rail | 1.13% VDD, 0.99% VSS | r23 |
 | Router violations, DRC, LVS, equivalence | clean | 0, 0, pass, pass | r23 |
