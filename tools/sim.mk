@@ -22,22 +22,28 @@ BENCH_BIN = $(BENCH_OUT)/verilator/Vnqs_tb
 # +seed goes to the random run only, as in the sign-off list of runs
 bench_args = +test=$(1) $(2) +period_ns=$(BENCH_PERIOD_NS)
 
-# One run into $(BENCH_OUT)/$(SIM)/NAME.log. Verilator's closing report is not part of the verdict.
+# A bench build: $(1) its folder, $(2) defines, $(3) its files
+verilator_build = mkdir -p $(1)/verilator && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps $(addprefix +define+,$(2)) --top-module nqs_tb -j $(BENCH_THREADS) -Mdir $(1)/verilator \
+  -o Vnqs_tb $(3) > $(1)/verilator.log 2>&1 || (tail -40 $(1)/verilator.log; false)
+poppy_run = poppy sim --timescale 1ns/1ps --top nqs_tb --threads 1 --build-threads $(BENCH_THREADS) \
+  --cache $(1)/poppy-cache --seed $(BENCH_SEED) $(addprefix -D ,$(2)) $(3)
+
+# Verilator's closing report is not part of the verdict
+log_verdict = grep -v '^- ' $(1) | tail -1
+
+# One run into $(BENCH_OUT)/$(SIM)/NAME.log
 ifeq ($(SIM),verilator)
 BENCH_NEEDS = $(BENCH_BIN)
 bench_cmd = $(BENCH_BIN) $(call bench_args,$(1),$(2))
 else
 BENCH_NEEDS =
-bench_cmd = poppy sim --timescale 1ns/1ps --top nqs_tb --threads 1 --build-threads $(BENCH_THREADS) \
-  --cache $(BENCH_OUT)/poppy-cache --seed $(BENCH_SEED) $(BENCH_FILES) $(call bench_args,$(1),$(2))
+bench_cmd = $(call poppy_run,$(BENCH_OUT),,$(BENCH_FILES)) $(call bench_args,$(1),$(2))
 endif
-bench_verdict = grep -v '^- ' $(BENCH_OUT)/$(SIM)/$(1).log | tail -1
+bench_verdict = $(call log_verdict,$(BENCH_OUT)/$(SIM)/$(1).log)
 
 $(BENCH_BIN): $(BENCH_FILES)
-	@mkdir -p $(BENCH_OUT)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module nqs_tb -j $(BENCH_THREADS) -Mdir $(BENCH_OUT)/verilator -o Vnqs_tb \
-	  $(BENCH_FILES) > $(BENCH_OUT)/verilator.log 2>&1 || (tail -40 $(BENCH_OUT)/verilator.log; false)
+	$(call verilator_build,$(BENCH_OUT),,$(BENCH_FILES))
 
 .PHONY: bench bench-run
 
@@ -73,18 +79,14 @@ CREDIT_LOOP_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(filter-out tb/nqs_tb.sv,$(BEN
 CREDIT_LOOP_BIN = $(CREDIT_LOOP_OUT)/verilator/Vnqs_tb
 
 $(CREDIT_LOOP_BIN): $(CREDIT_LOOP_FILES)
-	@mkdir -p $(CREDIT_LOOP_OUT)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+NQS_CREDIT_LOOP \
-	  --top-module nqs_tb -j $(BENCH_THREADS) -Mdir $(CREDIT_LOOP_OUT)/verilator -o Vnqs_tb \
-	  $(CREDIT_LOOP_FILES) > $(CREDIT_LOOP_OUT)/verilator.log 2>&1 || (tail -40 $(CREDIT_LOOP_OUT)/verilator.log; false)
+	$(call verilator_build,$(CREDIT_LOOP_OUT),NQS_CREDIT_LOOP,$(CREDIT_LOOP_FILES))
 
 ifeq ($(SIM),verilator)
 CREDIT_LOOP_NEEDS = $(CREDIT_LOOP_BIN)
 credit_loop_cmd = $(CREDIT_LOOP_BIN) $(call bench_args,$(1),$(2))
 else
 CREDIT_LOOP_NEEDS =
-credit_loop_cmd = poppy sim --timescale 1ns/1ps --top nqs_tb --threads 1 --build-threads $(BENCH_THREADS) \
-  --cache $(CREDIT_LOOP_OUT)/poppy-cache --seed $(BENCH_SEED) -D NQS_CREDIT_LOOP $(CREDIT_LOOP_FILES) $(call bench_args,$(1),$(2))
+credit_loop_cmd = $(call poppy_run,$(CREDIT_LOOP_OUT),NQS_CREDIT_LOOP,$(CREDIT_LOOP_FILES)) $(call bench_args,$(1),$(2))
 endif
 
 .PHONY: credit-loop credit-loop-test
@@ -94,7 +96,7 @@ credit-loop: $(CREDIT_LOOP_NEEDS)
 	@failed=0; \
 	for run in $(CREDIT_LOOP_RUNS); do \
 	  $(call credit_loop_cmd,$$run,) > $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log 2>&1; \
-	  result=$$(grep -v '^- ' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | tail -1); \
+	  result=$$($(call log_verdict,$(CREDIT_LOOP_OUT)/$(SIM)/$$run.log)); \
 	  grep -h 'credit loop' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
 	  [ "$$result" = "BENCH PASS" ] || { echo "$$run: $$result"; failed=1; }; \
 	done; \
@@ -104,7 +106,7 @@ credit-loop: $(CREDIT_LOOP_NEEDS)
 credit-loop-test: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
 	@$(call credit_loop_cmd,stale_head,+credit_loop_limit=3) > $(CREDIT_LOOP_OUT)/$(SIM)/limit3.log 2>&1; \
-	if [ "$$(grep -v '^- ' $(CREDIT_LOOP_OUT)/$(SIM)/limit3.log | tail -1)" = "BENCH PASS" ]; then \
+	if [ "$$($(call log_verdict,$(CREDIT_LOOP_OUT)/$(SIM)/limit3.log))" = "BENCH PASS" ]; then \
 	  echo "credit-loop-test: FAIL, stale_head passed with a limit of 3 cycles"; exit 1; fi; \
 	grep -m1 'credit loop: drive' $(CREDIT_LOOP_OUT)/$(SIM)/limit3.log; \
 	echo "credit-loop-test: PASS, the check fails with a limit of 3 cycles"
