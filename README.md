@@ -21,7 +21,7 @@ drawn.
 clean clone of that commit (run r24) and exited 0: every stage was rebuilt
 to GDS, the sign-off command gave **SIGNOFF PASS** (28 checks passed, the
 rest not applicable), and every own check passed, the credit loop included.
-The block is signed off, and the two rows below stay open in
+The block is signed off, and the four rows below stay open in
 signoff/pending. Run r23, the same command on commit 62f66ba, gave the same
 layout to the last byte of its DEF and the same figures, as did runs r21
 and r22 (release 1.1). The figures below come from run r23 and hold for r24
@@ -71,6 +71,13 @@ Open (signoff/pending):
   violation.
 - Two mutants survive: a write enable of u_wdata1 and of u_bank3 held on
   during a read. No port can see either, as the row reasons out.
+- Three bench cases of the design review are not judged: the credit loop's
+  slower path through the completion merge has not been seen, bank_skew
+  prints its one-bank interval without judging it, and no run has a
+  four-cycle core reset with a ring write standing.
+- The receive inputs carry about 170 ps of hold buffers at SS for their
+  shift-mode hold, which functional timing does not need. Receive setup keeps
+  109.4 ps at SS, so no limit is missed.
 
 Closed since release 1.1:
 - The integrator's check of the hand-off views. It launched each kind of
