@@ -112,11 +112,25 @@ scan_clk    10 ns                shift mode only
 
 A reset may be asserted at any time. core_rst_n reaches every domain through
 the crossing handshakes, rx{l}_rst_n reaches rx{l}_clk and core_clk, and
-ring_rst_n reaches ring_clk and core_clk. Every clock that a reset reaches must
-run for at least three of its cycles while that reset is asserted, so
-rx{l}_clk and ring_clk keep running during a core reset and core_clk runs
-during every reset. No port accepts a transfer while the logic behind it is
-in reset.
+ring_rst_n reaches ring_clk and core_clk. No port accepts a transfer while the
+logic behind it is in reset.
+
+Each reset must stay low for a minimum time with the clock of its own domain
+running:
+
+=============  =============================
+Reset          Shortest assertion
+=============  =============================
+core_rst_n     4 core_clk cycles
+rx{l}_rst_n    3 rx{l}_clk cycles
+ring_rst_n     3 ring_clk cycles
+=============  =============================
+
+core_clk runs during every reset. rx{l}_clk and ring_clk need not tick while
+core_rst_n is low, because the core side holds its half of each crossing
+stopped until the far side has followed it through the reset handshake. They
+must run after core_rst_n rises, and the handshakes end within 8 cycles of the
+slower clock (see Ring requests across a core reset for the ring).
 
 Capsule stream (te{p}_cmd)
 ==========================
@@ -134,8 +148,9 @@ byte go to the I/O die unchanged, except that the CID is replaced (see
 Commands).
 
 te{p}_cmd_ready is low while the core is in reset. It falls in the same
-instant the core reset asserts, not at the next edge, and can rise from the
-second core_clk edge after core_rst_n rises. It also stays low while the
+instant the core reset asserts, not at the next edge, and rises just after the
+second core_clk edge after core_rst_n rises, so the first beat after a reset
+can transfer at the third edge. It also stays low while the
 capsule unit waits for a bank slot of the command's drive, for a write-data
 slot or for room in its port's error queue. Such a wait holds up only that
 port.
@@ -401,6 +416,33 @@ SQHD 11 from lane 1 is accepted (2 <= 15). If SQHD 10 then arrives late on
 lane 0, (10 - 11) mod 65,536 = 65,535 is above 13, so it is ignored and grants
 nothing.
 
+Credit loop
+-----------
+
+A credit that reopens a full drive reaches the bank read of beat 0 of that
+drive's next command within 6 core_clk cycles, counted from the edge at which
+the receive FIFO output register takes the completion that carries it. The
+bound holds when, in the cycle after the drive head register takes the
+credit, a namespace of that drive is next in DRR order, its lane has room and
+the context write buffer holds fewer than 12 entries.
+
+The path itself takes 4 cycles (FIFO output register, credit decode, drive
+head register, pick, bank read). Two waits can add a cycle each, and the bound
+covers both together:
+
+* The completion merge takes the other lane first when both receive FIFOs
+  hold a completion, so the credit waits one cycle in its FIFO output
+  register.
+* The namespace has spent its DRR credit. If no eligible namespace still holds
+  credit, every namespace gets its quantum back in that cycle, and the
+  namespace is next in DRR order when it is the first eligible one from the
+  turn. The refill costs one cycle.
+
+A namespace that has spent its credit while another eligible namespace still
+holds some is not next in DRR order. It waits for the others by the DRR rule
+(see DRR), and the 6-cycle bound does not apply to it, because serving it
+first would break the fairness that the DRR rule states.
+
 I/O die obligations
 ===================
 
@@ -465,7 +507,9 @@ Byte  Field
   response frame of hop 8'hFF, op | 8'h80, the same address, and as data the
   value read or {31'b0, refused} for a write. The response starts within 8
   ring_clk cycles after the last byte of the request, so it is over before a
-  frame that follows the 16 idle cycles is forwarded.
+  frame that follows the 16 idle cycles is forwarded. Only a frame that ends
+  during a core reset's handshake is answered later (see Ring requests across
+  a core reset).
 * A hop 0 frame with any other op is dropped without a response.
 * A frame broken by a cycle with ring_in_valid low is not performed. A broken
   frame that was passing through leaves as a broken frame, which the next node
@@ -593,7 +637,68 @@ Resets
   cycle after ring_rst_n rises, and a frame that starts earlier is dropped
   whole. The configuration registers live in core_clk and keep their values.
 * During a core reset the ring node keeps forwarding, and frames for it are
-  dropped without a response.
+  dropped or held as the next section states.
+
+Ring requests across a core reset
+---------------------------------
+
+A request for the node crosses into core_clk, is performed there, and its
+response crosses back. A core reset stops both crossings at once and clears
+them in the reset handshake, and it returns every register to its reset value.
+A write that is standing when core_rst_n falls therefore never survives the
+reset. It is performed at most once, and its response, when one is sent, is
+the response that it would have had without the reset.
+
+=============================  ==============================  ===============
+Where the write stands          Register after the reset        Response
+=============================  ==============================  ===============
+request in the crossing, not    reset value, the write was      none
+yet taken in core_clk           discarded
+taken, acknowledge in the       reset value, whether or not     none
+crossing                        the write was performed
+performed, response not yet     reset value                     none
+taken by the ring side
+performed and its response      reset value                     sent as usual
+taken by the ring side
+refused (a drive change of an   reset value, and STATUS[0]      none, or
+enabled namespace)              reads 0                         1 as usual
+=============================  ==============================  ===============
+
+Which row applies follows from two edges, counted from the same ring_clk edge.
+Let E be the ring_clk edge that samples the frame's last byte, and r0 the first
+ring_clk edge after the first core_clk edge that follows the fall of
+core_rst_n. With d = E - r0 counted in ring_clk cycles:
+
+===========  ===================================================================
+d            Outcome
+===========  ===================================================================
+-3 or less   The write was performed before the reset took the register back
+             to its reset value. The response is sent at its usual time.
+-2 to 0      The write is standing in one of the first three rows and is lost
+             without a response. The register reads its reset value.
+1 or 2       The frame ends while the ring side is stopped. It is dropped
+             without a response.
+3 to 6       The frame ends during the reset handshake. It is held and
+             performed when the handshake ends, so the register reads the
+             written value, and the response starts within 12 ring_clk cycles
+             after the last byte.
+7 or more    The frame arrives after the handshake and is served as usual.
+===========  ===================================================================
+
+The table holds for a core reset of any length that ends before the ring
+side has been stopped (up to about 8 core_clk cycles). After a longer reset,
+the ring side stays stopped until the reset handshake clears it, and the
+rows from d = 1 onwards move later by the time the reset outlasts that. For
+any length, a frame whose first byte is sampled at or after the second ring_clk
+edge after core_rst_n rises is served as usual, with its response within
+8 cycles. When the core_clk edge that starts the count falls within a
+synchronizer's resolution time of a ring_clk edge, r0 can be one edge later.
+
+For example, a write whose last byte is sampled 3 ring_clk cycles before r0
+(d = -3) gets its response about 6 cycles after that byte, but a ring read
+that follows the reset returns the reset value. The ring master must treat
+every configuration write that was not answered before the reset as lost, and
+write the configuration again after it.
 
 Contention and ordering
 =======================
@@ -608,7 +713,13 @@ Bank slots
 
 Bank port
   A read comes before a write at the same bank. The crossbar holds its write
-  while a four-cycle read stream runs.
+  while a four-cycle read stream runs. The bank port stays busy while beats
+  for it wait in the crossbar. The one exception is the beat that ends a
+  command, which waits while the enqueue event of the bank's previous command
+  is still held and is not taken by the scheduler in that cycle. The
+  scheduler takes one event per cycle, so such a wait needs another source to
+  end a command in the same cycle, and a bank that carries every command
+  still takes one every 8 cycles (4 writes and 4 reads).
 
 Write-data slots
   Each buffer has 32 slots. The crossbar grants at most one data slot per

@@ -351,6 +351,12 @@ Banks. A command costs a bank 8 accesses (4 writes and 4 reads), so one bank
 carries one command every 8 cycles. The 4.0-cycle rate therefore holds as
 long as no bank carries more than half of the commands. Traffic on drives 0 to
 3 reaches 4.0, and traffic on drives 0 and 4 alone (both in bank 0) gives 8.0.
+That figure needs a bank port that is busy in every cycle while beats or reads
+wait for it. The bench measures it as the mean dispatch interval over 240
+commands of a saturated phase, after the first 40, and it must lie within 0.1
+cycles of 8.0. The 0.1 cycles (24 cycles over the 240 commands) leaves room
+for the phase of the read streams at both ends of the window, and not for a
+lost cycle per command.
 
 Completions. A completion is one 16-byte flit. Each receive lane delivers one
 per rx clock cycle, so the two lanes at 450 MHz bring one per core cycle. The
