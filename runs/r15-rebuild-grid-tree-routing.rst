@@ -48,7 +48,7 @@ Also found here: the own lane and clock checks had timed the routed layout
 without its wires, since an extraction stays in the database until it is
 written and read back as SPEF. On this layout the lane report now reads, at
 SS, tx0 setup -4.5 and hold +9.2 ps and tx1 setup -4.7 and hold +24.5 ps,
-within 3 ps of sign-off. The laypnr sessions of the ECO read the same pins
+within 3 ps of sign-off. The router sessions of the ECO read the same pins
 13 to 15 ps worse than sign-off on setup and on hold alike.
 
 .. list-table::
