@@ -436,12 +436,16 @@ covers both together:
 * The namespace has spent its DRR credit. If no eligible namespace still holds
   credit, every namespace gets its quantum back in that cycle, and the
   namespace is next in DRR order when it is the first eligible one from the
-  turn. The refill costs one cycle.
+  turn and holds credit after the refill. The refill costs one cycle.
 
-A namespace that has spent its credit while another eligible namespace still
-holds some is not next in DRR order. It waits for the others by the DRR rule
-(see DRR), and the 6-cycle bound does not apply to it, because serving it
-first would break the fairness that the DRR rule states.
+The namespace must stay next in DRR order until it is picked. A namespace that
+has spent its credit while another eligible namespace still holds some is not
+next in DRR order, and neither is one that a namespace ahead of it in the
+rotation overtakes by becoming eligible before the pick (for example in the
+refill cycle). Both wait for the others by the DRR rule (see DRR), and the
+6-cycle bound does not apply to them, because serving them first would break
+the fairness that the DRR rule states. The turn is the namespace from which
+the round robin searches, as the DRR section describes.
 
 I/O die obligations
 ===================
