@@ -189,12 +189,15 @@ design-stats:
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --libs $(LIBS_SS) --macro-models $(filter tb/models/fakeram%,$(CHECK_MODELS))
 
+CHECK_DESIGN ?= design.json
+
 reset-xcheck:
-	$(PYTHON) scripts/reset_xcheck.py --models $(CHECK_MODELS)
+	$(PYTHON) scripts/reset_xcheck.py --design $(CHECK_DESIGN) --models $(CHECK_MODELS) --out $(BUILD)/checks/reset_xcheck
 
 # Clock trees
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # Supply bumps of the IR check, from the M9 straps of the final layout
 signoff/bumps.toml: $(FINAL_DIR)/nqs.def scripts/bump_map.py
@@ -208,12 +211,17 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff bumps
 
+# Release 1.2 is the frozen design, and release 1.3 its functional ECO, each
+# signed off with its own configuration.
 signoff:
 	$(MAKE) --no-print-directory final equiv
 	$(MAKE) --no-print-directory signoff/bumps.toml
+	$(MAKE) --no-print-directory eco-final eco-synth eco-equiv
 	@failed=0; \
 	signoff run signoff/nqs.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop || failed=1; \
+	signoff run signoff/nqs_eco.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(MAKE) --no-print-directory -k eco-checks || failed=1; \
 	exit $$failed
 
 # Model
