@@ -4,6 +4,7 @@
 #   make bench SIM=verilator          every run in Verilator
 #   make bench-run TEST=ring          one run, also with SIM=verilator
 #   make credit-loop                  the white-box credit loop check, also with SIM=verilator
+#   make credit-loop-test             the same check with lowered limits, each run must fail
 # Include from the top Makefile; paths are relative to the project root.
 
 SIM ?= poppy
@@ -71,9 +72,13 @@ bench: $(BENCH_NEEDS)
 # Credit loop check
 # The checker reads the scheduler's state inside the design, which sign-off's
 # bench may not do, so it is built into a bench of its own under a define.
-# These runs fill a drive queue and then return its heads, so each must judge
-# at least one credit.
-CREDIT_LOOP_RUNS ?= exhaust stale_head remap_race
+# exhaust, stale_head and remap_race fill a drive queue and then return its
+# heads, so each must judge at least one credit. The credit_ runs exist only in
+# this bench and aim at the slow paths of the loop: a wait in the completion
+# merge (credit_merge), a DRR refill (credit_refill), both (credit_both), and
+# refills among picks for other drives (credit_busy). Each must judge at least
+# one credit of its kind.
+CREDIT_LOOP_RUNS ?= exhaust stale_head remap_race credit_merge credit_refill credit_both credit_busy
 CREDIT_LOOP_OUT = $(BENCH_OUT)/credit_loop
 CREDIT_LOOP_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(filter-out tb/nqs_tb.sv,$(BENCH_SOURCES)) tb/nqs_tb_credit_loop.sv tb/nqs_tb.sv
 CREDIT_LOOP_BIN = $(CREDIT_LOOP_OUT)/verilator/Vnqs_tb
@@ -95,18 +100,37 @@ credit-loop: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
 	@failed=0; \
 	for run in $(CREDIT_LOOP_RUNS); do \
+	  start=$$(date +%s.%N); \
 	  $(call credit_loop_cmd,$$run,) > $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  result=$$($(call log_verdict,$(CREDIT_LOOP_OUT)/$(SIM)/$$run.log)); \
 	  grep -h 'credit loop' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
-	  [ "$$result" = "BENCH PASS" ] || { echo "$$run: $$result"; failed=1; }; \
+	  [ "$$result" = "BENCH PASS" ] || { result=$$(grep -h '^BENCH ' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | tail -1); failed=1; }; \
+	  printf '%-13s %6.2f s  %s\n' $$run $$seconds "$${result:-no verdict}"; \
 	done; \
 	[ $$failed = 0 ] && echo "credit-loop: PASS" || { echo "credit-loop: FAIL"; exit 1; }
 
-# The check must fail once its limit lies below the 4 cycles that the loop takes
+# Each entry is run:limit:kind, with underscores for spaces in the kind. The run
+# must fail with a credit of that kind over the lowered limit, which shows that
+# the path is measured at more cycles than the limit: 4 for the plain path, 5
+# with a merge wait or a refill, 6 with both.
+CREDIT_LOOP_NEGATIVE ?= stale_head:3:plain credit_merge:4:merge_wait credit_refill:4:refill credit_both:5:merge_wait_and_refill
+
 credit-loop-test: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
-	@$(call credit_loop_cmd,stale_head,+credit_loop_limit=3) > $(CREDIT_LOOP_OUT)/$(SIM)/limit3.log 2>&1; \
-	if [ "$$($(call log_verdict,$(CREDIT_LOOP_OUT)/$(SIM)/limit3.log))" = "BENCH PASS" ]; then \
-	  echo "credit-loop-test: FAIL, stale_head passed with a limit of 3 cycles"; exit 1; fi; \
-	grep -m1 'credit loop: drive' $(CREDIT_LOOP_OUT)/$(SIM)/limit3.log; \
-	echo "credit-loop-test: PASS, the check fails with a limit of 3 cycles"
+	@failed=0; \
+	for entry in $(CREDIT_LOOP_NEGATIVE); do \
+	  run=$${entry%%:*}; rest=$${entry#*:}; limit=$${rest%%:*}; kind=$$(echo "$${rest#*:}" | tr _ ' '); \
+	  log=$(CREDIT_LOOP_OUT)/$(SIM)/$$run.limit$$limit.log; \
+	  start=$$(date +%s.%N); \
+	  $(call credit_loop_cmd,$$run,+credit_loop_limit=$$limit) > $$log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  line=$$(grep -m1 -F ", $$kind credit, limit $$limit" $$log); \
+	  if [ "$$($(call log_verdict,$$log))" = "BENCH PASS" ] || [ -z "$$line" ]; then \
+	    echo "credit-loop-test: FAIL, $$run with a limit of $$limit cycles failed no $$kind credit"; failed=1; \
+	  else \
+	    echo "$$run: $$line"; \
+	    printf 'credit-loop-test: PASS, %s fails on a %s credit with a limit of %s cycles (%.2f s)\n' $$run "$$kind" $$limit $$seconds; \
+	  fi; \
+	done; \
+	exit $$failed
