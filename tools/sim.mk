@@ -4,6 +4,7 @@
 #   make bench SIM=verilator          every run in Verilator
 #   make bench-run TEST=ring          one run, also with SIM=verilator
 #   make credit-loop                  the white-box credit loop check, also with SIM=verilator
+#                                     (CREDIT_LOOP_PENDING names the list of known misses)
 #   make credit-loop-test             the same check with lowered limits, each run must fail
 # Include from the top Makefile; paths are relative to the project root.
 
@@ -96,18 +97,43 @@ endif
 
 .PHONY: credit-loop credit-loop-test
 
+# A run that fails for a known cause is a listed miss: the pending list has a
+# row keyed credit_loop_RUN, followed by its reason. It must keep failing, so a
+# listed run that passes fails the target until its row comes off. A missing
+# list means no listed miss, but an unreadable one or a row without a reason is
+# an error.
+CREDIT_LOOP_PENDING ?= signoff/pending
+
 credit-loop: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
-	@failed=0; \
+	@pending=$(CREDIT_LOOP_PENDING); \
+	if [ -e $$pending ] && [ ! -r $$pending ]; then echo "credit-loop: FAIL, cannot read $$pending"; exit 1; fi; \
+	failed=0; listed=""; \
 	for run in $(CREDIT_LOOP_RUNS); do \
+	  row=""; [ -e $$pending ] && row=$$(grep -E "^credit_loop_$$run([[:space:]]|$$)" $$pending | head -1); \
+	  reason=$$(echo "$$row" | sed -E 's/^[^[:space:]]+[[:space:]]*//'); \
 	  start=$$(date +%s.%N); \
 	  $(call credit_loop_cmd,$$run,) > $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log 2>&1; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  result=$$($(call log_verdict,$(CREDIT_LOOP_OUT)/$(SIM)/$$run.log)); \
-	  grep -h 'credit loop' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
-	  [ "$$result" = "BENCH PASS" ] || { result=$$(grep -h '^BENCH ' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | tail -1); failed=1; }; \
-	  printf '%-13s %6.2f s  %s\n' $$run $$seconds "$${result:-no verdict}"; \
+	  grep -h -e 'credit loop' -e 'ERROR' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
+	  [ "$$result" = "BENCH PASS" ] || result=$$(grep -h '^BENCH ' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | tail -1); \
+	  note=""; \
+	  if [ -n "$$row" ] && [ -z "$$reason" ]; then \
+	    note=", FAIL: its row in $$pending gives no reason"; failed=1; \
+	  elif [ "$$result" = "BENCH PASS" ] && [ -n "$$row" ]; then \
+	    note=", FAIL: listed in $$pending, so its row must come off"; failed=1; \
+	  elif [ "$$result" = "BENCH FAIL" ] && [ -n "$$row" ]; then \
+	    note=", listed miss"; listed="$$listed $$run"; \
+	  elif [ "$$result" != "BENCH PASS" ]; then \
+	    note=", not listed"; failed=1; \
+	  fi; \
+	  printf '%-13s %6.2f s  %s%s\n' $$run $$seconds "$${result:-no verdict}" "$$note"; \
 	done; \
+	for key in $$([ -e $$pending ] && grep -oE '^credit_loop_[^[:space:]]+' $$pending); do \
+	  case " $(CREDIT_LOOP_RUNS) " in *" $${key#credit_loop_} "*) ;; *) echo "credit-loop: $$key is listed in $$pending, but its run is not in this set";; esac; \
+	done; \
+	echo "credit-loop: listed misses:$${listed:- none}"; \
 	[ $$failed = 0 ] && echo "credit-loop: PASS" || { echo "credit-loop: FAIL"; exit 1; }
 
 # Each entry is run:limit:kind, with underscores for spaces in the kind. The run
