@@ -188,14 +188,21 @@ for {set bank 0} {$bank < 4} {incr bank} {
   }
   set other_pin [lindex $other_pins 0]
 
+  # The new cells are SLVT: the stay term now passes through the pick logic,
+  # which the old write enable did not wait for.
   if {$hold_pin ne "NULL"} {
     # (hold | load) & not_picked & not_reset: stay = hold & not_picked, and the
     # not-picked input takes the reset term a second time
-    set stay_gate [new_cell AND2x2_ASAP7_75t_L eco_bank${bank}_stay_and]
+    set stay_gate [new_cell AND2x2_ASAP7_75t_SL eco_bank${bank}_stay_and]
     set stay [new_net eco_bank${bank}_stay]
     [$stay_gate findITerm A] connect [$hold_pin getNet]
     [$stay_gate findITerm B] connect [$other_pin getNet]
     [$stay_gate findITerm Y] connect $stay
+    set stay_n_gate [new_cell NAND2x2_ASAP7_75t_SL eco_bank${bank}_stay_nand]
+    set stay_n [new_net eco_bank${bank}_stay_n]
+    [$stay_n_gate findITerm A] connect [$hold_pin getNet]
+    [$stay_n_gate findITerm B] connect [$other_pin getNet]
+    [$stay_n_gate findITerm Y] connect $stay_n
     lappend changed_nets [$hold_pin getNet] [$other_pin getNet]
     move_pin $hold_pin $stay
     move_pin $other_pin [$reset_pin getNet]
@@ -206,12 +213,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
     if {$hold ni [input_sources $source NULL]} {
       error "eco: bank $bank, [$next_gate getName] has no stay term"
     }
+    set stay_inverter [new_cell INVx2_ASAP7_75t_SL eco_bank${bank}_stay_inv]
+    set stay_n [new_net eco_bank${bank}_stay_n]
+    [$stay_inverter findITerm A] connect $stay
+    [$stay_inverter findITerm Y] connect $stay_n
+    lappend changed_nets $stay
   }
-  set stay_inverter [new_cell INVx2_ASAP7_75t_L eco_bank${bank}_stay_inv]
-  set stay_n [new_net eco_bank${bank}_stay_n]
-  [$stay_inverter findITerm A] connect $stay
-  [$stay_inverter findITerm Y] connect $stay_n
-  lappend changed_nets $stay
 
   # The write-enable term: every gate that reads the hold register together
   # with the bank's output register valid
@@ -256,7 +263,7 @@ foreach cell $new_cells {
   set xs {}
   set ys {}
   foreach iterm [[output_net $cell] getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] || [$iterm getInst] in $new_cells} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
