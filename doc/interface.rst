@@ -649,8 +649,8 @@ Ring requests across a core reset
 A request for the node crosses into core_clk, is performed there, and its
 response crosses back. A core reset stops both crossings at once and clears
 them in the reset handshake, and it returns every register to its reset value.
-A write that is standing when core_rst_n falls therefore never survives the
-reset. It is performed at most once, and its response, when one is sent, is
+A write that is standing when core_rst_n falls (its frame complete, d of 0
+or less in the second table below) therefore never survives the reset. It is performed at most once, and its response, when one is sent, is
 the response that it would have had without the reset.
 
 =============================  ==============================  ===============
@@ -671,7 +671,7 @@ enabled namespace)              reads 0                         1 as usual
 Which row applies follows from two edges, counted from the same ring_clk edge.
 Let E be the ring_clk edge that samples the frame's last byte, and r0 the first
 ring_clk edge after the first core_clk edge that follows the fall of
-core_rst_n. With d = E - r0 counted in ring_clk cycles:
+core_rst_n (rising edges of both clocks). With d = E - r0 counted in ring_clk cycles:
 
 ===========  ===================================================================
 d            Outcome
@@ -685,7 +685,8 @@ d            Outcome
 3 to 6       The frame ends during the reset handshake. It is held and
              performed when the handshake ends, so the register reads the
              written value, and the response starts within 12 ring_clk cycles
-             after the last byte.
+             after the last byte. A drive change held this way is judged
+             against the reset values, so it is refused and sets STATUS[0].
 7 or more    The frame arrives after the handshake and is served as usual.
 ===========  ===================================================================
 
@@ -699,8 +700,9 @@ edge after core_rst_n rises is served as usual, with its response within
 synchronizer's resolution time of a ring_clk edge, r0 can be one edge later.
 
 For example, a write whose last byte is sampled 3 ring_clk cycles before r0
-(d = -3) gets its response about 6 cycles after that byte, but a ring read
-that follows the reset returns the reset value. The ring master must treat
+(d = -3) gets its response as usual (its first byte is sampled 7 cycles after
+the last byte of the request), but a ring read that follows the reset returns
+the reset value. The ring master must treat
 every configuration write that was not answered before the reset as lost, and
 write the configuration again after it.
 
