@@ -209,7 +209,7 @@ bumps: signoff/bumps.toml
 # own checks. Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff bumps
+.PHONY: signoff bumps ci-signoff ci-signoff-eco
 
 # Release 1.2 is the frozen design, and release 1.3 its functional ECO, each
 # signed off with its own configuration.
@@ -239,8 +239,12 @@ CI_JOBS ?= 4
 ci-signoff:
 	signoff run signoff/nqs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
+# The same on the patched RTL of the functional ECO
+ci-signoff-eco: $(ECO_RTL_DIR)/patched
+	signoff run signoff/nqs_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco
+
 ci:
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff test timing equiv early check credit-loop
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff ci-signoff-eco test timing equiv early check credit-loop
 
 clean:
 	rm -rf $(BUILD)

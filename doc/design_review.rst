@@ -29,10 +29,12 @@ passed them, along with 27 other checks (SIGNOFF PASS).
      - serious
      - Bank = drive[1:0], row = {drive[3:2], slot, beat}. The plan states that
        4.0 holds while no bank carries more than half of the commands.
-     - bench run bank_skew (drives 0 to 3 judged against 4.0, the one-bank
-       phases printed without a limit)
-     - Passing in sign-off run r22's bench check. The 8.0 of one bank is
-       printed, not judged.
+     - bench run bank_skew (drives 0 to 3 and one parity judged against
+       4.0, the two one-bank phases against 8.0 within 0.1)
+     - The one-bank phases measure 8.50 on the release 1.2 RTL and fail
+       (run r25). The bank port lost a cycle behind a held enqueue event.
+       The functional ECO of release 1.3 mends it, and they measure 8.00
+       on the patched RTL (run r26).
    * - R2
      - A burst of one completion per cycle fills a 4-entry context write
        buffer within 14 cycles. Dispatch stops, and a credit in the burst
@@ -46,7 +48,9 @@ passed them, along with 27 other checks (SIGNOFF PASS).
        hits and dispatch going on, the second with at most 16 dispatches)
      - exhaust passing in sign-off run r22's bench check, and the context
        model passing in run r16. The credit-loop check (make credit-loop)
-       passes, with every judged credit read after 4 cycles.
+       judges credits that waited in the completion merge (5 cycles) and
+       refill credits (5 cycles, 6 with a merge wait). Run credit_busy
+       misses by one cycle on one credit, a listed miss (run r25).
    * - R3
      - Drive 5 reports head 10 on rx0 and head 11 on rx1, and the merge
        delivers 11 first. Taking 10 as an advance grants 63 false credits.
@@ -69,8 +73,8 @@ passed them, along with 27 other checks (SIGNOFF PASS).
      - bench run workload (three FIGURE lines, judged by the goals check of
        sign-off)
      - Passed in run r22, bench and goals checks, with 4.00, 1.00 and 9
-       cycles. The credit-loop check (make credit-loop) passes, with every
-       judged credit read after 4 cycles.
+       cycles. The credit-loop check, as for R2, is within 6 cycles on every
+       judged credit but one in run credit_busy (run r25).
    * - R5
      - With lane = drive[0], traffic on drives 0, 4, 8 and 12 balances the
        banks but uses lane 0 only, so dispatch runs at 8.0.
@@ -134,9 +138,12 @@ passed them, along with 27 other checks (SIGNOFF PASS).
      - Every crossing resets by request and acknowledge, and the interface
        requires rx{l}_clk and ring_clk to run three cycles during any reset
        that reaches them.
-     - bench runs core_reset, rx_reset and ring, crossings check of sign-off
-     - All passing in sign-off run r22, the crossings check on structure
-       only. No run has a four-cycle core reset with a ring write standing.
+     - bench runs core_reset (with 128 four-cycle resets drawn against a
+       standing ring write and nine against the first access), rx_reset and
+       ring, crossings check of sign-off
+     - All passing in run r25, the crossings check on structure only. A
+       write standing at the reset never survives it, and each of the five
+       outcomes that the interface specification lists was drawn.
    * - R11
      - At SS the data path to a transmit pin is about 300 ps and the
        forwarded-clock path about 155 ps. Setup at the pins allows 68 ps of
@@ -257,22 +264,14 @@ What is not covered yet
 
 * The credit loop of R2 and R4 is checked by ``make credit-loop`` only, a
   build of the bench with a white-box checker that reads the scheduler's
-  state. Sign-off's bench never reaches inside the design, so sign-off does
-  not run it. The check follows each credit that reopens a full drive with
-  commands queued, and judges it when, in the cycle after the drive head
-  register takes it, a namespace of that drive is eligible, still holds DRR
-  credit and is the first such namespace from the turn, while the context
-  write buffer holds fewer than 12 entries. The time from the FIFO output
-  register to the SRAM read of beat 0 must then be within the specification's
-  6 cycles. Bench runs exhaust, stale_head and remap_race must judge at least
-  one credit, and they judged 2, 34 and 2 in both simulators, all at 4
-  cycles. A credit for a namespace that has spent its DRR credit waits a
-  cycle for the refill and is not judged (34 of the 68 in stale_head). No
-  judged credit waited in the completion merge, so only the 4-cycle path has
-  been seen.
-* bank_skew prints the interval of its one-bank phases without judging it, so
-  the 8.0 side of R1 is seen but not checked.
-* No bench run holds core_rst_n for only four cycles while a ring write is
-  standing, which is the first case of R10. The core_reset run holds it for
-  about 40 cycles. A stopped rx{l}_clk is outside the interface specification
-  and is not run.
+  state, because sign-off's bench never reaches inside the design. Its run
+  credit_busy, refills among picks for other drives, fails on one of 219
+  judged credits, read after 7 cycles: the scheduler refills only in a cycle
+  after one without a pick, so the refill slips a cycle behind a pick for
+  another drive (run r25). The run stays in as a listed miss. A functional
+  ECO was not attempted, because the refill and the deficit update share the
+  scheduler's one-cycle pick path.
+* The checker reads the turn of the DRR rotation from the scheduler's
+  register, since the specification does not define where the rotation
+  starts after a pick.
+* A stopped rx{l}_clk is outside the interface specification and is not run.
