@@ -51,11 +51,15 @@ counted as a pass.
    * - credit loop
      - Each credit that reopens a full drive with commands queued, from the
        receive FIFO output register to the SRAM read of beat 0 of that
-       drive's next command, in bench runs exhaust, stale_head and
-       remap_race, with a white-box checker built into the bench
-     - at most 6 core cycles, at least one credit judged in each run
-     - passes in Verilator and the simulator (2, 34 and 2 credits judged,
-       all at 4 cycles), and fails with the limit at 3 cycles
+       drive's next command, with a white-box checker built into the bench.
+       Credits are sorted into plain, merge wait, refill and both, and runs
+       exhaust, stale_head, remap_race, credit_merge, credit_refill,
+       credit_both and credit_busy aim at them
+     - at most 6 core cycles, at least one credit of its kind judged in each
+       run that aims at a kind
+     - passes in Verilator and the simulator except run credit_busy, a
+       listed miss with one credit at 7 cycles (run r25); fails with the
+       limit at 3, 4 and 5 cycles on the runs of each kind
 
 Running them
 ============

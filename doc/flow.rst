@@ -467,6 +467,49 @@ pins 13 to 15 ps worse than sign-off on setup and hold alike (runs r15 and
 r17), so their difference still holds there. The new cells are placed and
 routed, and nothing else is changed after them.
 
+Functional ECO
+==============
+
+Release 1.3 changes one term of the crossbar RTL (eco/xbar_enqueue_hold.patch)
+without a new implementation. The RTL in rtl/ stays frozen, so ``make final``
+still rebuilds the release 1.2 database to the same DEF, and ``flow/eco.mk``
+builds release 1.3 beside it in ``build/nqs_eco``:
+
+1. ``make eco-rtl`` copies the RTL and applies every patch in eco/.
+2. ``make eco-synth`` synthesizes that copy with the release's script and
+   settings. Its netlist is the equivalence reference and sign-off's
+   synthesized netlist, and the patched copy is the RTL of
+   ``eco/design.json``.
+3. ``make eco-final`` runs ``flow/eco_function.tcl`` on the release's final
+   database and writes the ECO database, its netlist and GDS.
+4. ``make eco-equiv`` proves the ECO netlist equal to the patched RTL.
+5. ``make eco-signoff`` runs sign-off with ``signoff/nqs_eco.toml`` and
+   ``make eco-checks`` the own checks on the ECO layout and patched RTL.
+
+The patch lets the last beat of a command, which carries its enqueue event,
+be written in the cycle in which the scheduler takes the bank's held event:
+the write enable's term ``!enq | !hold`` becomes ``!enq | !(hold & !drain)``.
+The ECO script makes that change at the gates that carry the term, not by
+bringing in the fan-in of every register behind it: the write enable feeds
+the bank grant, and with it the load of 512 data registers of the crossbar
+and the ready of every capsule unit, so their cones would replace most of
+the crossbar's bank path. For each bank it finds, by connectivity, the gates
+that read the hold register together with the bank's output register valid,
+and feeds them ``stay = hold & !drain`` or its complement. Synthesis had built
+the hold register's next state on the old term, as ``(hold | load) &
+!picked``, which relied on a load never meeting a held event, so that next
+state is rebuilt as ``load | stay``. Each bank gets at most two new SLVT cells
+(AND2 and NAND2 from the hold register and the not-picked term of the pick
+logic, or one inverter where synthesis already had the stay term). The cells
+go to the middle of their loads and are legalized with every other cell
+locked, the fillers give way and fill the rows again, and the router routes
+the nets whose pins changed inside one session of edits. The script stops
+when a gate is not of the form it expects, so a different database cannot
+be edited silently.
+
+Run r26 records the result: 7 cells added, 28 nets rerouted, the worst ECO
+path 61.8 ps of setup at SS, and the release's slack everywhere else.
+
 What is not checked yet
 =======================
 

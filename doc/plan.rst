@@ -792,7 +792,10 @@ Testbench runs
    * - core_reset
      - core_rst_n at every beat position of a capsule and in mid-traffic,
        with nonzero drive pointers before, and a capsule offered in the first
-       cycle after the reset ends.
+       cycle after the reset ends. Then resets of the shortest assertion
+       (four core_clk cycles) drawn against a standing ring write at every
+       row of the interface specification's table, and the first te beat
+       and ring frame after each such reset.
    * - rx_reset
      - rx{l}_rst_n alone in mid-traffic at varied phases, with completions
        popped but held by a stalled port. Every command gets exactly one
@@ -810,7 +813,7 @@ Testbench runs
        buffer.
    * - bank_skew
      - Drives 0 to 3 at 4.0, drives 0, 4, 8 and 12 (one lane parity) at
-       4.0, and two drives of one bank at 8.0.
+       4.0, and two and four drives of one bank at 8.0 within 0.1.
    * - stale_head
      - A pair of SQ heads delivered out of order across the lanes, including
        the full-queue case.
@@ -864,6 +867,11 @@ These weaknesses follow from the budgets above and are not yet settled.
 * Receipt counts reach the I/O die only in LINK flits, and a lane full of
   commands sends none. The I/O die must keep its resend copies until the next
   LINK flit on that lane.
+* A DRR refill slips a cycle when a pick for another drive happened in the
+  cycle before, because the charge of that pick and the refill both write
+  the deficits. A refill credit that also waited in the completion merge
+  then reaches its bank read after 7 cycles instead of 6 (run r25, one of
+  219 credits in run credit_busy).
 * The receive inputs get more hold delay than shift mode needs. On the run
   r21 layout the worst of them keeps 146 ps of shift-mode hold slack at SS
   and 69 ps at FF, and the same buffers take about 170 ps of receive setup
