@@ -79,3 +79,8 @@ eco-signoff: eco-final eco-synth eco-equiv
 eco-checks: $(ECO_RTL_DIR)/patched
 	$(MAKE) --no-print-directory -k BUILD=$(ECO_BUILD) CHECK_DESIGN=eco/design.json BENCH_OUT=$(ECO_BUILD)/bench \
 	  BENCH_RTL="$(ECO_RTL)" lane-report clock-check design-stats scan-shift reset-xcheck credit-loop
+
+# Hand-off views of the ECO layout, written from its final database as it stands
+.PHONY: eco-handoff
+eco-handoff: eco-final
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) handoff handoff-check
