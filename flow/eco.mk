@@ -75,10 +75,13 @@ eco-equiv: $(ECO_EQUIV)/result.txt
 eco-signoff: eco-final eco-synth eco-equiv
 	signoff run signoff/nqs_eco.toml -j $(SIGNOFF_JOBS) --record
 
-# The layout checks read the ECO's final database, and the RTL checks the patched copy
+# The layout checks read the ECO's final database, and the RTL checks the patched copy.
+# The listed misses of the credit-loop check belong to the release 1.2 RTL: on
+# the patched RTL every run of that check must pass.
 eco-checks: $(ECO_RTL_DIR)/patched
 	$(MAKE) --no-print-directory -k BUILD=$(ECO_BUILD) CHECK_DESIGN=eco/design.json BENCH_OUT=$(ECO_BUILD)/bench \
-	  BENCH_RTL="$(ECO_RTL)" lane-report clock-check design-stats scan-shift reset-xcheck credit-loop
+	  BENCH_RTL="$(ECO_RTL)" CREDIT_LOOP_PENDING=/dev/null lane-report clock-check design-stats scan-shift reset-xcheck \
+	  credit-loop
 
 # Hand-off views of the ECO layout, written from its final database as it stands
 .PHONY: eco-handoff
