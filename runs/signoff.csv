@@ -15,3 +15,19 @@ nqs,setup_slack_ns,0.003141
 nqs,synth_cells,61348
 nqs,timed_endpoints,101935
 nqs,wire_length_um,930723
+nqs-eco,bench_cmd_latency_cycles,9
+nqs-eco,bench_completion_interval_cycles,1
+nqs-eco,bench_dispatch_interval_cycles,4
+nqs-eco,cell_area_um2,15649.8
+nqs-eco,core_area_um2,49726
+nqs-eco,die_area_um2,51788.2
+nqs-eco,excepted_endpoints,612
+nqs-eco,exceptions,20
+nqs-eco,hold_slack_ns,0.004035
+nqs-eco,max_delays_ns,13.333
+nqs-eco,period_ns,1.111
+nqs-eco,power_mw,94.7393
+nqs-eco,setup_slack_ns,0.003141
+nqs-eco,synth_cells,61386
+nqs-eco,timed_endpoints,101935
+nqs-eco,wire_length_um,930790

@@ -12,90 +12,105 @@ mode.
 
 ![routed layout](doc/layout.png)
 
-The picture is the released layout (319.68 x 162.00 um), with the clock nets
-drawn.
+The picture is the layout of release 1.3 (319.68 x 162.00 um), with the
+clock nets drawn.
 
 ## Status
 
-**Release 1.2** (tag v1.2 on commit d148cbb). `make signoff` ran from a
-clean clone of that commit (run r24) and exited 0: every stage was rebuilt
-to GDS, the sign-off command gave **SIGNOFF PASS** (28 checks passed, the
-rest not applicable), and every own check passed, the credit loop included.
-The block is signed off, and the four rows below stay open in
-signoff/pending. Run r23, the same command on commit 62f66ba, gave the same
-layout to the last byte of its DEF and the same figures, as did runs r21
-and r22 (release 1.1). The figures below come from run r23 and hold for r24
-(runs/r23) unless a row names another run.
+**Release 1.3** is a functional ECO of release 1.2 on its routed database
+(tag v1.3 on commit @COMMIT@). The bench now judges three cases of the
+design review that release 1.2 left open, and one of them, the interval of a
+bank that carries every command, came out at 8.50 cycles against the
+specification's 8.0 (run r25). The cause was one cycle that the crossbar lost
+behind a held enqueue event. The fix is a one-term patch to a copy of the
+RTL (eco/), applied to the routed database by a scripted ECO that adds 7
+cells and reroutes 28 nets (doc/flow.rst, Functional ECO). Its own sign-off
+configuration, `signoff/nqs_eco.toml`, holds the same locked limits and a
+frozen table. Run r26 signed it off: **SIGNOFF PASS** (29 checks passed, the rest not applicable), with every own check
+passing on the ECO layout and the patched RTL. The netlist is proved equal to
+the patched RTL.
 
-**RTL freeze.** The RTL is frozen at NUM_NS = 16; its last change is commit
-5cfa338. The outline was derived from the placed area of this RTL (run r08:
-13,685 um2 of cells and 11,906 um2 of macros) at 52% utilization and is fixed:
-die 319.68 x 162.00 um (51,788 um2), core 315.36 x 157.68 um.
+The RTL in rtl/ stays frozen at release 1.2 (last change 5cfa338), and
+`make final` still rebuilds its database to the same DEF (sha256
+7ab104a0...). With the new bench that configuration is no longer signed off:
+bank_skew fails on it, and coverage, mutants and gate-level simulation, which
+need every run to pass, fail with it. These stand in signoff/pending as the
+release 1.2 misses that release 1.3 mends. Release 1.2 itself was signed off
+in runs r23 and r24 with the bench of its day.
+
+The figures below come from run r26 (`make eco-signoff` and `make eco-checks`
+on the main build at commit 74da703, whose ECO script and bench are those of the release; the commits after it change documents, the pending list and make targets), unless a row names another run.
+Every layout figure equals run r23's, because the ECO paths keep at least
+61.8 ps of setup at SS.
+
+**RTL freeze and outline.** NUM_NS = 16. The outline was derived from the
+placed area (run r08: 13,685 um2 of cells and 11,906 um2 of macros) at 52%
+utilization and is fixed: die 319.68 x 162.00 um (51,788 um2), core
+315.36 x 157.68 um.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, r23 |
-| Completion interval | at most 1.0 cycle | 1.00 | bench, r23 |
-| Command latency, empty block | at most 11 cycles | 9 | bench, r23 |
-| Line and branch coverage | 90% | 100% and 100% | r23 |
-| Mutants | sign-off bars | 28 of 30 (survivors 13 and 20), 20 of 20 control | r23 |
-| Synthesized standard cells | about 61,000 (plan, corrected from 50,000 after trial synthesis) | 61,348 at NUM_NS = 16; 91,357 placed with scan, trees, repair and hold cells | r23 |
-| Utilization | 52% | 55.9% after routing | r23, own check |
-| SLVT share of instances | at most 32% | 6.3% | r23, own check |
-| Setup, func, SS / TT / FF | 0 | +3.1 / +9.5 / +12.6 ps (worst at the transmit pins) | r23 |
-| Hold, func, SS / TT / FF | 0 | +7.0 / +17.8 / +10.0 ps | r23 |
-| Setup, shift, SS / FF | 0 | +401.4 / +441.6 ps | r23 |
-| Hold, shift, SS / FF | 0 | +25.2 / +4.0 ps | r23 |
-| Slew, capacitance | 320 ps, Liberty | met, worst slew 310.8 ps at SS | r23 |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 249.3 to 326.0 ps, 76.7 ps; FF 156.2 to 220.0 ps, 63.8 ps | r23, own check on extracted wires |
-| Port skew at port registers (sign-off) | 55.6 ps core_clk | 21.2 ps at SS | r23 |
-| rx lane clock insertion and skew, SS | 350 ps, 80 ps | 160.9 to 178.3 ps, at most 13.8 ps | r23, own check |
-| Transmit pins, SS (lane report) | slack at least 0 | setup 5.3 ps, hold 6.1 ps; FF 15.0 ps, 51.0 ps | r23, lane report |
-| Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r23, lane report |
-| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r23, own check |
-| No unknown control output after each reset | 0 | 0 | r23, own check on the RTL |
-| Credit loop, receive FIFO to bank read | at most 6 cycles | 4 cycles, 38 credits judged in three runs | r24, own check |
-| Integrator's check of the hand-off views | the check's own 20 ps between Liberty and lane report | transmit 5.9 to 13.0 ps below at SS, pass at SS and FF | r23 hand-off |
-| IR drop at the bumps | 3% a rail | 1.13% VDD, 0.99% VSS | r23 |
-| Router violations, DRC, LVS, equivalence | clean | 0, 0, pass, pass | r23 |
+| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, r26 |
+| Completion interval | at most 1.0 cycle | 1.00 | bench, r26 |
+| Command latency, empty block | at most 11 cycles | 9 | bench, r26 |
+| One-bank dispatch interval (plan, Bandwidth) | 8.0 within 0.1 cycles | 8.00 (8.50 on the release 1.2 RTL, r25) | bench, r26 |
+| Short core reset with a ring write standing | the interface specification's tables | 128 trials and 9 first accesses, all as specified | bench, r25 and r26 |
+| Line and branch coverage | 90% | 100% and 100% | r26 |
+| Mutants | sign-off bars | 28 of 30 (survivors 13 and 20), 19 of 20 control (survivor 105) | r26 |
+| Equivalence of the ECO netlist with the patched RTL | proved | proved (the release netlist is not) | r26, own run and sign-off |
+| ECO size | 7 cells, 30 nets | 7 cells added, 28 nets rerouted, nothing moved or resized | r26, frozen |
+| Synthesized standard cells | about 61,000 (plan, corrected from 50,000 after trial synthesis) | 61,348 at NUM_NS = 16; 91,364 placed with scan, trees, repair, hold cells and the ECO | r23, r26 |
+| Utilization | 52% | 55.9% after routing | r26, own check |
+| SLVT share of instances | at most 32% | 6.3% | r26, own check |
+| Setup, func, SS / TT / FF | 0 | +3.1 / +9.5 / +12.6 ps (worst at the transmit pins) | r26 |
+| Hold, func, SS / TT / FF | 0 | +7.0 / +17.8 / +10.0 ps | r26 |
+| Setup, shift, SS / FF | 0 | +401.4 / +441.6 ps | r26 |
+| Hold, shift, SS / FF | 0 | +25.2 / +4.0 ps | r26 |
+| Slew, capacitance | 320 ps, Liberty | met | r26 |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 249.3 to 326.0 ps, 76.7 ps; FF 156.2 to 220.0 ps, 63.8 ps | r26, own check on extracted wires |
+| rx lane clock insertion and skew, SS | 350 ps, 80 ps | 160.9 to 178.3 ps, at most 13.8 ps | r26, own check |
+| Transmit pins, SS (lane report) | slack at least 0 | setup 5.3 ps, hold 6.1 ps; FF 15.0 ps, 51.0 ps | r26, lane report |
+| Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r26, lane report |
+| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r26, own check |
+| No unknown control output after each reset | 0 | 0 | r26, own check on the patched RTL |
+| Credit loop, receive FIFO to bank read | at most 6 cycles | every judged credit within 6 on the patched RTL (4 plain, 5 with a merge wait or a refill, 6 with both); one credit at 7 on the release 1.2 RTL (open) | r25, r26, own check |
+| IR drop at the bumps | 3% a rail | 1.13% VDD (7.9 mV), 0.99% VSS (6.94 mV) | r26 |
+| Router violations, DRC, LVS | clean | 0, 0, pass | r26 |
 | Global routing overflow | 0 | 3 before repair, **20 after (open)** | r23 |
-| Power of the workload | none set | 94.7 mW, of which 74.1 mW in the macros | r23 |
+| Power of the workload | none set | 94.7 mW, of which 74.1 mW in the macros | r26 |
 
 The flat block is one level, so its own timing is the flat timing.
 
 Open (signoff/pending):
-- Global routing ends with 20 tracks of overflow after repair, one each at
-  the edges of u_bank0 and u_bank1 and in the channel between them, where
-  the router reports free tracks (about 380 before release 1.0). Three
-  attempts are recorded in runs/r15; detailed routing ends with no
-  violation.
-- Two mutants survive: a write enable of u_wdata1 and of u_bank3 held on
-  during a read. No port can see either, as the row reasons out.
-- Three bench cases of the design review are not judged: the credit loop's
-  slower path through the completion merge has not been seen, bank_skew
-  prints its one-bank interval without judging it, and no run has a
-  four-cycle core reset with a ring write standing.
+- The DRR refill slips a cycle behind a pick for another drive, because the
+  charge of that pick and the refill both write the deficits. On the release
+  1.2 RTL one credit of run credit_busy reaches its bank read after 7 cycles
+  (a listed miss of `make credit-loop`). On the patched RTL no run happens to
+  put a slipped refill behind a merge wait, so the check passes, but the
+  slip is still there.
+- On the release 1.2 configuration: bank_skew fails at 8.50, and coverage,
+  mutants and gate-level simulation with it (mended by release 1.3).
+- Global routing ends with 20 tracks of overflow after repair, at the edges
+  of u_bank0 and u_bank1 and in the channel between them, where the router
+  reports free tracks. Three attempts are recorded in runs/r15; detailed
+  routing ends with no violation.
+- Mutants 13 and 20 (write enables of u_wdata1 and u_bank3 held on during a
+  read) and, in release 1.3's control draw, 105 (a load enable of the bank's
+  read data registers held on) survive. No port can see them, as the row
+  reasons out.
 - The receive inputs carry about 170 ps of hold buffers at SS for their
   shift-mode hold, which functional timing does not need. Receive setup keeps
-  109.4 ps at SS, so no limit is missed.
+  109.4 ps at SS.
 
-Closed since release 1.1:
-- The integrator's check of the hand-off views. It launched each kind of
-  transmit arc of the Liberty on every core_clk edge, where the block's
-  transmit registers see every other one, and now passes at SS and FF on
-  the run r23 views (doc/integration.rst).
-- A single `make signoff` now gives SIGNOFF PASS. In run r21 the constraint
-  audit ran past the default time-out, and patience 5 let it finish.
-- The credit loop of the specification (6 cycles from a receive FIFO to the
-  bank read) has a check, `make credit-loop`, which reads the scheduler's
-  state in a build of the bench of its own.
+Closed in release 1.3:
+- The three bench cases of the design review (R10's short core reset with a
+  ring write standing, the credit loop's merge and refill paths of R2 and
+  R4, R1's one-bank interval) are judged, against rules that the interface
+  specification now states (runs r25 and r26).
+- The one-bank interval, by the functional ECO.
 
-Closed since release 1.0: the core_clk skew at SS (126.2 ps in run r18),
-whose cause was the SRAM clock pins (runs/r20), and the mutant that
-survived sign-off's draw in run r19.
-
-`.ci/run` passed from a fresh clone of commit 6e93653 with an empty HOME in
-546 s, the credit-loop check included.
+`.ci/run` passed from a fresh clone of commit @CICOMMIT@ with an empty HOME
+in @CITIME@.
 
 ## Hand-off
 
@@ -120,7 +135,8 @@ counts as signed off.
 | `make model`, `make test` | the Murphi models, the reference model's tests |
 | `make place`, `make timing` | the flow through placement and its timing in both modes |
 | `make final` | clock trees, routing, the ECO stages, the forwarded-clock aim, fillers and GDS |
-| `make signoff` | every stage to GDS, the sign-off run and the own checks, about two hours |
+| `make signoff` | every stage to GDS, the functional ECO, both sign-off runs and the own checks, about three hours |
+| `make eco-final`, `make eco-equiv`, `make eco-signoff`, `make eco-checks` | the functional ECO of release 1.3, its equivalence, its sign-off and its own checks |
 | `make lane-report` | the lane timing report at SS and FF |
 | `make handoff`, `make handoff-check` | the hand-off folder and the integrator's check of its views |
 | `make checks`, `make credit-loop` | the project's own checks, the credit loop among them (doc/checks.rst) |
