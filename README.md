@@ -18,7 +18,7 @@ clock nets drawn.
 ## Status
 
 **Release 1.3** is a functional ECO of release 1.2 on its routed database
-(tag v1.3 on commit @COMMIT@). The bench now judges three cases of the
+(tag v1.3). The bench now judges three cases of the
 design review that release 1.2 left open, and one of them, the interval of a
 bank that carries every command, came out at 8.50 cycles against the
 specification's 8.0 (run r25). The cause was one cycle that the crossbar lost
