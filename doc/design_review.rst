@@ -8,9 +8,11 @@ Rows R1 to R13 come from the first review of the plan and rows S1 to S6 from a
 second one. The last column gives the outcome of the runs made so far.
 
 A bench run is one of the twelve testbench runs that the NQS specification and
-plan lists in section Testbench runs. Sign-off run r22, the last whole sign-off
-run, on the released layout of run r21, ran all twelve in its bench check and
-passed them, along with 27 other checks (SIGNOFF PASS).
+plan lists in section Testbench runs. Sign-off run r26, on the layout and
+patched RTL of release 1.3, ran all twelve in its bench check and passed
+them, along with 28 other checks (SIGNOFF PASS). On the RTL of release 1.2
+the same bench fails bank_skew (run r25), which the functional ECO of
+release 1.3 mends.
 
 .. list-table::
    :header-rows: 1
