@@ -114,7 +114,10 @@ in @CITIME@.
 
 ## Hand-off
 
-`make handoff` collects the GDS, the abstract, Liberty at SS and FF,
+`make eco-handoff` writes the hand-off folder of release 1.3 from the ECO
+layout, in `build/nqs_eco/handoff`; its manifest and the integrator's check,
+which passes at SS and FF, are in runs/r26-handoff-manifest.txt and
+runs/r26-handoff-check.txt. `make handoff` collects the GDS, the abstract, Liberty at SS and FF,
 netlists, SPEF, stand-alone SDCs for both modes, the lane timing report and
 the lane pin order, with a manifest, in `build/nqs/handoff`. The chip and I/O
 die teams' notes are in doc/integration.rst, and tools/README.rst lists the
