@@ -30,16 +30,20 @@ frozen table. Run r26 signed it off: **SIGNOFF PASS** (29 checks passed, the res
 passing on the ECO layout and the patched RTL. The netlist is proved equal to
 the patched RTL.
 
-The RTL in rtl/ stays frozen at release 1.2 (last change 5cfa338), and
-`make final` still rebuilds its database to the same DEF (sha256
-7ab104a0...). With the new bench that configuration is no longer signed off:
-bank_skew fails on it, and coverage, mutants and gate-level simulation, which
-need every run to pass, fail with it. These stand in signoff/pending as the
-release 1.2 misses that release 1.3 mends. Release 1.2 itself was signed off
-in runs r23 and r24 with the bench of its day.
+The RTL in rtl/ and the scripts of release 1.2 are unchanged (last RTL
+change 5cfa338), so `make final` builds its database as before: final DEF
+sha256 7ab104a0... in runs r21 to r24, and in this session the stages from
+floorplan to clock tree ran again in the main build and wrote the same clock
+tree database. With the new bench that configuration is no longer signed off:
+bank_skew fails on it, and coverage and mutants, which need every run to
+pass, fail with it (run r25). Gate-level simulation runs the same bench and is
+listed as well, though it was not run on that configuration this session.
+These stand in signoff/pending as the release 1.2 misses that release 1.3
+mends. Release 1.2 itself was signed off in runs r23 and r24 with the bench of
+its day.
 
 The figures below come from run r26 (`make eco-signoff` and `make eco-checks`
-on the main build at commit 74da703, whose ECO script and bench are those of the release; the commits after it change documents, the pending list and make targets), unless a row names another run.
+on the main build at commit 74da703, whose ECO script and bench are those of the release; the commits after it change documents, the pending list, make targets and one bench refactor that keeps every verdict), unless a row names another run.
 Every layout figure equals run r23's, because the ECO paths keep at least
 61.8 ps of setup at SS.
 
@@ -109,8 +113,10 @@ Closed in release 1.3:
   specification now states (runs r25 and r26).
 - The one-bank interval, by the functional ECO.
 
-`.ci/run` passed from a fresh clone of commit @CICOMMIT@ with an empty HOME
-in @CITIME@.
+`.ci/run` passed from a fresh clone of commit 95f8c2b with an empty HOME in
+634 s, with the function checks of both configurations and the credit-loop
+check (credit_busy as its listed miss). The commits after it change only
+documents and run records.
 
 ## Hand-off
 
@@ -133,7 +139,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model tests, synthesis, floorplan, scan, placement with its guards, equivalence, early sign-off, floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through sign-off for release 1.2 (open on bank_skew) and release 1.3, model tests, synthesis, floorplan, scan, placement with its guards, equivalence, early sign-off, floorplan check |
 | `make bench` | every bench run (`SIM=verilator` for Verilator) |
 | `make model`, `make test` | the Murphi models, the reference model's tests |
 | `make place`, `make timing` | the flow through placement and its timing in both modes |
