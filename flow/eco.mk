@@ -12,7 +12,7 @@ ECO_RTL     := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
 ECO_FINAL   := $(ECO_BUILD)/final
 ECO_EQUIV   := $(ECO_BUILD)/equiv
 
-.PHONY: eco-rtl eco-synth eco-final eco-equiv eco-picture
+.PHONY: eco-rtl eco-synth eco-final eco-equiv
 
 # Patched copy of the RTL
 $(ECO_RTL_DIR)/inputs.sha: FORCE

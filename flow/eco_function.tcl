@@ -172,7 +172,6 @@ for {set bank 0} {$bank < 4} {incr bank} {
       continue
     }
     lassign [source_of [$iterm getNet]] source polarity
-    set driver [driver_of [$iterm getNet]]
     if {$source eq $hold && $polarity == 0} {
       set hold_pin $iterm
     } elseif {$source ne "NULL" && [string match AND2* [master_name $source]] && $bank_enq in [input_sources $source NULL]} {
@@ -295,7 +294,6 @@ check_placement -verbose
 # Routing of the nets whose pins changed
 # Their old wires are removed, the global router routes them around the
 # existing wires, and the detailed router completes them.
-set changed_nets [lsort -unique $changed_nets]
 foreach cell $new_cells {
   foreach iterm [$cell getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
