@@ -475,11 +475,11 @@ without a new implementation. The RTL in rtl/ stays frozen, so ``make final``
 still rebuilds the release 1.2 database to the same DEF, and ``flow/eco.mk``
 builds release 1.3 beside it in ``build/nqs_eco``:
 
-1. ``make eco-rtl`` copies the RTL and applies every patch in eco/.
+1. ``make eco-rtl`` copies the RTL, applies every patch in eco/, and writes
+   ``build/nqs_eco/design.json``, which is design.json with the patched files.
 2. ``make eco-synth`` synthesizes that copy with the release's script and
    settings. Its netlist is the equivalence reference and sign-off's
-   synthesized netlist, and the patched copy is the RTL of
-   ``eco/design.json``.
+   synthesized netlist.
 3. ``make eco-final`` runs ``flow/eco_function.tcl`` on the release's final
    database and writes the ECO database, its netlist and GDS.
 4. ``make eco-equiv`` proves the ECO netlist equal to the patched RTL.

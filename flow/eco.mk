@@ -16,11 +16,18 @@ ECO_EQUIV   := $(ECO_BUILD)/equiv
 
 # Patched copy of the RTL
 $(ECO_RTL_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(ECO_PATCHES),)
+	$(call stamp,$(RTL_FILES) $(ECO_PATCHES) design.json,)
+
+# The ECO's design description is design.json with the patched files, written
+# here so that the bench and every other key follow design.json.
+ECO_DESIGN := $(ECO_BUILD)/design.json
 
 $(ECO_RTL_DIR)/patched: $(ECO_RTL_DIR)/inputs.sha
 	@rm -f $(ECO_RTL_DIR)/*.sv && cp $(RTL_FILES) $(ECO_RTL_DIR)/
 	@for patch in $(ECO_PATCHES); do patch --quiet -d $(ECO_BUILD) -p1 < $$patch || exit 1; done
+	@$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = ["$(ECO_RTL_DIR)/" + name.split("/")[-1] for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN)
 	@touch $@
 
 $(ECO_RTL): $(ECO_RTL_DIR)/patched
@@ -79,7 +86,7 @@ eco-signoff: eco-final eco-synth eco-equiv
 # The listed misses of the credit-loop check belong to the release 1.2 RTL: on
 # the patched RTL every run of that check must pass.
 eco-checks: $(ECO_RTL_DIR)/patched
-	$(MAKE) --no-print-directory -k BUILD=$(ECO_BUILD) CHECK_DESIGN=eco/design.json BENCH_OUT=$(ECO_BUILD)/bench \
+	$(MAKE) --no-print-directory -k BUILD=$(ECO_BUILD) CHECK_DESIGN=$(ECO_DESIGN) BENCH_OUT=$(ECO_BUILD)/bench \
 	  BENCH_RTL="$(ECO_RTL)" CREDIT_LOOP_PENDING=/dev/null lane-report clock-check design-stats scan-shift reset-xcheck \
 	  credit-loop
 

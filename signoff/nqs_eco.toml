@@ -1,8 +1,9 @@
 # Release 1.3: the functional ECO of flow/eco_function.tcl on the release 1.2
-# database, signed off against the patched RTL (make eco-rtl) and its synthesis.
+# database, signed off against the patched RTL and its synthesis; make eco-rtl writes
+# the patched copy and its design description.
 name = "nqs-eco"
 include = ["signoff/nqs.limits.toml", "signoff/bumps.toml", "signoff/nqs_common.toml"]
-design = "eco/design.json"
+design = "build/nqs_eco/design.json"
 patience = 5
 
 [files]
