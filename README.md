@@ -43,7 +43,7 @@ mends. Release 1.2 itself was signed off in runs r23 and r24 with the bench of
 its day.
 
 The figures below come from run r26 (`make eco-signoff` and `make eco-checks`
-on the main build at commit 74da703, whose ECO script and bench are those of the release; the commits after it change documents, the pending list, make targets and one bench refactor that keeps every verdict), unless a row names another run.
+on the main build at commit 74da703, whose ECO script and bench are those of the release; the commits after it change documents, the pending list, make targets, one bench refactor that keeps every verdict and a clean-up of the ECO script that writes the same DEF), unless a row names another run.
 Every layout figure equals run r23's, because the ECO paths keep at least
 61.8 ps of setup at SS.
 
@@ -113,10 +113,10 @@ Closed in release 1.3:
   specification now states (runs r25 and r26).
 - The one-bank interval, by the functional ECO.
 
-`.ci/run` passed from a fresh clone of commit 95f8c2b with an empty HOME in
-634 s, with the function checks of both configurations and the credit-loop
+`.ci/run` passed from a fresh clone of commit dc2eaa6 with an empty HOME in
+628 s, with the function checks of both configurations and the credit-loop
 check (credit_busy as its listed miss). The commits after it change only
-documents and run records.
+documents.
 
 ## Hand-off
 
