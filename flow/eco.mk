@@ -6,7 +6,7 @@
 # release's final database into the ECO database.
 
 ECO_BUILD   := $(BUILD)_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/xbar_enqueue_hold.patch
 ECO_RTL_DIR := $(ECO_BUILD)/rtl
 ECO_RTL     := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
 ECO_FINAL   := $(ECO_BUILD)/final
@@ -44,7 +44,7 @@ eco-synth: $(ECO_BUILD)/synth/nqs.v
 ECO_FUNCTION_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ITERATIONS FILL_CELLS TAP_CELL
 
 $(ECO_FINAL)/inputs.sha: $(FINAL_DIR)/nqs.odb FORCE
-	$(call stamp,$(FINAL_DIR)/nqs.odb $(ECO_PATCHES) $(LIBS_SS) flow/eco_function.tcl flow/scenes.tcl flow/rc.tcl \
+	$(call stamp,$(FINAL_DIR)/nqs.odb $(ECO_PATCHES) $(LIBS_SS) flow/eco_function.tcl flow/eco_common.tcl flow/scenes.tcl flow/rc.tcl \
 	  flow/stage_report.tcl,$(ECO_FUNCTION_SETTINGS))
 
 $(ECO_FINAL)/nqs.odb: $(ECO_FINAL)/inputs.sha

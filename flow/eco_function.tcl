@@ -14,6 +14,7 @@
 set_thread_count $::env(THREADS)
 
 source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 open_stage $::env(RELEASE_ODB) ss
 
 set db [ord::get_db]
@@ -240,24 +241,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
   puts "eco: bank $bank, $moved pins of the write-enable term moved to stay"
 }
 
-# Placement of the new cells
-# Each new cell goes to the middle of the pins that it drives and is
-# legalized there, with every other cell locked. The fillers give way first
-# and fill the rows again afterwards.
-foreach inst [$block getInsts] {
-  if {[master_name $inst] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-  }
-}
-set start_places {}
-foreach inst [$block getInsts] {
-  if {$inst ni $new_cells} {
-    dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    if {![$inst isFixed]} {
-      $inst setPlacementStatus FIRM
-    }
-  }
-}
+# Placement of the new cells, each at the middle of the pins that it drives
+set targets {}
 foreach cell $new_cells {
   set xs {}
   set ys {}
@@ -271,52 +256,9 @@ foreach cell $new_cells {
   }
   set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
   set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
+  dict set targets $cell [list $x $y]
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $start_places [$inst getName]]} {
-    lassign [dict get $start_places [$inst getName]] location orient status
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-      error "eco: [$inst getName] moved"
-    }
-    $inst setPlacementStatus $status
-  }
-}
-foreach cell $new_cells {
-  puts "eco: placed [$cell getName] ([master_name $cell]) at [$cell getLocation]"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_place $new_cells $targets
 
-# Routing of the nets whose pins changed
-# Their old wires are removed, the global router routes them around the
-# existing wires, and the detailed router completes them.
-foreach cell $new_cells {
-  foreach iterm [$cell getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      lappend changed_nets [$iterm getNet]
-    }
-  }
-}
-set changed_nets [lsort -unique $changed_nets]
-set names {}
-foreach net $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend names [$net getName]
-}
-puts "eco: [llength $changed_nets] nets to route: [lsort $names]"
-
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $::env(STAGE_DIR)/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-
-write_db $::env(STAGE_DIR)/nqs.odb
-write_def $::env(STAGE_DIR)/nqs.def
-write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $::env(STAGE_DIR)/nqs.v
+# Routing of the nets whose pins changed, and the stage's files
+eco_route_and_write $changed_nets $new_cells
