@@ -787,6 +787,22 @@ DRR
   complete round gives such a namespace its quantum to within 20 flits, and
   the two partial rounds at the ends of the interval account for the rest.
 
+  The round robin searches from the namespace that holds the turn. It picks
+  the first eligible namespace with credit at or above the turn in namespace
+  order, and if there is none, the lowest-numbered one. After reset the turn
+  is at namespace 0. Each pick gives the turn to the namespace picked. In the
+  next cycle the pick is charged, and when the charge leaves that namespace
+  with no credit, the turn moves on to the namespace numbered one higher
+  (from the highest-numbered namespace back to 0), unless a pick in that
+  cycle takes it. A refill never moves the turn.
+
+  A refill needs no free cycle. When it falls in the cycle after a pick, the
+  picked namespace is charged first and the refill then applies to its credit
+  after the charge, so both take effect together. For example, with a quantum
+  of 8, a namespace that had 6 flits of credit and is picked for an 8-flit
+  command is left with a debt of 2, so the turn moves on, and a refill in the
+  same cycle gives it 6 flits of credit.
+
 Namespace remap
   A namespace is claimed when a capsule unit reads the map for a valid,
   enabled namespace, and it is held until the tag of that command is freed by
