@@ -47,3 +47,8 @@ ECO_REPAIR := tools/eco_repair.tcl
 
 # Hold, and setup at the slow corner, in the one-corner sessions of the ECO
 ECO_HOLD := tools/eco_hold.tcl
+
+# Only this folder names the tools: fails on any other file of the checkout that does
+.PHONY: tool-names
+tool-names:
+	@tools/name_check.sh
