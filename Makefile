@@ -244,7 +244,7 @@ ci-signoff-eco: $(ECO_RTL_DIR)/patched
 	signoff run signoff/nqs_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco
 
 ci:
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff ci-signoff-eco test timing equiv early check credit-loop
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff ci-signoff-eco test timing equiv early check credit-loop tool-names
 
 clean:
 	rm -rf $(BUILD)

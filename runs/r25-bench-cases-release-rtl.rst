@@ -53,7 +53,7 @@ from the second ring_clk edge after core_rst_n rises.
      - written value
 
 Every trial and all nine access trials pass, with the same counts in
-Verilator and Poppy. A ring node changed in a copy of the RTL to keep a
+Verilator and the simulator. A ring node changed in a copy of the RTL to keep a
 request that is still in its crossing when the handshake clears fails the
 run (``short reset, d -2, accepted write to NS_CFG[8]: response ff 81 48
 data 00000000 16 cycles after the last byte, expected none``), and so do

@@ -53,9 +53,9 @@ own.
 Equivalence
 -----------
 
-eqcheck proves the ECO netlist equal to the synthesized patched RTL::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+The equivalence checker proves the ECO netlist equal to the synthesized
+patched RTL, with exit 0 (its verdict line is kept with the log excerpts under
+tools/).
 
 The release netlist against the same reference ends with points that differ
 (``te0_cmd_ready, te0_cpl_valid, ...``, exit 2), so the proof sees the
