@@ -95,3 +95,11 @@ HOLD_MARGIN_SS := 8
 
 # Delay of one forwarded-clock delay cell at SS, for the lane aim of the ECO
 LANE_AIM_STEP := 15
+
+# Functional ECO of release 1.4
+# The new logic is repaired on placement estimates to 40 ps of setup margin at
+# SS, so that routing and extraction leave it clear of the block's worst path,
+# and to 15 ps of hold margin at FF, since its first routing missed hold by
+# 1.5 ps there.
+ECO_SETUP_MARGIN := 40
+ECO_HOLD_MARGIN  := 15

@@ -22,13 +22,18 @@ $(ECO_RTL_DIR)/inputs.sha: FORCE
 # here so that the bench and every other key follow design.json.
 ECO_DESIGN := $(ECO_BUILD)/design.json
 
-$(ECO_RTL_DIR)/patched: $(ECO_RTL_DIR)/inputs.sha
-	@rm -f $(ECO_RTL_DIR)/*.sv && cp $(RTL_FILES) $(ECO_RTL_DIR)/
-	@for patch in $(ECO_PATCHES); do patch --quiet -d $(ECO_BUILD) -p1 < $$patch || exit 1; done
+# A patched copy: $(1) the ECO's build folder, $(2) its patches in order
+define patch_rtl
+	@rm -f $(1)/rtl/*.sv && cp $(RTL_FILES) $(1)/rtl/
+	@for patch in $(2); do patch --quiet -d $(1) -p1 < $$patch || exit 1; done
 	@$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = ["$(ECO_RTL_DIR)/" + name.split("/")[-1] for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN)
+	  design["files"] = ["$(1)/rtl/" + name.split("/")[-1] for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(1)/design.json
 	@touch $@
+endef
+
+$(ECO_RTL_DIR)/patched: $(ECO_RTL_DIR)/inputs.sha
+	$(call patch_rtl,$(ECO_BUILD),$(ECO_PATCHES))
 
 $(ECO_RTL): $(ECO_RTL_DIR)/patched
 
@@ -94,3 +99,112 @@ eco-checks: $(ECO_RTL_DIR)/patched
 .PHONY: eco-handoff
 eco-handoff: eco-final
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) handoff handoff-check
+
+# Functional ECO of release 1.4 on the routed database of release 1.3
+#
+# The patch of release 1.3 and then that of release 1.4 are applied to a
+# copy of the RTL, the copy is synthesized, scripts/eco_patch.py finds the
+# logic that the routed netlist of release 1.3 lacks, and flow/eco_patch.tcl
+# puts it into the release 1.3 database.
+
+ECO2_BUILD   := $(BUILD)_eco2
+ECO2_PATCHES := $(ECO_PATCHES) eco/sched_refill_with_charge.patch
+ECO2_RTL_DIR := $(ECO2_BUILD)/rtl
+ECO2_RTL     := $(addprefix $(ECO2_RTL_DIR)/,$(notdir $(RTL_FILES)))
+ECO2_DESIGN  := $(ECO2_BUILD)/design.json
+ECO2_PATCH   := $(ECO2_BUILD)/patch
+ECO2_FINAL   := $(ECO2_BUILD)/final
+ECO2_EQUIV   := $(ECO2_BUILD)/equiv
+
+.PHONY: eco2-rtl eco2-synth eco2-patch eco2-final eco2-equiv eco2-signoff eco2-checks eco2-handoff
+
+$(ECO2_RTL_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(ECO2_PATCHES) design.json,)
+
+$(ECO2_RTL_DIR)/patched: $(ECO2_RTL_DIR)/inputs.sha
+	$(call patch_rtl,$(ECO2_BUILD),$(ECO2_PATCHES))
+
+$(ECO2_RTL): $(ECO2_RTL_DIR)/patched
+
+eco2-rtl: $(ECO2_RTL_DIR)/patched
+
+$(ECO2_BUILD)/synth/nqs.v: $(ECO2_RTL_DIR)/patched FORCE
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO2_BUILD) RTL_FILES="$(ECO2_RTL)"
+
+eco2-synth: $(ECO2_BUILD)/synth/nqs.v
+
+# The patch: new gates, moved register inputs and dead gates
+$(ECO2_PATCH)/inputs.sha: $(ECO_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v FORCE
+	$(call stamp,$(ECO_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v scripts/eco_patch.py $(LIBS_SS),)
+
+$(ECO2_PATCH)/patch.tcl: $(ECO2_PATCH)/inputs.sha
+	$(call run_logged,$(PYTHON) scripts/eco_patch.py --old $(ECO_FINAL)/nqs.v --new $(ECO2_BUILD)/synth/nqs.v \
+	  --libs $(LIBS_SS) --prefix eco2 --output $(ECO2_PATCH)/patch.json --tcl $@ \
+	  --removed-toml $(ECO2_PATCH)/removed.toml,$(ECO2_PATCH)/patch.log)
+	@grep -v '^eco_patch:   ' $(ECO2_PATCH)/patch.log
+
+eco2-patch: $(ECO2_PATCH)/patch.tcl
+
+# The removed gates are exceptions of the sign-off configuration's frozen
+# placement, in a committed file that must equal the patch's own list.
+.PHONY: eco2-removed eco2-removed-check
+eco2-removed: $(ECO2_PATCH)/patch.tcl
+	cp $(ECO2_PATCH)/removed.toml signoff/nqs_eco2_removed.toml
+
+eco2-removed-check: $(ECO2_PATCH)/patch.tcl
+	@cmp -s $(ECO2_PATCH)/removed.toml signoff/nqs_eco2_removed.toml || \
+	  { echo "eco2-removed-check: FAIL, signoff/nqs_eco2_removed.toml is not the patch's list (make eco2-removed)"; exit 1; }
+
+# The ECO on the release 1.3 database
+ECO2_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ITERATIONS FILL_CELLS TAP_CELL RCX_RULES PLACE_DONT_USE PLACE_DONT_TOUCH \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+$(ECO2_FINAL)/inputs.sha: $(ECO_FINAL)/nqs.odb $(ECO2_PATCH)/patch.tcl FORCE
+	$(call stamp,$(ECO_FINAL)/nqs.odb $(ECO2_PATCH)/patch.tcl $(LIBS_SS) flow/eco_patch.tcl flow/eco_common.tcl \
+	  flow/scenes.tcl flow/rc.tcl flow/stage_report.tcl,$(ECO2_SETTINGS) ECO_TRIAL)
+
+$(ECO2_FINAL)/nqs.odb: $(ECO2_FINAL)/inputs.sha
+	$(call run_logged,RELEASE_ODB=$(ECO_FINAL)/nqs.odb ECO_PATCH=$(ECO2_PATCH)/patch.tcl ECO_PREFIX=eco2 \
+	  ECO_TRIAL=$(ECO_TRIAL) STAGE_DIR=$(ECO2_FINAL) $(call settings_env,$(ECO2_SETTINGS)) THREADS=$(BACKEND_THREADS) \
+	  $(PNR_RUN) flow/eco_patch.tcl,$(ECO2_FINAL)/eco.log)
+	@grep -E '^eco: [0-9]' $(ECO2_FINAL)/eco.log
+
+$(ECO2_FINAL)/nqs.def $(ECO2_FINAL)/nqs.v: $(ECO2_FINAL)/nqs.odb
+
+$(ECO2_FINAL)/nqs.gds: $(ECO2_FINAL)/nqs.odb tools/gds.tcl
+	$(call run_logged,FINAL_ODB=$(ECO2_FINAL)/nqs.odb GDS_TECH=$(GDS_TECH) CELL_GDS="$(CELL_GDS)" GDS_FILE=$@ \
+	  $(GDS_RUN),$(ECO2_FINAL)/gds.log)
+
+eco2-final: $(ECO2_FINAL)/nqs.gds
+
+# Equivalence of the release 1.4 ECO netlist with the doubly patched RTL
+$(ECO2_BUILD)/equiv-inputs.sha: $(ECO2_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v FORCE
+	$(call stamp,$(ECO2_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v $(ECO2_RTL) $(LIBS_SS) $(EQUIV_SCRIPTS),)
+
+$(ECO2_EQUIV)/result.txt: $(ECO2_BUILD)/equiv-inputs.sha
+	@$(MAKE) --no-print-directory eco-equiv-job EQUIV_DIR=$(ECO2_EQUIV) EQUIV_NETLIST=$(ECO2_FINAL)/nqs.v \
+	  SYNTH_DIR=$(ECO2_BUILD)/synth SYNTH_SOURCES="$(addprefix $(ECO2_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))"
+
+eco2-equiv: $(ECO2_EQUIV)/result.txt
+
+# The release 1.3 netlist against the same reference must fail, which shows
+# that the proof sees the change. Run by hand; it is not part of sign-off.
+.PHONY: eco2-equiv-release
+eco2-equiv-release: $(ECO2_BUILD)/synth/nqs.v $(ECO_FINAL)/nqs.v
+	@if $(MAKE) --no-print-directory eco-equiv-job EQUIV_DIR=$(ECO2_BUILD)/equiv_release EQUIV_NETLIST=$(ECO_FINAL)/nqs.v \
+	  SYNTH_DIR=$(ECO2_BUILD)/synth SYNTH_SOURCES="$(addprefix $(ECO2_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))"; then \
+	  echo "eco2-equiv-release: FAIL, the release 1.3 netlist was proved equal to the release 1.4 RTL"; exit 1; \
+	else echo "eco2-equiv-release: PASS, the release 1.3 netlist differs from the release 1.4 RTL"; fi
+
+# Sign-off of release 1.4, and the own checks on its layout and RTL. Every
+# credit-loop run must pass on the release 1.4 RTL.
+eco2-signoff: eco2-final eco2-synth eco2-equiv eco2-removed-check
+	signoff run signoff/nqs_eco2.toml -j $(SIGNOFF_JOBS) --record
+
+eco2-checks: $(ECO2_RTL_DIR)/patched
+	$(MAKE) --no-print-directory -k BUILD=$(ECO2_BUILD) CHECK_DESIGN=$(ECO2_DESIGN) BENCH_OUT=$(ECO2_BUILD)/bench \
+	  BENCH_RTL="$(ECO2_RTL)" CREDIT_LOOP_RELEASE=r14 lane-report clock-check design-stats scan-shift reset-xcheck \
+	  credit-loop
+
+eco2-handoff: eco2-final
+	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) handoff handoff-check

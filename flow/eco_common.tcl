@@ -5,7 +5,9 @@
 
 # Each new cell goes to its target and is legalized there, with every other
 # cell locked. The fillers give way first and fill the rows again afterwards.
-proc eco_place {new_cells targets} {
+# A repair script, if given, runs on the legalized cells, and whatever it
+# adds or resizes is legalized again. The cells added are returned.
+proc eco_place {new_cells targets {repair {}}} {
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
       odb::dbInst_destroy $inst
@@ -26,6 +28,16 @@ proc eco_place {new_cells targets} {
     $cell setPlacementStatus PLACED
   }
   detailed_placement
+  if {$repair ne {}} {
+    uplevel #0 $repair
+    detailed_placement
+  }
+  set added {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $start_places [$inst getName]]} {
+      lappend added $inst
+    }
+  }
   foreach inst [$::block getInsts] {
     if {[dict exists $start_places [$inst getName]]} {
       lassign [dict get $start_places [$inst getName]] location orient status
@@ -38,9 +50,15 @@ proc eco_place {new_cells targets} {
   foreach cell $new_cells {
     puts "eco: placed [$cell getName] ([[$cell getMaster] getName]) at [$cell getLocation]"
   }
+  foreach cell $added {
+    if {$cell ni $new_cells} {
+      puts "eco: placed [$cell getName] ([[$cell getMaster] getName]) at [$cell getLocation], added by the repair"
+    }
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  return $added
 }
 
 # The old wires of the changed nets are removed, the global router routes
