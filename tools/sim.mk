@@ -4,7 +4,8 @@
 #   make bench SIM=verilator          every run in Verilator
 #   make bench-run TEST=ring          one run, also with SIM=verilator
 #   make credit-loop                  the white-box credit loop check, also with SIM=verilator
-#                                     (CREDIT_LOOP_PENDING names the list of known misses)
+#                                     (CREDIT_LOOP_PENDING names the list of known misses and
+#                                     CREDIT_LOOP_RELEASE the release whose rows apply)
 #   make credit-loop-test             the same check with lowered limits, each run must fail
 # Include from the top Makefile; paths are relative to the project root.
 
@@ -76,10 +77,11 @@ bench: $(BENCH_NEEDS)
 # exhaust, stale_head and remap_race fill a drive queue and then return its
 # heads, so each must judge at least one credit. The credit_ runs exist only in
 # this bench and aim at the slow paths of the loop: a wait in the completion
-# merge (credit_merge), a DRR refill (credit_refill), both (credit_both), and
-# refills among picks for other drives (credit_busy). Each must judge at least
-# one credit of its kind.
-CREDIT_LOOP_RUNS ?= exhaust stale_head remap_race credit_merge credit_refill credit_both credit_busy
+# merge (credit_merge), a DRR refill (credit_refill), both (credit_both),
+# refills among picks for other drives (credit_busy), and refills in the cycle
+# after a pick for another drive, with and without a merge wait
+# (credit_refill_pick). Each must judge at least one credit of its kind.
+CREDIT_LOOP_RUNS ?= exhaust stale_head remap_race credit_merge credit_refill credit_both credit_busy credit_refill_pick
 CREDIT_LOOP_OUT = $(BENCH_OUT)/credit_loop
 CREDIT_LOOP_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(filter-out tb/nqs_tb.sv,$(BENCH_SOURCES)) tb/nqs_tb_credit_loop.sv tb/nqs_tb.sv
 CREDIT_LOOP_BIN = $(CREDIT_LOOP_OUT)/verilator/Vnqs_tb
@@ -98,49 +100,34 @@ endif
 .PHONY: credit-loop credit-loop-test
 
 # A run that fails for a known cause is a listed miss: the pending list has a
-# row keyed credit_loop_RUN, followed by its reason. It must keep failing, so a
-# listed run that passes fails the target until its row comes off. A missing
-# list means no listed miss, but an unreadable one or a row without a reason is
-# an error.
+# row keyed credit_loop_RELEASE_RUN, followed by its reason, for the release of
+# the RTL under test (r12 for rtl/, r13 and r14 for the ECO copies). The rules
+# are in scripts/listed_runs.py, which takes each run's verdict.
 CREDIT_LOOP_PENDING ?= signoff/pending
+CREDIT_LOOP_RELEASE ?= r12
 
 credit-loop: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
-	@pending=$(CREDIT_LOOP_PENDING); \
-	if [ -e $$pending ] && [ ! -r $$pending ]; then echo "credit-loop: FAIL, cannot read $$pending"; exit 1; fi; \
-	failed=0; listed=""; \
+	@verdicts=$(CREDIT_LOOP_OUT)/$(SIM)/verdicts.txt; rm -f $$verdicts; \
 	for run in $(CREDIT_LOOP_RUNS); do \
-	  row=""; [ -e $$pending ] && row=$$(grep -E "^credit_loop_$$run([[:space:]]|$$)" $$pending | head -1); \
-	  reason=$$(echo "$$row" | sed -E 's/^[^[:space:]]+[[:space:]]*//'); \
 	  start=$$(date +%s.%N); \
 	  $(call credit_loop_cmd,$$run,) > $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log 2>&1; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  result=$$($(call log_verdict,$(CREDIT_LOOP_OUT)/$(SIM)/$$run.log)); \
 	  grep -h -e 'credit loop' -e 'ERROR' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
 	  [ "$$result" = "BENCH PASS" ] || result=$$(grep -h '^BENCH ' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | tail -1); \
-	  note=""; \
-	  if [ -n "$$row" ] && [ -z "$$reason" ]; then \
-	    note=", FAIL: its row in $$pending gives no reason"; failed=1; \
-	  elif [ "$$result" = "BENCH PASS" ] && [ -n "$$row" ]; then \
-	    note=", FAIL: listed in $$pending, so its row must come off"; failed=1; \
-	  elif [ "$$result" = "BENCH FAIL" ] && [ -n "$$row" ]; then \
-	    note=", listed miss"; listed="$$listed $$run"; \
-	  elif [ "$$result" != "BENCH PASS" ]; then \
-	    note=", not listed"; failed=1; \
-	  fi; \
-	  printf '%-13s %6.2f s  %s%s\n' $$run $$seconds "$${result:-no verdict}" "$$note"; \
+	  echo "$$run $$seconds $$result" >> $$verdicts; \
 	done; \
-	for key in $$([ -e $$pending ] && grep -oE '^credit_loop_[^[:space:]]+' $$pending); do \
-	  case " $(CREDIT_LOOP_RUNS) " in *" $${key#credit_loop_} "*) ;; *) echo "credit-loop: $$key is listed in $$pending, but its run is not in this set";; esac; \
-	done; \
-	echo "credit-loop: listed misses:$${listed:- none}"; \
-	[ $$failed = 0 ] && echo "credit-loop: PASS" || { echo "credit-loop: FAIL"; exit 1; }
+	$(PYTHON) scripts/listed_runs.py --pending $(CREDIT_LOOP_PENDING) --prefix credit_loop_$(CREDIT_LOOP_RELEASE)_ \
+	  --name credit-loop $$verdicts
 
 # Each entry is run:limit:kind, with underscores for spaces in the kind. The run
 # must fail with a credit of that kind over the lowered limit, which shows that
 # the path is measured at more cycles than the limit: 4 for the plain path, 5
-# with a merge wait or a refill, 6 with both.
-CREDIT_LOOP_NEGATIVE ?= stale_head:3:plain credit_merge:4:merge_wait credit_refill:4:refill credit_both:5:merge_wait_and_refill
+# with a merge wait or a refill, 6 with both, also when the refill falls in the
+# cycle after a pick for another drive.
+CREDIT_LOOP_NEGATIVE ?= stale_head:3:plain credit_merge:4:merge_wait credit_refill:4:refill credit_both:5:merge_wait_and_refill \
+  credit_refill_pick:5:merge_wait_and_refill_behind_a_pick
 
 credit-loop-test: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
