@@ -209,18 +209,36 @@ bumps: signoff/bumps.toml
 # own checks. Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff bumps ci-signoff ci-signoff-eco
+.PHONY: signoff bumps ci-signoff ci-signoff-eco ci-signoff-eco2
 
-# Release 1.2 is the frozen design, and release 1.3 its functional ECO, each
-# signed off with its own configuration.
+# Release 1.2 is the frozen design, release 1.3 its functional ECO, and
+# release 1.4 a second functional ECO on release 1.3. make signoff builds the
+# whole chain and signs off release 1.4; signoff-r12 and signoff-r13 sign off
+# the earlier configurations on the same build.
 signoff:
 	$(MAKE) --no-print-directory final equiv
 	$(MAKE) --no-print-directory signoff/bumps.toml
 	$(MAKE) --no-print-directory eco-final eco-synth eco-equiv
+	$(MAKE) --no-print-directory eco2-final eco2-synth eco2-equiv eco2-removed-check
+	@failed=0; \
+	signoff run signoff/nqs_eco2.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(MAKE) --no-print-directory -k eco2-checks || failed=1; \
+	exit $$failed
+
+.PHONY: signoff-r12 signoff-r13
+
+signoff-r12:
+	$(MAKE) --no-print-directory final equiv
+	$(MAKE) --no-print-directory signoff/bumps.toml
 	@failed=0; \
 	signoff run signoff/nqs.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop || failed=1; \
-	signoff run signoff/nqs_eco.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	exit $$failed
+
+signoff-r13:
+	$(MAKE) --no-print-directory signoff/bumps.toml
+	@failed=0; \
+	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	$(MAKE) --no-print-directory -k eco-checks || failed=1; \
 	exit $$failed
 
@@ -243,8 +261,13 @@ ci-signoff:
 ci-signoff-eco: $(ECO_RTL_DIR)/patched
 	signoff run signoff/nqs_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco
 
+# The same on the doubly patched RTL of release 1.4
+ci-signoff-eco2: $(ECO2_RTL_DIR)/patched
+	signoff run signoff/nqs_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco2
+
 ci:
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff ci-signoff-eco test timing equiv early check credit-loop tool-names
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff ci-signoff-eco ci-signoff-eco2 test timing equiv early check \
+	  credit-loop tool-names
 
 clean:
 	rm -rf $(BUILD)
