@@ -52,14 +52,21 @@ counted as a pass.
      - Each credit that reopens a full drive with commands queued, from the
        receive FIFO output register to the SRAM read of beat 0 of that
        drive's next command, with a white-box checker built into the bench.
-       Credits are sorted into plain, merge wait, refill and both, and runs
-       exhaust, stale_head, remap_race, credit_merge, credit_refill,
-       credit_both and credit_busy aim at them
+       Credits are sorted into plain, merge wait, refill and both, and a
+       refill in the cycle after a pick for another drive is told apart
+       (refill behind a pick, with or without a merge wait). Runs exhaust,
+       stale_head, remap_race, credit_merge, credit_refill, credit_both,
+       credit_busy and credit_refill_pick aim at them. The checker follows
+       the DRR turn from the specification and the picks that it sees.
      - at most 6 core cycles, at least one credit of its kind judged in each
-       run that aims at a kind
-     - passes in Verilator and the simulator except run credit_busy, a
-       listed miss with one credit at 7 cycles (run r25); fails with the
-       limit at 3, 4 and 5 cycles on the runs of each kind
+       run that aims at a kind, and every aimed credit of credit_refill_pick
+       judged as its kind
+     - on the release 1.4 RTL every run passes in Verilator and the
+       simulator. On the release 1.2 and 1.3 RTLs credit_refill_pick is a
+       listed miss at 7 cycles, and on release 1.2 credit_busy too (run
+       r27). Each kind's run fails with the limit lowered to 3 cycles for
+       the plain path, 4 for a merge wait or a refill and 5 for both,
+       credit_refill_pick among them
 
 Running them
 ============

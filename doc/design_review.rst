@@ -51,8 +51,11 @@ release 1.3 mends.
      - exhaust passing in sign-off run r22's bench check, and the context
        model passing in run r16. The credit-loop check (make credit-loop)
        judges credits that waited in the completion merge (5 cycles) and
-       refill credits (5 cycles, 6 with a merge wait). Run credit_busy
-       misses by one cycle on one credit, a listed miss (run r25).
+       refill credits (5 cycles, 6 with a merge wait). The directed run
+       credit_refill_pick puts a refill credit behind a pick for another
+       drive and a merge wait: 7 cycles on the release 1.2 and 1.3 RTLs
+       (listed misses), 6 on the release 1.4 RTL, whose ECO takes the refill
+       in the cycle after a pick; without the merge wait 6 and 5 (run r27).
    * - R3
      - Drive 5 reports head 10 on rx0 and head 11 on rx1, and the merge
        delivers 11 first. Taking 10 as an advance grants 63 false credits.
@@ -75,8 +78,9 @@ release 1.3 mends.
      - bench run workload (three FIGURE lines, judged by the goals check of
        sign-off)
      - Passed in run r22, bench and goals checks, with 4.00, 1.00 and 9
-       cycles. The credit-loop check, as for R2, is within 6 cycles on every
-       judged credit but one in run credit_busy (run r25).
+       cycles. The credit-loop check, as for R2, holds every judged credit
+       within 6 cycles on the release 1.4 RTL. On the release 1.2 and 1.3
+       RTLs credit_refill_pick's merge-wait credits take 7 (run r27).
    * - R5
      - With lane = drive[0], traffic on drives 0, 4, 8 and 12 balances the
        banks but uses lane 0 only, so dispatch runs at 8.0.

@@ -867,11 +867,13 @@ These weaknesses follow from the budgets above and are not yet settled.
 * Receipt counts reach the I/O die only in LINK flits, and a lane full of
   commands sends none. The I/O die must keep its resend copies until the next
   LINK flit on that lane.
-* A DRR refill slips a cycle when a pick for another drive happened in the
-  cycle before, because the charge of that pick and the refill both write
-  the deficits. A refill credit that also waited in the completion merge
-  then reaches its bank read after 7 cycles instead of 6 (run r25, one of
-  219 credits in run credit_busy).
+* In releases 1.2 and 1.3 a DRR refill slips a cycle when a pick for another
+  drive happened in the cycle before, because the charge of that pick and the
+  refill both write the deficits. A refill credit that also waited in the
+  completion merge then reaches its bank read after 7 cycles instead of 6
+  (runs r25 and r27). Release 1.4 takes the refill in that cycle, with the
+  charge and the refill of the picked namespace in one update, and its
+  credits take at most 6 (run r27).
 * The receive inputs get more hold delay than shift mode needs. On the run
   r21 layout the worst of them keeps 146 ps of shift-mode hold slack at SS
   and 69 ps at FF, and the same buffers take about 170 ps of receive setup
