@@ -166,7 +166,7 @@ $(ECO2_FINAL)/nqs.odb: $(ECO2_FINAL)/inputs.sha
 	$(call run_logged,RELEASE_ODB=$(ECO_FINAL)/nqs.odb ECO_PATCH=$(ECO2_PATCH)/patch.tcl ECO_PREFIX=eco2 \
 	  ECO_TRIAL=$(ECO_TRIAL) STAGE_DIR=$(ECO2_FINAL) $(call settings_env,$(ECO2_SETTINGS)) THREADS=$(BACKEND_THREADS) \
 	  $(PNR_RUN) flow/eco_patch.tcl,$(ECO2_FINAL)/eco.log)
-	@grep -E '^eco: [0-9]' $(ECO2_FINAL)/eco.log
+	@grep -E '^eco: [0-9]+ (cells|register)' $(ECO2_FINAL)/eco.log
 
 $(ECO2_FINAL)/nqs.def $(ECO2_FINAL)/nqs.v: $(ECO2_FINAL)/nqs.odb
 

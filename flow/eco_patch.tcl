@@ -26,37 +26,23 @@ global_route -start_incremental
 
 source $::env(ECO_PATCH)
 
-# The database keeps hierarchy separators and bus brackets escaped
-proc db_name {name} {
-  return [string map {/ \\/ [ \\[ ] \\]} $name]
-}
-
-proc old_inst {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    set inst [$::block findInst $name]
+# An instance or net of the release by its netlist name. The database keeps
+# hierarchy separators and bus brackets escaped.
+proc find_old {kind name} {
+  set object [$::block find$kind [string map {/ \\/ [ \\[ ] \\]} $name]]
+  if {$object eq "NULL"} {
+    set object [$::block find$kind $name]
   }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
+  if {$object eq "NULL"} {
+    error "eco: no [string tolower $kind] $name"
   }
-  return $inst
-}
-
-proc old_net {name} {
-  set net [$::block findNet [db_name $name]]
-  if {$net eq "NULL"} {
-    set net [$::block findNet $name]
-  }
-  if {$net eq "NULL"} {
-    error "eco: no net $name"
-  }
-  return $net
+  return $object
 }
 
 proc patch_net {reference} {
   regexp {^(old|new):(.*)$} $reference -> kind name
   if {$kind eq "old"} {
-    return [old_net $name]
+    return [find_old Net $name]
   }
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -99,7 +85,7 @@ puts "eco: [llength $new_cells] cells added"
 # Changed register inputs
 foreach entry $patch_reconnect {
   lassign $entry name pin reference
-  set iterm [[old_inst $name] findITerm $pin]
+  set iterm [[find_old Inst $name] findITerm $pin]
   set net [patch_net $reference]
   lappend changed_names [[$iterm getNet] getName] [$net getName]
   $iterm disconnect
@@ -110,7 +96,7 @@ puts "eco: [llength $patch_reconnect] register inputs moved"
 # Dead gates, each after the gates that it drove
 set removed 0
 foreach name $patch_dead {
-  set inst [old_inst $name]
+  set inst [find_old Inst $name]
   set outputs {}
   foreach iterm [signal_iterms $inst] {
     set net [$iterm getNet]
