@@ -80,6 +80,28 @@ the ECO removes, so trial 3 read 1,308. The bound was recomputed with the same
 rule on the 1,192 nets that the patch changes (1,550). cells_added is bounded
 at 406, the 369 patch cells and 10% for the repair.
 
+Paths at SS
+-----------
+
+The ECO session reports the worst setup paths through the new cells at SS,
+with the SDC's 5% derate and 33.4 ps of uncertainty, on the routed and
+extracted wires. The worst, +50.4 ps, runs from the last pick register
+through the release's charge adder and the new shared subtract (a ripple of
+full adders, sized up and partly to SLVT by the repair) into the spent_q
+multiplexers. The refill term itself, read by hand in a session on the final
+database with its extracted wires, is the new OR2x6 (eco2_4, 58 loads) and
+its INVx5 complement (47 loads) behind the pick's eligibility logic, which
+the release already had. The refill is there at 845 ps, and its worst path
+(from a bank read register to active_q[10]) keeps +174.8 ps, because only
+the namespace's own four gates follow it (and, on active_q[10], the two hold
+buffers)::
+
+     58   61.4  845.4 ^ eco2_4/Y (OR2x6_ASAP7_75t_SL)
+     47   67.6  912.9 v eco2_35/Y (INVx5_ASAP7_75t_SL)
+      1   79.9  992.8 v eco2_43/Y (AO331x1_ASAP7_75t_L)
+    ...
+                174.8   slack (MET)
+
 Sign-off of the ECO layout, checks that do not need the bench
 -------------------------------------------------------------
 
