@@ -26,3 +26,4 @@ r25-bench-cases-release-rtl,2026-12-23,62d18f7,bench,-,-,-,-,-,-
 r26-functional-eco,2026-12-23,74da703,signoff,3.1,0.0,4.0,-,0,-
 r27-refill-behind-pick,2026-12-23,a8bd7b2,bench,-,-,-,-,-,-
 r28-refill-eco,2026-12-23,c8e8023,eco,3.1,0.0,4.0,-,0,-
+r29-release-signoff,2026-12-24,1f2a833,signoff,3.1,0.0,4.0,-,0,27566

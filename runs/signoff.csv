@@ -31,3 +31,19 @@ nqs-eco,setup_slack_ns,0.003141
 nqs-eco,synth_cells,61386
 nqs-eco,timed_endpoints,101935
 nqs-eco,wire_length_um,930790
+nqs-eco2,bench_cmd_latency_cycles,9
+nqs-eco2,bench_completion_interval_cycles,1
+nqs-eco2,bench_dispatch_interval_cycles,4
+nqs-eco2,cell_area_um2,15659.6
+nqs-eco2,core_area_um2,49726
+nqs-eco2,die_area_um2,51788.2
+nqs-eco2,excepted_endpoints,612
+nqs-eco2,exceptions,20
+nqs-eco2,hold_slack_ns,0.004035
+nqs-eco2,max_delays_ns,13.333
+nqs-eco2,period_ns,1.111
+nqs-eco2,power_mw,94.7535
+nqs-eco2,setup_slack_ns,0.003141
+nqs-eco2,synth_cells,61024
+nqs-eco2,timed_endpoints,101935
+nqs-eco2,wire_length_um,933526
