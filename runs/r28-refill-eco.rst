@@ -131,3 +131,11 @@ checker telling the two apart. The difference is shown in simulation instead
 (run r27), and the release 1.3 netlist was proved equal to its own RTL in run
 r26. ``make eco2-equiv-release`` fails while the checker gives no verdict of
 inequality, and the item is listed in signoff/pending.
+
+After run r29 two more jobs were run by hand on the same inputs. With
+registers paired one to one the checker refuses the reference's free x, and
+without that it finds no partner for most registers (the reference renames
+them), so it gives no answer (exit 4, then exit 2). With both designs
+compared after the four resets, held for 8 cycles, it found no relation
+between the registers after 10 minutes of a 25-minute budget (exit 2). The
+item stays listed.
