@@ -134,7 +134,8 @@ eco2-synth: $(ECO2_BUILD)/synth/nqs.v
 
 # The patch: new gates, moved register inputs and dead gates
 $(ECO2_PATCH)/inputs.sha: $(ECO_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v FORCE
-	$(call stamp,$(ECO_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v scripts/eco_patch.py $(LIBS_SS),)
+	$(call stamp,$(ECO_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v scripts/eco_patch.py scripts/netlist.py scripts/cell_models.py \
+	  $(LIBS_SS),)
 
 $(ECO2_PATCH)/patch.tcl: $(ECO2_PATCH)/inputs.sha
 	$(call run_logged,$(PYTHON) scripts/eco_patch.py --old $(ECO_FINAL)/nqs.v --new $(ECO2_BUILD)/synth/nqs.v \

@@ -53,7 +53,7 @@ class Cell:
         self.pins, self.storage = {}, []
         self.macro = any(kind in ("bus", "memory") for kind, _, _ in children)
         for kind, args, inner in children:
-            if kind == "pin":
+            if kind in ("pin", "bus"):
                 self.pins[args] = parse_group(inner)[0]
             elif kind in ("ff", "latch"):
                 self.storage.append((kind, [word.strip() for word in args.split(",")], parse_group(inner)[0]))
@@ -68,9 +68,10 @@ class Cell:
         return [pin for pin, values in self.pins.items() if values.get("direction") == "output"]
 
 
-def read_cells(libraries, names):
+def read_cells(libraries, names, macros=False):
     """Cells of the given names from the Liberty files, first file first. Macros
-    (cells with buses or a memory group) need a model of their own."""
+    (cells with buses or a memory group) need a model of their own, so they are
+    left out unless asked for."""
     cells = {}
     wanted = set(names)
     for path in libraries:
@@ -85,7 +86,7 @@ def read_cells(libraries, names):
                 depth += 1 if brace.group(0) == "{" else -1
                 position = brace.end()
             cell = Cell(name, text[match.end():position - 1])
-            if not cell.macro:
+            if macros or not cell.macro:
                 cells[name] = cell
     return cells
 

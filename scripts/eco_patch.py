@@ -14,68 +14,54 @@ new RTL is proved afterwards; this script only proposes the patch.
 
 import argparse
 import fnmatch
-import gzip
 import hashlib
 import json
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cell_models  # noqa: E402
+from netlist import Netlist  # noqa: E402
 
 WORDS = 256
 MIN_SPLIT = 24
 SCAN_ZERO = ("scan_en",)
 
 
-# Liberty
+# Cells and netlists, read by the project's own readers into plain tables
 
-def read_liberty(paths):
+def library_cell(cell):
+    pins = {}
+    for pin, values in cell.pins.items():
+        pins[pin] = {"direction": values.get("direction", "input"), "function": values.get("function"),
+                     "clock": values.get("clock") == "true"}
+    kind, state = "comb", None
+    if cell.attributes.get("clock_gating_integrated_cell"):
+        kind = "gate"
+    elif cell.storage:
+        kind, state = cell.storage[0][0], tuple(cell.storage[0][1])
+    elif cell.macro:
+        kind = "macro"
+    return {"pins": pins, "kind": kind, "state": state}
+
+
+def read_library(paths, masters):
+    cells = cell_models.read_cells(paths, masters, macros=True)
+    return {name: library_cell(cell) for name, cell in cells.items()}
+
+
+def read_netlist(path):
+    design = Netlist(path)
     cells = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as handle:
-            text = handle.read()
-        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
-            body = group_body(text, match.end() - 1)
-            cells[match.group(1)] = parse_cell(body)
-    return cells
-
-
-def group_body(text, brace):
-    depth = 0
-    for index in range(brace, len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return text[brace + 1:index]
-    raise ValueError("unbalanced Liberty group")
-
-
-def parse_cell(body):
-    cell = {"pins": {}, "kind": "comb", "state": None}
-    if re.search(r"\bclock_gating_integrated_cell\b", body):
-        cell["kind"] = "gate"
-    for kind in ("ff", "latch"):
-        found = re.search(r"\n\s*%s\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)\s*\{" % kind, body)
-        if found:
-            cell["kind"] = kind
-            cell["state"] = (found.group(1), found.group(2))
-    if re.search(r"\n\s*statetable\s*\(", body) and cell["kind"] == "comb":
-        cell["kind"] = "gate"
-    for match in re.finditer(r"\n\s*(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
-        pin_body = group_body(body, match.end() - 1)
-        direction = re.search(r"direction\s*:\s*\"?(\w+)\"?\s*;", pin_body)
-        function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"\s*;", pin_body)
-        clock = re.search(r"\bclock\s*:\s*\"?true\"?\s*;", pin_body)
-        cell["pins"][match.group(1)] = {
-            "direction": direction.group(1) if direction else "input",
-            "function": function.group(1) if function else None,
-            "clock": bool(clock),
-        }
-    return cell
+    for name, (master, pins) in design.instances.items():
+        cells[name] = {"master": master, "pins": {pin: net for pin, net in pins.items() if net}}
+    return {"inputs": [port for port, direction in design.ports.items() if direction == "input"],
+            "outputs": [port for port, direction in design.ports.items() if direction == "output"],
+            "cells": cells, "assigns": design.assigns}
 
 
 def pin_info(library, pin, default=KeyError):
@@ -85,128 +71,12 @@ def pin_info(library, pin, default=KeyError):
     return info
 
 
-# Liberty functions to Python on 64-bit words: ! and ' are NOT, * & and
-# juxtaposition AND, + | OR, ^ XOR.
-
+# A Liberty function as Python on 64-bit words, through its Verilog form
 def compile_function(text):
-    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'()*&+|^]", text)
-    position = [0]
-
-    def peek():
-        return tokens[position[0]] if position[0] < len(tokens) else None
-
-    def take():
-        token = tokens[position[0]]
-        position[0] += 1
-        return token
-
-    def parse_or():
-        left = parse_xor()
-        while peek() in ("+", "|"):
-            take()
-            left = "(%s | %s)" % (left, parse_xor())
-        return left
-
-    def parse_xor():
-        left = parse_and()
-        while peek() == "^":
-            take()
-            left = "(%s ^ %s)" % (left, parse_and())
-        return left
-
-    def parse_and():
-        left = parse_not()
-        while peek() is not None and peek() not in ("+", "|", "^", ")"):
-            if peek() in ("*", "&"):
-                take()
-            left = "(%s & %s)" % (left, parse_not())
-        return left
-
-    def parse_not():
-        if peek() == "!":
-            take()
-            value = "(~%s)" % parse_not()
-        else:
-            value = parse_atom()
-        while peek() == "'":
-            take()
-            value = "(~%s)" % value
-        return value
-
-    def parse_atom():
-        token = take()
-        if token == "(":
-            value = parse_or()
-            take()
-            return value
-        if token == "0":
-            return "ZERO"
-        if token == "1":
-            return "ONE"
-        return "v[%r]" % token
-
-    expression = parse_or()
+    expression = cell_models.to_verilog(text).replace("1'b0", "ZERO").replace("1'b1", "ONE")
+    expression = re.sub(r"[A-Za-z_][\w\[\]]*", lambda name: name.group(0) if name.group(0) in ("ZERO", "ONE")
+                        else "v[%r]" % name.group(0), expression)
     return eval("lambda v, ZERO, ONE: " + expression)
-
-
-# Verilog netlists, flat, as synthesis and the router write them
-
-IDENT = r"(?:\\\S+|[A-Za-z_][\w$]*)(?:\s*\[\d+\])?"
-
-
-def clean(name):
-    name = name.strip()
-    if name.startswith("\\"):
-        name = name[1:]
-    return re.sub(r"\s+\[", "[", name).strip()
-
-
-def read_netlist(path):
-    with open(path) as handle:
-        text = handle.read()
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", "", text)
-    body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
-    netlist = {"inputs": [], "outputs": [], "cells": {}, "assigns": []}
-    for statement in re.split(r";\s*\n", body):
-        statement = statement.strip()
-        if not statement:
-            continue
-        head = statement.split(None, 1)[0]
-        if head in ("input", "output", "inout"):
-            declare_ports(netlist, head, statement)
-        elif head in ("wire", "supply0", "supply1"):
-            continue
-        elif head == "assign":
-            left, right = statement[len("assign"):].split("=", 1)
-            netlist["assigns"].append((clean(left), clean(right)))
-        else:
-            match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*;?\s*$", statement, re.S)
-            if not match:
-                raise ValueError("unparsed statement in %s: %s" % (path, statement[:120]))
-            pins = {}
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3), re.S):
-                if net.startswith("{"):
-                    bits = [clean(bit) for bit in net.strip("{} \n").split(",")]
-                    for index, bit in enumerate(reversed(bits)):
-                        pins["%s[%d]" % (pin, index)] = bit
-                elif net:
-                    pins[pin] = clean(net)
-            netlist["cells"][clean(match.group(2))] = {"master": match.group(1), "pins": pins}
-    return netlist
-
-
-def declare_ports(netlist, kind, statement):
-    match = re.match(r"\w+\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
-    names = [clean(name) for name in match.group(3).split(",")]
-    for name in names:
-        if match.group(1) is None:
-            bits = [name]
-        else:
-            high, low = int(match.group(1)), int(match.group(2))
-            step = -1 if high >= low else 1
-            bits = ["%s[%d]" % (name, index) for index in range(high, low + step, step)]
-        netlist["inputs" if kind == "input" else "outputs"].extend(bits)
 
 
 # Values of the sources: registers by instance, macro outputs by pin, inputs
@@ -277,8 +147,7 @@ def simulate(netlist, cells, sources):
                         values[net] = ~state
                     else:
                         raise ValueError("output %s of %s is not its state" % (pin, cell["master"]))
-        elif library["kind"] == "gate" or not any(
-                info["direction"] == "output" and info["function"] for info in library["pins"].values()):
+        elif library["kind"] in ("gate", "macro"):
             for pin, net in cell["pins"].items():
                 if pin_info(library, pin)["direction"] == "output":
                     values[net] = sources.value(name + "/" + pin)
@@ -287,7 +156,6 @@ def simulate(netlist, cells, sources):
     for left, right in netlist["assigns"]:
         drivers[left] = ("assign", right)
     compiled = {}
-    order = []
     state = {}
 
     def visit(net):
@@ -331,7 +199,6 @@ def simulate(netlist, cells, sources):
                     if key not in compiled:
                         compiled[key] = compile_function(info["function"])
                     values[net_out] = np.asarray(compiled[key](variables, zero, one), dtype=np.uint64)
-            order.append(name)
             stack.pop()
 
     for net in list(drivers):
@@ -349,9 +216,7 @@ def endpoints(netlist, cells):
     found = {}
     for name, cell in netlist["cells"].items():
         library = cells[cell["master"]]
-        sequential = library["kind"] in ("ff", "latch", "gate")
-        macro = not any(info["function"] for info in library["pins"].values() if info["direction"] == "output")
-        if not (sequential or macro):
+        if library["kind"] == "comb":
             continue
         for pin, net in cell["pins"].items():
             info = pin_info(library, pin)
@@ -384,9 +249,10 @@ def main():
     parser.add_argument("--removed-toml", help="the removed gates as the sign-off configuration's [frozen] exceptions")
     args = parser.parse_args()
 
-    cells = read_liberty(args.libs)
     old = read_netlist(args.old)
     new = read_netlist(args.new)
+    masters = {cell["master"] for design in (old, new) for cell in design["cells"].values()}
+    cells = read_library(args.libs, masters)
     sources = Sources(args.seed)
     old_values, old_drivers = simulate(old, cells, sources)
     new_values, new_drivers = simulate(new, cells, sources)

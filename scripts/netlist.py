@@ -52,7 +52,13 @@ class Netlist:
             master, name, connections = match.groups()
             pins = {}
             for pin, net in CONNECTION.findall(connections):
-                pins[pin] = plain(net) if net and not net.startswith("{") else None
+                if net.startswith("{"):
+                    # A bus pin's concatenation, most significant bit first
+                    bits = [plain(bit) for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = bit
+                else:
+                    pins[pin] = plain(net) if net else None
             self.instances[plain(name)] = (master, pins)
 
     def masters(self):
