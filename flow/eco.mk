@@ -32,6 +32,16 @@ define patch_rtl
 	@touch $@
 endef
 
+# GDS of an ECO's final database in $(1)
+eco_gds = $(call run_logged,FINAL_ODB=$(1)/nqs.odb GDS_TECH=$(GDS_TECH) CELL_GDS="$(CELL_GDS)" GDS_FILE=$(1)/nqs.gds \
+  $(GDS_RUN),$(1)/gds.log)
+
+# Equivalence job in $(2) of the netlist $(3) against the synthesis in the
+# ECO build $(1). It runs in a make of its own with the ECO's files, because
+# variables set for one target would also reach every stage behind it.
+eco_equiv_job = $(MAKE) --no-print-directory eco-equiv-job EQUIV_DIR=$(2) EQUIV_NETLIST=$(3) SYNTH_DIR=$(1)/synth \
+  SYNTH_SOURCES="$(addprefix $(1)/synth/rtl/,$(notdir $(RTL_FILES)))"
+
 $(ECO_RTL_DIR)/patched: $(ECO_RTL_DIR)/inputs.sha
 	$(call patch_rtl,$(ECO_BUILD),$(ECO_PATCHES))
 
@@ -60,8 +70,7 @@ $(ECO_FINAL)/nqs.odb: $(ECO_FINAL)/inputs.sha
 $(ECO_FINAL)/nqs.def $(ECO_FINAL)/nqs.v: $(ECO_FINAL)/nqs.odb
 
 $(ECO_FINAL)/nqs.gds: $(ECO_FINAL)/nqs.odb tools/gds.tcl
-	$(call run_logged,FINAL_ODB=$(ECO_FINAL)/nqs.odb GDS_TECH=$(GDS_TECH) CELL_GDS="$(CELL_GDS)" GDS_FILE=$@ \
-	  $(GDS_RUN),$(ECO_FINAL)/gds.log)
+	$(call eco_gds,$(ECO_FINAL))
 
 eco-final: $(ECO_FINAL)/nqs.gds
 
@@ -69,11 +78,8 @@ eco-final: $(ECO_FINAL)/nqs.gds
 $(ECO_BUILD)/equiv-inputs.sha: $(ECO_FINAL)/nqs.v $(ECO_BUILD)/synth/nqs.v FORCE
 	$(call stamp,$(ECO_FINAL)/nqs.v $(ECO_BUILD)/synth/nqs.v $(ECO_RTL) $(LIBS_SS) $(EQUIV_SCRIPTS),)
 
-# The job runs in a make of its own with the ECO's files, because variables
-# set for one target would also reach every stage behind it.
 $(ECO_EQUIV)/result.txt: $(ECO_BUILD)/equiv-inputs.sha
-	@$(MAKE) --no-print-directory eco-equiv-job EQUIV_DIR=$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_FINAL)/nqs.v \
-	  SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_SOURCES="$(addprefix $(ECO_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))"
+	@$(call eco_equiv_job,$(ECO_BUILD),$(ECO_EQUIV),$(ECO_FINAL)/nqs.v)
 
 .PHONY: eco-equiv-job
 eco-equiv-job:
@@ -172,8 +178,7 @@ $(ECO2_FINAL)/nqs.odb: $(ECO2_FINAL)/inputs.sha
 $(ECO2_FINAL)/nqs.def $(ECO2_FINAL)/nqs.v: $(ECO2_FINAL)/nqs.odb
 
 $(ECO2_FINAL)/nqs.gds: $(ECO2_FINAL)/nqs.odb tools/gds.tcl
-	$(call run_logged,FINAL_ODB=$(ECO2_FINAL)/nqs.odb GDS_TECH=$(GDS_TECH) CELL_GDS="$(CELL_GDS)" GDS_FILE=$@ \
-	  $(GDS_RUN),$(ECO2_FINAL)/gds.log)
+	$(call eco_gds,$(ECO2_FINAL))
 
 eco2-final: $(ECO2_FINAL)/nqs.gds
 
@@ -182,8 +187,7 @@ $(ECO2_BUILD)/equiv-inputs.sha: $(ECO2_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v FO
 	$(call stamp,$(ECO2_FINAL)/nqs.v $(ECO2_BUILD)/synth/nqs.v $(ECO2_RTL) $(LIBS_SS) $(EQUIV_SCRIPTS),)
 
 $(ECO2_EQUIV)/result.txt: $(ECO2_BUILD)/equiv-inputs.sha
-	@$(MAKE) --no-print-directory eco-equiv-job EQUIV_DIR=$(ECO2_EQUIV) EQUIV_NETLIST=$(ECO2_FINAL)/nqs.v \
-	  SYNTH_DIR=$(ECO2_BUILD)/synth SYNTH_SOURCES="$(addprefix $(ECO2_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))"
+	@$(call eco_equiv_job,$(ECO2_BUILD),$(ECO2_EQUIV),$(ECO2_FINAL)/nqs.v)
 
 eco2-equiv: $(ECO2_EQUIV)/result.txt
 
@@ -192,8 +196,7 @@ eco2-equiv: $(ECO2_EQUIV)/result.txt
 # an equal verdict or no answer fails the target. Run by hand, outside sign-off.
 .PHONY: eco2-equiv-release
 eco2-equiv-release: $(ECO2_BUILD)/synth/nqs.v $(ECO_FINAL)/nqs.v
-	@$(MAKE) --no-print-directory eco-equiv-job EQUIV_DIR=$(ECO2_BUILD)/equiv_release EQUIV_NETLIST=$(ECO_FINAL)/nqs.v \
-	  SYNTH_DIR=$(ECO2_BUILD)/synth SYNTH_SOURCES="$(addprefix $(ECO2_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))"; \
+	@$(call eco_equiv_job,$(ECO2_BUILD),$(ECO2_BUILD)/equiv_release,$(ECO_FINAL)/nqs.v); \
 	status=$$(sed -n 's/^equivalence exit //p' $(ECO2_BUILD)/equiv_release/result.txt); \
 	if [ "$$status" = 1 ]; then echo "eco2-equiv-release: PASS, the release 1.3 netlist is not equal to the release 1.4 RTL"; \
 	else echo "eco2-equiv-release: FAIL, the checker ended with exit $${status:-none} instead of 1"; exit 1; fi
