@@ -113,6 +113,11 @@ Open (signoff/pending):
   read) survive, and in release 1.3's control draw 105 (a load enable of the
   bank's read data registers held on). No port can see them, as the row
   reasons out.
+- The release 1.4 ECO copies each namespace's whole credit next-state logic
+  (369 cells) where a rewiring at the shared charge value would need about
+  40; the goals follow the patch that it made.
+- The credit-loop check counts a listed run as a listed miss whatever made it
+  fail, and fails on an unreadable pending list only after the runs.
 - The receive inputs carry about 170 ps of hold buffers at SS for their
   shift-mode hold, which functional timing does not need. Receive setup keeps
   109.4 ps at SS.
@@ -121,9 +126,13 @@ Open (signoff/pending):
 7 minutes (and of b64c0fa before it), with the function checks of all three configurations, the
 credit-loop check on the release 1.2 RTL (credit_busy and credit_refill_pick
 as its listed misses) and the tool-name check. The commits after 1f2a833
-change documents, run records, the layout picture and the pending list,
-besides one clean-up of the release 1.4 ECO script, which writes the same DEF
-and netlist.
+change documents, run records, the layout picture and the pending list, and
+four clean-ups that keep every result: the release 1.4 ECO script's lookups
+and its patch script's netlist and Liberty readers (the same patch, DEF and
+netlist), the ECO make recipes (the same GDS, equivalence exit 0), and one
+bench function for the credit runs (the credit-loop figures of run r27 on all
+three RTLs, and sign-off's bench, coverage and mutants passing on release
+1.4).
 
 ## Hand-off
 
