@@ -122,8 +122,8 @@ Open (signoff/pending):
   shift-mode hold, which functional timing does not need. Receive setup keeps
   109.4 ps at SS.
 
-`.ci/run` passed from a fresh clone of commit 88266dc with an empty HOME in
-7 minutes (and of b64c0fa before it), with the function checks of all three configurations, the
+`.ci/run` passed from a fresh clone of commit 3dfee1b with an empty HOME in
+6 minutes (and of 88266dc and b64c0fa before it), with the function checks of all three configurations, the
 credit-loop check on the release 1.2 RTL (credit_busy and credit_refill_pick
 as its listed misses) and the tool-name check. The commits after 1f2a833
 change documents, run records, the layout picture and the pending list, and
