@@ -101,10 +101,10 @@ endif
 
 # A run that fails for a known cause is a listed miss: the pending list has a
 # row keyed credit_loop_RELEASE_RUN, followed by its reason, for the release of
-# the RTL under test (r12 for rtl/, r13 and r14 for the ECO copies). The rules
-# are in scripts/listed_runs.py, which takes each run's verdict.
+# the RTL under test (r20 for rtl/, which holds the release 1.4 function). The
+# rules are in scripts/listed_runs.py, which takes each run's verdict.
 CREDIT_LOOP_PENDING ?= signoff/pending
-CREDIT_LOOP_RELEASE ?= r12
+CREDIT_LOOP_RELEASE ?= r20
 
 credit-loop: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
