@@ -197,7 +197,12 @@ reset-xcheck:
 # Clock trees
 include flow/backend.mk
 include flow/handoff.mk
-include flow/eco.mk
+
+# Sign-off from the sources: every stage to GDS, the sign-off command and the
+# own checks. Every part runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff bumps ci-signoff
 
 # Supply bumps of the IR check, from the M9 straps of the final layout
 signoff/bumps.toml: $(FINAL_DIR)/nqs.def scripts/bump_map.py
@@ -205,42 +210,35 @@ signoff/bumps.toml: $(FINAL_DIR)/nqs.def scripts/bump_map.py
 
 bumps: signoff/bumps.toml
 
-# Sign-off from the sources: every stage to GDS, the sign-off command and the
-# own checks. Every part runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 8
+# Release 1.4, built from the commit that its sign-off run (r29) built, in a
+# worktree of its own, so that rtl/ and the flow here can move on. The
+# worktree's make runs without this make's variables.
+R14_COMMIT  := 1f2a8336f1fa6465dfa4bd0cc4d9f20fbad6ade7
+R14_TREE    := build/release-1.4
+R14_DEF     := $(R14_TREE)/build/nqs_eco2/final/nqs.def
+R14_DEF_SHA := a7edc9aabe89457d7c879d498c11a4eca0e9ed231a6c6215f62e6ae786e47011
+r14_make     = cd $(R14_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory
 
-.PHONY: signoff bumps ci-signoff ci-signoff-eco ci-signoff-eco2
+.PHONY: r14-tree r14-build signoff-r14
 
-# Release 1.2 is the frozen design, release 1.3 its functional ECO, and
-# release 1.4 a second functional ECO on release 1.3. make signoff builds the
-# whole chain and signs off release 1.4; signoff-r12 and signoff-r13 sign off
-# the earlier configurations on the same build.
-signoff:
-	$(MAKE) --no-print-directory final equiv
-	$(MAKE) --no-print-directory signoff/bumps.toml
-	$(MAKE) --no-print-directory eco-final eco-synth eco-equiv
-	$(MAKE) --no-print-directory eco2-final eco2-synth eco2-equiv eco2-removed-check
-	@failed=0; \
-	signoff run signoff/nqs_eco2.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(MAKE) --no-print-directory -k eco2-checks || failed=1; \
-	exit $$failed
+r14-tree:
+	@if [ -e $(R14_TREE)/.git ]; then \
+	  test "$$(git -C $(R14_TREE) rev-parse HEAD)" = $(R14_COMMIT) || \
+	    { echo "r14-tree: FAIL, $(R14_TREE) is not at $(R14_COMMIT)"; exit 1; }; \
+	else git worktree prune && git worktree add --detach $(R14_TREE) $(R14_COMMIT); fi
 
-.PHONY: signoff-r12 signoff-r13
+r14-build: r14-tree
+	$(r14_make) final eco-final eco2-final
+	@echo "$(R14_DEF_SHA)  $(R14_DEF)" | sha256sum --quiet -c && \
+	  echo "r14-build: PASS, release 1.4 final DEF $(R14_DEF_SHA)" || \
+	  { echo "r14-build: FAIL, the release 1.4 final DEF differs from run r29's"; exit 1; }
 
-signoff-r12:
-	$(MAKE) --no-print-directory final equiv
-	$(MAKE) --no-print-directory signoff/bumps.toml
-	@failed=0; \
-	signoff run signoff/nqs.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop || failed=1; \
-	exit $$failed
+signoff-r14: r14-build
+	$(r14_make) signoff
 
-signoff-r13:
-	$(MAKE) --no-print-directory signoff/bumps.toml
-	@failed=0; \
-	$(MAKE) --no-print-directory eco-signoff || failed=1; \
-	$(MAKE) --no-print-directory -k eco-checks || failed=1; \
-	exit $$failed
+# Until release 2.0 is signed off, make signoff signs off release 1.4 from its
+# commit.
+signoff: signoff-r14
 
 # Model
 model:
@@ -257,16 +255,8 @@ CI_JOBS ?= 4
 ci-signoff:
 	signoff run signoff/nqs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# The same on the patched RTL of the functional ECO
-ci-signoff-eco: $(ECO_RTL_DIR)/patched
-	signoff run signoff/nqs_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco
-
-# The same on the doubly patched RTL of release 1.4
-ci-signoff-eco2: $(ECO2_RTL_DIR)/patched
-	signoff run signoff/nqs_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco2
-
 ci:
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff ci-signoff-eco ci-signoff-eco2 test timing equiv early check \
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff test timing equiv early check \
 	  credit-loop tool-names
 
 clean:

@@ -467,94 +467,21 @@ pins 13 to 15 ps worse than sign-off on setup and hold alike (runs r15 and
 r17), so their difference still holds there. The new cells are placed and
 routed, and nothing else is changed after them.
 
-Functional ECO
-==============
+Functional ECOs of releases 1.3 and 1.4
+=======================================
 
-Release 1.3 changes one term of the crossbar RTL (eco/xbar_enqueue_hold.patch)
-without a new implementation. The RTL in rtl/ stays frozen, so ``make final``
-still rebuilds the release 1.2 database to the same DEF, and ``flow/eco.mk``
-builds release 1.3 beside it in ``build/nqs_eco``:
+Releases 1.3 and 1.4 changed the RTL without a new implementation. Each
+change was a patch to a copy of the RTL, and a script edited the routed
+database of the release before it: release 1.3 rewired the crossbar's
+enqueue hold at the gates that carry it (7 cells, run r26), and release 1.4
+brought the scheduler's new credit logic in from the resynthesized RTL
+(371 cells added and 274 removed, run r29). The patches, the ECO scripts and
+their sign-off configurations stand at release 1.4's commit (1f2a833), where
+``make r14-build`` builds them in a worktree (see the README).
 
-1. ``make eco-rtl`` copies the RTL, applies eco/xbar_enqueue_hold.patch, and writes
-   ``build/nqs_eco/design.json``, which is design.json with the patched files.
-2. ``make eco-synth`` synthesizes that copy with the release's script and
-   settings. Its netlist is the equivalence reference and sign-off's
-   synthesized netlist.
-3. ``make eco-final`` runs ``flow/eco_function.tcl`` on the release's final
-   database and writes the ECO database, its netlist and GDS.
-4. ``make eco-equiv`` proves the ECO netlist equal to the patched RTL.
-5. ``make eco-signoff`` runs sign-off with ``signoff/nqs_eco.toml`` and
-   ``make eco-checks`` the own checks on the ECO layout and patched RTL.
-
-The patch lets the last beat of a command, which carries its enqueue event,
-be written in the cycle in which the scheduler takes the bank's held event:
-the write enable's term ``!enq | !hold`` becomes ``!enq | !(hold & !drain)``.
-The ECO script makes that change at the gates that carry the term, not by
-bringing in the fan-in of every register behind it: the write enable feeds
-the bank grant, and with it the load of 512 data registers of the crossbar
-and the ready of every capsule unit, so their cones would replace most of
-the crossbar's bank path. For each bank it finds, by connectivity, the gates
-that read the hold register together with the bank's output register valid,
-and feeds them ``stay = hold & !drain`` or its complement. Synthesis had built
-the hold register's next state on the old term, as ``(hold | load) &
-!picked``, which relied on a load never meeting a held event, so that next
-state is rebuilt as ``load | stay``. Each bank gets at most two new SLVT cells
-(AND2 and NAND2 from the hold register and the not-picked term of the pick
-logic, or one inverter where synthesis already had the stay term). The cells
-go to the middle of their loads and are legalized with every other cell
-locked, the fillers give way and fill the rows again, and the router routes
-the nets whose pins changed inside one session of edits. The script stops
-when a gate is not of the form it expects, so a different database cannot
-be edited silently.
-
-Run r26 records the result: 7 cells added, 28 nets rerouted, the worst ECO
-path 61.8 ps of setup at SS, and the release's slack everywhere else.
-
-Release 1.4 is a second functional ECO, on the routed database of release
-1.3. Its patch (eco/sched_refill_with_charge.patch, applied after the first)
-lets the scheduler refill the DRR credits in the cycle after a pick, with the
-picked namespace taking its charge and its refill in one update. It changes
-the next state of every namespace's credit registers (spent_q and active_q),
-whose fan-in meets the pick, so it is brought in from the resynthesized RTL
-instead of being patched by hand. ``make eco2-final`` builds it in
-``build/nqs_eco2``:
-
-1. ``make eco2-rtl`` and ``make eco2-synth`` copy the RTL, apply both patches
-   and synthesize the copy, as for release 1.3.
-2. ``make eco2-patch`` runs ``scripts/eco_patch.py`` on the release 1.3 routed
-   netlist and the new synthesized netlist. Both are simulated on the same
-   16,384 random states of the registers, macros and inputs, drawn with biases
-   shared by each register vector so that rare conditions (no eligible
-   namespace with credit, say) come up. Each register, clock gate, macro pin
-   or output whose input takes other values is a changed endpoint (160 here,
-   all in spent_q and active_q). From each one the script copies the new
-   netlist's gates back until it reaches a net whose values equal a net of the
-   routed netlist, or their complement through a new inverter. A net that is
-   almost constant over the patterns is never matched, because a rare
-   function could hide behind it. The old gates that no longer drive anything
-   are listed for removal. The patch holds 369 cells and removes 274 gates.
-3. ``make eco2-final`` runs ``flow/eco_patch.tcl`` on the release 1.3 final
-   database. It adds the cells, moves the register inputs, removes the dead
-   gates, and places each new cell where its nets pull it (the mean place of
-   the other pins of each net, averaged over its nets, in a few rounds so that
-   cells feeding only new cells settle too). With every cell and net of
-   release 1.3 held, the repair then sizes the new cells for 40 ps of setup
-   margin at SS and buffers new nets for 15 ps of hold margin at FF, on
-   placement estimates. The fillers, the locked legalization and the routing
-   of the changed nets are the steps of ``flow/eco_common.tcl`` that release
-   1.3 also runs.
-4. ``make eco2-equiv`` proves the ECO netlist equal to the doubly patched RTL,
-   and ``make eco2-signoff`` and ``make eco2-checks`` sign it off with
-   ``signoff/nqs_eco2.toml``. The gates that the patch removes are the
-   exceptions of its frozen placement, in ``signoff/nqs_eco2_removed.toml``,
-   which ``make eco2-removed`` writes from the patch and which sign-off's make
-   target compares with the patch before it runs.
-
-The goals of that configuration come from the patch: 369 cells plus 10% for
-the repair's buffers, and the 1,192 nets that the patch changes (918 whose
-pins change and 274 that go with the dead gates) plus 30% for neighbours that
-the router moves aside, which is the share that release 1.3 needed. Run r28
-records the trials and the figures.
+On main, rtl/ holds both patches, so that ``make final`` builds release 2.0
+from the release 1.4 function. The generic ECO stages above, which repair
+the last violations on the routed database, stay in the flow.
 
 What is not checked yet
 =======================

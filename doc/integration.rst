@@ -251,10 +251,10 @@ team would, and ``make handoff-tests`` shows that the lane report and that
 check fail on a planted fault. The hand-off takes the final layout as it
 stands and never rebuilds it. The manifest in the folder gives each file
 with its checksum, the commit of the scripts that wrote it and the run whose
-layout it describes. The current release is 1.4, whose views ``make
-eco2-handoff`` writes from its ECO layout into ``build/nqs_eco2/handoff``
-(run r28, the layout that run r29 signed off); ``make eco-handoff`` writes
-those of release 1.3.
+layout it describes. The current release is 1.4. Its views are written at its
+commit (1f2a833) by ``make eco2-handoff`` in the worktree that ``make
+r14-build`` makes under ``build/release-1.4`` (run r28, the layout that run
+r29 signed off).
 
 .. list-table::
    :header-rows: 1

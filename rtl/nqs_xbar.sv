@@ -322,6 +322,7 @@ module nqs_xbar (
   logic [3:0]          port_granted;
 
   logic [5:0]          hold_valid_q;
+  logic [5:0]          hold_drain;
 
   always_comb begin
     port_granted = 4'd0;
@@ -329,7 +330,9 @@ module nqs_xbar (
       for (int p = 0; p < 4; p++) begin
         bank_request[b][p] = bw_valid[p] & (bw_bank[2*p +: 2] == 2'(b));
       end
-      bank_wr_valid[b] = bank_valid_q[b] & (!bank_enq_valid_q[b] | !hold_valid_q[b]);
+      // An event held for the scheduler frees its place in the cycle it is taken,
+      // so the next command's last beat need not wait a cycle behind it.
+      bank_wr_valid[b] = bank_valid_q[b] & (!bank_enq_valid_q[b] | !hold_valid_q[b] | hold_drain[b]);
       bank_written[b]  = bank_wr_valid[b] & bank_wr_ready[b];
       bank_free[b]     = !bank_valid_q[b] | bank_written[b];
       bank_grant[b]    = 4'(pick({4'd0, bank_request[b]}, {4'hF, bank_mask_q[b]})) & {4{bank_free[b]}};
@@ -468,7 +471,6 @@ module nqs_xbar (
   logic [5:0]  hold_mask_q;
   logic [5:0]  hold_load;
   logic [5:0]  hold_pick;
-  logic [5:0]  hold_drain;
 
   assign hold_load  = {lane_written & lane_enq_valid_q, bank_written & bank_enq_valid_q};
   assign hold_pick  = 6'(pick({2'd0, hold_valid_q}, {2'b11, hold_mask_q}));

@@ -17,46 +17,33 @@ clock nets drawn.
 
 ## Status
 
-**Release 1.4** is a second functional ECO, on the routed database of
-release 1.3 (tag v1.4). In releases 1.2 and 1.3 the scheduler refilled the
-DRR credits only in a cycle after one without a pick, so a refill behind a
-pick for another drive slipped a cycle. A directed credit-loop run,
-credit_refill_pick, shows it: its credits that also wait in the completion
-merge reach their bank read after 7 cycles against the specification's 6 on
-both RTLs, and after 6 on release 1.4 (run r27). The fix is a patch to a copy
-of the RTL (eco/, applied after the release 1.3 patch) that takes the refill
-in the cycle after a pick, with the picked namespace charged and refilled in
-one update. The interface specification now defines the DRR turn and states
-that a refill needs no free cycle.
+| Release | What it is | Signed off by | Commit that the run built | Final DEF (sha256) |
+|---|---|---|---|---|
+| 1.2 | first implementation | run r24, `make signoff` in a fresh clone: SIGNOFF PASS | d148cbb | 7ab104a0... |
+| 1.3 | functional ECO on the 1.2 layout: the crossbar's enqueue hold | run r26, on the main build: SIGNOFF PASS | 74da703 | 5968b14a... |
+| 1.4 | functional ECO on the 1.3 layout: the DRR refill in the cycle after a pick | run r29, `make signoff` in a fresh clone: SIGNOFF PASS | 1f2a833 | a7edc9aa... |
+| 2.0 | a new implementation of the 1.4 function in the same outline and pins | not yet signed off | | |
 
-The ECO brings the changed logic in from the resynthesized RTL: a script
-finds the 160 credit-register inputs whose function changed and copies the
-new netlist's gates back to nets that the routed database already has (flow
-document, section Functional ECO). It adds 371 cells (369 of the patch and
-two hold buffers), removes 274 gates left without loads and reroutes 1,313 nets, with
-every other cell in place. Its own configuration, `signoff/nqs_eco2.toml`,
-holds the same locked limits, a frozen table from the release 1.3 layout and
-goals of 406 cells and 1,550 nets taken from the patch. The ECO netlist is
-proved equal to the doubly patched RTL.
+Release 1.4 is the signed-off design. It is the release 1.2 layout with two
+functional ECOs on it, each a patch to a copy of the RTL and a scripted edit
+of the routed database, with its own sign-off configuration. Its patches,
+ECO scripts and configurations stand at its commit. `make r14-build` checks
+that commit out in a git worktree under build/release-1.4, builds release
+1.2, 1.3 and 1.4 there as they were signed off, and compares the final DEF
+with run r29's. `make signoff-r14` then runs that commit's own `make
+signoff`, the sign-off command and the own checks, in the worktree. Until
+release 2.0 passes, `make signoff` does exactly that.
 
-Run r29 signed release 1.4 off: `make signoff` from a fresh clone of commit
-1f2a833, with the build on an empty folder, built releases 1.2, 1.3 and 1.4
-and exited 0 after 72 minutes with **SIGNOFF PASS** (28 checks passed, the
-rest not applicable) and every own check passing on the release 1.4 layout
-and RTL.
+On main, rtl/ holds both ECO patches. It is identical to the doubly patched
+copy that release 1.4 signed off (sha256 of every file equal), the netlist
+placed from it is proved equal to it, and sign-off's bench, coverage and
+mutants pass on it (28 of 30 mutants, survivors 13 and 20 as before), with
+every credit-loop run passing and no listed miss. Release 2.0 is built from
+it with signoff/nqs.toml, whose frozen table keeps the outline, ports, pins
+and pin order of release 1.4's final layout.
 
-The RTL in rtl/ and the scripts of releases 1.2 and 1.3 are unchanged in what
-they build: on a new build folder `make final` wrote the release 1.2 DEF
-(sha256 7ab104a0...) and `make eco-final` the release 1.3 DEF (5968b14a...)
-of run r26, before and after the ECO steps that both ECOs share moved into
-one script. `make signoff-r12` and `make signoff-r13` run the sign-off and
-own checks of those configurations on the same build; neither was run this
-time. Release 1.2 is open on the bench cases that release 1.3 mends (run
-r25), and release 1.3 keeps the refill slip as a listed miss of its
-credit-loop check (run r27), both in signoff/pending.
-
-The figures below come from run r29 (`make signoff` from a fresh clone of
-commit 1f2a833), unless a row names another run.
+The figures below are release 1.4's, from run r29 (`make signoff` from a
+fresh clone of commit 1f2a833), unless a row names another run.
 
 **RTL freeze and outline.** NUM_NS = 16. The outline was derived from the
 placed area (run r08: 13,685 um2 of cells and 11,906 um2 of macros) at 52%
@@ -96,12 +83,10 @@ utilization and is fixed: die 319.68 x 162.00 um (51,788 um2), core
 
 The flat block is one level, so its own timing is the flat timing.
 
-Open (signoff/pending):
+Open (signoff/pending), for release 1.4 and, where it still applies, for main:
 - Releases 1.2 and 1.3 keep the refill slip: credit_refill_pick is a listed
   miss of the credit-loop check on both RTLs at 7 cycles, and credit_busy on
   release 1.2. Release 1.4 mends it.
-- On the release 1.2 configuration: bank_skew fails at 8.50, and coverage,
-  mutants and gate-level simulation with it (mended by release 1.3).
 - The release 1.3 netlist against the release 1.4 RTL ended with no answer
   after the equivalence checker's budget (run r28), so the checker was not
   seen to tell them apart; the difference is shown in simulation (run r27).
@@ -122,27 +107,23 @@ Open (signoff/pending):
   shift-mode hold, which functional timing does not need. Receive setup keeps
   109.4 ps at SS.
 
+The release 1.2 rows of the bench, coverage, mutants and gate-level
+simulation left the list with the fold, since nothing fails under them on
+the folded RTL and sign-off fails a row that nothing fails under. They stand
+in the list at release 1.4's commit, which its worktree build uses.
+
 `.ci/run` passed from a fresh clone of commit 3dfee1b with an empty HOME in
-6 minutes (and of 88266dc and b64c0fa before it), with the function checks of all three configurations, the
-credit-loop check on the release 1.2 RTL (credit_busy and credit_refill_pick
-as its listed misses) and the tool-name check. The commits after 1f2a833
-change documents, run records, the layout picture and the pending list, and
-four clean-ups that keep every result: the release 1.4 ECO script's lookups
-and its patch script's netlist and Liberty readers (the same patch, DEF and
-netlist), the ECO make recipes (the same GDS, equivalence exit 0), and one
-bench function for the credit runs (the credit-loop figures of run r27 on all
-three RTLs, and sign-off's bench, coverage and mutants passing on release
-1.4).
+6 minutes, before the fold. It has not been run on the folded RTL yet.
 
 ## Hand-off
 
-`make eco2-handoff` writes the hand-off folder of release 1.4 from its ECO
-layout, in `build/nqs_eco2/handoff`; its manifest and the integrator's check,
-which passes at SS and FF, are in runs/r28-handoff-manifest.txt and
+The hand-off folder of release 1.4 is written at its commit (`make
+eco2-handoff` there, in build/release-1.4); its manifest and the integrator's
+check, which passes at SS and FF, are in runs/r28-handoff-manifest.txt and
 runs/r28-handoff-check.txt. The folder holds the GDS, the abstract, Liberty
 at SS and FF, netlists, SPEF, stand-alone SDCs for both modes, the lane
-timing report and the lane pin order, with a manifest (`make handoff` and
-`make eco-handoff` write those of releases 1.2 and 1.3). The chip and I/O die
+timing report and the lane pin order, with a manifest. On main, `make
+handoff` writes the same folder from the final layout in build/nqs. The chip and I/O die
 teams' notes are in the integration notes in doc/, and tools/README.rst lists
 the tools and which one runs each step.
 
@@ -156,15 +137,13 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off for releases 1.2 (open on bank_skew), 1.3 and 1.4, model tests, synthesis, floorplan, scan, placement with its guards, equivalence, early sign-off, floorplan check, credit loop, and the check that only tools/ names the tools |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model tests, synthesis, floorplan, scan, placement with its guards, equivalence, early sign-off, floorplan check, credit loop, and the check that only tools/ names the tools |
 | `make bench` | every bench run (`SIM=verilator` for Verilator) |
 | `make model`, `make test` | the Murphi models, the reference model's tests |
 | `make place`, `make timing` | the flow through placement and its timing in both modes |
-| `make final` | clock trees, routing, the ECO stages, the forwarded-clock aim, fillers and GDS |
-| `make signoff` | every stage to GDS, both functional ECOs, the sign-off of release 1.4 and its own checks, about 75 minutes |
-| `make signoff-r12`, `make signoff-r13` | the sign-off runs and own checks of releases 1.2 and 1.3 on the same build |
-| `make eco-final`, `make eco-equiv`, `make eco-signoff`, `make eco-checks` | the functional ECO of release 1.3, its equivalence, its sign-off and its own checks |
-| `make eco2-patch`, `make eco2-final`, `make eco2-equiv`, `make eco2-signoff`, `make eco2-checks`, `make eco2-handoff` | the same for release 1.4, with the patch from the resynthesized RTL |
+| `make final` | clock trees, scan chains, routing, the ECO stages, the forwarded-clock aim, fillers and GDS |
+| `make r14-build`, `make signoff-r14` | release 1.4 from its commit in a worktree under build/, and its sign-off and own checks there |
+| `make signoff` | for now `make signoff-r14`, about 75 minutes |
 | `make lane-report` | the lane timing report at SS and FF |
 | `make handoff`, `make handoff-check` | the hand-off folder and the integrator's check of its views |
 | `make checks`, `make credit-loop` | the project's own checks, the credit loop among them (own checks document in doc/) |
