@@ -98,7 +98,7 @@ PLACE_SETTINGS := PLACE_DONT_USE PLACE_DONT_TOUCH PLACE_DONT_TOUCH_NETS PLACE_DE
   HELD_PORTS HELD_NET_BUFFER HELD_NET_FANOUT
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/nqs.odb FORCE
-	$(call stamp,$(SCAN_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) flow/place.tcl flow/scan_stitch.tcl flow/held_nets.tcl flow/checks.tcl \
+	$(call stamp,$(SCAN_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) flow/place.tcl flow/held_nets.tcl flow/checks.tcl \
 	  flow/rc.tcl $(PLATFORM_DIR)/setRC.tcl,$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/nqs.odb: $(PLACE_DIR)/inputs.sha
@@ -181,13 +181,33 @@ lane-report:
 	  | tee $(LANE_REPORT_DIR)/lane_timing.txt
 
 clock-check:
-	CHECK_DEF=$(CHECK_STAGE) CHECK_RCX=$(CHECK_RCX) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" scripts/run_corners.sh scripts/clock_check.tcl
+	CHECK_DEF=$(CHECK_STAGE) CHECK_RCX=$(CHECK_RCX) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  CHECK_OUT=$(BUILD)/checks/clock_check scripts/run_corners.sh scripts/clock_check.tcl
 
 design-stats:
 	$(PYTHON) scripts/design_stats.py --def $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --libs $(LIBS_SS) --macro-models $(filter tb/models/fakeram%,$(CHECK_MODELS))
+
+# Release goals that sign-off does not report as figures. The breakdown reads
+# sign-off's extraction and workload power of the same layout, so it runs
+# after a sign-off run of it.
+SIGNOFF_OUT ?= build/signoff/nqs
+OWN_GOALS   := signoff/own_goals.toml
+
+.PHONY: breakdown goals
+
+breakdown:
+	$(PYTHON) scripts/layout_breakdown.py --def $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --synth-netlist $(SYNTH_DIR)/nqs.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --spef-ss $(SIGNOFF_OUT)/parasitics/SS.spef \
+	  --spef-ff $(SIGNOFF_OUT)/parasitics/FF.spef --power $(SIGNOFF_OUT)/power/instances.tsv \
+	  --macro-power $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["macro_power_mw"])' \
+	  $(SIGNOFF_OUT)/report.json) --limits $(OWN_GOALS) --out $(BUILD)/checks/breakdown
+
+goals: lane-report clock-check
+	$(PYTHON) scripts/goals_check.py --goals $(OWN_GOALS) --lane-report $(LANE_REPORT_DIR)/lane_timing.txt \
+	  --clock-report $(BUILD)/checks/clock_check/SS.txt --congestion $(BUILD)/grt/congestion_repair.rpt
 
 CHECK_DESIGN ?= design.json
 

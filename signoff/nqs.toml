@@ -74,3 +74,11 @@ min = 0.0135
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.0040
+
+# Logic power of the workload (the total less the macros): release 1.4's
+# 20.68 mW less the 0.30 mW that its hold cells needed by no check and half
+# of its needed scan-link cells draw (run r31)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.38
