@@ -27,3 +27,5 @@ r26-functional-eco,2026-12-23,74da703,signoff,3.1,0.0,4.0,-,0,-
 r27-refill-behind-pick,2026-12-23,a8bd7b2,bench,-,-,-,-,-,-
 r28-refill-eco,2026-12-23,c8e8023,eco,3.1,0.0,4.0,-,0,-
 r29-release-signoff,2026-12-24,1f2a833,signoff,3.1,0.0,4.0,-,0,27566
+r30-release-1.4-worktree,2026-12-24,1f2a833,signoff,3.1,0.0,4.0,-,0,27566
+r31-release-1.4-breakdown,2026-12-24,40417f0,breakdown,3.1,0.0,4.0,20,0,27566

@@ -32,7 +32,10 @@ that commit out in a git worktree under build/release-1.4, builds release
 1.2, 1.3 and 1.4 there as they were signed off, and compares the final DEF
 with run r29's. `make signoff-r14` then runs that commit's own `make
 signoff`, the sign-off command and the own checks, in the worktree. Until
-release 2.0 passes, `make signoff` does exactly that.
+release 2.0 passes, `make signoff` does exactly that. Run r30 did so on this
+machine from an empty worktree: the final DEF came out with run r29's
+checksum, sign-off gave SIGNOFF PASS (28 checks passed) and every own check
+passed, in 79 minutes.
 
 On main, rtl/ holds both ECO patches. It is identical to the doubly patched
 copy that release 1.4 signed off (sha256 of every file equal), the netlist
