@@ -93,7 +93,7 @@ $(SCAN_DIR)/nqs.odb: $(SCAN_DIR)/inputs.sha
 
 scan: $(SCAN_DIR)/nqs.odb
 
-# Placement, with the chains stitched after global placement
+# Placement
 PLACE_SETTINGS := PLACE_DONT_USE PLACE_DONT_TOUCH PLACE_DONT_TOUCH_NETS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT \
   HELD_PORTS HELD_NET_BUFFER HELD_NET_FANOUT
 
@@ -143,8 +143,9 @@ early: $(PLACE_DIR)/nqs.def
 	signoff run signoff/nqs.toml -j $(THREADS) --early $(PLACE_DIR)/nqs.def --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets
-check: $(PLACE_DIR)/nqs.def
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/nqs.def --settings flow/settings.mk \
+# The chains are stitched after the clock tree, so the check reads that stage.
+check: $(BUILD)/stitch/nqs.def
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/stitch/nqs.def --settings flow/settings.mk \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Layout picture of the final layout, or of the placed design before routing
@@ -157,7 +158,7 @@ doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	  DEF=$(PICTURE_DEF) IMAGE=$@ WIDTH=640 openroad -exit -no_init flow/picture.tcl,$(BUILD)/picture.log)
 
 # Own checks: what sign-off does not measure
-CHECK_STAGE   := $(firstword $(foreach stage,final route cts place,$(wildcard $(BUILD)/$(stage)/nqs.def)))
+CHECK_STAGE   := $(firstword $(foreach stage,final route grt stitch cts place,$(wildcard $(BUILD)/$(stage)/nqs.def)))
 CHECK_NETLIST := $(patsubst %.def,%.v,$(CHECK_STAGE))
 CHECK_RCX      = $(if $(filter $(BUILD)/final/%,$(CHECK_STAGE)),$(RCX_RULES))
 CHECK_MODELS  := $(sort $(wildcard tb/models/*.v))

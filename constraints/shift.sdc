@@ -50,15 +50,22 @@ set_output_delay {*}$scan_io -max [expr {0.40 * $scan_period}] [get_ports scan_o
 set_output_delay {*}$scan_io -min 0 [get_ports scan_out*]
 
 # Functional data ports
-# The scanned registers run on scan_clk here, so the functional ports keep paths to and from it. They get the same share.
+# The scanned registers run on scan_clk here, so the functional ports keep paths to and from it. They get the same
+# share for setup.
 set data_inputs [get_ports {te*_cmd_valid te*_cmd_data* te*_cmd_first te*_cmd_last te*_cpl_ready
                             ring_in_valid ring_in_data* rx*_data* rx*_frame*}]
 set data_outputs [get_ports {te*_cmd_ready te*_cpl_valid te*_cpl_data* ring_out_valid ring_out_data*
                              tx*_data* tx*_frame* tx*_clk}]
 set_input_delay {*}$scan_io -max [expr {0.40 * $scan_period}] $data_inputs
-set_input_delay {*}$scan_io -min 0 $data_inputs
 set_output_delay {*}$scan_io -max [expr {0.40 * $scan_period}] $data_outputs
-set_output_delay {*}$scan_io -min 0 $data_outputs
+
+# With scan_en = 1 every scanned register loads SI, and through the shift the tester holds the functional inputs
+# steady and masks the functional outputs. The hold side of these ports therefore states only what the tester needs:
+# no input changes within 10% of the period (1 ns) after a rising edge of scan_clk, and an output keeps its value only
+# until 1 ns before the next rising edge. With no such budget the receive captures, clocked about 100 ps after the mean
+# scan_clk arrival, and the ring outputs took hold buffers for values that no shift reads.
+set_input_delay {*}$scan_io -min [expr {0.10 * $scan_period}] $data_inputs
+set_output_delay {*}$scan_io -min [expr {0.10 * $scan_period}] $data_outputs
 
 # Resets
 # The reset inputs are asynchronous. They are bounded as in functional mode and have no hold check.

@@ -3,6 +3,7 @@
 include flow/backend_settings.mk
 
 CTS_DIR   := $(BUILD)/cts
+STITCH_DIR := $(BUILD)/stitch
 GRT_DIR   := $(BUILD)/grt
 ROUTE_DIR := $(BUILD)/route
 ECO_DIR   := $(BUILD)/eco
@@ -13,16 +14,17 @@ FINAL_DIR := $(BUILD)/final
 
 export LIBS_FF LIBS_TT MACRO_LIBS THREADS
 
-.PHONY: cts grt route eco eco-ff eco-ss aim final
+.PHONY: cts stitch grt route eco eco-ff eco-ss aim final
 
 # A stage's settings, passed to its script by name
 settings_env = $(foreach name,$(1),$(name)="$($(name))")
 
-# Clock trees and timing repair
+# Clock trees
 CTS_SETTINGS := CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_SPAN \
-  TX_XOR_CELL TX_PORT_BUFFER TX_CLOCK_BUFFER TX_ROOT_BUFFER TX_LEAF_BUFFER TX_LEAF_SIZE \
-  TX_CLOCK_LEAD TX_CLOCK_DELAY_CELL SRAM_CLOCK_DELAY_CELL SRAM_CLOCK_BELOW_MEAN SRAM_CLOCK_DELAY_LIMIT \
-  SCAN_DELAY_CELL SCAN_DELAY_STEP SCAN_DELAY_LIMIT SCAN_HOLD_CELL SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH
+  CORE_TRUNK_BUFFER CORE_TRUNK_DROP CORE_TAP_LEAVES CORE_LEAF_BUFFER CORE_LEAF_TRIM CORE_LEAF_LOAD CORE_GATE_CELL CORE_WIDE_GATE_CELL \
+  CORE_WIDE_GATE_TRIM CORE_WIDE_SPAN CORE_GROUP_SIZE CORE_GROUP_BUFFER CORE_DELAY_CELL CORE_DELAY_STEP CORE_DELAY_GAP CORE_BALANCE_ROUNDS \
+  SRAM_CLOCK_BUFFER TX_XOR_CELL TX_PORT_BUFFER TX_CLOCK_BUFFER TX_ROOT_BUFFER TX_LEAF_BUFFER TX_LEAF_SIZE TX_CLOCK_LEAD TX_CLOCK_DELAY_CELL \
+  SCAN_DELAY_CELL SCAN_DELAY_STEP SCAN_DELAY_LIMIT PLACE_DONT_USE PLACE_DONT_TOUCH
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/nqs.odb FORCE
 	$(call stamp,$(PLACE_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/cts.tcl flow/scenes.tcl flow/stage_report.tcl \
@@ -31,21 +33,37 @@ $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/nqs.odb FORCE
 $(CTS_DIR)/nqs.odb: $(CTS_DIR)/inputs.sha
 	$(call run_logged,PLACE_ODB=$(PLACE_DIR)/nqs.odb STAGE_DIR=$(CTS_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	  $(call settings_env,$(CTS_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/cts.tcl,$(CTS_DIR)/cts.log)
-	@grep -E '^func_(ss|ff) (setup|hold)_wns' $(CTS_DIR)/timing.txt
+	@grep -E '^func_(ss|ff) (setup|hold)_wns' $(CTS_DIR)/tree.txt
 
 $(CTS_DIR)/nqs.def: $(CTS_DIR)/nqs.odb
 
 cts: $(CTS_DIR)/nqs.odb
 
+# Scan chains in the order of the clock tree's leaves, and timing repair
+STITCH_SETTINGS := SCAN_DELAY_LIMIT SCAN_HOLD_CELL SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH TAP_CELL
+
+$(STITCH_DIR)/inputs.sha: $(CTS_DIR)/nqs.odb FORCE
+	$(call stamp,$(CTS_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/stitch.tcl flow/scan_stitch.tcl \
+	  flow/scenes.tcl flow/stage_report.tcl flow/rc.tcl $(PLATFORM_DIR)/setRC.tcl,$(STITCH_SETTINGS))
+
+$(STITCH_DIR)/nqs.odb: $(STITCH_DIR)/inputs.sha
+	$(call run_logged,CTS_ODB=$(CTS_DIR)/nqs.odb STAGE_DIR=$(STITCH_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	  $(call settings_env,$(STITCH_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/stitch.tcl,$(STITCH_DIR)/stitch.log)
+	@grep -E '^func_(ss|ff) (setup|hold)_wns' $(STITCH_DIR)/timing.txt
+
+$(STITCH_DIR)/nqs.def: $(STITCH_DIR)/nqs.odb
+
+stitch: $(STITCH_DIR)/nqs.odb
+
 # Global routing and repair on its parasitics
 GRT_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT M2_ADJUSTMENT M6_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH
 
-$(GRT_DIR)/inputs.sha: $(CTS_DIR)/nqs.odb FORCE
-	$(call stamp,$(CTS_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/grt.tcl flow/scenes.tcl flow/stage_report.tcl \
+$(GRT_DIR)/inputs.sha: $(STITCH_DIR)/nqs.odb FORCE
+	$(call stamp,$(STITCH_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/grt.tcl flow/scenes.tcl flow/stage_report.tcl \
 	  flow/rc.tcl $(PLATFORM_DIR)/setRC.tcl,$(GRT_SETTINGS))
 
 $(GRT_DIR)/nqs.odb: $(GRT_DIR)/inputs.sha
-	$(call run_logged,CTS_ODB=$(CTS_DIR)/nqs.odb STAGE_DIR=$(GRT_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	$(call run_logged,CTS_ODB=$(STITCH_DIR)/nqs.odb STAGE_DIR=$(GRT_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	  $(call settings_env,$(GRT_SETTINGS)) THREADS=$(BACKEND_THREADS) $(PNR_RUN) flow/grt.tcl,$(GRT_DIR)/grt.log)
 	@grep -E '^func_(ss|ff) (setup|hold)_wns' $(GRT_DIR)/timing.txt
 

@@ -10,11 +10,12 @@ open_stage $::env(CTS_ODB) {ss ff}
 read_modes {ss ff}
 
 keep_cells
+keep_transmit_stages
 
 # Routing resources
 # Every write-data row crosses the macro row on its way east, about a
 # thousand wires past each macro, and M6 is the only horizontal layer over a
-# macro. No cell has a pin above M2, so M6 keeps a smaller reserve than the
+# macro. No cell has a pin above M2, so M6 keeps no reserve, unlike the
 # layers below it.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)

@@ -113,7 +113,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/held_nets.tcl
 
 estimate_parasitics -placement

@@ -68,6 +68,16 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan findITerm SE] connect $scan_enable
+
+  # The chains are stitched after the clock tree. Until then each scan input
+  # takes its own flop's output, so that no input floats and timing sees no
+  # unconstrained endpoint.
+  set output [$scan findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    set own [odb::dbNet_create $block "scan_swap_own_$swapped"]
+    $output connect $own
+  }
+  [$scan findITerm SI] connect [$output getNet]
   odb::dbInst_destroy $inst
   $scan rename $name
   incr swapped

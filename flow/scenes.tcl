@@ -85,4 +85,13 @@ proc keep_cells {} {
   }
 }
 
+# The output stages of the transmit pins are timed by the lane window and
+# balanced by the aim stage. Repair had put 100 hold cells between their
+# inverters and XORs that no check needed, and they made the worst setup pins
+# of both lanes (run r31). The stages from the tree on keep those nets, once
+# the tree stage has built the output stages.
+proc keep_transmit_stages {} {
+  set_dont_touch [get_nets -of_objects [get_pins {u_tx*/u_ddr_*/u_xor/A u_tx*/u_ddr_*/u_xor/B}]]
+}
+
 set ::scenes {}

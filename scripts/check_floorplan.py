@@ -335,7 +335,7 @@ def main():
         return None, None
 
     def reach(net):
-        """Loads of a net, seen through buffers."""
+        """Loads of a net, seen through buffers and inverters, which timing repair puts on scan links."""
         found, stack, visited = [], [net], set()
         while stack:
             current = stack.pop()
@@ -345,7 +345,7 @@ def main():
             for inst, pin in nets.get(current, []):
                 if is_output(inst, pin):
                     continue
-                if inst != "PIN" and components[inst][0].startswith(("BUF", "HB")) and pin == "A":
+                if inst != "PIN" and components[inst][0].startswith(("BUF", "HB", "INV")) and pin == "A":
                     stack.append(pin_of[inst].get("Y"))
                 else:
                     found.append((inst, pin))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Trace every scan chain of a stitched netlist and shift a pattern through it in simulation."""
+"""Trace every scan chain of a stitched netlist and shift a pattern through it in simulation, with random values on
+every functional input."""
 
 import argparse
 import math
@@ -192,8 +193,12 @@ def main():
     reported = re.findall(r"^chain (\d+): latency \d+, inverted \d+, (\d+) bits compared, (\d+) mismatches", text, re.M)
     for line in re.findall(r"^chain \d+: .*$", text, re.M):
         print(line)
+    changes = re.search(r"^functional inputs changed (\d+) times", text, re.M)
+    if changes:
+        print(changes.group(0))
     passed = result.returncode == 0 and "SCAN PASS" in text and len(reported) == CHAINS \
-        and all(int(bits) > 0 and int(wrong) == 0 for _, bits, wrong in reported)
+        and all(int(bits) > 0 and int(wrong) == 0 for _, bits, wrong in reported) \
+        and changes is not None and int(changes.group(1)) > 0
     if not passed and len(reported) < CHAINS:
         print("\n".join(text.splitlines()[-5:]))
     print(f"scan_shift: {'PASS' if passed else 'FAIL'} (simulator exit {result.returncode}, log {log})")

@@ -1,10 +1,11 @@
 `timescale 1ns/1ps
-// Scan shift through every chain: a random pattern in at scan_in, compared at scan_out
+// Scan shift through every chain: a random pattern in at scan_in, compared at scan_out, while every functional
+// input takes random values
 module tb_scan;
 
   localparam int CHAINS = 8;
   localparam int MAX_CYCLES = 65536;
-  localparam time PERIOD = 10ns;
+  localparam realtime PERIOD = 10ns;
 
   // Block ports
   logic         core_clk = 1'b0;
@@ -41,6 +42,44 @@ module tb_scan;
   logic         tx0_clk, tx1_clk;
 
   nqs dut (.*);
+
+  // Functional inputs
+  // With scan_en = 1 no scanned flop may load them, so every input other than the scan controls gets new random values
+  // once in every shift cycle, at a random sixteenth of the period away from both scan_clk edges. Clocks and resets
+  // are among them, since every clock mux selects scan_clk and the reset synchronizer outputs are held.
+  int input_changes;
+
+  task automatic drive_functional_inputs();
+    {te0_cmd_valid, te0_cmd_first, te0_cmd_last, te0_cpl_ready} = 4'($urandom);
+    {te1_cmd_valid, te1_cmd_first, te1_cmd_last, te1_cpl_ready} = 4'($urandom);
+    {te2_cmd_valid, te2_cmd_first, te2_cmd_last, te2_cpl_ready} = 4'($urandom);
+    {te3_cmd_valid, te3_cmd_first, te3_cmd_last, te3_cpl_ready} = 4'($urandom);
+    te0_cmd_data = {$urandom, $urandom, $urandom, $urandom};
+    te1_cmd_data = {$urandom, $urandom, $urandom, $urandom};
+    te2_cmd_data = {$urandom, $urandom, $urandom, $urandom};
+    te3_cmd_data = {$urandom, $urandom, $urandom, $urandom};
+    {ring_in_valid, ring_in_data} = 9'($urandom);
+    rx0_data = {$urandom, $urandom};
+    rx1_data = {$urandom, $urandom};
+    {rx0_frame, rx1_frame} = 4'($urandom);
+    {core_clk, rx0_clk, rx1_clk, ring_clk} = 4'($urandom);
+    {core_rst_n, rx0_rst_n, rx1_rst_n, ring_rst_n} = 4'($urandom);
+    input_changes++;
+  endtask
+
+  initial begin
+    int sixteenth;
+
+    drive_functional_inputs();
+    forever begin
+      @(posedge scan_clk);
+      do
+        sixteenth = $urandom_range(1, 15);
+      while (sixteenth == 8);
+      #(PERIOD * sixteenth / 16);
+      drive_functional_inputs();
+    end
+  end
 
   int latency [CHAINS];
   int invert [CHAINS];
@@ -100,7 +139,10 @@ module tb_scan;
       if (mismatches[chain] != 0 || compared[chain] == 0)
         failed++;
     end
-    if (failed != 0)
+    $display("functional inputs changed %0d times", input_changes);
+    if (input_changes < cycles)
+      $error("SCAN FAIL: the functional inputs changed in fewer than %0d cycles", cycles);
+    else if (failed != 0)
       $error("SCAN FAIL: %0d chains", failed);
     else
       $display("SCAN PASS");

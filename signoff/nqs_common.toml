@@ -32,12 +32,15 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# With scan_en = 1 no scanned register loads a functional input, and through the shift the tester holds those inputs
+# steady and masks the functional outputs. Their hold budget is what the tester needs: an input does not change within
+# 10% of scan_clk after its rising edge, and an output keeps its value until 10% before the next one.
 [[timing.port]]
 name = ["te*", "ring_in_*", "ring_out_*", "rx0_data", "rx0_frame", "rx1_data", "rx1_frame",
         "tx0_data", "tx0_frame", "tx1_data", "tx1_frame", "tx0_clk", "tx1_clk"]
 modes = ["shift"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [10, 40]
+output_pct = [10, 40]
 
 # The power mesh reaches M9, above the signal layers.
 [routing]
