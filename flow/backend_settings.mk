@@ -7,12 +7,13 @@ BACKEND_THREADS := 4
 LIBS_FF := $(call kit_libs,FF) $(MACRO_LIBS)
 LIBS_TT := $(call kit_libs,TT) $(MACRO_LIBS)
 
-# Clock tree
-# The trunk is estimated on M5, where the router will put it (19 ohm/um
-# against the platform's 51 for clock wires). The tree builder's skew limit
-# includes its own reserve for legalizing and routing, so it gets the
-# specification's 80 ps. The tree and the clock muxes are SLVT, which takes
-# about a seventh off the insertion delay for under 2% of the instances.
+# Clock trees
+# The trees are estimated on M5, where the router will put the trunks (19
+# ohm/um against the platform's 51 for clock wires). The tree builder builds
+# the receive, ring and tx_clk trees. Its skew limit includes its own reserve
+# for legalizing and routing, so it gets the specification's 80 ps. The trees
+# and the clock muxes are SLVT, which takes about a seventh off the insertion
+# delay for under 2% of the instances.
 CLOCK_MUX_CELL    := AO22x2_ASAP7_75t_SL
 CTS_WIRE_LAYER    := M5
 CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
@@ -21,6 +22,31 @@ CTS_MAX_SKEW      := 80
 CTS_MAX_SLEW      := 60
 CTS_CLUSTER_SIZE  := 24
 CTS_CLUSTER_SPAN  := 30
+
+# Core tree
+# The stage builds the core_clk tree itself. The trunk stands 8 um below the
+# grid of tiles, so that its centre clears u_bank3, and each tap drives up to
+# 6 leaves of about 20 fF of sink pins. A group of 14 free registers under a
+# BUFx6f is clocked within 1 ps of the 7 registers of an ICGx2 at SS. A gate
+# whose registers span more than 20 um is wide. The leaves are evened out by
+# delay cells of about 20 ps at SS and then by their own size, and a leaf that
+# is still 15 ps early takes one more cell.
+CORE_TRUNK_BUFFER   := BUFx16f_ASAP7_75t_SL
+CORE_TRUNK_DROP     := 8.0
+CORE_TAP_LEAVES     := 6
+CORE_LEAF_BUFFER    := BUFx12f_ASAP7_75t_SL
+CORE_LEAF_TRIM      := $(foreach size,16f 10 6f 8 5 4f 4 3,BUFx$(size)_ASAP7_75t_SL)
+CORE_LEAF_LOAD      := 20
+CORE_GATE_CELL      := ICGx2_ASAP7_75t_SL
+CORE_WIDE_GATE_CELL := ICGx5_ASAP7_75t_SL
+CORE_WIDE_GATE_TRIM := $(foreach size,4 3 2 1,ICGx$(size)_ASAP7_75t_SL)
+CORE_WIDE_SPAN      := 20
+CORE_GROUP_SIZE     := 14
+CORE_GROUP_BUFFER   := BUFx6f_ASAP7_75t_SL
+CORE_DELAY_CELL     := BUFx4f_ASAP7_75t_SL
+CORE_DELAY_STEP     := 20
+CORE_DELAY_GAP      := 15
+CORE_BALANCE_ROUNDS := 3
 
 # Transmit lanes
 # Each lane has a two-level tree of its own for its data registers and one of
@@ -43,13 +69,9 @@ TX_CLOCK_LEAD       := 42
 TX_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 
 # SRAM clock pins
-# Each macro is clocked no earlier than 10 ps before the mean of the core_clk
-# registers by the tree stage's estimate. A macro clock pin loads its driver
-# with 25 fF, so a strong delay cell adds the least: about 15 ps a cell at SS,
-# where a BUFx2 added 50.
-SRAM_CLOCK_DELAY_CELL  := BUFx12f_ASAP7_75t_SL
-SRAM_CLOCK_BELOW_MEAN  := 10
-SRAM_CLOCK_DELAY_LIMIT := 10
+# A macro clock pin loads its driver with 25 fF, which a BUFx12f drives in
+# about the time that a clock gate takes over its registers.
+SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
 
 # Delay in front of the scan inputs of the clock muxes other than the core's,
 # one cell (about 25 ps at SS) at a time
@@ -57,20 +79,26 @@ SCAN_DELAY_CELL  := BUFx4_ASAP7_75t_L
 SCAN_DELAY_STEP  := 25
 SCAN_DELAY_LIMIT := 16
 
-# Hold delay in front of the scan inputs after the forwarded-clock registers
+# Hold delay in front of the scan inputs on the links of kept registers
 SCAN_HOLD_CELL := BUFx2_ASAP7_75t_L
 
 # Timing repair after the tree, in ps
+# The constraints carry the specification's 8 ps of hold uncertainty, so the
+# repair keeps no hold margin of its own. Placement estimates read hold within
+# a few ps of extracted wires either way, and what they miss is repaired on
+# extracted wires in the ECO stages.
 SETUP_MARGIN := 0
-HOLD_MARGIN  := 10
+HOLD_MARGIN  := 0
 
 # Global routing
 # M2 carries the cells' pin access under the M1 rails, so it gets less of the
 # global router's capacity than the layers above it.
 M2_ADJUSTMENT := 0.5
 # M6 carries the write-data rows over the macro row (flow document, section
-# Global routing).
-M6_ADJUSTMENT := 0.1
+# Global routing). No cell pin lies on it, so it keeps no reserve: with 10%
+# the overflow after repair was 25 tracks, each against the reserve, and
+# without it 2 (run r32).
+M6_ADJUSTMENT := 0
 
 # Detailed routing
 ROUTE_ITERATIONS := 64
@@ -89,7 +117,11 @@ CLOCK_SKEW_LIMIT  := 70
 # Slew limit of the SS ECO session, in ps, 5% under the libraries' 320 ps
 ECO_MAX_SLEW_SS := 304
 
-# Hold margins of the one-corner ECO sessions, in ps (flow document, section ECO)
+# Hold margins of the one-corner ECO sessions, in ps (flow document, section
+# ECO). These sessions read hold up to 5.3 ps more optimistically than
+# sign-off (run r14), and release 2.0 must keep release 1.4's hold slack at
+# every corner (10.0 ps at FF in func mode), so they keep the margin of
+# release 1.4. The stages before them repair with none.
 HOLD_MARGIN_FF := 8
 HOLD_MARGIN_SS := 8
 

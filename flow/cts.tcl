@@ -340,100 +340,447 @@ lappend trunk_nets [[[$block findBTerm core_clk] getNet] getName]
 set_cts_config -skip_nets $trunk_nets
 detailed_placement
 
-# SRAM clock pins
-# The tree builder would put the macros on a tree of their own, clocked well
-# before the registers they talk to. They leave the clock net here and join the
-# register tree beside them once it is built.
-set sram_pins {}
+# Core tree
+# The core mux feeds a trunk of strong buffers laid out as an H-tree over the
+# core: a stem from the mux to the centre and three levels of H below it,
+# which end in taps in each tile of an 8 x 8 grid. Below each tap the tree has
+# one level of leaf buffers, and below each leaf the clock gates, the buffers
+# over groups of free registers and the SRAM clock buffers, so every register
+# of core_clk sits at the same depth. Left to itself, the tree builder had
+# clocked gated and free registers 70 ps apart, and given the taps, it built
+# trees of two to seven levels below them.
+set core_mux [find_cell u_clocks/u_core_mux/u_mux]
+set core_net [[$core_mux findITerm Y] getNet]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set tile_width [expr {($core_right - $core_left) / 8.0}]
+set tile_height [expr {($core_top - $core_bottom) / 8.0}]
+
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set term [$inst findITerm clk]
-    lappend sram_pins [list $inst [[$term getNet] getName]]
-    $term disconnect
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
 }
 
-# Trees
-# The core tree is not delayed to meet the later transmit trees: that would
-# spend the core insertion limit to save hold buffers.
+# The places beside a macro, west and east, of a point on it or its halo
+proc macro_sides {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left - 2.0 && $x < $right + 2.0 && $y > $bottom - 2.0 && $y < $top + 2.0} {
+      return [list [expr {$left - 2.5}] [expr {$right + 2.5}]]
+    }
+  }
+  return {}
+}
+
+# A point on a macro moves sideways to the nearer edge
+proc clear_of_macros {x y} {
+  set sides [macro_sides $x $y]
+  if {[llength $sides] > 0} {
+    lassign $sides west east
+    set x [expr {$x - $west < $east - $x ? $west : $east}]
+  }
+  return [list $x $y]
+}
+
+proc pin_location {term} {
+  lassign [$term getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+proc centroid {terms} {
+  set x 0.0
+  set y 0.0
+  foreach term $terms {
+    lassign [pin_location $term] term_x term_y
+    set x [expr {$x + $term_x}]
+    set y [expr {$y + $term_y}]
+  }
+  return [list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]]
+}
+
+proc tile_of {x y} {
+  set column [expr {int(($x - $::core_left) / $::tile_width)}]
+  set row [expr {int(($y - $::core_bottom) / $::tile_height)}]
+  return [list [expr {min(max($column, 0), 7)}] [expr {min(max($row, 0), 7)}]]
+}
+
+# Splits a list of {item x y weight} into the given number of parts of about
+# equal weight, halving the longer side of their box at the weighted median
+proc split_sinks {sinks parts} {
+  if {$parts <= 1 || [llength $sinks] <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap item $sinks {lindex $item 1}]
+  set ys [lmap item $sinks {lindex $item 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
+  set first_parts [expr {$parts / 2}]
+  set total 0.0
+  foreach item $sorted {
+    set total [expr {$total + [lindex $item 3]}]
+  }
+  set share [expr {$total * $first_parts / $parts}]
+  set sum 0.0
+  set index 0
+  foreach item $sorted {
+    set sum [expr {$sum + [lindex $item 3]}]
+    incr index
+    if {$sum >= $share} {
+      break
+    }
+  }
+  set index [expr {min(max($index, 1), [llength $sorted] - 1)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$index - 1}]] $first_parts] \
+    [split_sinks [lrange $sorted $index end] [expr {$parts - $first_parts}]]]
+}
+
+# Cells of the core tree, kept from every later step once the tree is wired
+set core_tree_cells {}
+
+proc tree_buffer {cell pins x y name} {
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name $name]]
+  lappend ::core_tree_cells $buffer
+  return $buffer
+}
+
+# Sinks of the core mux
+set core_gates {}
+set free_registers {}
+set macros {}
+foreach term [net_loads $core_net] {
+  set inst [$term getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend core_gates $inst
+  } else {
+    lappend free_registers $inst
+  }
+}
+
+proc sta_pin {term} {
+  return [get_pins "[string map {\\ {} [ \\[ ] \\]} [[$term getInst] getName]]/[[$term getMTerm] getName]"]
+}
+
+# Clock gates
+# Each gate stands at the centroid of its registers and drives them without a
+# buffer. The registers of a wide gate span more than CORE_WIDE_SPAN um,
+# mostly in two or three clusters far apart. Such a gate drives a buffer over
+# each cluster and hangs from a tap instead of a leaf, so the level that it
+# gains below makes up for the leaf above.
+set wide_gates {}
+set gate_spans [dict create]
+foreach gate $core_gates {
+  set registers [net_loads [[$gate findITerm GCLK] getNet]]
+  set items [lmap term $registers {list $term {*}[pin_location $term]}]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $::env(CORE_WIDE_SPAN)} {
+    move_cell $gate {*}[centroid $registers]
+    $gate swapMaster [[ord::get_db] findMaster $::env(CORE_GATE_CELL)]
+    continue
+  }
+  set buffers {}
+  while {[llength $items] > 0} {
+    lassign [lindex $items 0] seed seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach item $items {
+      lassign $item term x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $::env(CORE_WIDE_SPAN) / 2.0} {
+        lappend cluster $term
+      } else {
+        lappend rest $item
+      }
+    }
+    set items $rest
+    lappend buffers [tree_buffer $::env(CORE_GROUP_BUFFER) [lmap term $cluster {sta_pin $term}] \
+      {*}[centroid $cluster] core_gate_leaf]
+  }
+  move_cell $gate {*}[centroid [lmap buffer $buffers {$buffer findITerm A}]]
+  $gate swapMaster [[ord::get_db] findMaster $::env(CORE_WIDE_GATE_CELL)]
+  lappend wide_gates $gate
+  dict set gate_spans $gate $span
+}
+
+# Free registers
+# The free registers of each tile go in compact groups of up to
+# CORE_GROUP_SIZE, and each group gets a buffer at its centroid, which stands
+# in for a clock gate.
+set tile_registers [dict create]
+foreach inst $free_registers {
+  lassign [pin_location [$inst findITerm CLK]] x y
+  dict lappend tile_registers [tile_of $x $y] [list $inst $x $y 1.0]
+}
+set group_count 0
+dict for {tile registers} $tile_registers {
+  set parts [expr {int(ceil([llength $registers] / double($::env(CORE_GROUP_SIZE))))}]
+  foreach group [split_sinks $registers $parts] {
+    set terms [lmap item $group {[lindex $item 0] findITerm CLK}]
+    tree_buffer $::env(CORE_GROUP_BUFFER) [lmap item $group {clock_pin [lindex $item 0]}] \
+      {*}[centroid $terms] core_group
+    incr group_count
+  }
+}
+puts "cts: [llength $core_gates] clock gates, [llength $wide_gates] of them wide, and $group_count groups of free registers"
+
+# SRAM clock pins
+# Each macro gets a buffer of its own beside its clock pin, a sink of the
+# same kind as a clock gate.
+foreach macro $macros {
+  set name [string map {\\ {}} [$macro getName]]
+  regsub -all {\W} $name _ stem
+  lassign [pin_location [$macro findITerm clk]] pin_x pin_y
+  tree_buffer $::env(SRAM_CLOCK_BUFFER) [get_pins $name/clk] [expr {$pin_x - 2.0}] [expr {$pin_y - 0.5}] ${stem}_clock
+}
+
+# Sinks of each tile, with their pin loads
+proc pin_load {term} {
+  set name [[[$term getInst] getMaster] getName]/[[$term getMTerm] getName]
+  if {![info exists ::pin_loads($name)]} {
+    set ::pin_loads($name) [get_property [lindex [get_lib_pins */$name] 0] capacitance]
+  }
+  return $::pin_loads($name)
+}
+
+set tile_sinks [dict create]
+set tile_gates [dict create]
+foreach term [net_loads $core_net] {
+  lassign [pin_location $term] x y
+  if {[$term getInst] in $wide_gates} {
+    dict lappend tile_gates [tile_of $x $y] $term
+  } else {
+    dict lappend tile_sinks [tile_of $x $y] [list $term $x $y [pin_load $term]]
+  }
+}
+
+# Trunk
+# A node covers span x span tiles from the given corner tile. Its buffers
+# stand at their centre and drive the four nodes of half the span, and a node
+# of one tile holds the taps. Nodes without sinks are left out. The centre of
+# the core lies on u_bank3, so the whole trunk stands CORE_TRUNK_DROP um
+# lower, where the centre is clear, and keeps the lengths of its branches.
+proc trunk_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CORE_TRUNK_BUFFER)] $name]
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  move_cell $inst {*}[clear_of_macros $x $y]
+  lappend ::core_trunk_cells $inst
+  return $net
+}
+
+proc has_sinks {column row span} {
+  foreach tile [concat [dict keys $::tile_sinks] [dict keys $::tile_gates]] {
+    lassign $tile tile_column tile_row
+    if {$tile_column >= $column && $tile_column < $column + $span && $tile_row >= $row && $tile_row < $row + $span} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc node_centre {column row span} {
+  return [list [expr {$::core_left + ($column + $span / 2.0) * $::tile_width}] \
+    [expr {$::core_bottom + ($row + $span / 2.0) * $::tile_height - $::env(CORE_TRUNK_DROP)}]]
+}
+
+# The branch of the trunk from a parent to a node of the given span
+proc branch_length {span} {
+  return [expr {$span / 2.0 * ($::tile_width + $::tile_height)}]
+}
+
+# The trunk's length to a node is tracked as its excess over the H-tree's,
+# which every node on a macro changes.
+proc trunk_node {column row span input_net parent_x parent_y excess} {
+  if {![has_sinks $column $row $span]} {
+    return
+  }
+  lassign [node_centre $column $row $span] x y
+  if {$span == 1} {
+    tap_tile $column $row $x $y $input_net
+    return
+  }
+
+  # A node on a macro moves to one side of it, which lengthens the trunk to
+  # the children on that side or shortens it to those on the other. The side
+  # is the one whose children end nearer the H-tree's length. Moved to the
+  # nearer side, one node had made two taps 20 um later than the rest, and
+  # moved towards its parent, one had made two taps 65 um early.
+  set half [expr {$span / 2}]
+  set children {}
+  foreach offset_x [list 0 $half] {
+    foreach offset_y [list 0 $half] {
+      set child [list [expr {$column + $offset_x}] [expr {$row + $offset_y}]]
+      if {[has_sinks {*}$child $half]} {
+        lappend children $child
+      }
+    }
+  }
+  set sides [macro_sides $x $y]
+  if {[llength $sides] > 0} {
+    set best_x ""
+    foreach side_x $sides {
+      set worst 0.0
+      foreach child $children {
+        lassign [node_centre {*}$child $half] child_x child_y
+        set child_excess [expr {$excess + abs($parent_x - $side_x) + abs($parent_y - $y) - [branch_length $span] \
+          + abs($side_x - $child_x) + abs($y - $child_y) - [branch_length $half]}]
+        set worst [expr {max($worst, abs($child_excess))}]
+      }
+      if {$best_x eq "" || $worst < $best_worst} {
+        set best_x $side_x
+        set best_worst $worst
+      }
+    }
+    set x $best_x
+  }
+  if {$span < 8} {
+    set excess [expr {$excess + abs($parent_x - $x) + abs($parent_y - $y) - [branch_length $span]}]
+  }
+
+  # Two buffers side by side, one for the west half of the H and one for the
+  # east half. One buffer over the whole H of the centre had taken 67 ps.
+  foreach offset_x [list 0 $half] side {west east} {
+    set side_children [lsearch -all -inline -index 0 $children [expr {$column + $offset_x}]]
+    if {[llength $side_children] == 0} {
+      continue
+    }
+    set net [trunk_buffer core_trunk_${span}_${column}_${row}_$side $x $y $input_net]
+    foreach child $side_children {
+      trunk_node {*}$child $half $net $x $y $excess
+    }
+  }
+}
+
+# Taps
+# The sinks of a tile go in leaves of about CORE_LEAF_LOAD fF of pins each,
+# and a tile of many leaves gets a tap for every CORE_TAP_LEAVES of them, all
+# on the same end of the trunk: a tap over 19 leaves had been 25 ps slower
+# than one over a single leaf.
+proc tap_tile {column row x y input_net} {
+  set tile [list $column $row]
+  set leaves {}
+  if {[dict exists $::tile_sinks $tile]} {
+    set sinks [dict get $::tile_sinks $tile]
+    set load 0.0
+    foreach item $sinks {
+      set load [expr {$load + [lindex $item 3]}]
+    }
+    set parts [expr {max(1, int(ceil($load / $::env(CORE_LEAF_LOAD))))}]
+    foreach leaf_sinks [split_sinks $sinks $parts] {
+      set terms [lmap item $leaf_sinks {lindex $item 0}]
+      lassign [centroid $terms] leaf_x leaf_y
+      set leaf [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(CORE_LEAF_BUFFER)] \
+        core_leaf_[llength $::core_leaves]]
+      set leaf_net [odb::dbNet_create [ord::get_db_block] [$leaf getName]]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm Y] connect $leaf_net
+      foreach term $terms {
+        $term disconnect
+        $term connect $leaf_net
+      }
+      move_cell $leaf $leaf_x $leaf_y
+      lappend ::core_leaves $leaf
+      lappend leaves [list $leaf $leaf_x $leaf_y 1.0]
+    }
+  }
+
+  set taps {}
+  set parts [expr {max(1, int(ceil([llength $leaves] / double($::env(CORE_TAP_LEAVES)))))}]
+  foreach part [expr {[llength $leaves] > 0 ? [split_sinks $leaves $parts] : [list {}]}] {
+    set tap_x $x
+    set tap_y $y
+    if {[llength $part] > 0} {
+      lassign [centroid [lmap item $part {[lindex $item 0] findITerm A}]] tap_x tap_y
+    }
+    set net [trunk_buffer core_trunk_1_${column}_${row}_[llength $taps] $tap_x $tap_y $input_net]
+    foreach item $part {
+      [[lindex $item 0] findITerm A] connect $net
+    }
+    lappend taps [list $net $tap_x $tap_y]
+  }
+
+  # Wide gates hang from the nearest tap of their tile. Those whose registers
+  # span more than CORE_WIDE_SPAN * 3 um drive a long net to their buffers,
+  # 25 ps slower than a gate on a leaf, so they hang from the trunk beside the
+  # tap instead.
+  if {[dict exists $::tile_gates $tile]} {
+    foreach term [dict get $::tile_gates $tile] {
+      lassign [pin_location $term] gate_x gate_y
+      set nearest [lindex [lsort -real -index 1 [lmap tap $taps {
+        lassign $tap net tap_x tap_y
+        list $net [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]
+      }]] 0 0]
+      $term disconnect
+      if {[dict get $::gate_spans [$term getInst]] > 3 * $::env(CORE_WIDE_SPAN)} {
+        $term connect $input_net
+      } else {
+        $term connect $nearest
+      }
+    }
+  }
+}
+
+set core_trunk_cells {}
+set core_leaves {}
+set stem_net [trunk_buffer core_trunk_stem [expr {$core_x + 1.5}] [expr {$core_bottom + 0.5}] $core_net]
+trunk_node 0 0 8 $stem_net $core_x $core_bottom 0.0
+puts "cts: core trunk of [llength $core_trunk_cells] buffers over [llength $core_leaves] leaves"
+foreach inst [concat $core_trunk_cells $core_leaves $core_tree_cells] {
+  $inst setDoNotTouch 1
+}
+detailed_placement
+
+# Trees of the other clocks
+# The core tree is complete. The tree builder would build a tree on every net
+# of it, behind the clock gates too, so every one is named.
+set core_tree_nets [list [$core_net getName]]
+foreach inst [concat $core_trunk_cells $core_leaves $core_tree_cells $core_gates] {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  lappend core_tree_nets [[[$inst findITerm $output] getNet] getName]
+}
+set_cts_config -skip_nets $core_tree_nets
+
+# The tree builder also resizes the clock gates below a skipped net, to the
+# DC cells with three times the clock pin load, so they are kept while it runs.
+foreach gate $core_gates {
+  $gate setDoNotTouch 1
+}
+
+# The other trees are not delayed to meet the later transmit trees: that would
+# spend the insertion limit to save hold buffers.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -no_tree_balance \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN)
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+foreach gate $core_gates {
+  $gate setDoNotTouch 0
+}
 write_db $::env(STAGE_DIR)/tree.odb
-
-# SRAM clock pins beside the nearest leaf of the core_clk register tree
-# Most registers beside the macros sit behind clock gates, and a macro must not,
-# so a net into clock gates serves as a leaf as well. Each macro gets a buffer
-# of its own, a copy of that leaf's buffer on the same input net, placed at
-# its clock pin. Hung on the leaf net itself, two macros and 47 um of wire had
-# slowed a BUFx4 leaf to a 141 ps slew and made its registers the latest of
-# the tree.
-proc tree_root {inst} {
-  while {[string match BUF* [[$inst getMaster] getName]]} {
-    set driver ""
-    foreach term [[[$inst findITerm A] getNet] getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set inst $driver
-  }
-  return [string map {\\ ""} [$inst getName]]
-}
-
-proc leaf_nets {root} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set registers 0
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ICG)} [[[$term getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers > 0 && [tree_root $inst] eq $root} {
-      lappend leaves [list $inst $net]
-    }
-  }
-  return $leaves
-}
-set leaves [leaf_nets u_clocks/u_core_mux/u_mux]
-foreach item $sram_pins {
-  lassign $item macro old_net
-  set term [$macro findITerm clk]
-  lassign [$term getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf buffer net
-    lassign [[$buffer findITerm Y] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $buffer
-    }
-  }
-  regsub -all {\W} [$macro getName] _ stem
-  set copy [odb::dbInst_create $block [$best getMaster] ${stem}_clock_buffer]
-  [$copy findITerm A] connect [[$best findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block ${stem}_clock]
-  $copy_net setSigType CLOCK
-  [$copy findITerm Y] connect $copy_net
-  $term connect $copy_net
-  move_cell $copy [expr {$pin_x / double($dbu) - 1.5}] [expr {$pin_y / double($dbu)}]
-  puts [format "cts: %s clock pin on a copy of %s, %.1f um from it" [$macro getName] [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
-}
 
 # Forwarded-clock branches
 # The tx_clk90 tree of a lane reaches two registers and comes out shallower
@@ -487,34 +834,138 @@ foreach lane {0 1} {
 }
 detailed_placement
 
-# SRAM clock arrival
-# A macro's buffer sits at the depth of the leaf that it copies, and a leaf
-# near the root had clocked u_bank1 50 ps ahead of every register, which alone
-# took the core tree over its skew limit. Delay cells go in front of each macro
-# buffer until the macro is clocked no earlier than SRAM_CLOCK_BELOW_MEAN ps
-# before the mean of the core registers.
-estimate_parasitics -placement
-set core_mean [mean_pin_arrival [all_registers -clock [get_clocks core_clk] -clock_pins]]
-foreach item $sram_pins {
-  set macro [lindex $item 0]
-  set name [string map {\\ {}} [$macro getName]]
-  regsub -all {\W} $name _ stem
-  set pin [get_pins $name/clk]
-  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
-  for {set added 0} {$added < $::env(SRAM_CLOCK_DELAY_LIMIT)} {incr added} {
-    estimate_parasitics -placement
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival >= $core_mean - $::env(SRAM_CLOCK_BELOW_MEAN)} {
-      break
+# Leaf balance
+# The branches of the trunk and the loads of taps and leaves differ, so the
+# registers of the leaves were clocked up to 42 ps apart on average. Each leaf,
+# and each wide gate, is brought to the mean arrival of the latest one.
+proc sinks_below {inst} {
+  set pins {}
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  foreach term [net_loads [[$inst findITerm $output] getNet]] {
+    set load [$term getInst]
+    set master [[$load getMaster] getName]
+    if {[[$load getMaster] isBlock] || ([$load findITerm CLK] ne "NULL" && ![string match ICG* $master])} {
+      lappend pins [sta_pin $term]
+    } else {
+      lappend pins {*}[sinks_below $load]
     }
-    set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins $pin \
-      -location [list [expr {$pin_x / double($dbu) - 3.0}] [expr {$pin_y / double($dbu)}]] \
-      -buffer_name ${stem}_clock_delay -net_name ${stem}_clock_delay_net]
+  }
+  return $pins
+}
+
+set balanced [concat $core_leaves $wide_gates]
+foreach inst $balanced {
+  set balance_pins($inst) [sinks_below $inst]
+}
+
+proc leaf_means {} {
+  estimate_parasitics -placement
+  set ::latest 0.0
+  set ::earliest 1e9
+  foreach inst $::balanced {
+    set ::mean($inst) [mean_pin_arrival $::balance_pins($inst)]
+    set ::latest [expr {max($::latest, $::mean($inst))}]
+    set ::earliest [expr {min($::earliest, $::mean($inst))}]
+  }
+}
+
+# Each round puts a delay cell in front for each whole CORE_DELAY_STEP ps that
+# a leaf is early, then tries the cells of CORE_LEAF_TRIM (CORE_WIDE_GATE_TRIM
+# for a wide gate) for the leaf buffer itself and keeps the one that brings
+# the mean nearest the aim without passing it. A leaf's size changes the load
+# of its tap and so moves its neighbours by a ps or two, which the next round
+# takes up.
+proc add_delay_cells {inst steps} {
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set pin [sta_pin [$inst findITerm $input]]
+  lassign [pin_location [$inst findITerm $input]] x y
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  for {set step 0} {$step < $steps} {incr step} {
+    set buffer [insert_buffer -buffer_cell $::env(CORE_DELAY_CELL) -load_pins $pin \
+      -location [list [expr {$x - 1.0}] $y] -buffer_name core_delay -net_name core_delay]
     [sta::sta_to_db_inst $buffer] setDoNotTouch 1
   }
-  puts [format "cts: %s clocked at %.1f ps against a register mean of %.1f ps, %d delay cells" \
-    $name $arrival $core_mean $added]
+  $inst setDoNotTouch $kept
 }
+
+proc trim {inst masters} {
+  set own [[$inst getMaster] getName]
+  set best $own
+  set best_gap 1e9
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach master [lsort -unique [concat $own $masters]] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set gap [expr {$::latest - [mean_pin_arrival $::balance_pins($inst)]}]
+    if {$gap > -1.0 && abs($gap) < abs($best_gap)} {
+      set best $master
+      set best_gap $gap
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  $inst setDoNotTouch $kept
+}
+
+# The aim is the latest mean before any change, and later rounds keep it, so
+# that the few leaves that pass it by a cell's remainder do not drag the rest
+# after them.
+set delay_cells 0
+for {set round 0} {$round < $::env(CORE_BALANCE_ROUNDS)} {incr round} {
+  leaf_means
+  puts [format "cts: leaf balance round %d, leaf means %.1f to %.1f ps, %d delay cells" \
+    $round $earliest $latest $delay_cells]
+  if {$round == 0} {
+    set aim $latest
+  }
+  set latest $aim
+  set added 0
+  foreach inst $balanced {
+    set steps [expr {int(($latest - $mean($inst)) / $::env(CORE_DELAY_STEP))}]
+    if {$steps > 0} {
+      add_delay_cells $inst $steps
+      incr added $steps
+    }
+  }
+  incr delay_cells $added
+  if {$added > 0} {
+    leaf_means
+    set latest $aim
+  }
+  foreach inst $balanced {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      trim $inst [concat $::env(CORE_WIDE_GATE_CELL) $::env(CORE_WIDE_GATE_TRIM)]
+    } else {
+      trim $inst [concat $::env(CORE_LEAF_BUFFER) $::env(CORE_LEAF_TRIM)]
+    }
+  }
+
+  # A light leaf or gate changes by less than a delay cell over all its
+  # sizes. One still early by more than CORE_DELAY_GAP ps takes one more
+  # cell and its fastest size, which may pass the latest leaf by a few ps.
+  set added 0
+  foreach inst $balanced {
+    if {$latest - [mean_pin_arrival $balance_pins($inst)] > $::env(CORE_DELAY_GAP)} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster [expr {[string match ICG* [[$inst getMaster] getName]] ? \
+        $::env(CORE_WIDE_GATE_CELL) : $::env(CORE_LEAF_BUFFER)}]]
+      $inst setDoNotTouch $kept
+      add_delay_cells $inst 1
+      incr added
+    }
+  }
+  incr delay_cells $added
+}
+leaf_means
+set trimmed 0
+foreach inst $balanced {
+  if {[[$inst getMaster] getName] ni [list $::env(CORE_LEAF_BUFFER) $::env(CORE_WIDE_GATE_CELL)]} {
+    incr trimmed
+  }
+}
+puts [format "cts: leaf means %.1f to %.1f ps after balance, %d delay cells" $earliest $latest $delay_cells]
+puts "cts: $trimmed leaves and wide gates trimmed by their size"
 detailed_placement
 
 # Timing after the tree
@@ -528,11 +979,10 @@ read_mode_constraints shift
 propagate_clocks
 
 # Scan clock
-# In shift mode every tree hangs from scan_clk through its mux, and the core
-# tree is the deepest by about 200 ps. Each other mux gets delay cells in front
-# of its scan input until its registers see scan_clk no earlier than the core
-# registers, or the paths between the domains and the port budgets of shift
-# mode all need hold buffers.
+# In shift mode every tree hangs from scan_clk through its mux. The muxes get
+# delay cells in front of their scan inputs until every domain's registers see
+# scan_clk within a delay cell of the others, or the paths between the domains
+# and the port budgets of shift mode all need hold buffers.
 proc shift_arrival {pins} {
   set sum 0.0
   set count 0
@@ -566,10 +1016,39 @@ set lane_registers(tx_clk) [clock_pins [concat $data_stage(0) $data_stage(1)]]
 set lane_registers(tx_clk90) [clock_pins [concat $clock_stage(0) $clock_stage(1)]]
 foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk tx_clk90 rx0_clk rx1_clk ring_clk} {
   if {[info exists lane_registers($clock)]} {
-    set sinks [sample $lane_registers($clock) 5]
+    set shift_sinks($mux) [sample $lane_registers($clock) 5]
   } else {
-    set sinks [sample [all_registers -clock [get_clocks $clock] -clock_pins] 5]
+    set shift_sinks($mux) [sample [all_registers -clock [get_clocks $clock] -clock_pins] 5]
   }
+}
+
+# The scripted core tree is shallower than the receive trees, whose registers
+# saw scan_clk about 110 ps after the core's. Every functional path from the
+# core into a later domain then needed hold buffers in shift mode, although no
+# shift loads it (run r32). So the core mux gets delay cells in front of its
+# scan input first, until the core is no earlier than the latest other domain.
+set latest 0.0
+foreach mux [array names shift_sinks] {
+  set latest [expr {max($latest, [shift_arrival $shift_sinks($mux)])}]
+}
+set scan_input [get_pins u_clocks/u_core_mux/u_mux/B1]
+set mux_cell [sta::sta_to_db_inst [get_cells u_clocks/u_core_mux/u_mux]]
+lassign [$mux_cell getLocation] x y
+for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT) && $core_arrival < $latest - $::env(SCAN_DELAY_STEP)} {incr added} {
+  $mux_cell setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell $::env(SCAN_DELAY_CELL) -load_pins $scan_input \
+    -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name u_core_mux_scan_delay -net_name u_core_mux_scan_delay]
+  $mux_cell setDoNotTouch 1
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  estimate_parasitics -placement
+  set core_arrival [shift_arrival $core_sinks]
+}
+puts [format "cts: core_clk registers see scan_clk at %.1f ps against %.1f at the latest other domain, %d delay cells" \
+  $core_arrival $latest $added]
+
+foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk tx_clk90 rx0_clk rx1_clk ring_clk} {
+  set sinks $shift_sinks($mux)
   set scan_input [get_pins u_clocks/$mux/u_mux/B1]
   lassign [[sta::sta_to_db_inst [get_cells u_clocks/$mux/u_mux]] getLocation] x y
   for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT)} {incr added} {
@@ -592,51 +1071,7 @@ foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk t
 detailed_placement
 estimate_parasitics -placement
 
-# Scan links out of the forwarded-clock registers
-# These registers are clocked TX_CLOCK_LEAD ps after the lane, so in shift
-# mode the next register of their chain misses hold. Timing repair leaves
-# nets of kept cells alone, so delay cells go in front of that register's
-# scan input here until it meets hold in both shift scenes.
-proc hold_slack {pin} {
-  set worst 1e6
-  foreach path [find_timing_paths -to $pin -path_delay min -scenes {shift_ss shift_ff}] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
-foreach lane {0 1} {
-  foreach register $clock_stage($lane) {
-    foreach term [[[$register findITerm QN] getNet] getITerms] {
-      if {[[$term getMTerm] getName] ne "SI"} {
-        continue
-      }
-      set load [$term getInst]
-      set pin [get_pins "[string map {\\ {}} [$load getName]]/SI"]
-      set kept [$load isDoNotTouch]
-      for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT) && [hold_slack $pin] < $::env(HOLD_MARGIN)} {incr added} {
-        $load setDoNotTouch 0
-        set buffer [insert_buffer -buffer_cell $::env(SCAN_HOLD_CELL) -load_pins $pin \
-          -buffer_name scan_hold -net_name scan_hold]
-        [sta::sta_to_db_inst $buffer] setDoNotTouch 1
-        $load setDoNotTouch $kept
-        estimate_parasitics -placement
-      }
-      puts [format "cts: %s/SI %.1f ps of hold in shift mode, %d delay cells" [$load getName] [hold_slack $pin] $added]
-    }
-  }
-}
-detailed_placement
-estimate_parasitics -placement
 stage_summary $::env(STAGE_DIR)/tree.txt tree
-
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-stage_summary $::env(STAGE_DIR)/timing.txt cts
-report_design_area
 
 write_db $::env(STAGE_DIR)/nqs.odb
 write_def $::env(STAGE_DIR)/nqs.def
