@@ -11,7 +11,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 is the only layer that carries wires east to west over the macro row,
+# where it was full (run r31), so its straps take the narrower of the widths
+# that the layer allows above the minimum.
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M6 and M8 both run east-west, so they only meet through M7. A pair of M7
 # straps every 10.8 um joins them, under every M8 and M9 strap pair, and
