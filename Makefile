@@ -257,6 +257,25 @@ r14-build: r14-tree
 signoff-r14: r14-build
 	$(r14_make) signoff
 
+# Release 2.0, while it is being closed: release 1.4's layout for the frozen
+# table, every stage to GDS, the sign-off command and the own checks, the
+# release goals among them. The bump list must equal release 1.4's.
+.PHONY: signoff-r20 bumps-check
+
+bumps-check: $(FINAL_DIR)/nqs.def scripts/bump_map.py
+	$(PYTHON) scripts/bump_map.py --def $(FINAL_DIR)/nqs.def --output $(BUILD)/bumps.toml
+	@cmp -s $(BUILD)/bumps.toml signoff/bumps.toml && echo "bumps-check: PASS, the bump list equals signoff/bumps.toml" || \
+	  { echo "bumps-check: FAIL, the bump list of $(FINAL_DIR) differs from signoff/bumps.toml"; exit 1; }
+
+signoff-r20:
+	$(MAKE) --no-print-directory r14-build
+	$(MAKE) --no-print-directory final equiv bumps-check
+	@failed=0; \
+	signoff run signoff/nqs.toml -D build=$(notdir $(BUILD)) -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop goals \
+	  breakdown || failed=1; \
+	exit $$failed
+
 # Until release 2.0 is signed off, make signoff signs off release 1.4 from its
 # commit.
 signoff: signoff-r14

@@ -265,6 +265,158 @@ release 1.3 mends.
        the transmit pins at SS and FF in run r22, and the lane report, which
        carries them too, passed at SS and FF on the same layout (run r21).
 
+Release 2.0
+===========
+
+The Release 2.0 section of the plan was reviewed in two rounds, each by a
+reviewer given only the requirements and the plan. Rows R14 to R18 come from
+the first round, on the section as first written, and rows R19 to R26 from
+the second, on the section with the floorplan, clock-tree, scan and hold
+changes derived from run r31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 21 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R14
+     - Each lane's data registers and forwarded-clock pair on one branch
+       cannot be: they are clocked by tx_clk and tx_clk90 from different
+       dividers, and on tx_clk the forwarded edge would land on the data
+       edge. The budget left out the core_clk duty error and counted OCV on
+       the unshared path only, overstating the window by about 44 ps.
+     - serious
+     - One tx_clk tree and one tx_clk90 tree per lane of equal cells and
+       depth, outside the core tree's repair; the plan's own budget terms;
+       the aim stays unless the budget shows a delay cell of room; goals
+       per lane at release 1.4's 11.6 ps (tx0) and 16.1 ps (tx1).
+     - lane report at SS and FF, transmit port budgets of sign-off, make
+       goals
+     - see the release run
+   * - R15
+     - Release 1.4's core_clk skew extremes are registers (u_capsule1 and
+       the crossbar hold stage early, the bank-data registers behind a gate
+       late), which alone spread 72.6 ps, so balancing only the SRAM clock
+       pins leaves more than 65 ps.
+     - serious
+     - A scripted core tree: an H-tree trunk to taps in an 8 x 8 grid,
+       gates at the centroid of their registers, one depth for every
+       register, leaves balanced (plan, Release 2.0, core_clk tree).
+     - own clock check at SS and FF on extracted wires, make goals
+     - see the release run
+   * - R16
+     - Once rtl/ holds both patches, the in-tree ECO chain stops on applied
+       hunks and make final would build a "release 1.2" from patched RTL.
+       Tags do not travel with the repository. Several goals (hold cells,
+       overflow, lane sums) are no figures of sign-off.
+     - serious
+     - Release 1.4 is built from its commit in a worktree (make r14-build,
+       make signoff-r14); release 2.0 has its own configuration until it
+       passes; the goals that sign-off does not report are own checks.
+     - the final DEF checksum of the worktree build, the release run
+     - make signoff-r14 rebuilt run r29's DEF and passed sign-off and
+       every own check (run r30)
+   * - R17
+     - The 1,158 macro inputs need 50 ps of hold each by the macros'
+       Liberty, about 3,500 to 5,800 cells, and the scan links of 23,295
+       flops need thousands more, so halving the 12,321 hold cells of the
+       tree stage of run r09 is out of reach. That count was not release
+       1.4's.
+     - serious
+     - Count release 1.4's hold cells by class first (run r31: 23,367);
+       halve the scan-link class and let no other class grow.
+     - make breakdown, before and after
+     - run r31 counted 12,369 scan-link cells; see the release run
+   * - R18
+     - 10% of the 20.68 mW of logic power is about 18% of the data logic,
+       far more than the hold cells and buffers that the plan removes.
+     - serious
+     - The goal comes from a breakdown of run r29's power (run r31): 0.30
+       mW of hold cells, goal below 20.38 mW.
+     - sign-off's power figure with the breakdown in the run record
+     - see the release run
+   * - R19
+     - On global routes the new tree still spreads 88 ps over all sinks,
+       because gates whose registers lie on both sides of a macro keep the
+       extremes, and the ECO's evening step was undone in runs r18 and r20.
+     - serious
+     - Measured on extracted wires in the release run; gates that straddle
+       a macro are split by clusters in the tree stage (each cluster behind
+       a buffer of its own). Cloning such gates was not done.
+     - own clock check on extracted wires at SS and FF, make goals
+     - see the release run
+   * - R20
+     - The tree stage brings every leaf to the latest one, 341.6 ps at SS on
+       estimates, 8.4 ps under the 350 ps limit, and sets no insertion goal.
+     - serious
+     - Insertion is held by the specification's limit in the own clock
+       check on extracted wires (release 1.4's tree read 454 ps on
+       placement estimates with the platform's wire values and 326 ps
+       extracted).
+     - own clock check at SS and FF
+     - see the release run
+   * - R21
+     - Chain 4 joins the tx_clk and tx_clk90 trees. A link from a data
+       register into a forwarded-clock register, clocked about 42 ps later,
+       needs that much hold, and the output-stage nets take no repair cell.
+     - serious
+     - The stitch stage leaves links into kept registers to repair, which
+       mends them, and puts delay cells on links out of them; the nets
+       that take no repair cell are only those between the output stages'
+       inverters and XORs, not the registers' outputs.
+     - sign-off hold in shift mode at SS and FF, scan shift check
+     - see the release run
+   * - R22
+     - In capture the functional inputs are read, and the 10% shift
+       budget binds the tester there too, which no document said. The
+       plan's "about 100 ps" of capture clock lateness disagreed with its
+       earlier 40 ps.
+     - minor
+     - The integration notes state the tester's rule for shift; the plan
+       gives the figure of the trial (40 to 100 ps by domain). Capture is
+       not a constrained mode of this block.
+     - scan shift check with random functional inputs
+     - the check passes and was seen to fail on a tied scan enable (run r32)
+   * - R23
+     - The plan's Transmit section says the timer gives no common-path
+       credit, while the release 2.0 budget counts 14.3 ps a side.
+     - minor
+     - The budget of run r31 is the timer's own, with the credit; each
+       side is held to 0 at SS and FF by sign-off, and the sum by the goal.
+     - lane report, make goals
+     - see the release run
+   * - R24
+     - The plan gave no M6 strap pitch, so the 50 tracks per column could
+       not be checked, and the H-tree's trunk wires over the macro row were
+       not counted.
+     - minor
+     - The pitch is 5.4 um (15.5 pairs over the 84 um row, 0.128 um
+       narrower each, 50 tracks of 80 nm); IR is read again at sign-off.
+     - global routing overflow (make goals), sign-off's IR check
+     - see the release run
+   * - R25
+     - The savings named reach 20.42 mW, not 20.38, before the added clock
+       buffers (1,118 against 446) draw their power.
+     - minor
+     - The goal stands as derived from the breakdown (0.26 mW of unneeded
+       hold cells and 0.04 mW of halved scan links); a miss is listed with
+       the tree's share.
+     - sign-off's power figure
+     - see the release run
+   * - R26
+     - CI stops at placement, where no chain is stitched any more, so its
+       chain check has nothing to check.
+     - minor
+     - CI runs through the stitch stage and the floorplan and scan check
+       reads that stage.
+     - make check in CI
+     - passed on a trial stitch stage (run r32)
+
 What is not covered yet
 =======================
 

@@ -39,7 +39,7 @@ Stages
      - ``scan/nqs.odb`` and ``.def``
    * - Placement
      - ``place``
-     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
+     - ``flow/place.tcl``
      - ``place/nqs.odb``, ``.def`` and ``.v``
    * - Timing
      - ``timing``
@@ -255,13 +255,23 @@ reset synchronizers have asynchronous resets and no scan twin. Every SE pin
 goes to scan_en, and so does the test enable of every clock gate that synthesis
 tied low.
 
-The chains are stitched after global placement, as the Scan section of the
-NQS specification and plan lays out: chains 0 to 3 take the core_clk flops in
-four strips of equal length from west to east, chain 4 takes tx_clk and
-tx_clk90, and chains 5, 6 and 7 take rx0_clk, rx1_clk and ring_clk. Each chain
-runs as a snake over bands of 10 um, its falling-edge flops ahead of its
-rising-edge ones, and never ends on the first stage of a synchronizer. scan_in
-and scan_out each get a port buffer.
+Until the chains are stitched, each scan input takes its own flop's output,
+so that no pin floats while placement and the tree are timed. The chains are
+stitched after the clock tree (``make stitch``, ``flow/stitch.tcl`` and
+``flow/scan_stitch.tcl``), as the Scan section of the NQS specification and
+plan lays out: chains 0 to 3 take the core_clk flops in four chains of equal
+length, chain 4 takes tx_clk and tx_clk90, and chains 5, 6 and 7 take
+rx0_clk, rx1_clk and ring_clk. A flop's domain comes from the clock mux at
+the root of its tree and its leaf from the cell that drives its clock pin,
+most often a clock gate. Leaves are grouped by their parent in the tree, the
+parents follow a snake over columns of 10 um, and the leaves of a parent and
+the flops of a leaf follow the line from the previous group to the next, so
+that a link joins flops of one leaf or of two leaves of one parent. Each
+chain puts its falling-edge flops ahead of its rising-edge ones and never
+ends on the first stage of a synchronizer. scan_in and scan_out each get a
+port buffer. The stitch stage then puts delay cells on the links out of the
+kept transmit registers, which repair leaves alone, and repairs setup and
+hold in both modes with no margin of its own.
 
 Placement
 =========
@@ -382,12 +392,16 @@ run repeats exactly only at the same count, and each saves its database.
 
 * ``make cts`` moves the clock muxes, the transmit divider and the tx_clk90
   register to their planned places, builds the transmit output stages and the
-  lane trees by hand, keeps the trunk and the core_clk pin net from the tree
-  builder, builds the other trees, puts each SRAM clock pin on a buffer of its
-  own, aims the forwarded-clock registers, delays each SRAM clock pin to the
-  mean arrival of the core registers, aligns the scan clock of the other
-  domains to the core's, and repairs setup and hold at both corners in both
-  modes. The plan's sections Transmit and Core and ports give the reasons.
+  lane trees by hand, keeps the transmit trunk and the core_clk pin net from
+  the tree builder, builds the core tree by script (an H-tree trunk to taps
+  in an 8 x 8 grid, leaves, clock gates at the centroid of their registers,
+  groups of free registers and the SRAM clock pins behind buffers of their
+  own, then delay cells and leaf sizes that even out the leaves), lets the
+  tree builder build the receive, ring and tx_clk trees, aims the
+  forwarded-clock registers, and aligns the scan clock of every domain. The
+  plan's sections Transmit, Core and ports and Release 2.0 give the reasons.
+* ``make stitch`` stitches the chains in the tree's leaf order and repairs
+  setup and hold at both corners in both modes.
 * ``make grt`` routes globally and repairs on the global routes' parasitics.
 * ``make route`` routes in detail on M2 to M7.
 * ``make eco`` repairs on extracted parasitics with both corners loaded: it
@@ -421,7 +435,9 @@ tracks of overflow before repair and 30 after it, one each, in the channel of
 u_bank1 where the hold buffers of its pins sit. Runs r20 and r21 ended with 3
 before repair and 20 after it, at the edges of u_bank0 and u_bank1 and in the
 channel between them, and the router reports free tracks on each of those
-gcell edges, so the overflow is against the reserve only.
+gcell edges, so the overflow is against the reserve only. Since no pin lies
+on M6, release 2.0 keeps no reserve there, and its M6 straps are 0.16 um
+wide instead of 0.288 (run r32).
 
 ECO and hold margin
 -------------------
@@ -431,6 +447,12 @@ repairs one corner at a time as well (``flow/eco_corner.tcl``), in both
 modes: setup and hold at SS, then hold at FF. The delay cells after the
 forwarded-clock registers are released for this step, since the clock tree
 stage sized them on estimates.
+
+The stages before these sessions repair hold with no margin of their own,
+since the constraints carry the specification's 8 ps of hold uncertainty and
+placement estimates read hold within a few ps of extracted wires either way
+(run r32). Release 1.4's margins of 10 ps there had put in hold cells that no
+check needed (run r31).
 
 The hold margin of these sessions (``HOLD_MARGIN_FF`` and ``HOLD_MARGIN_SS``,
 8 ps) comes from the gap between the flow's figure and sign-off's, measured

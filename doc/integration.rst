@@ -177,6 +177,14 @@ functional mode both must be held low. Chains never cross a clock
 domain, and a chain that begins with falling-edge flops gives its first bit
 one scan_clk cycle early.
 
+Through the shift the tester holds every functional input steady and
+ignores every functional output. In the shift constraints those ports keep
+a hold budget of 10% of scan_clk: an input may change no sooner than 1 ns
+after a rising edge of scan_clk, and that holds for the capture cycles as
+well, where the functional inputs are read. The scan shift check drives new
+random values onto every functional input in each shift cycle and still
+reads every chain exactly.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 30 15 15 15 15

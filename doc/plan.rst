@@ -525,6 +525,9 @@ SS.
 Core and ports
 --------------
 
+This describes the core_clk tree of releases 1.2 to 1.4. Release 2.0
+builds it by script instead (section Release 2.0, core_clk tree).
+
 The core_clk tree has at most 350 ps of insertion and 80 ps of skew over every
 core sink, including the SRAM clock pins at the top left corner of each macro
 and the far corners of the west band (about 290 um from the root). The core
@@ -849,6 +852,139 @@ is unknown after reset, the lane timing report (per lane and corner, the
 earliest and latest transmit pin against its clock edge and the receive
 capture slack on both edges), and the CI check of the placed design against
 this floorplan and the scan plan.
+
+Release 2.0
+===========
+
+Release 1.4 is the release 1.2 layout with two functional ECOs on it, and
+what it still lists lies in that layout. Release 2.0 implements the release
+1.4 function again (rtl/ holds both ECO patches) in the same outline, with
+the same ports, pin positions, layers and lane pin order, and the same bump
+map. Run r31 broke release 1.4 down by cause, and every change below comes
+from it. Its goals stand in the sign-off configuration and in the own
+checks' goal file.
+
+Hold
+----
+
+Release 1.4 carried 23,367 hold cells (1,895 um2, 0.76 mW). Half of them are
+needed by no check at SS or FF in either mode, and 12,369 sit on scan links.
+Release 2.0 removes the causes:
+
+* The repairs keep no hold margin of their own, since the constraints carry
+  the 8 ps of hold uncertainty. On the release 1.4 layout, hold read on
+  placement estimates differs from extracted hold by a median of +0.2 ps and
+  by -4.9 ps at the 1st percentile (func FF), so the few misses are repaired
+  on extracted wires in the ECO stages, not covered by a margin everywhere.
+* The chains are stitched after the clock tree (stage ``stitch``), in the
+  order of the tree's leaves: leaves are grouped by their parent, the parents
+  follow a snake over 10 um columns, and the flops of a leaf follow the line
+  from the previous group to the next. A link then joins flops on one leaf or
+  on two leaves of one parent, whose clock arrivals differ by a few ps, where
+  release 1.4's chains had 8,004 links between parents. The chain plan is
+  unchanged: eight chains, none across a domain, falling-edge flops first,
+  core chains of equal length. Until the stitch, each scan input takes its
+  own flop's output, so that placement times no floating pin.
+* In shift mode the functional ports get a hold budget of 10% of scan_clk
+  (1 ns). With scan_en high every scanned register loads SI, and through the
+  shift the tester holds the functional inputs steady and masks the
+  functional outputs, so no shift reads a value that changes at those ports.
+  The scan shift check drives new random values onto every functional input
+  in every shift cycle and still reads every chain exactly. Without this
+  budget the receive captures, whose tree reaches scan_clk 40 to 110 ps
+  after the core's in shift, took about 170 ps of hold delay at SS. The
+  budget binds the tester in capture cycles as well, since the functional
+  inputs are read there, and the integration notes say so.
+* The nets between the inverters and the XORs of the transmit output stages
+  take no repair cell. Release 1.4 had 100 hold cells there that no check
+  needed.
+
+The goals: at most 6,184 scan-link hold cells (half of release 1.4's), no
+receive-input hold cell, and no other class above release 1.4's count.
+
+Receive lanes
+-------------
+
+Without the shift-only delay, the data path from a receive pin to its
+capture flop is about 40 ps and the lane trees reach their captures at 164
+to 178 ps at SS (run r29). By the budget above (setup D - L <= 202 ps, hold
+L - D <= 261 ps), that leaves about 320 ps of setup and about 130 ps of
+hold before the flops' own times and OCV. The goal is at least 100 ps of
+setup and of hold at every receive pin at SS and FF.
+
+Transmit lanes
+--------------
+
+The lane trees stay as they are: one tx_clk tree and one tx_clk90 tree per
+lane, each a root and leaves of the same cells, built from the dividers and
+kept from the core tree's repair. The budget of run r31, with the plan's
+terms, shows 14.3 ps of common-path credit on each side that the plan had
+not counted, 46 ps of derate a side, and the 100 unneeded hold cells on the
+rise side of the worst setup pins. Once those cells are gone, the setup side
+gains about 22 ps on those pins, more than one delay cell of the aim stage,
+so the aim stays and balances the lane again on the routed wires. The goal
+is setup plus hold at SS on each lane's worse edge of at least release
+1.4's: 11.6 ps for tx0 and 16.1 ps for tx1.
+
+core_clk tree
+-------------
+
+In release 1.4 the tree builder balanced gated branches against free ones
+coarsely: gated sinks spread 79.6 ps and free ones 52.1 ps at SS, and the
+extremes were registers behind gates that stood far from them (run r31).
+Release 2.0 builds the core tree by script, to one depth for every register:
+
+* A trunk of BUFx16f cells laid out as an H-tree from the core mux at the
+  south centre: a stem to the centre of the core and three levels of H,
+  ending in a tap in each tile of an 8 x 8 grid (about 39 by 20 um), so that
+  every tap lies the same length of trunk from the mux. The centre of the
+  core lies on u_bank3, so the trunk stands 8 um lower; a node that falls on
+  a macro moves to the side that keeps its children's lengths nearest the
+  H-tree's. Each node is two buffers, one for each half of its H.
+* Below each tap, leaf buffers of about 20 fF of clock pins each, one tap
+  for every six leaves.
+* Below each leaf, the sinks: every clock gate placed at the centroid of its
+  registers as an ICGx2 and driving them directly, free registers in groups
+  of up to 14 under a BUFx6f (which matches a gate over its 7 registers
+  within about 1 ps at SS), and each SRAM clock pin behind a BUFx12f of its
+  own. A gate whose registers span more than 20 um gets an ICGx5 and a
+  buffer over each cluster and hangs from its tap, or from the trunk beside
+  it when they span more than 60 um.
+* Delay cells of 20 ps and a choice of leaf sizes then bring the mean
+  arrival of every leaf's registers to that of the latest leaf, on placement
+  estimates with the clock wires on M5, in three rounds.
+
+The tree builder builds only the receive, ring and tx_clk trees. The tree
+stage estimate is 24.1 ps of skew at SS (317.4 to 341.6 ps) against 83.2 ps
+for release 1.4's tree at the same stage. On global routes the bulk of the
+sinks stays within 38 ps, but the gates whose registers lie on both sides of
+a macro keep the extremes of release 1.4 (88 ps over all sinks); the ECO
+stage evens the trees out on their routed wires, as before. The trunk takes
+123 BUFx16f, and the core tree 1,118 buffers in all against 446, which costs
+clock power. The goal is at most 65 ps of skew at SS on extracted wires.
+
+Global routing
+--------------
+
+M6 is the only layer that carries wires east to west over the macro row, and
+release 1.4 used 955 of its 981 usable tracks per macro column, with one
+track short on 20 edges after repair. The M6 straps of the core grid, a
+VDD and VSS pair every 5.4 um, narrow from 0.288 to 0.16 um, the next width
+that the layer allows. Over the 84 um row that is 15.5 pairs, each 0.256 um
+narrower, about 50 tracks of 80 nm per column. The hold and
+repair cells that no longer go in (about 11,000 of release 1.4's were needed
+by no check, many of them in the north of the west band and in the first
+channels) take their wires off the same edges. Holding the crossbar's write
+registers in their own channels was tried first and overflowed the band
+under the macro row instead (run r32). The goal is no overflow after repair.
+
+Area and power
+--------------
+
+The hold cells that no check needs were 879 um2 and 0.26 mW of release
+1.4. The goals are a standard-cell area below release 1.4's 15,659.6 um2
+and a logic power (the total less the macros) below 20.38 mW, against
+20.68 mW.
 
 Open points
 ===========
