@@ -58,14 +58,18 @@ CORE_BALANCE_ROUNDS := 3
 # The stage lands up to one cell above the target. A target of 30 ps (36 to
 # 40 ps reached) left the routed pins 7 to 10 ps of setup and 32 to 37 ps of
 # hold at SS, and one of 18 ps (20 to 21 ps reached) -6 and 49 ps, so the
-# forwarded edge needs one cell more than at 30 ps (plan, section Transmit).
+# forwarded edge needed one cell more than at 30 ps (plan, section Transmit).
+# Release 2.0 keeps the rise registers' nets free of hold cells, which made
+# those pins' data about 22 ps earlier, and a target of 42 ps (50.5 and 52.9
+# ps reached) left the lane report at SS 21 to 28 ps of setup and -10 to
+# +3.5 ps of hold (run r33), so the target is 30 ps again.
 TX_XOR_CELL         := XOR2x2_ASAP7_75t_SL
 TX_PORT_BUFFER      := BUFx6f_ASAP7_75t_SL
 TX_CLOCK_BUFFER     := BUFx8_ASAP7_75t_SL
 TX_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
 TX_LEAF_BUFFER      := BUFx8_ASAP7_75t_SL
 TX_LEAF_SIZE        := 16
-TX_CLOCK_LEAD       := 42
+TX_CLOCK_LEAD       := 30
 TX_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 
 # SRAM clock pins
@@ -98,7 +102,7 @@ M2_ADJUSTMENT := 0.5
 # Global routing). No cell pin lies on it, so it keeps no reserve: with 10%
 # the overflow after repair was 25 tracks, each against the reserve, and
 # without it 2 (run r32).
-M6_ADJUSTMENT := 0
+M6_ADJUSTMENT := 0.1
 
 # Detailed routing
 ROUTE_ITERATIONS := 64

@@ -585,7 +585,7 @@ proc trunk_buffer {name x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CORE_TRUNK_BUFFER)] $name]
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   move_cell $inst {*}[clear_of_macros $x $y]
@@ -696,7 +696,9 @@ proc tap_tile {column row x y input_net} {
       lassign [centroid $terms] leaf_x leaf_y
       set leaf [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(CORE_LEAF_BUFFER)] \
         core_leaf_[llength $::core_leaves]]
-      set leaf_net [odb::dbNet_create [ord::get_db_block] [$leaf getName]]
+      # A net named as its driver is read as that instance from a SPEF, and
+      # sign-off then finds the net without parasitics.
+      set leaf_net [odb::dbNet_create [ord::get_db_block] [$leaf getName]_net]
       $leaf_net setSigType CLOCK
       [$leaf findITerm Y] connect $leaf_net
       foreach term $terms {
