@@ -435,9 +435,10 @@ tracks of overflow before repair and 30 after it, one each, in the channel of
 u_bank1 where the hold buffers of its pins sit. Runs r20 and r21 ended with 3
 before repair and 20 after it, at the edges of u_bank0 and u_bank1 and in the
 channel between them, and the router reports free tracks on each of those
-gcell edges, so the overflow is against the reserve only. Since no pin lies
-on M6, release 2.0 keeps no reserve there, and its M6 straps are 0.16 um
-wide instead of 0.288 (run r32).
+gcell edges, so the overflow is against the reserve only. Release 2.0's M6
+straps are 0.16 um wide instead of 0.288 (run r32). Without the reserve on
+M6, global routing ended with 2 tracks of overflow, but detailed routing left
+997 violations on M6 over u_bank0 (run r33), so the reserve stays.
 
 ECO and hold margin
 -------------------

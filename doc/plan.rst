@@ -976,7 +976,9 @@ repair cells that no longer go in (about 11,000 of release 1.4's were needed
 by no check, many of them in the north of the west band and in the first
 channels) take their wires off the same edges. Holding the crossbar's write
 registers in their own channels was tried first and overflowed the band
-under the macro row instead (run r32). The goal is no overflow after repair.
+under the macro row instead (run r32), and a router without its reserve on
+M6 left the detailed routing over u_bank0 unfinished (run r33). The goal is
+no overflow after repair.
 
 Area and power
 --------------

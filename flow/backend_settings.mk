@@ -99,9 +99,9 @@ HOLD_MARGIN  := 0
 # global router's capacity than the layers above it.
 M2_ADJUSTMENT := 0.5
 # M6 carries the write-data rows over the macro row (flow document, section
-# Global routing). No cell pin lies on it, so it keeps no reserve: with 10%
-# the overflow after repair was 25 tracks, each against the reserve, and
-# without it 2 (run r32).
+# Global routing). Without a reserve the overflow after repair fell from 25
+# tracks to 2, but detailed routing then left 997 violations on M6 over
+# u_bank0 (runs r32 and r33), so M6 keeps 10%.
 M6_ADJUSTMENT := 0.1
 
 # Detailed routing

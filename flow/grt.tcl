@@ -15,8 +15,8 @@ keep_transmit_stages
 # Routing resources
 # Every write-data row crosses the macro row on its way east, about a
 # thousand wires past each macro, and M6 is the only horizontal layer over a
-# macro. No cell has a pin above M2, so M6 keeps no reserve, unlike the
-# layers below it.
+# macro. No cell has a pin above M2, so M6 keeps a smaller reserve than the
+# layers below it. With none, detailed routing failed over u_bank0 (run r33).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)

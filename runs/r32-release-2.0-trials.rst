@@ -197,8 +197,9 @@ the missing track.
      - 3
 
 No cell has a pin above M2, and over the macro row no pin at all, so the
-reserve on M6 holds tracks for nothing that the detailed router needs
-there; release 1.4 routed with no violation while global routing counted
-the reserve's tracks as overflow. The reserve on M6 goes to 0. The blockage
-in u_bank0's channel gave no gain and was dropped. Two or three tracks of
-overflow remain near the north end of u_bank0 and u_bank1's west edges.
+reserve on M6 looked like tracks held for nothing; release 1.4 routed with
+no violation while global routing counted the reserve's tracks as overflow.
+The reserve on M6 went to 0, but run r33 showed that detailed routing needs
+it (997 violations on M6 over u_bank0), and it came back. A reserve of 5%
+gives the same capacity per gcell as 10% (17 tracks after repair in both).
+The blockage in u_bank0's channel gave no gain and was dropped.
