@@ -3,7 +3,7 @@
 # placement estimates, and the repairs after it move the core tree that both
 # transmit clocks hang from. So once they are done, each lane gets delay
 # cells in front of its forwarded-clock registers while the hold slack of its
-# pins at SS exceeds their setup slack by more than one cell's delay. The
+# pins at SS exceeds their setup slack by at least two cells' delay. The
 # flow reads the transmit pins 13 to 15 ps worse than sign-off on setup and
 # on hold alike (run r15), so the difference between the two holds.
 
@@ -35,7 +35,11 @@ set aimed 0
 foreach lane {0 1} {
   set setup [lane_slack $lane max]
   set hold [lane_slack $lane min]
-  set cells [expr {int(($hold - $setup) / (2.0 * $::env(LANE_AIM_STEP)) + 0.5)}]
+  # Whole cells that do not pass the point where both sides are equal. The
+  # flow read setup at the pins 7 ps further below the lane report than hold
+  # (run r34), and a cell rounded up past that point had turned a lane's hold
+  # at SS to -2.2 ps in the lane report.
+  set cells [expr {int(floor(($hold - $setup) / (2.0 * $::env(LANE_AIM_STEP))))}]
   puts $summary [format "lane %d setup %.1f ps hold %.1f ps at SS, %d delay cells" $lane $setup $hold $cells]
   set registers {}
   foreach inst [$block getInsts] {
