@@ -208,7 +208,8 @@ breakdown:
 
 goals: lane-report clock-check
 	$(PYTHON) scripts/goals_check.py --goals $(OWN_GOALS) --lane-report $(LANE_REPORT_DIR)/lane_timing.txt \
-	  --clock-report $(BUILD)/checks/clock_check/SS.txt --congestion $(BUILD)/grt/congestion_repair.rpt
+	  --clock-report $(BUILD)/checks/clock_check/SS.txt --congestion $(BUILD)/grt/congestion_repair.rpt \
+	  --pending signoff/pending
 
 CHECK_DESIGN ?= design.json
 

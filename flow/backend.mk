@@ -123,7 +123,7 @@ eco-ff: $(ECO_FF_DIR)/nqs.odb
 eco-ss: $(ECO_SS_DIR)/nqs.odb
 
 # Forwarded-clock aim after the last repair
-AIM_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS RCX_RULES LANE_AIM_STEP TX_CLOCK_DELAY_CELL
+AIM_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS RCX_RULES LANE_AIM_STEP LANE_TRIM_TARGET TX_CLOCK_DELAY_CELL
 
 $(AIM_DIR)/inputs.sha: $(ECO_FF_DIR)/nqs.odb FORCE
 	$(call stamp,$(ECO_FF_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) $(RCX_RULES) flow/lane_aim.tcl flow/scenes.tcl \

@@ -124,13 +124,21 @@ ECO_MAX_SLEW_SS := 304
 # Hold margins of the one-corner ECO sessions, in ps (flow document, section
 # ECO). These sessions read hold up to 5.3 ps more optimistically than
 # sign-off (run r14), and release 2.0 must keep release 1.4's hold slack at
-# every corner (10.0 ps at FF in func mode), so they keep the margin of
-# release 1.4. The stages before them repair with none.
-HOLD_MARGIN_FF := 8
+# every corner: 10.0 ps at FF and 17.8 ps at TT in func mode. With 8 ps at FF
+# sign-off read 9.3 ps at FF and 14.1 ps at TT, where no session repairs
+# (run r34), so the FF session takes 12. The stages before them repair with
+# none.
+HOLD_MARGIN_FF := 12
 HOLD_MARGIN_SS := 8
 
 # Delay of one forwarded-clock delay cell at SS, for the lane aim of the ECO
 LANE_AIM_STEP := 15
+
+# Hold less setup of a lane at the pins, in the flow's reading at SS, that the
+# trim of the aim stage aims at. Sign-off reads setup at the pins about 2 ps
+# further above the flow than hold (run r34), and release 2.0 keeps release
+# 1.4's 7.0 ps of hold at SS, so the trim stops short of the flow's balance.
+LANE_TRIM_TARGET := 4
 
 # Functional ECO of release 1.4
 # The new logic is repaired on placement estimates to 40 ps of setup margin at

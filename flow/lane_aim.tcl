@@ -86,6 +86,38 @@ if {$aimed > 0} {
       [lane_slack $lane max] [lane_slack $lane min]]
   }
 }
+# Trim
+# A whole cell of 15 ps moves a lane's two sides by 30 ps apart, so a lane
+# can stay up to that much off balance. The delay cells in front of its
+# forwarded-clock registers then take the slower flavour of the same cell,
+# one at a time, while that brings the lane's hold less setup nearer
+# LANE_TRIM_TARGET. The cells keep their footprint and pins, so no wire
+# changes. Without the trim tx1's latest pin missed setup at SS by 0.2 ps in
+# sign-off, with about 17 ps of hold (run r34).
+foreach lane {0 1} {
+  set trimmed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match "tx${lane}_clock_*" [$inst getName]] || ![string match *_SL $master]} {
+      continue
+    }
+    set setup [lane_slack $lane max]
+    set hold [lane_slack $lane min]
+    set slow [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+    $inst setDoNotTouch 0
+    $inst swapMaster $slow
+    set target $::env(LANE_TRIM_TARGET)
+    if {abs([lane_slack $lane min] - [lane_slack $lane max] - $target) >= abs($hold - $setup - $target)} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch 1
+      break
+    }
+    $inst setDoNotTouch 1
+    incr trimmed
+  }
+  puts $summary [format "lane %d setup %.1f ps hold %.1f ps at SS after %d cells of the slower flavour" $lane \
+    [lane_slack $lane max] [lane_slack $lane min] $trimmed]
+}
 close $summary
 
 write_db $::env(STAGE_DIR)/nqs.odb

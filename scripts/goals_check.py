@@ -6,6 +6,8 @@ import re
 import sys
 import tomllib
 
+from listed_runs import read_rows
+
 
 class Unreadable(Exception):
     pass
@@ -73,6 +75,7 @@ def main():
     parser.add_argument("--lane-report", required=True, help="lane timing report at SS and FF")
     parser.add_argument("--clock-report", required=True, help="clock check report at SS")
     parser.add_argument("--congestion", required=True, help="congestion report of global routing after repair")
+    parser.add_argument("--pending", help="pending list, whose rows keyed goals_NAME are listed misses")
     args = parser.parse_args()
 
     results = []
@@ -88,8 +91,8 @@ def main():
         transmit, _ = lanes["SS"]
         for lane, least in goals["transmit_window_ps"].items():
             total, edge, setup, hold = min(transmit[lane])
-            results.append((f"{lane} setup plus hold at SS, {edge} edge", f"{setup:.1f} + {hold:.1f} = {total:.1f} ps",
-                            f"at least {least} ps", total >= least))
+            results.append((f"goals_{lane}_window", f"{lane} setup plus hold at SS, {edge} edge",
+                            f"{setup:.1f} + {hold:.1f} = {total:.1f} ps", f"at least {least} ps", total >= least))
 
         # Receive: setup and hold on both edges at both corners
         least = goals["receive"]["slack_ps"]
@@ -98,25 +101,44 @@ def main():
             for lane in ("rx0", "rx1"):
                 setup = min(row[1] for row in receive[lane])
                 hold = min(row[2] for row in receive[lane])
-                results.append((f"{lane} capture at {corner}", f"setup {setup:.1f} ps, hold {hold:.1f} ps",
-                                f"each at least {least} ps", min(setup, hold) >= least))
+                results.append((f"goals_{lane}_{corner}", f"{lane} capture at {corner}",
+                                f"setup {setup:.1f} ps, hold {hold:.1f} ps", f"each at least {least} ps",
+                                min(setup, hold) >= least))
 
         skew = core_skew(args.clock_report)
         limit = goals["clock"]["core_skew_ss_ps"]
-        results.append(("core_clk skew at SS", f"{skew:.1f} ps", f"at most {limit} ps", skew <= limit))
+        results.append(("goals_core_skew", "core_clk skew at SS", f"{skew:.1f} ps", f"at most {limit} ps", skew <= limit))
 
         tracks = overflow(args.congestion)
         limit = goals["routing"]["overflow_tracks"]
-        results.append(("global routing overflow after repair", f"{tracks} tracks", f"at most {limit}", tracks <= limit))
+        results.append(("goals_overflow", "global routing overflow after repair", f"{tracks} tracks", f"at most {limit}",
+                        tracks <= limit))
     except (Unreadable, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"goals: FAIL, {error}")
         return 1
 
-    for name, measured, goal, ok in results:
-        print(f"  {name:44s} {measured:32s} {goal:24s} {'ok' if ok else 'MISS'}")
-    misses = sum(not ok for *_, ok in results)
-    print(f"goals: {'PASS' if misses == 0 else f'FAIL ({misses} misses)'}")
-    return 1 if misses else 0
+    # A listed goal must keep missing: one that is met fails until its row comes off.
+    rows, errors = read_rows(args.pending, "goals_") if args.pending else ({}, [])
+    failures = len(errors)
+    for error in errors:
+        print(f"goals: {error}")
+    listed = 0
+    for key, name, measured, goal, ok in results:
+        if key in rows:
+            verdict = "met, but listed in the pending list: FAIL" if ok else "MISS, listed"
+            failures += ok
+            listed += not ok
+        else:
+            verdict = "ok" if ok else "MISS"
+            failures += not ok
+        print(f"  {name:44s} {measured:32s} {goal:24s} {verdict}")
+    unknown = sorted(set(rows) - {key for key, *_ in results})
+    for key in unknown:
+        print(f"goals: the pending row {key} names no goal")
+    failures += len(unknown)
+    print(f"goals: {'PASS' if failures == 0 else f'FAIL ({failures} failures)'}"
+          + (f", {listed} listed misses" if listed else ""))
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
