@@ -204,7 +204,7 @@ breakdown:
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --spef-ss $(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --spef-ff $(SIGNOFF_OUT)/parasitics/FF.spef --power $(SIGNOFF_OUT)/power/instances.tsv \
 	  --macro-power $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["macro_power_mw"])' \
-	  $(SIGNOFF_OUT)/report.json) --limits $(OWN_GOALS) --out $(BUILD)/checks/breakdown
+	  $(SIGNOFF_OUT)/report.json) --limits $(OWN_GOALS) --pending signoff/pending --out $(BUILD)/checks/breakdown
 
 goals: lane-report clock-check
 	$(PYTHON) scripts/goals_check.py --goals $(OWN_GOALS) --lane-report $(LANE_REPORT_DIR)/lane_timing.txt \

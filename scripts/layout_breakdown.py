@@ -19,6 +19,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 from cell_models import read_cells  # noqa: E402
 from design_stats import FILL_PATTERN, TAP_PATTERN, read_def, read_lefs  # noqa: E402
+from listed_runs import read_rows  # noqa: E402
 from netlist import Netlist  # noqa: E402
 
 # Hold cells are the buffers that timing repair inserts for hold, named
@@ -721,17 +722,27 @@ def power_section(args, layout, power):
     return lines + [""], failures
 
 
-def limits_section(cells, limits, listed):
+def limits_section(cells, limits, listed, rows):
+    """Counts against the limits. A class keyed hold_cells_CLASS in the pending list is a listed miss while it
+    is over its limit, and fails once it is not."""
     counts = collections.Counter(entry["class"] for entry in cells.values())
     lines, failures = [], []
     unlisted = sorted(name for name, entry in cells.items() if entry["class"] == "unclassified" and name not in listed)
     if unlisted:
         failures.append(f"{len(unlisted)} hold cells unclassified and not listed, such as {unlisted[0]}")
+    for key in sorted(set(rows) - {f"hold_cells_{key}" for key in limits}):
+        failures.append(f"the pending row {key} names no class with a limit")
     for key, limit in limits.items():
-        verdict = "PASS" if counts[key] <= limit else "FAIL"
+        within = counts[key] <= limit
+        if f"hold_cells_{key}" in rows:
+            verdict = "met, but listed in the pending list: FAIL" if within else "over, listed"
+            if within:
+                failures.append(f"{HOLD_CLASSES[key]} within its limit but listed")
+        else:
+            verdict = "PASS" if within else "FAIL"
+            if not within:
+                failures.append(f"{HOLD_CLASSES[key]} over its limit")
         lines.append(f"  {HOLD_CLASSES[key]}: {counts[key]} against at most {limit}, {verdict}")
-        if verdict == "FAIL":
-            failures.append(f"{HOLD_CLASSES[key]} over its limit")
     if lines:
         lines = ["Hold cell limits"] + lines + [""]
     return lines, failures
@@ -793,6 +804,7 @@ def main():
     parser.add_argument("--shift-sdc", default="constraints/shift.sdc")
     parser.add_argument("--held-ports", nargs="+", default=list(HELD_PORTS))
     parser.add_argument("--limits", help="TOML: hold cell class = largest count, listed = unclassified cells allowed")
+    parser.add_argument("--pending", help="pending list, whose rows keyed hold_cells_CLASS are listed misses")
     parser.add_argument("--stages", nargs="+", default=[], metavar="NAME=DEF",
                         help="earlier stages in flow order, to tell which one put in each hold cell")
     parser.add_argument("--macro-power", type=float, help="macro power in mW where sign-off counts it apart from the table")
@@ -831,7 +843,9 @@ def main():
         return 1
     area_lines, area_failures = area_section(layout)
     power_lines, power_failures = power_section(args, layout, power)
-    limit_lines, limit_failures = limits_section(cells, limits, listed)
+    rows, row_errors = read_rows(args.pending, "hold_cells_") if args.pending else ({}, [])
+    limit_lines, limit_failures = limits_section(cells, limits, listed, rows)
+    limit_failures = row_errors + limit_failures
 
     failures = hold_failures + area_failures + power_failures + limit_failures
     report = [f"Breakdown of {args.def_file}", f"netlist {args.netlist}, synthesized netlist {args.synth_netlist}",
