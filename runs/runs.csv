@@ -29,3 +29,6 @@ r28-refill-eco,2026-12-23,c8e8023,eco,3.1,0.0,4.0,-,0,-
 r29-release-signoff,2026-12-24,1f2a833,signoff,3.1,0.0,4.0,-,0,27566
 r30-release-1.4-worktree,2026-12-24,1f2a833,signoff,3.1,0.0,4.0,-,0,27566
 r31-release-1.4-breakdown,2026-12-24,40417f0,breakdown,3.1,0.0,4.0,20,0,27566
+r32-release-2.0-trials,2026-12-24,d04dc18,grt,-5.0,-502,-6.6,2,-,-
+r33-release-2.0-first-run,2026-12-24,901c850,signoff,-54.4,-117.7,-42.5,17,-,-
+r34-release-2.0-candidate,2026-12-24,1187e21,signoff,5.1,0.0,8.4,4,0,26651
