@@ -484,11 +484,16 @@ transmit clocks hang from. In run r15 both lanes came out with the edge
 too early: setup at the pins -7.5 ps at SS with 10.8 ps and 25.7 ps of hold.
 So after the last repair ``flow/lane_aim.tcl`` reads each lane's worst setup
 and hold at its pins at SS and adds delay cells (BUFx2, about 15 ps each,
-``LANE_AIM_STEP``) in front of the two forwarded-clock registers until the
-two slacks differ by no more than one cell. The router reads the transmit
-pins 13 to 15 ps worse than sign-off on setup and hold alike (runs r15 and
-r17), so their difference still holds there. The new cells are placed and
-routed, and nothing else is changed after them.
+``LANE_AIM_STEP``) in front of the two forwarded-clock registers, in whole
+cells that do not pass the point where both slacks are equal. A cell moves
+the two sides 30 ps apart, so the stage then trims: the delay cells in front
+of the forwarded-clock registers take the slower flavour of the same cell
+(SLVT to LVT, the same footprint and pins, so no wire changes), one at a
+time, while that brings the lane's hold less setup nearer
+``LANE_TRIM_TARGET`` (4 ps). The flow reads the transmit pins 13 to 15 ps
+worse than sign-off on both sides, and setup about 2 ps further than hold
+(runs r15, r17 and r34). The new cells are placed and routed, and nothing
+else is changed after them.
 
 Functional ECOs of releases 1.3 and 1.4
 =======================================

@@ -1012,8 +1012,10 @@ These weaknesses follow from the budgets above and are not yet settled.
   (runs r25 and r27). Release 1.4 takes the refill in that cycle, with the
   charge and the refill of the picked namespace in one update, and its
   credits take at most 6 (run r27).
-* The receive inputs get more hold delay than shift mode needs. On the run
-  r21 layout the worst of them keeps 146 ps of shift-mode hold slack at SS
-  and 69 ps at FF, and the same buffers take about 170 ps of receive setup
-  at SS, where 109.4 ps remain. The cause within the repair steps has not been
-  traced.
+* In release 1.4 the receive inputs carry about 170 ps of hold delay at SS
+  for their hold in shift mode, which functional timing does not need (run
+  r31). Release 2.0 gives the functional ports a shift-mode hold budget, and
+  its receive inputs carry no hold cell (run r34).
+* Release 2.0's global routing still ends with 4 tracks of overflow after
+  repair (run r34), one each near the north end of u_bank0 and in u_bank1's
+  channel. Detailed routing ends with no violation.

@@ -12,8 +12,9 @@ mode.
 
 ![routed layout](doc/layout.png)
 
-The picture is the layout of release 1.4 (319.68 x 162.00 um), with the
-clock nets drawn.
+The picture is the layout of the release 2.0 candidate of run r34 (319.68 x
+162.00 um), with the clock nets drawn: the H-tree trunk of the core clock is
+the set of long straight lines.
 
 ## Status
 
@@ -21,102 +22,108 @@ clock nets drawn.
 |---|---|---|---|---|
 | 1.2 | first implementation | run r24, `make signoff` in a fresh clone: SIGNOFF PASS | d148cbb | 7ab104a0... |
 | 1.3 | functional ECO on the 1.2 layout: the crossbar's enqueue hold | run r26, on the main build: SIGNOFF PASS | 74da703 | 5968b14a... |
-| 1.4 | functional ECO on the 1.3 layout: the DRR refill in the cycle after a pick | run r29, `make signoff` in a fresh clone: SIGNOFF PASS | 1f2a833 | a7edc9aa... |
-| 2.0 | a new implementation of the 1.4 function in the same outline and pins | not yet signed off | | |
+| 1.4 | functional ECO on the 1.3 layout: the DRR refill in the cycle after a pick | run r29, `make signoff` in a fresh clone: SIGNOFF PASS; rebuilt from its commit in run r30 | 1f2a833 | a7edc9aa... |
+| 2.0 | a new implementation of the 1.4 function in the same outline and pins | **not signed off**: candidate of run r34 on the main build, SIGNOFF FAIL on two goals and the record, all listed | 1187e21 | e21ff677... |
 
-Release 1.4 is the signed-off design. It is the release 1.2 layout with two
-functional ECOs on it, each a patch to a copy of the RTL and a scripted edit
-of the routed database, with its own sign-off configuration. Its patches,
-ECO scripts and configurations stand at its commit. `make r14-build` checks
-that commit out in a git worktree under build/release-1.4, builds release
-1.2, 1.3 and 1.4 there as they were signed off, and compares the final DEF
-with run r29's. `make signoff-r14` then runs that commit's own `make
-signoff`, the sign-off command and the own checks, in the worktree. Until
-release 2.0 passes, `make signoff` does exactly that. Run r30 did so on this
-machine from an empty worktree: the final DEF came out with run r29's
-checksum, sign-off gave SIGNOFF PASS (28 checks passed) and every own check
-passed, in 79 minutes.
+**Release 1.4 is the signed-off design**, and `make signoff` still signs it
+off: `make signoff-r14` checks commit 1f2a833 out in a git worktree under
+build/release-1.4, builds releases 1.2, 1.3 and 1.4 there as they were
+signed off, compares the final DEF with run r29's, and runs that commit's
+own `make signoff`. Run r30 did so from an empty worktree: run r29's DEF,
+SIGNOFF PASS (28 checks passed) and every own check passing, in 79 minutes.
 
-On main, rtl/ holds both ECO patches. It is identical to the doubly patched
-copy that release 1.4 signed off (sha256 of every file equal), the netlist
-placed from it is proved equal to it, and sign-off's bench, coverage and
-mutants pass on it (28 of 30 mutants, survivors 13 and 20 as before), with
-every credit-loop run passing and no listed miss. Release 2.0 is built from
-it with signoff/nqs.toml, whose frozen table keeps the outline, ports, pins
-and pin order of release 1.4's final layout.
+**Release 2.0 is open.** On main, rtl/ holds both ECO patches, identical to
+the doubly patched copy that release 1.4 signed off, and the netlist from
+it is proved equal to it. Run r31 broke release 1.4 down by cause (hold
+cells by class and mode, area, power, congestion, lane budgets, clock skew
+sinks) and set release 2.0's goals from it; the plan's section Release 2.0
+derives the changes, and a second design review covered them (R14 to R26).
+Release 2.0 stitches the scan chains after the clock tree in leaf order,
+gives the functional ports a shift-mode hold budget, repairs without hold
+margins before the last ECO sessions, builds the core clock tree by script
+(an H-tree trunk, gates at their registers, one depth for every register),
+and narrows the M6 straps. `make signoff-r20` builds it with release 1.4's
+layout for the frozen table and runs sign-off and every own check with the
+goals. Run r34 signed its candidate off on the main build, from the stages
+that changed, not from a clean clone:
 
-The figures below are release 1.4's, from run r29 (`make signoff` from a
-fresh clone of commit 1f2a833), unless a row names another run.
+| Goal | Release 1.4 (r29, r31) | Goal | Release 2.0 (r34) |
+|---|---|---|---|
+| Scan-link hold cells | 12,369 | at most 6,184 | 2,119 |
+| Hold cells of the other classes | macro 2,616, register 3,878, other inputs 3,899, receive 495, transmit 100 | at most release 1.4's; receive none | macro 2,564, **register 4,678 (open)**, other inputs 2,213, **receive 201 (open)**, transmit 10 |
+| All hold cells | 23,367 (1,895 um2) | | 11,785 (958 um2) |
+| Receive setup and hold at SS and FF | 109.4 and 110.3 ps at SS | each at least 100 ps | 227.0 and 135.9 ps at SS |
+| Transmit setup plus hold at SS, worse edge | 11.6 (tx0), 16.1 (tx1) ps | at least the same | 16.1, 17.0 ps |
+| core_clk skew at SS on extracted wires | 76.7 ps | at most 65 ps | 37.9 ps |
+| Global routing overflow after repair | 20 tracks | 0 | **4 (open)** |
+| Logic power of the workload | 20.69 mW | below 20.38 mW | **22.92 mW (open)** |
+| Standard-cell area after routing | 15,659.6 um2 | below that | 14,744.6 um2 |
+| Sign-off slack, every mode and corner | r29 | at least release 1.4's | all but setup at FF in func mode, **12.4 against 12.6 ps (open)** |
+
+The bump list and the lane pin order are release 1.4's, and the frozen table
+(ports, pins, pin order, outline) passes. The hand-off folder of the
+candidate passes the integrator's check at SS and FF (run r34).
+
+The figures below are release 2.0's candidate from run r34 (commit 1187e21,
+main build) beside release 1.4's from run r29 (`make signoff` from a fresh
+clone of commit 1f2a833), unless a row names another run.
 
 **RTL freeze and outline.** NUM_NS = 16. The outline was derived from the
 placed area (run r08: 13,685 um2 of cells and 11,906 um2 of macros) at 52%
 utilization and is fixed: die 319.68 x 162.00 um (51,788 um2), core
 315.36 x 157.68 um.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Release 2.0 candidate (r34) | Release 1.4 (r29) |
 |---|---|---|---|
-| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | bench, r29 |
-| Completion interval | at most 1.0 cycle | 1.00 | bench, r29 |
-| Command latency, empty block | at most 11 cycles | 9 | bench, r29 |
-| One-bank dispatch interval (plan, Bandwidth) | 8.0 within 0.1 cycles | 8.00 (8.50 on the release 1.2 RTL, r25) | bench, r29 |
-| Short core reset with a ring write standing | the interface specification's tables | 128 trials and 9 first accesses, all as specified | bench, r25 and r29 |
-| Credit loop, receive FIFO to bank read | at most 6 cycles | every judged credit within 6 on the release 1.4 RTL; credit_refill_pick 6 with a merge wait behind a pick, 5 without; 7 on the release 1.2 and 1.3 RTLs (listed) | r27, r29, own check |
-| Line and branch coverage | 90% | 100% and 100% | r29 |
-| Mutants | sign-off bars | 28 of 30 (survivors 13 and 20), 20 of 20 control | r29 |
-| Equivalence of the ECO netlist with the doubly patched RTL | proved | proved | r28, r29, own run and sign-off |
-| ECO size (goals from the patch) | 406 cells, 1,550 nets | 371 cells added, 274 removed, 1,313 nets rerouted, nothing moved or resized | r29, frozen |
-| Synthesized standard cells | about 61,000 (plan, corrected from 50,000 after trial synthesis) | 61,024 at NUM_NS = 16; 91,461 placed with scan, trees, repair, hold cells and both ECOs | r29 |
-| Utilization | 52% | 55.9% after routing | r29, own check |
-| SLVT share of instances | at most 32% | 6.4% | r29, own check |
-| Setup, func, SS / TT / FF | 0 | +3.1 / +9.5 / +12.6 ps (worst at the transmit pins; ECO paths +50.4 ps at SS) | r29 (ECO paths r28) |
-| Hold, func, SS / TT / FF | 0 | +7.0 / +17.8 / +10.0 ps | r29 |
-| Setup, shift, SS / TT / FF | 0 | +401.4 / +426.4 / +441.6 ps | r29 |
-| Hold, shift, SS / TT / FF | 0 | +25.2 / +13.5 / +4.0 ps | r29 |
-| Slew, capacitance | 320 ps, Liberty | met | r29 |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 249.3 to 326.0 ps, 76.7 ps; FF 156.2 to 220.0 ps, 63.8 ps | r29, own check on extracted wires |
-| rx lane clock insertion and skew, SS | 350 ps, 80 ps | 160.9 to 178.3 ps, at most 13.8 ps | r29, own check |
-| Transmit pins, SS (lane report) | slack at least 0 | setup 5.3 ps, hold 6.1 ps; FF 15.0 ps, 51.0 ps | r29, lane report |
-| Receive capture, SS | slack at least 0 | setup 109.4 ps, hold 110.3 ps or more | r29, lane report |
-| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch | r29, own check |
-| No unknown control output after each reset | 0 | 0 | r29, own check on the doubly patched RTL |
-| IR drop at the bumps | 3% a rail | 1.13% (7.9 mV) | r29 |
-| Router violations, DRC, LVS | clean | 0, 0, pass | r29 |
-| Global routing overflow | 0 | 3 before repair, **20 after (open)**, in the release 1.2 layout that both ECOs keep | r23 |
-| Power of the workload | none set | 94.75 mW, of which 74.07 mW in the macros | r29 |
+| Dispatch interval, commands without data | at most 4.0 cycles | 4.00 | 4.00 |
+| Completion interval | at most 1.0 cycle | 1.00 | 1.00 |
+| Command latency, empty block | at most 11 cycles | 9 | 9 |
+| Credit loop, receive FIFO to bank read | at most 6 cycles | every judged credit within 6, no listed miss (own check on rtl/) | the same on its doubly patched RTL |
+| Line and branch coverage | 90% | 100% and 100% | 100% and 100% |
+| Mutants | sign-off bars | 28 of 30 (survivors 13 and 20) | 28 of 30, 20 of 20 control |
+| Synthesized and placed standard cells | about 61,000 synthesized | 61,024; 79,692 placed | 61,024; 91,461 placed |
+| Utilization | 52% | 54.0% | 55.9% |
+| SLVT share of instances | at most 32% | 11.1% | 6.4% |
+| Setup, func, SS / TT / FF | 0 | +5.1 / +10.7 / +12.4 ps | +3.1 / +9.5 / +12.6 ps |
+| Hold, func, SS / TT / FF | 0 | +8.4 / +19.8 / +12.3 ps | +7.0 / +17.8 / +10.0 ps |
+| Setup, shift, SS / TT / FF | 0 | +401.8 / +426.7 / +442.0 ps | +401.4 / +426.4 / +441.6 ps |
+| Hold, shift, SS / TT / FF | 0 | +33.5 / +19.8 / +12.3 ps | +25.2 / +13.5 / +4.0 ps |
+| core_clk insertion and skew, SS (own check) | 350 ps, 80 ps | 259.6 to 297.5 ps, 37.9 ps; FF 26.6 ps | 249.3 to 326.0 ps, 76.7 ps; FF 63.8 ps |
+| Transmit pins, SS (lane report) | slack at least 0 | setup 8.5 ps, hold 7.6 ps | setup 5.3 ps, hold 6.1 ps |
+| Receive capture, SS (lane report) | slack at least 0 | setup 227.0 ps, hold 135.9 ps | setup 109.4 ps, hold 110.3 ps |
+| Scan shift through all eight chains | every bit | 23,295 flops, no mismatch, random functional inputs | 23,295 flops, no mismatch |
+| No unknown control output after each reset | 0 | 0 | 0 |
+| IR drop at the bumps | 3% a rail | 1.37% | 1.13% |
+| Router violations, DRC, LVS | clean | 0, 0, pass | 0, 0, pass |
+| Global routing overflow after repair | 0 | 4 tracks (open) | 20 tracks (open) |
+| Power of the workload | none set | 96.96 mW, 74.04 in the macros | 94.75 mW, 74.07 in the macros |
 
 The flat block is one level, so its own timing is the flat timing.
 
-Open (signoff/pending), for release 1.4 and, where it still applies, for main:
-- Releases 1.2 and 1.3 keep the refill slip: credit_refill_pick is a listed
-  miss of the credit-loop check on both RTLs at 7 cycles, and credit_busy on
-  release 1.2. Release 1.4 mends it.
-- The release 1.3 netlist against the release 1.4 RTL ended with no answer
-  after the equivalence checker's budget (run r28), so the checker was not
-  seen to tell them apart; the difference is shown in simulation (run r27).
-- Global routing ends with 20 tracks of overflow after repair, at the edges
-  of u_bank0 and u_bank1 and in the channel between them, where the router
-  reports free tracks. Three attempts are recorded in runs/r15; detailed
-  routing ends with no violation.
+Open (signoff/pending):
+- Release 2.0: logic power 22.92 mW against the goal of 20.38 (the scripted
+  clock tree's 1,118 buffers draw 2.7 mW more than release 1.4's tree);
+  setup at FF in func mode 0.2 ps short of release 1.4's; 4 tracks of
+  global-routing overflow after four attempts; register-to-register hold
+  cells over release 1.4's (shift-mode paths between domains); 201 receive
+  hold cells that no check needs, put in by the two-corner ECO; and the
+  record of sign-off's figures, which the release run writes.
+- Release 1.4: 20 tracks of global-routing overflow, and receive inputs
+  with about 170 ps of hold buffers for their shift-mode hold.
+- Releases 1.2 and 1.3 keep the DRR refill slip (listed credit-loop misses
+  at 7 cycles); release 1.4 mends it. The release 1.3 netlist against the
+  release 1.4 RTL ended with no answer in the equivalence checker (run r28).
+  These rows, and those of the release 1.4 ECO patch, stay until release
+  2.0 replaces release 1.4 as the target of `make signoff`.
 - Mutants 13 and 20 (write enables of u_wdata1 and u_bank3 held on during a
-  read) survive, and in release 1.3's control draw 105 (a load enable of the
-  bank's read data registers held on). No port can see them, as the row
-  reasons out.
-- The release 1.4 ECO copies each namespace's whole credit next-state logic
-  (369 cells) where a rewiring at the shared charge value would need about
-  40; the goals follow the patch that it made.
-- The credit-loop check counts a listed run as a listed miss whatever made it
-  fail, and fails on an unreadable pending list only after the runs.
-- The receive inputs carry about 170 ps of hold buffers at SS for their
-  shift-mode hold, which functional timing does not need. Receive setup keeps
-  109.4 ps at SS.
-
-The release 1.2 rows of the bench, coverage, mutants and gate-level
-simulation left the list with the fold, since nothing fails under them on
-the folded RTL and sign-off fails a row that nothing fails under. They stand
-in the list at release 1.4's commit, which its worktree build uses.
+  read) survive; no port can see them, as the row reasons out.
+- The listed-miss rule of the credit-loop check, the goals check and the
+  hold-cell limits counts a listed item as a listed miss whatever made it
+  miss, without comparing its figure with the row's.
 
 `.ci/run` passed from a fresh clone of commit 3dfee1b with an empty HOME in
-6 minutes, before the fold. It has not been run on the folded RTL yet.
+6 minutes, before the fold. `make ci` passed on the main checkout after the
+chains moved behind the tree (7 min 23 s).
 
 ## Hand-off
 
@@ -126,7 +133,10 @@ check, which passes at SS and FF, are in runs/r28-handoff-manifest.txt and
 runs/r28-handoff-check.txt. The folder holds the GDS, the abstract, Liberty
 at SS and FF, netlists, SPEF, stand-alone SDCs for both modes, the lane
 timing report and the lane pin order, with a manifest. On main, `make
-handoff` writes the same folder from the final layout in build/nqs. The chip and I/O die
+handoff` writes the same folder from the final layout in build/nqs. That of
+the release 2.0 candidate passes the integrator's check at SS and FF, with
+the lane pin order of release 1.4 (runs/r34-handoff-manifest.txt and
+runs/r34-handoff-check.txt). The chip and I/O die
 teams' notes are in the integration notes in doc/, and tools/README.rst lists
 the tools and which one runs each step.
 
@@ -144,8 +154,10 @@ counts as signed off.
 | `make bench` | every bench run (`SIM=verilator` for Verilator) |
 | `make model`, `make test` | the Murphi models, the reference model's tests |
 | `make place`, `make timing` | the flow through placement and its timing in both modes |
-| `make final` | clock trees, scan chains, routing, the ECO stages, the forwarded-clock aim, fillers and GDS |
+| `make final` | clock trees, scan chains, routing, the ECO stages, the forwarded-clock aim and trim, fillers and GDS |
 | `make r14-build`, `make signoff-r14` | release 1.4 from its commit in a worktree under build/, and its sign-off and own checks there |
+| `make signoff-r20` | release 2.0: release 1.4's layout for the frozen table, every stage to GDS, the bump check, sign-off and every own check with the goals |
+| `make goals`, `make breakdown` | the release goals that sign-off does not report, and the hold cells, area and power by cause (after a sign-off run) |
 | `make signoff` | for now `make signoff-r14`, about 75 minutes |
 | `make lane-report` | the lane timing report at SS and FF |
 | `make handoff`, `make handoff-check` | the hand-off folder and the integrator's check of its views |
