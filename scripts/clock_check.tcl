@@ -27,29 +27,7 @@ if {!$::clock_tree_built} {
 # The transmit divider and the tx_clk90 register make clocks, not data. They
 # hang from a trunk of their own ahead of the core tree and are balanced
 # against the transmit lanes, so they are left out of the core tree's sinks.
-set generator_pins {}
-foreach clock [all_clocks] {
-  set sources [get_property $clock sources]
-  if {[llength $sources] == 0} {
-    continue
-  }
-  foreach cell [get_fanin -to $sources -only_cells -flat] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin is_register_clock]} {
-        lappend generator_pins [get_full_name $pin]
-      }
-    }
-  }
-}
-set clock_sinks(core_clk) {}
-set left_out 0
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-  if {[get_full_name $pin] in $generator_pins} {
-    incr left_out
-  } else {
-    lappend clock_sinks(core_clk) $pin
-  }
-}
+lassign [core_clock_sinks] clock_sinks(core_clk) left_out
 lappend lines "  left out   $left_out clock generator registers of core_clk"
 foreach lane {0 1} {
   set capture {}

@@ -30,26 +30,7 @@ if {!$::clock_tree_built} {
 
 # Sinks, chosen as the clock check chooses them: every register and SRAM
 # clock pin of core_clk except the clock generator registers
-set generator_pins {}
-foreach clock [all_clocks] {
-  set sources [get_property $clock sources]
-  if {[llength $sources] == 0} {
-    continue
-  }
-  foreach cell [get_fanin -to $sources -only_cells -flat] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin is_register_clock]} {
-        lappend generator_pins [get_full_name $pin]
-      }
-    }
-  }
-}
-set sinks {}
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-  if {[get_full_name $pin] ni $generator_pins} {
-    lappend sinks $pin
-  }
-}
+set sinks [lindex [core_clock_sinks] 0]
 if {[llength $sinks] == 0} {
   say "core_clk skew breakdown at $corner: FAIL, no core_clk sinks found"
   finish 1

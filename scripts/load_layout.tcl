@@ -103,3 +103,34 @@ proc arrival_spread {arrivals insertion_limit skew_limit} {
   set ok [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
   return [list $earliest $latest $latest_pin $skew $ok]
 }
+
+# Sinks of core_clk: every register and SRAM clock pin, less the registers
+# that make the transmit clocks (the divider and the tx_clk90 register), which
+# hang from a trunk of their own ahead of the core tree. Returns the sinks and
+# the count left out.
+proc core_clock_sinks {} {
+  set generator_pins {}
+  foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] == 0} {
+      continue
+    }
+    foreach cell [get_fanin -to $sources -only_cells -flat] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+          lappend generator_pins [get_full_name $pin]
+        }
+      }
+    }
+  }
+  set sinks {}
+  set left_out 0
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {[get_full_name $pin] in $generator_pins} {
+      incr left_out
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return [list $sinks $left_out]
+}
