@@ -121,9 +121,10 @@ Open (signoff/pending):
   hold-cell limits counts a listed item as a listed miss whatever made it
   miss, without comparing its figure with the row's.
 
-`.ci/run` passed from a fresh clone of commit 3dfee1b with an empty HOME in
-6 minutes, before the fold. `make ci` passed on the main checkout after the
-chains moved behind the tree (7 min 23 s).
+`.ci/run` passed from a fresh clone of commit c788325 with an empty HOME in
+5 min 10 s, with the flow through the stitch stage and the floorplan and
+scan check on it. Only a shared clock-sink procedure of the layout checks and
+this README follow that commit.
 
 ## Hand-off
 
