@@ -6,7 +6,7 @@ import re
 import sys
 import tomllib
 
-from listed_runs import read_rows
+from listed_runs import PASSING, judge, read_rows
 
 
 class Unreadable(Exception):
@@ -124,14 +124,10 @@ def main():
         print(f"goals: {error}")
     listed = 0
     for key, name, measured, goal, ok in results:
-        if key in rows:
-            verdict = "met, but listed in the pending list: FAIL" if ok else "MISS, listed"
-            failures += ok
-            listed += not ok
-        else:
-            verdict = "ok" if ok else "MISS"
-            failures += not ok
-        print(f"  {name:44s} {measured:32s} {goal:24s} {verdict}")
+        verdict = judge(key, ok, rows)
+        failures += verdict not in PASSING
+        listed += verdict == "listed"
+        print(f"  {name:44s} {measured:32s} {goal:24s} {verdict if verdict in PASSING else verdict + ': FAIL'}")
     unknown = sorted(set(rows) - {key for key, *_ in results})
     for key in unknown:
         print(f"goals: the pending row {key} names no goal")

@@ -19,7 +19,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 from cell_models import read_cells  # noqa: E402
 from design_stats import FILL_PATTERN, TAP_PATTERN, read_def, read_lefs  # noqa: E402
-from listed_runs import read_rows  # noqa: E402
+from listed_runs import PASSING, judge, read_rows  # noqa: E402
 from netlist import Netlist  # noqa: E402
 
 # Hold cells are the buffers that timing repair inserts for hold, named
@@ -733,16 +733,11 @@ def limits_section(cells, limits, listed, rows):
     for key in sorted(set(rows) - {f"hold_cells_{key}" for key in limits}):
         failures.append(f"the pending row {key} names no class with a limit")
     for key, limit in limits.items():
-        within = counts[key] <= limit
-        if f"hold_cells_{key}" in rows:
-            verdict = "met, but listed in the pending list: FAIL" if within else "over, listed"
-            if within:
-                failures.append(f"{HOLD_CLASSES[key]} within its limit but listed")
-        else:
-            verdict = "PASS" if within else "FAIL"
-            if not within:
-                failures.append(f"{HOLD_CLASSES[key]} over its limit")
-        lines.append(f"  {HOLD_CLASSES[key]}: {counts[key]} against at most {limit}, {verdict}")
+        verdict = judge(f"hold_cells_{key}", counts[key] <= limit, rows)
+        if verdict not in PASSING:
+            failures.append(f"{HOLD_CLASSES[key]}: {verdict}")
+        lines.append(f"  {HOLD_CLASSES[key]}: {counts[key]} against at most {limit}, "
+                     f"{verdict if verdict in PASSING else verdict + ', FAIL'}")
     if lines:
         lines = ["Hold cell limits"] + lines + [""]
     return lines, failures

@@ -41,6 +41,19 @@ def read_rows(path, prefix):
     return rows, errors
 
 
+# An item of an own check against the listed misses. Only "ok" and "listed" pass: a listed item must
+# keep missing, so one that is met fails until its row comes off, and a row must give its reason.
+def judge(key, met, rows):
+    if key not in rows:
+        return "ok" if met else "miss"
+    if not rows[key]:
+        return "listed without a reason"
+    return "listed but met" if met else "listed"
+
+
+PASSING = ("ok", "listed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True, help="pending list")
