@@ -121,10 +121,10 @@ Open (signoff/pending):
   hold-cell limits counts a listed item as a listed miss whatever made it
   miss, without comparing its figure with the row's.
 
-`.ci/run` passed from a fresh clone of commit c788325 with an empty HOME in
-5 min 10 s, with the flow through the stitch stage and the floorplan and
-scan check on it. Only a shared clock-sink procedure of the layout checks and
-this README follow that commit.
+`.ci/run` passed from a fresh clone of commit 33b673a with an empty HOME in
+5 min 44 s (and of c788325 before it), with the flow through the stitch
+stage and the floorplan and scan check on it. Only this README line follows
+that commit.
 
 ## Hand-off
 
