@@ -8,6 +8,10 @@ set extract_args [list -ext_model_file $::env(RCX_RULES)]
 # Clock trees evened out to the skew limit on their routed wires
 repair_clock_tree -max_skew $::env(CLOCK_SKEW_LIMIT) -route_args $route_args -extract_args $extract_args
 
-# Timing, slew and capacitance
+# Timing, slew and capacitance, without hold
+# This session has both corners loaded, and hold repair here had put 201
+# cells on the receive inputs that no check at one corner needs (run r34).
+# Hold is repaired only by the one-corner sessions that follow
+# (tools/eco_hold.tcl), each against its own corner, as sign-off times it.
 repair_routed_timing -extract_args $extract_args -setup_margin $::env(SETUP_MARGIN) \
-  -hold_margin $::env(HOLD_MARGIN) -route_args $route_args
+  -skip_hold -route_args $route_args
