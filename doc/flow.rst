@@ -397,16 +397,22 @@ run repeats exactly only at the same count, and each saves its database.
   in an 8 x 8 grid, leaves, clock gates at the centroid of their registers,
   groups of free registers and the SRAM clock pins behind buffers of their
   own, then delay cells and leaf sizes that even out the leaves), lets the
-  tree builder build the receive, ring and tx_clk trees, aims the
-  forwarded-clock registers, and aligns the scan clock of every domain. The
-  plan's sections Transmit, Core and ports and Release 2.0 give the reasons.
+  tree builder build the receive, ring and tx_clk trees, and aims the
+  forwarded-clock registers. Each trunk buffer but the stem takes the smallest
+  size that keeps its output slew within 35 ps at SS. The plan's sections
+  Transmit, Core and ports and Release 2.0 give the reasons.
 * ``make stitch`` stitches the chains in the tree's leaf order and repairs
-  setup and hold at both corners in both modes.
-* ``make grt`` routes globally and repairs on the global routes' parasitics.
+  setup at both corners in both modes. Hold waits for the next stage.
+* ``make grt`` routes globally, repairs slew and capacitance, aligns the
+  domains in shift mode by delay cells in front of the clock muxes' scan
+  inputs (flow/shift_align.tcl, on the global routes' parasitics), and then
+  repairs setup and hold.
 * ``make route`` routes in detail on M2 to M7.
 * ``make eco`` repairs on extracted parasitics with both corners loaded: it
-  evens out the routed trees, then repairs timing, slew and capacitance, and
-  each round is routed, extracted again and undone if it loses.
+  evens out the routed trees, then repairs setup, slew and capacitance, and
+  each round is routed, extracted again and undone if it loses. It repairs no
+  hold: with both corners loaded, hold repair had put 201 cells on the receive
+  inputs that no check at one corner needs (run r34).
 * ``make eco-ss`` and ``make eco-ff`` repair setup and hold in both modes at
   SS and then hold at FF, with one corner loaded at a time, each round routed
   and extracted again.

@@ -26,24 +26,34 @@ CTS_CLUSTER_SPAN  := 30
 # Core tree
 # The stage builds the core_clk tree itself. The trunk stands 8 um below the
 # grid of tiles, so that its centre clears u_bank3, and each tap drives up to
-# 6 leaves of about 20 fF of sink pins. A group of 14 free registers under a
-# BUFx6f is clocked within 1 ps of the 7 registers of an ICGx2 at SS. A gate
-# whose registers span more than 20 um is wide. The leaves are evened out by
-# delay cells of about 20 ps at SS and then by their own size, and a leaf that
-# is still 15 ps early takes one more cell.
+# 6 leaves of about 20 fF of sink pins. A gate whose registers span more than
+# 20 um is wide. The leaves are evened out by delay cells of about 20 ps at SS
+# and then by their own size, and a leaf that is still 15 ps early takes one
+# more cell.
+# Power (run r34, workload at TT): the clock network drew 12.4 mW against
+# release 1.4's 9.7, mostly in the cells' internal power. The trunk's
+# BUFx16f took 9.5 uW each for 12 fF of load, so each trunk buffer now takes
+# the smallest size that keeps its output slew within 35 ps at SS. The ICGx2
+# gates and the group buffers of free registers are LVT, which took 0.53 uW a
+# gate in release 1.4 against 0.73 for SLVT, and a group holds 20 free
+# registers against 14. The delay cells are BUFx2 LVT in place of BUFx4f SLVT
+# (2.2 uW each). Run r35: clock network 10.25 mW, core_clk skew 58.3 ps at SS
+# (37.9 in run r34), and 299 delay cells (118), which draw 0.49 mW.
 CORE_TRUNK_BUFFER   := BUFx16f_ASAP7_75t_SL
+CORE_TRUNK_TRIM     := $(foreach size,4f 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_SL)
+CORE_TRUNK_SLEW     := 35
 CORE_TRUNK_DROP     := 8.0
 CORE_TAP_LEAVES     := 6
 CORE_LEAF_BUFFER    := BUFx12f_ASAP7_75t_SL
 CORE_LEAF_TRIM      := $(foreach size,16f 10 6f 8 5 4f 4 3,BUFx$(size)_ASAP7_75t_SL)
 CORE_LEAF_LOAD      := 20
-CORE_GATE_CELL      := ICGx2_ASAP7_75t_SL
+CORE_GATE_CELL      := ICGx2_ASAP7_75t_L
 CORE_WIDE_GATE_CELL := ICGx5_ASAP7_75t_SL
 CORE_WIDE_GATE_TRIM := $(foreach size,4 3 2 1,ICGx$(size)_ASAP7_75t_SL)
 CORE_WIDE_SPAN      := 20
-CORE_GROUP_SIZE     := 14
-CORE_GROUP_BUFFER   := BUFx6f_ASAP7_75t_SL
-CORE_DELAY_CELL     := BUFx4f_ASAP7_75t_SL
+CORE_GROUP_SIZE     := 20
+CORE_GROUP_BUFFER   := BUFx6f_ASAP7_75t_L
+CORE_DELAY_CELL     := BUFx2_ASAP7_75t_L
 CORE_DELAY_STEP     := 20
 CORE_DELAY_GAP      := 15
 CORE_BALANCE_ROUNDS := 3
@@ -77,8 +87,8 @@ TX_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 # about the time that a clock gate takes over its registers.
 SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
 
-# Delay in front of the scan inputs of the clock muxes other than the core's,
-# one cell (about 25 ps at SS) at a time
+# Delay in front of the scan inputs of the clock muxes, set at the global
+# routing stage, one cell (about 25 ps at SS) at a time
 SCAN_DELAY_CELL  := BUFx4_ASAP7_75t_L
 SCAN_DELAY_STEP  := 25
 SCAN_DELAY_LIMIT := 16

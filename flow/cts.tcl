@@ -836,6 +836,30 @@ foreach lane {0 1} {
 }
 detailed_placement
 
+# Trunk sizes
+# A BUFx16f at every node of the trunk drew 9.5 uW of internal power at TT
+# for about 12 fF of load, and a tap's output slew was 14 ps at SS (run r34):
+# the 128 of them took 1.9 mW. Each trunk buffer but the stem now takes the
+# smallest cell of CORE_TRUNK_TRIM whose output slew at SS stays within
+# CORE_TRUNK_SLEW ps, the taps first, so that each parent sees its children's
+# own loads. The leaf balance below takes up what the sizes change.
+estimate_parasitics -placement
+set trunk_sizes [dict create]
+foreach inst [lreverse [lrange $core_trunk_cells 1 end]] {
+  set pin [get_pins "[$inst getName]/Y"]
+  $inst setDoNotTouch 0
+  foreach master $::env(CORE_TRUNK_TRIM) {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[get_property $pin slew_max] <= $::env(CORE_TRUNK_SLEW)} {
+      break
+    }
+  }
+  $inst setDoNotTouch 1
+  dict incr trunk_sizes [[$inst getMaster] getName]
+}
+puts "cts: trunk sizes [lsort -stride 2 -index 0 $trunk_sizes]"
+detailed_placement
+
 # Leaf balance
 # The branches of the trunk and the loads of taps and leaves differ, so the
 # registers of the leaves were clocked up to 42 ps apart on average. Each leaf,
@@ -981,95 +1005,10 @@ read_mode_constraints shift
 propagate_clocks
 
 # Scan clock
-# In shift mode every tree hangs from scan_clk through its mux. The muxes get
-# delay cells in front of their scan inputs until every domain's registers see
-# scan_clk within a delay cell of the others, or the paths between the domains
-# and the port budgets of shift mode all need hold buffers.
-proc shift_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    with_output_to_variable text {
-      report_arrival -scene shift_ss -digits 3 $pin
-    }
-    if {[regexp {\(scan_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-      set sum [expr {$sum + $late}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
+# The delay cells that align the domains in shift mode go in at the global
+# routing stage (flow/shift_align.tcl), on the parasitics of the global
+# routes, after repair has buffered the scan_clk nets to the muxes.
 
-proc sample {pins step} {
-  set kept {}
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    lappend kept [lindex $pins $index]
-  }
-  return $kept
-}
-
-estimate_parasitics -placement
-set core_sinks [sample [all_registers -clock [get_clocks core_clk] -clock_pins] 40]
-set core_arrival [shift_arrival $core_sinks]
-# The transmit muxes are judged by the lane output registers, the earliest of
-# their trees, because those drive the transmit pins, which keep a hold check
-# in shift mode against the mean core arrival.
-set lane_registers(tx_clk) [clock_pins [concat $data_stage(0) $data_stage(1)]]
-set lane_registers(tx_clk90) [clock_pins [concat $clock_stage(0) $clock_stage(1)]]
-foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk tx_clk90 rx0_clk rx1_clk ring_clk} {
-  if {[info exists lane_registers($clock)]} {
-    set shift_sinks($mux) [sample $lane_registers($clock) 5]
-  } else {
-    set shift_sinks($mux) [sample [all_registers -clock [get_clocks $clock] -clock_pins] 5]
-  }
-}
-
-# The scripted core tree is shallower than the receive trees, whose registers
-# saw scan_clk about 110 ps after the core's. Every functional path from the
-# core into a later domain then needed hold buffers in shift mode, although no
-# shift loads it (run r32). So the core mux gets delay cells in front of its
-# scan input first, until the core is no earlier than the latest other domain.
-set latest 0.0
-foreach mux [array names shift_sinks] {
-  set latest [expr {max($latest, [shift_arrival $shift_sinks($mux)])}]
-}
-set scan_input [get_pins u_clocks/u_core_mux/u_mux/B1]
-set mux_cell [sta::sta_to_db_inst [get_cells u_clocks/u_core_mux/u_mux]]
-lassign [$mux_cell getLocation] x y
-for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT) && $core_arrival < $latest - $::env(SCAN_DELAY_STEP)} {incr added} {
-  $mux_cell setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell $::env(SCAN_DELAY_CELL) -load_pins $scan_input \
-    -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
-    -buffer_name u_core_mux_scan_delay -net_name u_core_mux_scan_delay]
-  $mux_cell setDoNotTouch 1
-  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
-  estimate_parasitics -placement
-  set core_arrival [shift_arrival $core_sinks]
-}
-puts [format "cts: core_clk registers see scan_clk at %.1f ps against %.1f at the latest other domain, %d delay cells" \
-  $core_arrival $latest $added]
-
-foreach mux {u_tx_mux u_tx90_mux u_rx0_mux u_rx1_mux u_ring_mux} clock {tx_clk tx_clk90 rx0_clk rx1_clk ring_clk} {
-  set sinks $shift_sinks($mux)
-  set scan_input [get_pins u_clocks/$mux/u_mux/B1]
-  lassign [[sta::sta_to_db_inst [get_cells u_clocks/$mux/u_mux]] getLocation] x y
-  for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT)} {incr added} {
-    set arrival [shift_arrival $sinks]
-    if {$arrival >= $core_arrival - $::env(SCAN_DELAY_STEP)} {
-      break
-    }
-    set mux_cell [sta::sta_to_db_inst [get_cells u_clocks/$mux/u_mux]]
-    $mux_cell setDoNotTouch 0
-    set buffer [insert_buffer -buffer_cell $::env(SCAN_DELAY_CELL) -load_pins $scan_input \
-      -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${mux}_scan_delay -net_name ${mux}_scan_delay]
-    $mux_cell setDoNotTouch 1
-    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %s registers see scan_clk at %.1f ps against %.1f at the core, %d delay cells" \
-    $clock $arrival $core_arrival $added]
-}
 detailed_placement
 estimate_parasitics -placement
 

@@ -31,6 +31,7 @@ stage_summary $::env(STAGE_DIR)/before_repair.txt grt
 # again, without touching the rest of the global routes.
 global_route -start_incremental
 repair_design
+source $::env(FLOW_DIR)/shift_align.tcl
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt

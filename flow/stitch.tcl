@@ -63,7 +63,11 @@ detailed_placement
 estimate_parasitics -placement
 stage_summary $::env(STAGE_DIR)/before_repair.txt stitch
 
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+# Setup only: hold is repaired at the global routing stage, once the scan
+# clock delays have aligned the domains in shift mode (flow/shift_align.tcl).
+# Repaired here, the functional paths between domains that are apart in shift
+# mode take hold cells that the alignment would have made needless.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 
