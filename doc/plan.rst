@@ -895,6 +895,12 @@ Release 2.0 removes the causes:
   after the core's in shift, took about 170 ps of hold delay at SS. The
   budget binds the tester in capture cycles as well, since the functional
   inputs are read there, and the integration notes say so.
+* In shift mode every domain hangs from scan_clk through its clock mux, and
+  the functional paths between domains are timed there. Delay cells in
+  front of the muxes' scan inputs bring every domain within a cell of the
+  latest, measured at the global routing stage after slew repair, and hold
+  is repaired only after that (run r35: register-to-register hold cells
+  2,643, from 4,678 with the alignment at the tree stage).
 * The nets between the inverters and the XORs of the transmit output stages
   take no repair cell. Release 1.4 had 100 hold cells there that no check
   needed.
@@ -959,9 +965,13 @@ stage estimate is 24.1 ps of skew at SS (317.4 to 341.6 ps) against 83.2 ps
 for release 1.4's tree at the same stage. On global routes the bulk of the
 sinks stays within 38 ps, but the gates whose registers lie on both sides of
 a macro keep the extremes of release 1.4 (88 ps over all sinks); the ECO
-stage evens the trees out on their routed wires, as before. The trunk takes
-123 BUFx16f, and the core tree 1,118 buffers in all against 446, which costs
-clock power. The goal is at most 65 ps of skew at SS on extracted wires.
+stage evens the trees out on their routed wires, as before. The trunk took
+123 BUFx16f, and the core tree 1,118 buffers in all against 446, which cost
+2.7 mW of clock power (run r34). Since run r35 each trunk buffer takes the
+smallest size that keeps its output slew within 35 ps at SS, and the gates,
+the group buffers (20 free registers each) and the delay cells are LVT: the
+clock network drew 10.25 mW and the skew rose to 58.3 ps at SS. The goal is
+at most 65 ps of skew at SS on extracted wires.
 
 Global routing
 --------------

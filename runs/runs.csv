@@ -32,3 +32,4 @@ r31-release-1.4-breakdown,2026-12-24,40417f0,breakdown,3.1,0.0,4.0,20,0,27566
 r32-release-2.0-trials,2026-12-24,d04dc18,grt,-5.0,-502,-6.6,2,-,-
 r33-release-2.0-first-run,2026-12-24,901c850,signoff,-54.4,-117.7,-42.5,17,-,-
 r34-release-2.0-candidate,2026-12-24,1187e21,signoff,5.1,0.0,8.4,4,0,26651
+r35-release-2.0-power-and-shift,2026-12-24,4524352,signoff-partial,5.4,0.0,8.9,8,-,26613

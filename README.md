@@ -12,8 +12,8 @@ mode.
 
 ![routed layout](doc/layout.png)
 
-The picture is the layout of the release 2.0 candidate of run r34 (319.68 x
-162.00 um), with the clock nets drawn: the H-tree trunk of the core clock is
+The picture is the release 2.0 layout of run r35 (319.68 x 162.00 um,
+commit 4524352 flow), with the clock nets drawn: the H-tree trunk of the core clock is
 the set of long straight lines.
 
 ## Status
@@ -23,7 +23,7 @@ the set of long straight lines.
 | 1.2 | first implementation | run r24, `make signoff` in a fresh clone: SIGNOFF PASS | d148cbb | 7ab104a0... |
 | 1.3 | functional ECO on the 1.2 layout: the crossbar's enqueue hold | run r26, on the main build: SIGNOFF PASS | 74da703 | 5968b14a... |
 | 1.4 | functional ECO on the 1.3 layout: the DRR refill in the cycle after a pick | run r29, `make signoff` in a fresh clone: SIGNOFF PASS; rebuilt from its commit in run r30 | 1f2a833 | a7edc9aa... |
-| 2.0 | a new implementation of the 1.4 function in the same outline and pins | **not signed off**: candidate of run r34 on the main build, SIGNOFF FAIL on two goals and the record, all listed | 1187e21 | e21ff677... |
+| 2.0 | a new implementation of the 1.4 function in the same outline and pins | **not signed off**: run r34's candidate (whole sign-off on the main build) failed two goals and the record; run r35's layout (partial sign-off) fails the slew of 14 pins and two goals; all listed | 1187e21 (r34), 4524352 (r35) | e21ff677... (r34) |
 
 **Release 1.4 is the signed-off design**, and `make signoff` still signs it
 off: `make signoff-r14` checks commit 1f2a833 out in a git worktree under
@@ -42,23 +42,29 @@ Release 2.0 stitches the scan chains after the clock tree in leaf order,
 gives the functional ports a shift-mode hold budget, repairs without hold
 margins before the last ECO sessions, builds the core clock tree by script
 (an H-tree trunk, gates at their registers, one depth for every register),
-and narrows the M6 straps. `make signoff-r20` builds it with release 1.4's
+and narrows the M6 straps. Run r35 then sized the core tree for power (trunk
+buffers by slew, LVT gates and groups) and moved the shift-mode alignment of
+the clock domains to global routing. `make signoff-r20` builds it with release 1.4's
 layout for the frozen table and runs sign-off and every own check with the
 goals. Run r34 signed its candidate off on the main build, from the stages
-that changed, not from a clean clone:
+that changed, not from a clean clone. Run r35's layout (build r20f, from
+r34's placement) had only a partial sign-off (slack, power, electrical,
+goals, record; runs/r35-signoff-partial.txt) and the own checks named in its
+record; its area goal was not judged there:
 
-| Goal | Release 1.4 (r29, r31) | Goal | Release 2.0 (r34) |
-|---|---|---|---|
-| Scan-link hold cells | 12,369 | at most 6,184 | 2,119 |
-| Hold cells of the other classes | macro 2,616, register 3,878, other inputs 3,899, receive 495, transmit 100 | at most release 1.4's; receive none | macro 2,564, **register 4,678 (open)**, other inputs 2,213, **receive 201 (open)**, transmit 10 |
-| All hold cells | 23,367 (1,895 um2) | | 11,785 (958 um2) |
-| Receive setup and hold at SS and FF | 109.4 and 110.3 ps at SS | each at least 100 ps | 227.0 and 135.9 ps at SS |
-| Transmit setup plus hold at SS, worse edge | 11.6 (tx0), 16.1 (tx1) ps | at least the same | 16.1, 17.0 ps |
-| core_clk skew at SS on extracted wires | 76.7 ps | at most 65 ps | 37.9 ps |
-| Global routing overflow after repair | 20 tracks | 0 | **4 (open)** |
-| Logic power of the workload | 20.69 mW | below 20.38 mW | **22.92 mW (open)** |
-| Standard-cell area after routing | 15,659.6 um2 | below that | 14,744.6 um2 |
-| Sign-off slack, every mode and corner | r29 | at least release 1.4's | all but setup at FF in func mode, **12.4 against 12.6 ps (open)** |
+| Goal | Release 1.4 (r29, r31) | Goal | Release 2.0 (r34) | Release 2.0 (r35, partial) |
+|---|---|---|---|---|
+| Scan-link hold cells | 12,369 | at most 6,184 | 2,119 | 1,847 |
+| Hold cells of the other classes | macro 2,616, register 3,878, other inputs 3,899, receive 495, transmit 100 | at most release 1.4's; receive none | macro 2,564, **register 4,678**, other inputs 2,213, **receive 201**, transmit 10 | macro 2,408, register 2,643, other inputs 1,873, **receive 205 (open)**, transmit 1 |
+| All hold cells | 23,367 (1,895 um2) | | 11,785 (958 um2) | 8,977 (725 um2) |
+| Receive setup and hold at SS and FF | 109.4 and 110.3 ps at SS | each at least 100 ps | 227.0 and 135.9 ps at SS | 229.7 and 132.6 ps at SS, 229.5 and 174.1 at FF |
+| Transmit setup plus hold at SS, worse edge | 11.6 (tx0), 16.1 (tx1) ps | at least the same | 16.1, 17.0 ps | 18.9, 22.6 ps |
+| core_clk skew at SS on extracted wires | 76.7 ps | at most 65 ps | 37.9 ps | 58.3 ps |
+| Global routing overflow after repair | 20 tracks | 0 | **4** | **8 (open)** |
+| Logic power of the workload | 20.69 mW | below 20.38 mW | **22.92 mW** | **20.73 mW (open)** |
+| Standard-cell area after routing | 15,659.6 um2 | below that | 14,744.6 um2 | not judged (breakdown: 14,706.6 um2 with taps, r34 14,962.1) |
+| Sign-off slack, every mode and corner | r29 | at least release 1.4's | all but setup at FF in func mode, **12.4 against 12.6 ps** | all but setup at FF in func mode, **12.5 against 12.6 ps (open)** |
+| Slew at SS (a limit, not a goal) | pass | 320 ps | pass | **330.8 ps on 14 scan-enable pins (open)** |
 
 The bump list and the lane pin order are release 1.4's, and the frozen table
 (ports, pins, pin order, outline) passes. The hand-off folder of the
@@ -101,13 +107,15 @@ utilization and is fixed: die 319.68 x 162.00 um (51,788 um2), core
 The flat block is one level, so its own timing is the flat timing.
 
 Open (signoff/pending):
-- Release 2.0: logic power 22.92 mW against the goal of 20.38 (the scripted
-  clock tree's 1,118 buffers draw 2.7 mW more than release 1.4's tree);
-  setup at FF in func mode 0.2 ps short of release 1.4's; 4 tracks of
-  global-routing overflow after four attempts; register-to-register hold
-  cells over release 1.4's (shift-mode paths between domains); 201 receive
-  hold cells that no check needs, put in by the two-corner ECO; and the
-  record of sign-off's figures, which the release run writes.
+- Release 2.0 (run r35, the layout of the committed flow): the slew of 14
+  scan-enable pins at SS, 330.8 ps against 320, behind an INVx1 that setup
+  repair put on the scan_en tree; logic power 20.73 mW against the goal of
+  20.38 (clock network 10.25 mW against release 1.4's 9.68); setup at FF in
+  func mode 12.5 against 12.6 ps; 8 tracks of global-routing overflow (best
+  4, run r34) after five attempts; 205 receive hold cells that no check
+  needs, put in by the SS ECO session for a cause not yet found; and the
+  record of sign-off's figures, which the release run writes. Run r35 had
+  no whole sign-off run, no hand-off folder and no run from a clean clone.
 - Release 1.4: 20 tracks of global-routing overflow, and receive inputs
   with about 170 ps of hold buffers for their shift-mode hold.
 - Releases 1.2 and 1.3 keep the DRR refill slip (listed credit-loop misses
