@@ -129,50 +129,7 @@ Open (signoff/pending):
   hold-cell limits counts a listed item as a listed miss whatever made it
   miss, without comparing its figure with the row's.
 
-`.ci/run` passed from a fresh clone of commit 33b673a with an empty HOME in
-5 min 44 s (and of c788325 before it), with the flow through the stitch
-stage and the floorplan and scan check on it. Only this README line follows
-that commit.
-
-## Hand-off
-
-The hand-off folder of release 1.4 is written at its commit (`make
-eco2-handoff` there, in build/release-1.4); its manifest and the integrator's
-check, which passes at SS and FF, are in runs/r28-handoff-manifest.txt and
-runs/r28-handoff-check.txt. The folder holds the GDS, the abstract, Liberty
-at SS and FF, netlists, SPEF, stand-alone SDCs for both modes, the lane
-timing report and the lane pin order, with a manifest. On main, `make
-handoff` writes the same folder from the final layout in build/nqs. That of
-the release 2.0 candidate passes the integrator's check at SS and FF, with
-the lane pin order of release 1.4 (runs/r34-handoff-manifest.txt and
-runs/r34-handoff-check.txt). The chip and I/O die
-teams' notes are in the integration notes in doc/, and tools/README.rst lists
-the tools and which one runs each step.
-
-## Using it
-
-The repository needs the ASAP7 platform of OpenROAD-flow-scripts, the sign-off
-command `signoff`, Verilator, OpenROAD, KLayout and the synthesis, layout,
-simulation and equivalence tools that tools/README.rst names with their
-versions. The sign-off command is the project's sign-off; only SIGNOFF PASS
-counts as signed off.
-
-| Command | What it does |
-|---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model tests, synthesis, floorplan, scan, placement with its guards, equivalence, early sign-off, floorplan check, credit loop, and the check that only tools/ names the tools |
-| `make bench` | every bench run (`SIM=verilator` for Verilator) |
-| `make model`, `make test` | the Murphi models, the reference model's tests |
-| `make place`, `make timing` | the flow through placement and its timing in both modes |
-| `make final` | clock trees, scan chains, routing, the ECO stages, the forwarded-clock aim and trim, fillers and GDS |
-| `make r14-build`, `make signoff-r14` | release 1.4 from its commit in a worktree under build/, and its sign-off and own checks there |
-| `make signoff-r20` | release 2.0: release 1.4's layout for the frozen table, every stage to GDS, the bump check, sign-off and every own check with the goals |
-| `make goals`, `make breakdown` | the release goals that sign-off does not report, and the hold cells, area and power by cause (after a sign-off run) |
-| `make signoff` | for now `make signoff-r14`, about 75 minutes |
-| `make lane-report` | the lane timing report at SS and FF |
-| `make handoff`, `make handoff-check` | the hand-off folder and the integrator's check of its views |
-| `make checks`, `make credit-loop` | the project's own checks, the credit loop among them (own checks document in doc/) |
-
-The documents are in doc/: the specification and plan, the interface
-specification with the lane pin order, the constraints, the design review
-table, the flow, the checks and the integration notes. runs/ holds the run
-table and the records.
+`.ci/run` passed from a fresh clone of commit e8a7e66 with an empty HOME in
+about 8 minutes, with the flow through the stitch stage and the floorplan
+and scan check on it; its tree and stitch databases were byte for byte
+those of run r35 (build r20f). Only this README line follows that commit.
