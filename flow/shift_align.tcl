@@ -23,8 +23,9 @@
 # the global routing stage inside its incremental routing, so that the new
 # cells' nets get routes of their own.
 
+# The parasitics must be current: they are estimated before the first
+# reading and again after each delay cell.
 proc shift_mean_arrival {pins} {
-  estimate_parasitics -global_routing
   set sum 0.0
   set count 0
   foreach pin $pins {
@@ -38,6 +39,9 @@ proc shift_mean_arrival {pins} {
   }
   if {$count == 0} {
     error "shift_align: no register of the sample has a scan_clk arrival in shift mode"
+  }
+  if {$count < [llength $pins]} {
+    puts "shift_align: [expr {[llength $pins] - $count}] of [llength $pins] sampled registers have no scan_clk arrival"
   }
   return [expr {$sum / $count}]
 }
@@ -57,6 +61,7 @@ foreach {clock mux} $domains {
   puts "shift_align: $clock has [llength $pins] registers, [llength $sample] sampled, behind $mux"
 }
 
+estimate_parasitics -global_routing
 set latest 0.0
 foreach {clock mux} $domains {
   set arrival($mux) [shift_mean_arrival $shift_sample($mux)]
@@ -79,6 +84,7 @@ foreach {clock mux} $domains {
     $mux_cell setDoNotTouch $kept
     [sta::sta_to_db_inst $buffer] setDoNotTouch 1
     incr added
+    estimate_parasitics -global_routing
     set arrival($mux) [shift_mean_arrival $shift_sample($mux)]
   }
   puts [format "shift_align: %s registers see scan_clk at %.1f ps against %.1f at the latest domain, %d delay cells" \

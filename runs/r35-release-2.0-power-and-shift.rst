@@ -53,11 +53,12 @@ The slew miss: the 14 pins' net is driven by an INVx1 (rebuffer8885) that
 the stitch stage's setup repair put on the scan_en tree, and the SS ECO
 session, which repairs slew to 304 ps, left it. Run r34 passed this check.
 
-Own checks on this layout: the lane report at SS passes, the clock check at
-SS passes, ``make goals`` passes with the overflow listed, and ``make
-breakdown`` passes with the receive-input class listed. Not run: the lane
-report and clock check at FF, design statistics, scan shift, reset check,
-credit loop, hand-off and integrator's check.
+Own checks on this layout: the lane report passes at SS and FF
+(runs/r35-lane-timing.txt), the clock check passes at SS and FF (core_clk
+skew 58.3 ps at SS, 30.9 ps at FF), ``make goals`` passes with the overflow
+listed, and ``make breakdown`` passes with the receive-input class listed.
+Not run: design statistics, scan shift, reset check, credit loop, hand-off
+and integrator's check.
 
 .. list-table:: Release 1.4, run r34 and run r35
    :header-rows: 1
