@@ -47,7 +47,7 @@ buffers by slew, LVT gates and groups) and moved the shift-mode alignment of
 the clock domains to global routing. `make signoff-r20` builds it with release 1.4's
 layout for the frozen table and runs sign-off and every own check with the
 goals. Run r34 signed its candidate off on the main build, from the stages
-that changed, not from a clean clone. Run r35's layout (build r20f, from
+that changed, not from a clean clone. Run r35's layout (commit 4524352, build r20f, from
 r34's placement) had only a partial sign-off (slack, power, electrical,
 goals, record; runs/r35-signoff-partial.txt) and the own checks named in its
 record; its area goal was not judged there:
@@ -129,7 +129,7 @@ Open (signoff/pending):
   hold-cell limits counts a listed item as a listed miss whatever made it
   miss, without comparing its figure with the row's.
 
-`.ci/run` passed from a fresh clone of commit e8a7e66 with an empty HOME in
-about 8 minutes, with the flow through the stitch stage and the floorplan
-and scan check on it; its tree and stitch databases were byte for byte
-those of run r35 (build r20f). Only this README line follows that commit.
+`.ci/run` passed from a fresh clone of commit ea7a669 with an empty HOME in
+5 min 11 s, with the flow through the stitch stage and the floorplan and
+scan check on it; its stitch database was byte for byte that of run r35
+(build r20f). Only this README line follows that commit.
