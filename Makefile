@@ -95,7 +95,7 @@ scan: $(SCAN_DIR)/nqs.odb
 
 # Placement
 PLACE_SETTINGS := PLACE_DONT_USE PLACE_DONT_TOUCH PLACE_DONT_TOUCH_NETS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT \
-  HELD_PORTS HELD_NET_BUFFER HELD_NET_FANOUT
+  HELD_PORTS HELD_NET_BUFFER HELD_NET_UPPER_BUFFER HELD_NET_FANOUT
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/nqs.odb FORCE
 	$(call stamp,$(SCAN_DIR)/nqs.odb $(FUNC_SDC) $(LIBS_SS) flow/place.tcl flow/held_nets.tcl flow/checks.tcl \
@@ -106,7 +106,7 @@ $(PLACE_DIR)/nqs.odb: $(PLACE_DIR)/inputs.sha
 	  PLACE_DONT_USE="$(PLACE_DONT_USE)" PLACE_DONT_TOUCH="$(PLACE_DONT_TOUCH)" \
 	  PLACE_DONT_TOUCH_NETS="$(PLACE_DONT_TOUCH_NETS)" PLACE_DENSITY=$(PLACE_DENSITY) \
 	  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) \
-	  HELD_PORTS="$(HELD_PORTS)" HELD_NET_BUFFER=$(HELD_NET_BUFFER) HELD_NET_FANOUT=$(HELD_NET_FANOUT) \
+	  HELD_PORTS="$(HELD_PORTS)" HELD_NET_BUFFER=$(HELD_NET_BUFFER) HELD_NET_UPPER_BUFFER=$(HELD_NET_UPPER_BUFFER) HELD_NET_FANOUT=$(HELD_NET_FANOUT) \
 	  $(PNR_RUN) flow/place.tcl,$(PLACE_DIR)/place.log)
 	@grep -E '^scan_stitch:|^held_nets:|Design area' $(PLACE_DIR)/place.log
 
@@ -234,12 +234,14 @@ bumps: signoff/bumps.toml
 
 # Release 1.4, built from the commit that its sign-off run (r29) built, in a
 # worktree of its own, so that rtl/ and the flow here can move on. The
-# worktree's make runs without this make's variables.
+# worktree's make runs without this make's variables: BUILD given on this
+# make's command line reaches it through the environment, and it had built
+# release 1.4's flow into that folder of the worktree.
 R14_COMMIT  := 1f2a8336f1fa6465dfa4bd0cc4d9f20fbad6ade7
 R14_TREE    := build/release-1.4
 R14_DEF     := $(R14_TREE)/build/nqs_eco2/final/nqs.def
 R14_DEF_SHA := a7edc9aabe89457d7c879d498c11a4eca0e9ed231a6c6215f62e6ae786e47011
-r14_make     = cd $(R14_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory
+r14_make     = cd $(R14_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD $(MAKE) --no-print-directory
 
 .PHONY: r14-tree r14-build signoff-r14
 
@@ -268,13 +270,14 @@ bumps-check: $(FINAL_DIR)/nqs.def scripts/bump_map.py
 	@cmp -s $(BUILD)/bumps.toml signoff/bumps.toml && echo "bumps-check: PASS, the bump list equals signoff/bumps.toml" || \
 	  { echo "bumps-check: FAIL, the bump list of $(FINAL_DIR) differs from signoff/bumps.toml"; exit 1; }
 
+# Release 1.4 and the layout build side by side, on four threads each.
 signoff-r20:
-	$(MAKE) --no-print-directory r14-build
-	$(MAKE) --no-print-directory final equiv bumps-check
+	$(MAKE) --no-print-directory -j 2 r14-build final
+	$(MAKE) --no-print-directory equiv bumps-check
 	@failed=0; \
 	signoff run signoff/nqs.toml -D build=$(notdir $(BUILD)) -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop goals \
-	  breakdown || failed=1; \
+	  breakdown handoff-check || failed=1; \
 	exit $$failed
 
 # Until release 2.0 is signed off, make signoff signs off release 1.4 from its

@@ -289,7 +289,11 @@ split at the median of their positions along the longer side until no group
 has more than 24, each group gets a BUFx4 at its centre, and the buffers are
 grouped the same way up to the port buffer. In run r15 scan_en reached 24,968
 pins (every SE pin and every clock gate's test enable) through about 1,500
-buffers in three levels, and scan_mode, with 7 loads, needs none. The reset
+buffers in three levels, and scan_mode, with 7 loads, needs none. The timer
+sees no slew on a constant net, so repair had sized the whole tree down to
+BUFx2 and BUFx3, and a second-level BUFx2 drove 16 buffers across the core at
+443 ps of slew at SS in sign-off (run r37). The levels above the first and the
+port buffer are therefore BUFx12f, and every cell of the tree is kept. The reset
 synchronizer outputs are held only in shift mode. They drive 5 to 42 gates
 each and are timed in func mode, so repair treats them like any other net. The
 DDR stages of data and forwarded clock, and the cells that the clocks are
@@ -399,8 +403,13 @@ run repeats exactly only at the same count, and each saves its database.
   own, then delay cells and leaf sizes that even out the leaves), lets the
   tree builder build the receive, ring and tx_clk trees, and aims the
   forwarded-clock registers. Each trunk buffer but the stem takes the smallest
-  size that keeps its output slew within 35 ps at SS. The plan's sections
-  Transmit, Core and ports and Release 2.0 give the reasons.
+  size that keeps its output slew within 45 ps at SS, and the buffers above
+  the latest leaf then go back up a size at a time until no leaf is later
+  than on a trunk of full-size buffers. The delay that all leaves of a tap
+  need goes in front of the tap, and the rest in front of the leaves. The
+  tree builder's root on the tx_clk mux is a BUFx12f, and that tree is kept
+  from later repair. The plan's sections Transmit, Core and ports and Release
+  2.0 give the reasons.
 * ``make stitch`` stitches the chains in the tree's leaf order and repairs
   setup at both corners in both modes. Hold waits for the next stage.
 * ``make grt`` routes globally, repairs slew and capacitance, aligns the
@@ -413,11 +422,18 @@ run repeats exactly only at the same count, and each saves its database.
   each round is routed, extracted again and undone if it loses. It repairs no
   hold: with both corners loaded, hold repair had put 201 cells on the receive
   inputs that no check at one corner needs (run r34).
+* From the tree on, no stage changes the nets of the receive data and frame
+  inputs up to their input buffers. The SS session had put 205 hold cells on
+  them, which keep about 100 ps of hold without any (run r35). Timing repair
+  also leaves the nets of scan_en and scan_mode alone, since it had put an
+  inverter on the scan_en tree that drove 14 SE pins at 331 ps of slew (run
+  r35), but slew repair may buffer them.
 * ``make eco-ss`` and ``make eco-ff`` repair setup and hold in both modes at
   SS and then hold at FF, with one corner loaded at a time, each round routed
   and extracted again.
 * ``make aim`` gives each transmit lane delay cells in front of its
-  forwarded-clock registers where the routed pins need the edge later.
+  forwarded-clock registers where the routed pins need the edge later, or
+  takes them out where they need it earlier, and then trims.
 * ``make final`` places the fillers and writes the final DEF, the netlist and
   the GDS. ``make views`` writes the hand-off views.
 
@@ -491,15 +507,19 @@ too early: setup at the pins -7.5 ps at SS with 10.8 ps and 25.7 ps of hold.
 So after the last repair ``flow/lane_aim.tcl`` reads each lane's worst setup
 and hold at its pins at SS and adds delay cells (BUFx2, about 15 ps each,
 ``LANE_AIM_STEP``) in front of the two forwarded-clock registers, in whole
-cells that do not pass the point where both slacks are equal. A cell moves
-the two sides 30 ps apart, so the stage then trims: the delay cells in front
-of the forwarded-clock registers take the slower flavour of the same cell
-(SLVT to LVT, the same footprint and pins, so no wire changes), one at a
-time, while that brings the lane's hold less setup nearer
-``LANE_TRIM_TARGET`` (4 ps). The flow reads the transmit pins 13 to 15 ps
-worse than sign-off on both sides, and setup about 2 ps further than hold
-(runs r15, r17 and r34). The new cells are placed and routed, and nothing
-else is changed after them.
+cells that do not pass the point where both slacks are equal. A lane whose
+hold falls short of its setup gives cells back instead, the one next to the
+registers first, since the trim can only move the edge later. A cell moves
+the two sides 30 ps apart, so the stage then trims: the cells that only the
+lane's forwarded-clock registers hang from (its delay cells and its
+forwarded-clock tree) take the slower flavour of the same cell (SLVT to LVT,
+the same footprint and pins, so no wire changes), each tried once and kept
+where it brings the lane's hold less setup nearer ``LANE_TRIM_TARGET`` (0
+ps). Release 2.0 must keep release 1.4's 7.0 ps of hold at SS and 12.6 ps of
+setup at FF, which on tx0 is about 6 ps above its setup at SS, so the trim
+aims at equal sides (run r39). The flow reads the transmit pins 13 to 15 ps
+worse than sign-off on both sides (runs r15, r17 and r34). The new cells are
+placed and routed, and nothing else is changed after them.
 
 Functional ECOs of releases 1.3 and 1.4
 =======================================

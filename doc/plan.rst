@@ -932,6 +932,17 @@ so the aim stays and balances the lane again on the routed wires. The goal
 is setup plus hold at SS on each lane's worse edge of at least release
 1.4's: 11.6 ps for tx0 and 16.1 ps for tx1.
 
+The two edges of tx_clk launch alternate bits, so its duty cycle decides how
+the window splits between the two edges of the forwarded clock. The tree
+builder's root on the tx_clk mux loads the mux, and a BUFx16f there made the
+bits launched on the falling edge 6 ps short and cost the worse edge of tx0
+12 ps (run r36). That tree therefore has a BUFx12f root and is kept from
+repair like the lane trees, and the divider's buffer is a BUFx6f, which on a
+routed layout widened the worse edge of both lanes by 1.9 ps in the flow's
+reading (run r38). The slack goals at FF then need both sides at SS near 7
+ps, so the aim stage balances the two sides rather than favouring hold, and
+may take delay cells out as well as put them in (run r39).
+
 core_clk tree
 -------------
 
@@ -970,8 +981,17 @@ stage evens the trees out on their routed wires, as before. The trunk took
 2.7 mW of clock power (run r34). Since run r35 each trunk buffer takes the
 smallest size that keeps its output slew within 35 ps at SS, and the gates,
 the group buffers (20 free registers each) and the delay cells are LVT: the
-clock network drew 10.25 mW and the skew rose to 58.3 ps at SS. The goal is
-at most 65 ps of skew at SS on extracted wires.
+clock network drew 10.25 mW and the skew rose to 58.3 ps at SS. Sized by
+slew alone, the trunk had made the latest leaf 11 ps later, and every other
+leaf took delay cells to follow it (299). So the buffers above the latest
+leaf now go back up until it is no later than on a trunk of BUFx16f, the
+delay that the leaves of one tap share goes in front of the tap, and the
+trunk's slew limit is 45 ps, still below the 60 ps of the other trees: 94
+delay cells, a trunk of mostly BUFx4f and BUFx6f, logic power 20.23 mW and
+44.4 ps of skew at SS (run r38). The leaves and wide gates are LVT, which
+saved only 0.04 mW, since the leaves' power is mostly the clock pins of
+2,758 gates (run r37). The goal is at most 65 ps of skew at SS on extracted
+wires.
 
 Global routing
 --------------

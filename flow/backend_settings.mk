@@ -39,23 +39,32 @@ CTS_CLUSTER_SPAN  := 30
 # registers against 14. The delay cells are BUFx2 LVT in place of BUFx4f SLVT
 # (2.2 uW each). Run r35: clock network 10.25 mW, core_clk skew 58.3 ps at SS
 # (37.9 in run r34), and 299 delay cells (118), which draw 0.49 mW.
+# The buffers above the latest leaf then go back up until it is no later than
+# on the full-size trunk, and the delay that a tap's leaves share goes in
+# front of the tap (run r36: 138 delay cells, 0.24 mW). LVT leaves and wide
+# gates saved only 0.05 mW (run r37). A trunk slew of 45 ps, still below the
+# 60 ps of the other trees, halves the BUFx8 and larger trunk buffers and
+# needs 94 delay cells; at 60 ps the latest leaf stayed 17 ps late after 120
+# buffers had gone back up.
 CORE_TRUNK_BUFFER   := BUFx16f_ASAP7_75t_SL
 CORE_TRUNK_TRIM     := $(foreach size,4f 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_SL)
-CORE_TRUNK_SLEW     := 35
+CORE_TRUNK_SLEW     := 45
+CORE_TRUNK_RESTORE_LIMIT := 40
 CORE_TRUNK_DROP     := 8.0
 CORE_TAP_LEAVES     := 6
-CORE_LEAF_BUFFER    := BUFx12f_ASAP7_75t_SL
-CORE_LEAF_TRIM      := $(foreach size,16f 10 6f 8 5 4f 4 3,BUFx$(size)_ASAP7_75t_SL)
+CORE_LEAF_BUFFER    := BUFx12f_ASAP7_75t_L
+CORE_LEAF_TRIM      := $(foreach size,16f 10 6f 8 5 4f 4 3,BUFx$(size)_ASAP7_75t_L)
 CORE_LEAF_LOAD      := 20
 CORE_GATE_CELL      := ICGx2_ASAP7_75t_L
-CORE_WIDE_GATE_CELL := ICGx5_ASAP7_75t_SL
-CORE_WIDE_GATE_TRIM := $(foreach size,4 3 2 1,ICGx$(size)_ASAP7_75t_SL)
+CORE_WIDE_GATE_CELL := ICGx5_ASAP7_75t_L
+CORE_WIDE_GATE_TRIM := $(foreach size,4 3 2 1,ICGx$(size)_ASAP7_75t_L)
 CORE_WIDE_SPAN      := 20
 CORE_GROUP_SIZE     := 20
 CORE_GROUP_BUFFER   := BUFx6f_ASAP7_75t_L
 CORE_DELAY_CELL     := BUFx2_ASAP7_75t_L
 CORE_DELAY_STEP     := 20
 CORE_DELAY_GAP      := 15
+CORE_DELAY_PASS     := 4
 CORE_BALANCE_ROUNDS := 3
 
 # Transmit lanes
@@ -76,11 +85,13 @@ CORE_BALANCE_ROUNDS := 3
 TX_XOR_CELL         := XOR2x2_ASAP7_75t_SL
 TX_PORT_BUFFER      := BUFx6f_ASAP7_75t_SL
 TX_CLOCK_BUFFER     := BUFx8_ASAP7_75t_SL
+TX_DIVIDER_BUFFER   := BUFx6f_ASAP7_75t_SL
 TX_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
 TX_LEAF_BUFFER      := BUFx8_ASAP7_75t_SL
 TX_LEAF_SIZE        := 16
 TX_CLOCK_LEAD       := 30
 TX_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
+TX_TREE_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 
 # SRAM clock pins
 # A macro clock pin loads its driver with 25 fF, which a BUFx12f drives in
@@ -145,10 +156,11 @@ HOLD_MARGIN_SS := 8
 LANE_AIM_STEP := 15
 
 # Hold less setup of a lane at the pins, in the flow's reading at SS, that the
-# trim of the aim stage aims at. Sign-off reads setup at the pins about 2 ps
-# further above the flow than hold (run r34), and release 2.0 keeps release
-# 1.4's 7.0 ps of hold at SS, so the trim stops short of the flow's balance.
-LANE_TRIM_TARGET := 4
+# trim of the aim stage aims at. Release 2.0 must keep release 1.4's 7.0 ps of
+# hold at SS and its 12.6 ps of setup at FF, which on tx0 is about 6 ps above
+# its setup at SS, so both sides at SS need about 7 ps and the aim is their
+# balance. Sign-off read hold less setup 0.3 ps above the flow (run r39).
+LANE_TRIM_TARGET := 0
 
 # Functional ECO of release 1.4
 # The new logic is repaired on placement estimates to 40 ps of setup margin at

@@ -84,7 +84,14 @@ set group_x [expr {$lane0_x - 25.0}]
 set group_y [expr {($lane0_y + $lane1_y) / 2.0}]
 set row_y $group_y
 set clock_registers {}
-foreach buffer_name {u_clocks/u_tx_div/u_buf u_clocks/u_tx90_buf} mux_name {u_clocks/u_tx_mux/u_mux u_clocks/u_tx90_mux/u_mux} {
+# The divider's buffer sets the duty cycle of tx_clk, whose two edges launch
+# alternate bits. With the BUFx8 of the tx_clk90 branch the bits launched on
+# the falling edge came about 6 ps short at SS, and each lane's worse edge
+# lost that window. On the routed layout of run r38 a BUFx6f there widened
+# the worse edge of both lanes by 1.9 ps in the flow's own reading, the most
+# of the sizes and cells tried between the divider and the tree.
+foreach buffer_name {u_clocks/u_tx_div/u_buf u_clocks/u_tx90_buf} mux_name {u_clocks/u_tx_mux/u_mux u_clocks/u_tx90_mux/u_mux} \
+  buffer_cell [list $::env(TX_DIVIDER_BUFFER) $::env(TX_CLOCK_BUFFER)] {
   set buffer [find_cell $buffer_name]
   set register [clock_register $buffer]
   lappend clock_registers $register
@@ -98,7 +105,7 @@ foreach buffer_name {u_clocks/u_tx_div/u_buf u_clocks/u_tx90_buf} mux_name {u_cl
     set inst [driver_of $inst A]
   }
   $buffer setDoNotTouch 0
-  $buffer swapMaster [[ord::get_db] findMaster $::env(TX_CLOCK_BUFFER)]
+  $buffer swapMaster [[ord::get_db] findMaster $buffer_cell]
   $buffer setDoNotTouch 1
   foreach term [[[$register findITerm QN] getNet] getITerms] {
     set load [$term getInst]
@@ -784,6 +791,33 @@ foreach gate $core_gates {
 }
 write_db $::env(STAGE_DIR)/tree.odb
 
+# tx_clk tree
+# The tree builder's root on the tx_clk mux loads the mux, whose falling edge
+# then comes late against its rising one: with a BUFx16f root the lane data
+# launched on the falling edge of tx_clk came 6 ps later than with a BUFx12f,
+# and the worse edge of tx0 lost 12 ps of window (run r36). The root takes
+# TX_TREE_ROOT_BUFFER, and the tree's buffers down to the lane roots are
+# kept from every later repair, as the lane trees are.
+proc tree_buffers {net} {
+  set buffers {}
+  foreach term [net_loads $net] {
+    set inst [$term getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst {*}[tree_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $buffers
+}
+
+set tx_tree [tree_buffers [[[find_cell u_clocks/u_tx_mux/u_mux] findITerm Y] getNet]]
+set tx_root [driver_of [lindex $tx_tree 0] A]
+[lindex $tx_tree 0] swapMaster [[ord::get_db] findMaster $::env(TX_TREE_ROOT_BUFFER)]
+foreach inst $tx_tree {
+  $inst setDoNotTouch 1
+}
+puts "cts: tx_clk tree of [llength $tx_tree] buffers kept, root [[lindex $tx_tree 0] getName] driven by [$tx_root getName]"
+detailed_placement
+
 # Forwarded-clock branches
 # The tx_clk90 tree of a lane reaches two registers and comes out shallower
 # than the tx_clk tree of its 132 data registers. Buffers go in front of the
@@ -836,34 +870,11 @@ foreach lane {0 1} {
 }
 detailed_placement
 
-# Trunk sizes
-# A BUFx16f at every node of the trunk drew 9.5 uW of internal power at TT
-# for about 12 fF of load, and a tap's output slew was 14 ps at SS (run r34):
-# the 128 of them took 1.9 mW. Each trunk buffer but the stem now takes the
-# smallest cell of CORE_TRUNK_TRIM whose output slew at SS stays within
-# CORE_TRUNK_SLEW ps, the taps first, so that each parent sees its children's
-# own loads. The leaf balance below takes up what the sizes change.
-estimate_parasitics -placement
-set trunk_sizes [dict create]
-foreach inst [lreverse [lrange $core_trunk_cells 1 end]] {
-  set pin [get_pins "[$inst getName]/Y"]
-  $inst setDoNotTouch 0
-  foreach master $::env(CORE_TRUNK_TRIM) {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    if {[get_property $pin slew_max] <= $::env(CORE_TRUNK_SLEW)} {
-      break
-    }
-  }
-  $inst setDoNotTouch 1
-  dict incr trunk_sizes [[$inst getMaster] getName]
-}
-puts "cts: trunk sizes [lsort -stride 2 -index 0 $trunk_sizes]"
-detailed_placement
-
-# Leaf balance
+# Leaf arrivals
 # The branches of the trunk and the loads of taps and leaves differ, so the
 # registers of the leaves were clocked up to 42 ps apart on average. Each leaf,
-# and each wide gate, is brought to the mean arrival of the latest one.
+# and each wide gate, is brought to the mean arrival of the latest one, as it
+# stands on a trunk of full-size buffers.
 proc sinks_below {inst} {
   set pins {}
   set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
@@ -895,24 +906,105 @@ proc leaf_means {} {
   }
 }
 
-# Each round puts a delay cell in front for each whole CORE_DELAY_STEP ps that
-# a leaf is early, then tries the cells of CORE_LEAF_TRIM (CORE_WIDE_GATE_TRIM
-# for a wide gate) for the leaf buffer itself and keeps the one that brings
-# the mean nearest the aim without passing it. A leaf's size changes the load
-# of its tap and so moves its neighbours by a ps or two, which the next round
-# takes up.
+leaf_means
+set aim $latest
+puts [format "cts: leaf means %.1f to %.1f ps on the full-size trunk" $earliest $latest]
+
+# Trunk sizes
+# A BUFx16f at every node of the trunk drew 9.5 uW of internal power at TT
+# for about 12 fF of load, and a tap's output slew was 14 ps at SS (run r34):
+# the 128 of them took 1.9 mW. Each trunk buffer but the stem now takes the
+# smallest cell of CORE_TRUNK_TRIM whose output slew at SS stays within
+# CORE_TRUNK_SLEW ps, the taps first, so that each parent sees its children's
+# own loads.
+estimate_parasitics -placement
+set trunk_sizes [dict create]
+foreach inst [lreverse [lrange $core_trunk_cells 1 end]] {
+  set pin [get_pins "[$inst getName]/Y"]
+  $inst setDoNotTouch 0
+  foreach master $::env(CORE_TRUNK_TRIM) {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[get_property $pin slew_max] <= $::env(CORE_TRUNK_SLEW)} {
+      break
+    }
+  }
+  $inst setDoNotTouch 1
+  dict incr trunk_sizes [[$inst getMaster] getName]
+}
+puts "cts: trunk sizes [lsort -stride 2 -index 0 $trunk_sizes]"
+detailed_placement
+
+# Late branches
+# Sized by slew alone, the trunk had made the latest leaf 11 ps later, and
+# every other leaf then took delay cells to follow it: 299 cells against 118
+# (run r35). Each trunk buffer above the latest leaf, the tap first, goes back
+# up a size until no leaf is later than on the full-size trunk.
+proc trunk_driver {inst} {
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set driver [driver_of $inst $input]
+  if {$driver in [lrange $::core_trunk_cells 1 end]} {
+    return $driver
+  }
+  return ""
+}
+
+set trim_sizes $::env(CORE_TRUNK_TRIM)
+set restored 0
+for {set step 0} {$step < $::env(CORE_TRUNK_RESTORE_LIMIT)} {incr step} {
+  leaf_means
+  if {$latest <= $aim + 0.5} {
+    break
+  }
+  set late [lindex [lsort -real -decreasing -index 1 [lmap inst $balanced {list $inst $mean($inst)}]] 0 0]
+  set node [trunk_driver $late]
+  while {$node ne "" && [lsearch $trim_sizes [[$node getMaster] getName]] == [llength $trim_sizes] - 1} {
+    set node [trunk_driver $node]
+  }
+  if {$node eq ""} {
+    break
+  }
+  set size [lindex $trim_sizes [expr {[lsearch $trim_sizes [[$node getMaster] getName]] + 1}]]
+  $node setDoNotTouch 0
+  $node swapMaster [[ord::get_db] findMaster $size]
+  $node setDoNotTouch 1
+  incr restored
+}
+leaf_means
+puts [format "cts: %d trunk buffers sized up again, latest leaf %.1f ps against %.1f" $restored $latest $aim]
+detailed_placement
+
+# Delay cells and leaf sizes
 proc add_delay_cells {inst steps} {
   set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
   set pin [sta_pin [$inst findITerm $input]]
   lassign [pin_location [$inst findITerm $input]] x y
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
+  set buffers {}
   for {set step 0} {$step < $steps} {incr step} {
-    set buffer [insert_buffer -buffer_cell $::env(CORE_DELAY_CELL) -load_pins $pin \
-      -location [list [expr {$x - 1.0}] $y] -buffer_name core_delay -net_name core_delay]
-    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CORE_DELAY_CELL) -load_pins $pin \
+      -location [list [expr {$x - 1.0}] $y] -buffer_name core_delay -net_name core_delay]]
+    $buffer setDoNotTouch 1
+    lappend buffers $buffer
   }
   $inst setDoNotTouch $kept
+  return $buffers
+}
+
+proc take_out_delay_cell {buffer} {
+  $buffer setDoNotTouch 0
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach term [net_loads $output_net] {
+    set load [$term getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $term disconnect
+    $term connect $input_net
+    $load setDoNotTouch $kept
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
 }
 
 proc trim {inst masters} {
@@ -933,17 +1025,61 @@ proc trim {inst masters} {
   $inst setDoNotTouch $kept
 }
 
-# The aim is the latest mean before any change, and later rounds keep it, so
-# that the few leaves that pass it by a cell's remainder do not drag the rest
-# after them.
-set delay_cells 0
+# Tap delay
+# The leaves below one tap share its branch, so the delay that all of them
+# need goes in front of the tap, a cell for each whole CORE_DELAY_STEP ps that
+# its latest leaf is early, rather than in front of every leaf.
+set tap_cells 0
+foreach tap [lrange $core_trunk_cells 1 end] {
+  if {![string match core_trunk_1_* [$tap getName]]} {
+    continue
+  }
+  set below {}
+  foreach term [net_loads [[$tap findITerm Y] getNet]] {
+    if {[$term getInst] in $balanced} {
+      lappend below [$term getInst]
+    }
+  }
+  if {[llength $below] == 0} {
+    continue
+  }
+  set gap [tcl::mathfunc::min {*}[lmap inst $below {expr {$aim - $mean($inst)}}]]
+  set steps [expr {int($gap / $::env(CORE_DELAY_STEP))}]
+  if {$steps > 0} {
+    set tap_delays($tap) [add_delay_cells $tap $steps]
+    set tap_below($tap) $below
+    incr tap_cells $steps
+  }
+}
+
+# A delay cell drives a tap more slowly than a leaf, and slows the tap's own
+# edge too, so a tap whose leaves now pass the aim gives its last cell back.
+leaf_means
+set returned 0
+foreach tap [array names tap_delays] {
+  set latest_below [tcl::mathfunc::max {*}[lmap inst $tap_below($tap) {set mean($inst)}]]
+  if {$latest_below > $aim + 1.0} {
+    take_out_delay_cell [lindex $tap_delays($tap) end]
+    incr tap_cells -1
+    incr returned
+  }
+}
+puts "cts: $tap_cells delay cells in front of taps, $returned taken out again"
+
+# Leaf balance
+# Each round puts a delay cell in front for each whole CORE_DELAY_STEP ps that
+# a leaf is early, then tries the cells of CORE_LEAF_TRIM (CORE_WIDE_GATE_TRIM
+# for a wide gate) for the leaf buffer itself and keeps the one that brings
+# the mean nearest the aim without passing it. A leaf's size changes the load
+# of its tap and so moves its neighbours by a ps or two, which the next round
+# takes up. The aim stays the latest mean on the full-size trunk, so that the
+# few leaves that pass it by a cell's remainder do not drag the rest after
+# them.
+set delay_cells $tap_cells
 for {set round 0} {$round < $::env(CORE_BALANCE_ROUNDS)} {incr round} {
   leaf_means
   puts [format "cts: leaf balance round %d, leaf means %.1f to %.1f ps, %d delay cells" \
     $round $earliest $latest $delay_cells]
-  if {$round == 0} {
-    set aim $latest
-  }
   set latest $aim
   set added 0
   foreach inst $balanced {
@@ -968,16 +1104,35 @@ for {set round 0} {$round < $::env(CORE_BALANCE_ROUNDS)} {incr round} {
 
   # A light leaf or gate changes by less than a delay cell over all its
   # sizes. One still early by more than CORE_DELAY_GAP ps takes one more
-  # cell and its fastest size, which may pass the latest leaf by a few ps.
-  set added 0
+  # cell and its fastest size. A cell in front of a gate's heavier clock pin
+  # had passed the aim by up to 8 ps, so one that passes it by more than
+  # CORE_DELAY_PASS ps is taken out again, and the size restored.
+  set extra {}
   foreach inst $balanced {
     if {$latest - [mean_pin_arrival $balance_pins($inst)] > $::env(CORE_DELAY_GAP)} {
+      set own [[$inst getMaster] getName]
       set kept [$inst isDoNotTouch]
       $inst setDoNotTouch 0
-      $inst swapMaster [[ord::get_db] findMaster [expr {[string match ICG* [[$inst getMaster] getName]] ? \
+      $inst swapMaster [[ord::get_db] findMaster [expr {[string match ICG* $own] ? \
         $::env(CORE_WIDE_GATE_CELL) : $::env(CORE_LEAF_BUFFER)}]]
       $inst setDoNotTouch $kept
-      add_delay_cells $inst 1
+      lappend extra [list $inst $own [add_delay_cells $inst 1]]
+    }
+  }
+  if {[llength $extra] > 0} {
+    leaf_means
+    set latest $aim
+  }
+  set added 0
+  foreach item $extra {
+    lassign $item inst own buffer
+    if {$mean($inst) > $aim + $::env(CORE_DELAY_PASS)} {
+      take_out_delay_cell $buffer
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $own]
+      $inst setDoNotTouch $kept
+    } else {
       incr added
     }
   }

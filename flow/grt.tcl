@@ -11,6 +11,7 @@ read_modes {ss ff}
 
 keep_cells
 keep_transmit_stages
+keep_receive_inputs
 
 # Routing resources
 # Every write-data row crosses the macro row on its way east, about a
@@ -32,7 +33,9 @@ stage_summary $::env(STAGE_DIR)/before_repair.txt grt
 global_route -start_incremental
 repair_design
 source $::env(FLOW_DIR)/shift_align.tcl
+set_dont_touch [held_nets]
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+unset_dont_touch [held_nets]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 check_placement -verbose

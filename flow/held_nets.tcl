@@ -6,9 +6,15 @@
 # until no group has more than HELD_NET_FANOUT loads, and each group gets a
 # buffer at its centre. The buffers are then grouped the same way, level by
 # level, up to the port buffer.
+# The timer sees no slew on a constant net, so repair had sized every buffer
+# of the tree down to BUFx2 and BUFx3, and a BUFx2 of the second level drove
+# 16 buffers across the core at 443 ps of slew at SS in sign-off (run r37).
+# The levels above the first and the port buffer therefore take
+# HELD_NET_UPPER_BUFFER, and every cell of the tree is kept.
 
 set block [ord::get_db_block]
 set held_master [[ord::get_db] findMaster $::env(HELD_NET_BUFFER)]
+set upper_master [[ord::get_db] findMaster $::env(HELD_NET_UPPER_BUFFER)]
 set fanout_limit $::env(HELD_NET_FANOUT)
 
 # Groups of at most limit items {x y object}
@@ -67,12 +73,12 @@ proc held_loads {net} {
 }
 
 proc build_held_tree {root_net stem} {
-  global block held_master fanout_limit
+  global block held_master upper_master fanout_limit
   set items [lmap term [held_loads $root_net] {item_location $term}]
   set loads [llength $items]
   if {$loads <= $fanout_limit} {
     puts "held_nets: $stem has $loads loads, no tree"
-    return
+    return 0
   }
   set level 0
   set buffers 0
@@ -83,7 +89,8 @@ proc build_held_tree {root_net stem} {
       # A net named like an instance reads back from SPEF as that
       # instance's pins, so the two names differ.
       set name ${stem}_tree_${level}_$index
-      set buffer [odb::dbInst_create $block $held_master ${name}_buffer]
+      set buffer [odb::dbInst_create $block [expr {$level == 0 ? $held_master : $upper_master}] ${name}_buffer]
+      lappend ::held_buffers $buffer
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $net
       set x 0
@@ -109,15 +116,25 @@ proc build_held_tree {root_net stem} {
     attach [lindex $item 2] $root_net
   }
   puts "held_nets: $stem $loads loads, $buffers buffers in $level levels"
+  return 1
 }
 
 # The port buffer drives the loads
+set held_buffers {}
 foreach port $::env(HELD_PORTS) {
   set net [[$block findBTerm $port] getNet]
   set loads [$net getITerms]
+  set port_buffer ""
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set port_buffer [[lindex $loads 0] getInst]
+    set net [[$port_buffer findITerm Y] getNet]
   }
-  build_held_tree $net $port
+  if {[build_held_tree $net $port] && $port_buffer ne ""} {
+    $port_buffer swapMaster $upper_master
+    lappend held_buffers $port_buffer
+  }
+}
+foreach buffer $held_buffers {
+  $buffer setDoNotTouch 1
 }
 global_connect

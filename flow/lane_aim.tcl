@@ -3,7 +3,8 @@
 # placement estimates, and the repairs after it move the core tree that both
 # transmit clocks hang from. So once they are done, each lane gets delay
 # cells in front of its forwarded-clock registers while the hold slack of its
-# pins at SS exceeds their setup slack by at least two cells' delay. The
+# pins at SS exceeds their setup slack by at least two cells' delay, and
+# gives cells back while its hold falls short of its setup. The
 # flow reads the transmit pins 13 to 15 ps worse than sign-off on setup and
 # on hold alike (run r15), so the difference between the two holds.
 
@@ -28,6 +29,35 @@ proc lane_slack {lane delay} {
   return $worst
 }
 
+proc driver_of_pin {term} {
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# The loads of a buffer move to its input net, and it goes
+proc take_out_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach term [$output_net getITerms] {
+    set load [$term getInst]
+    if {$load eq $buffer} {
+      continue
+    }
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $term disconnect
+    $term connect $input_net
+    $load setDoNotTouch $kept
+  }
+  $buffer setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
 extract_wires before_aim
 set block [ord::get_db_block]
 set summary [open $::env(STAGE_DIR)/aim.txt w]
@@ -40,6 +70,11 @@ foreach lane {0 1} {
   # (run r34), and a cell rounded up past that point had turned a lane's hold
   # at SS to -2.2 ps in the lane report.
   set cells [expr {int(floor(($hold - $setup) / (2.0 * $::env(LANE_AIM_STEP))))}]
+  # A lane whose hold falls short of its setup gives back enough cells to
+  # turn that round, since the trim below can only move the edge later.
+  if {$hold < $setup} {
+    set cells [expr {-int(ceil(($setup - $hold) / (2.0 * $::env(LANE_AIM_STEP))))}]
+  }
   puts $summary [format "lane %d setup %.1f ps hold %.1f ps at SS, %d delay cells" $lane $setup $hold $cells]
   set registers {}
   foreach inst [$block getInsts] {
@@ -50,6 +85,30 @@ foreach lane {0 1} {
   }
   if {[llength $registers] != 2} {
     error "lane_aim: lane $lane has [llength $registers] forwarded-clock registers"
+  }
+
+  # Cells given back go from next to the registers first. The tree stage
+  # stops at the first cell that passes its lead, and a smaller divider
+  # buffer had left tx0 one cell late: 44.6 ps of lead, 1.1 ps of setup and
+  # -11.7 ps of hold in the flow's reading (run r39).
+  for {set removed 0} {$removed < -$cells} {incr removed} {
+    set drivers {}
+    foreach inst $registers {
+      set driver [driver_of_pin [$inst findITerm CLK]]
+      if {$driver ne "" && [string match "tx${lane}_clock_*" [$driver getName]] && $driver ni $drivers} {
+        lappend drivers $driver
+      }
+    }
+    if {[llength $drivers] == 0} {
+      break
+    }
+    foreach driver $drivers {
+      take_out_buffer $driver
+    }
+    incr aimed
+  }
+  if {$cells < 0} {
+    puts $summary [format "lane %d: %d delay cells taken out" $lane $removed]
   }
 
   # A buffer takes the loads of one net, so the two registers share one
@@ -88,17 +147,22 @@ if {$aimed > 0} {
 }
 # Trim
 # A whole cell of 15 ps moves a lane's two sides by 30 ps apart, so a lane
-# can stay up to that much off balance. The delay cells in front of its
-# forwarded-clock registers then take the slower flavour of the same cell,
-# one at a time, while that brings the lane's hold less setup nearer
-# LANE_TRIM_TARGET. The cells keep their footprint and pins, so no wire
-# changes. Without the trim tx1's latest pin missed setup at SS by 0.2 ps in
-# sign-off, with about 17 ps of hold (run r34).
+# can stay up to that much off balance. The cells that only the lane's
+# forwarded-clock registers hang from, its delay cells and its forwarded-clock
+# tree, then take the slower flavour of the same cell, each tried once, where
+# that brings the lane's hold less setup nearer LANE_TRIM_TARGET. The cells
+# keep their footprint and pins, so no wire changes. Without the trim tx1's
+# latest pin missed setup at SS by 0.2 ps in sign-off, with about 17 ps of
+# hold (run r34). Trying only the delay cells, and stopping at the first that
+# did not help, had left tx0 5.4 ps off balance towards hold in sign-off with
+# no delay cell left to slow (run r39).
 foreach lane {0 1} {
   set trimmed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match "tx${lane}_clock_*" [$inst getName]] || ![string match *_SL $master]} {
+    set name [$inst getName]
+    if {!([string match "tx${lane}_clock_*" $name] || [string match "tx${lane}_forward_clock_*" $name]) \
+        || ![string match *_SL $master]} {
       continue
     }
     set setup [lane_slack $lane max]
@@ -110,7 +174,7 @@ foreach lane {0 1} {
     if {abs([lane_slack $lane min] - [lane_slack $lane max] - $target) >= abs($hold - $setup - $target)} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       $inst setDoNotTouch 1
-      break
+      continue
     }
     $inst setDoNotTouch 1
     incr trimmed

@@ -85,6 +85,16 @@ proc keep_cells {} {
   }
 }
 
+# The nets of scan_en and scan_mode and of their buffer trees
+# (flow/held_nets.tcl). Both are constant in each mode, so the timer sees no
+# slew on them. Setup repair had put an inverter on one that drove 14 SE pins
+# at 331 ps of slew at SS in sign-off (run r35), so timing repair runs with
+# them kept. Slew repair still needs them: kept through it, the scan_mode net
+# reached the clock muxes at 585 ps (run r36).
+proc held_nets {} {
+  return [get_nets {scan_en scan_en_* scan_mode scan_mode_*}]
+}
+
 # The output stages of the transmit pins are timed by the lane window and
 # balanced by the aim stage. Repair had put 100 hold cells between their
 # inverters and XORs that no check needed, and they made the worst setup pins
@@ -92,6 +102,17 @@ proc keep_cells {} {
 # the tree stage has built the output stages.
 proc keep_transmit_stages {} {
   set_dont_touch [get_nets -of_objects [get_pins {u_tx*/u_ddr_*/u_xor/A u_tx*/u_ddr_*/u_xor/B}]]
+}
+
+# The receive data and frame inputs keep about 100 ps of hold at SS without
+# delay, and the window was set for them at the tree stage. The SS ECO
+# session had still put 205 hold cells on them while it failed to mend the
+# transmit pins, which it cannot change (run r35). The stages from the tree on
+# keep each such port net and the net behind its input buffer.
+proc keep_receive_inputs {} {
+  set port_nets [get_nets -of_objects [get_ports {rx*_data* rx*_frame*}]]
+  set buffers [get_cells -of_objects [get_pins -of_objects $port_nets -filter "direction == input"] -filter "ref_name =~ BUF*"]
+  set_dont_touch [concat $port_nets [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]]
 }
 
 set ::scenes {}

@@ -71,4 +71,5 @@ LAYER_ADJUSTMENT := 0.25
 # Trees of the nets under case analysis
 HELD_PORTS      := scan_en scan_mode
 HELD_NET_BUFFER := BUFx4_ASAP7_75t_L
+HELD_NET_UPPER_BUFFER := BUFx12f_ASAP7_75t_L
 HELD_NET_FANOUT := 24

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/scenes.tcl
 open_stage $::env(CTS_ODB) {ss ff}
 keep_cells
 keep_transmit_stages
+keep_receive_inputs
 
 # Chains
 # The functional constraints bound scan_in and scan_out only once the chains
@@ -67,7 +68,9 @@ stage_summary $::env(STAGE_DIR)/before_repair.txt stitch
 # clock delays have aligned the domains in shift mode (flow/shift_align.tcl).
 # Repaired here, the functional paths between domains that are apart in shift
 # mode take hold cells that the alignment would have made needless.
+set_dont_touch [held_nets]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_touch [held_nets]
 detailed_placement
 check_placement -verbose
 
