@@ -33,3 +33,7 @@ r32-release-2.0-trials,2026-12-24,d04dc18,grt,-5.0,-502,-6.6,2,-,-
 r33-release-2.0-first-run,2026-12-24,901c850,signoff,-54.4,-117.7,-42.5,17,-,-
 r34-release-2.0-candidate,2026-12-24,1187e21,signoff,5.1,0.0,8.4,4,0,26651
 r35-release-2.0-power-and-shift,2026-12-24,4524352,signoff-partial,5.4,0.0,8.9,8,-,26613
+r36-release-2.0-tap-delay,2026-12-24,uncommitted,signoff-partial,-0.9,-3.1,4.9,-,-,-
+r37-release-2.0-transmit-root,2026-12-24,uncommitted,signoff-partial,7.0,0.0,9.0,4,-,26696
+r38-release-2.0-held-trees-and-trunk-slew,2026-12-24,uncommitted,signoff,3.6,0.0,8.8,1,0,26705
+r39-release-2.0-transmit-duty,2026-12-24,e35d2b3,signoff-partial,8.0,0.0,9.6,3,-,26697
