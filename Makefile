@@ -260,9 +260,9 @@ r14-build: r14-tree
 signoff-r14: r14-build
 	$(r14_make) signoff
 
-# Release 2.0, while it is being closed: release 1.4's layout for the frozen
-# table, every stage to GDS, the sign-off command and the own checks, the
-# release goals among them. The bump list must equal release 1.4's.
+# Release 2.0: release 1.4's layout for the frozen table, every stage to GDS,
+# the sign-off command and the own checks, the release goals among them. The
+# bump list must equal release 1.4's.
 .PHONY: signoff-r20 bumps-check
 
 bumps-check: $(FINAL_DIR)/nqs.def scripts/bump_map.py
@@ -280,9 +280,9 @@ signoff-r20:
 	  breakdown handoff-check || failed=1; \
 	exit $$failed
 
-# Until release 2.0 is signed off, make signoff signs off release 1.4 from its
-# commit.
-signoff: signoff-r14
+# make signoff signs off release 2.0, which builds release 1.4 from its commit
+# for the frozen table; make signoff-r14 still signs off release 1.4.
+signoff: signoff-r20
 
 # Model
 model:
