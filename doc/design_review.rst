@@ -297,9 +297,10 @@ changes derived from run r31.
        per lane at release 1.4's 11.6 ps (tx0) and 16.1 ps (tx1).
      - lane report at SS and FF, transmit port budgets of sign-off, make
        goals
-     - Lane report at SS on the release 2.0 candidate: setup plus hold 16.1 ps
-       (tx0) and 17.0 ps (tx1) on the worse edges, each side positive at SS and
-       FF; sign-off's transmit budgets pass (run r34)
+     - Lane report at SS: setup plus hold 20.5 ps (tx0) and 25.3 ps (tx1) on
+       the worse edges, each side positive at SS and FF (run r39); sign-off's
+       transmit budgets pass, but tx0's setup at FF, 11.8 ps, stays below
+       release 1.4's 12.6 ps, listed (run r39)
    * - R15
      - Release 1.4's core_clk skew extremes are registers (u_capsule1 and
        the crossbar hold stage early, the bank-data registers behind a gate
@@ -310,8 +311,8 @@ changes derived from run r31.
        gates at the centroid of their registers, one depth for every
        register, leaves balanced (plan, Release 2.0, core_clk tree).
      - own clock check at SS and FF on extracted wires, make goals
-     - 37.9 ps of core_clk skew at SS and 26.6 ps at FF on extracted wires (run
-       r34)
+     - 44.4 ps of core_clk skew at SS and 27.4 ps at FF on extracted wires (run
+       r38; 44.6 ps at SS in run r39)
    * - R16
      - Once rtl/ holds both patches, the in-tree ECO chain stops on applied
        hunks and make final would build a "release 1.2" from patched RTL.
@@ -323,7 +324,8 @@ changes derived from run r31.
        passes; the goals that sign-off does not report are own checks.
      - the final DEF checksum of the worktree build, the release run
      - make signoff-r14 rebuilt run r29's DEF and passed sign-off and
-       every own check (run r30)
+       every own check (run r30); make signoff-r20 rebuilt it beside release
+       2.0 (run r38)
    * - R17
      - The 1,158 macro inputs need 50 ps of hold each by the macros'
        Liberty, about 3,500 to 5,800 cells, and the scan links of 23,295
@@ -334,9 +336,9 @@ changes derived from run r31.
      - Count release 1.4's hold cells by class first (run r31: 23,367);
        halve the scan-link class and let no other class grow.
      - make breakdown, before and after
-     - 12,369 scan-link cells in release 1.4 (run r31), 2,119 in the release
-       2.0 candidate; register-to-register cells rose to 4,678 and stand listed
-       (run r34)
+     - 12,369 scan-link cells in release 1.4 (run r31), 1,913 in release 2.0;
+       every other class at most release 1.4's and no receive cells (run
+       r38)
    * - R18
      - 10% of the 20.68 mW of logic power is about 18% of the data logic,
        far more than the hold cells and buffers that the plan removes.
@@ -344,8 +346,9 @@ changes derived from run r31.
      - The goal comes from a breakdown of run r29's power (run r31): 0.30
        mW of hold cells, goal below 20.38 mW.
      - sign-off's power figure with the breakdown in the run record
-     - 22.92 mW against the goal of 20.38 mW, listed: the scripted tree's clock
-       network draws 2.7 mW more (run r34)
+     - 20.23 mW against the goal of 20.38 mW (run r38), after the trunk was
+       sized by slew, the delay shared at the taps and the gates made LVT
+       (runs r35 to r38)
    * - R19
      - On global routes the new tree still spreads 88 ps over all sinks,
        because gates whose registers lie on both sides of a macro keep the
@@ -355,7 +358,7 @@ changes derived from run r31.
        a macro are split by clusters in the tree stage (each cluster behind
        a buffer of its own). Cloning such gates was not done.
      - own clock check on extracted wires at SS and FF, make goals
-     - 37.9 ps at SS on extracted wires, without gate cloning (run r34)
+     - 44.4 ps at SS on extracted wires, without gate cloning (run r38)
    * - R20
      - The tree stage brings every leaf to the latest one, 341.6 ps at SS on
        estimates, 8.4 ps under the 350 ps limit, and sets no insertion goal.
@@ -365,8 +368,8 @@ changes derived from run r31.
        placement estimates with the platform's wire values and 326 ps
        extracted).
      - own clock check at SS and FF
-     - insertion 259.6 to 297.5 ps at SS and 177.8 to 204.4 ps at FF on
-       extracted wires (run r34)
+     - insertion 273.9 to 318.3 ps at SS and 171.3 to 198.7 ps at FF on
+       extracted wires (run r38)
    * - R21
      - Chain 4 joins the tx_clk and tx_clk90 trees. A link from a data
        register into a forwarded-clock register, clocked about 42 ps later,
@@ -377,8 +380,8 @@ changes derived from run r31.
        that take no repair cell are only those between the output stages'
        inverters and XORs, not the registers' outputs.
      - sign-off hold in shift mode at SS and FF, scan shift check
-     - sign-off's hold in shift mode passes at SS, TT and FF (33.5, 19.8 and
-       12.3 ps), and the scan shift check reads all eight chains (run r34)
+     - sign-off's hold in shift mode passes at SS, TT and FF (30.7, 19.5 and
+       12.0 ps), and the scan shift check reads all eight chains (run r38)
    * - R22
      - In capture the functional inputs are read, and the 10% shift
        budget binds the tester there too, which no document said. The
@@ -398,7 +401,7 @@ changes derived from run r31.
        side is held to 0 at SS and FF by sign-off, and the sum by the goal.
      - lane report, make goals
      - every side of every lane at least 0 in sign-off at SS, TT and FF; the
-       sums meet the goals (run r34)
+       sums meet the goals (runs r38 and r39)
    * - R24
      - The plan gave no M6 strap pitch, so the 50 tracks per column could
        not be checked, and the H-tree's trunk wires over the macro row were
@@ -407,8 +410,8 @@ changes derived from run r31.
      - The pitch is 5.4 um (15.5 pairs over the 84 um row, 0.128 um
        narrower each, 50 tracks of 80 nm); IR is read again at sign-off.
      - global routing overflow (make goals), sign-off's IR check
-     - IR drop 1.37% with the 0.16 um straps; overflow after repair 4 tracks,
-       listed (run r34)
+     - IR drop 0.91% with the 0.16 um straps; overflow after repair 1 track,
+       listed (run r38)
    * - R25
      - The savings named reach 20.42 mW, not 20.38, before the added clock
        buffers (1,118 against 446) draw their power.
@@ -417,7 +420,7 @@ changes derived from run r31.
        hold cells and 0.04 mW of halved scan links); a miss is listed with
        the tree's share.
      - sign-off's power figure
-     - 22.92 mW, a miss, listed with the tree's share (run r34)
+     - 20.23 mW, met (run r38)
    * - R26
      - CI stops at placement, where no chain is stitched any more, so its
        chain check has nothing to check.
