@@ -37,3 +37,4 @@ r36-release-2.0-tap-delay,2026-12-24,uncommitted,signoff-partial,-0.9,-3.1,4.9,-
 r37-release-2.0-transmit-root,2026-12-24,uncommitted,signoff-partial,7.0,0.0,9.0,4,-,26696
 r38-release-2.0-held-trees-and-trunk-slew,2026-12-24,uncommitted,signoff,3.6,0.0,8.8,1,0,26705
 r39-release-2.0-transmit-duty,2026-12-24,e35d2b3,signoff-partial,8.0,0.0,9.6,3,-,26697
+r40-release-2.0-release-run,2026-12-24,82994f3,signoff,8.0,0.0,9.6,3,0,26697
