@@ -168,5 +168,5 @@ table and the records.
 `.ci/run` passed from a fresh clone of commit 82994f3 with an empty HOME in
 6 min 48 s, with the flow through the stitch stage and the floorplan and scan
 check on it; its tree and stitch databases were byte for byte those of run
-r39 (build r20m). Only the design review statuses, run r40's record and this
-README follow that commit.
+r39 (build r20m). Only documents, run records and the texts of the pending
+list follow that commit.
