@@ -234,14 +234,16 @@ bumps: signoff/bumps.toml
 
 # Release 1.4, built from the commit that its sign-off run (r29) built, in a
 # worktree of its own, so that rtl/ and the flow here can move on. The
-# worktree's make runs without this make's variables: BUILD given on this
-# make's command line reaches it through the environment, and it had built
+# worktree's make runs without this make's variables. Those given on this
+# make's command line reach it through the environment too: BUILD had built
 # release 1.4's flow into that folder of the worktree.
 R14_COMMIT  := 1f2a8336f1fa6465dfa4bd0cc4d9f20fbad6ade7
 R14_TREE    := build/release-1.4
 R14_DEF     := $(R14_TREE)/build/nqs_eco2/final/nqs.def
 R14_DEF_SHA := a7edc9aabe89457d7c879d498c11a4eca0e9ed231a6c6215f62e6ae786e47011
-r14_make     = cd $(R14_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD $(MAKE) --no-print-directory
+command_line_variables = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+r14_make     = cd $(R14_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+  $(addprefix -u ,$(command_line_variables)) $(MAKE) --no-print-directory
 
 .PHONY: r14-tree r14-build signoff-r14
 
@@ -270,10 +272,13 @@ bumps-check: $(FINAL_DIR)/nqs.def scripts/bump_map.py
 	@cmp -s $(BUILD)/bumps.toml signoff/bumps.toml && echo "bumps-check: PASS, the bump list equals signoff/bumps.toml" || \
 	  { echo "bumps-check: FAIL, the bump list of $(FINAL_DIR) differs from signoff/bumps.toml"; exit 1; }
 
-# Release 1.4 and the layout build side by side, on four threads each.
+# Release 1.4 and the layout build side by side, on four threads each. The
+# hand-off folder is written before sign-off records its figures in
+# runs/signoff.csv, so that its manifest names a clean commit: written after,
+# it named the release run's commit as dirty (run r40).
 signoff-r20:
 	$(MAKE) --no-print-directory -j 2 r14-build final
-	$(MAKE) --no-print-directory equiv bumps-check
+	$(MAKE) --no-print-directory equiv bumps-check handoff
 	@failed=0; \
 	signoff run signoff/nqs.toml -D build=$(notdir $(BUILD)) -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop goals \

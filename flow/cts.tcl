@@ -991,22 +991,6 @@ proc add_delay_cells {inst steps} {
   return $buffers
 }
 
-proc take_out_delay_cell {buffer} {
-  $buffer setDoNotTouch 0
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm Y] getNet]
-  foreach term [net_loads $output_net] {
-    set load [$term getInst]
-    set kept [$load isDoNotTouch]
-    $load setDoNotTouch 0
-    $term disconnect
-    $term connect $input_net
-    $load setDoNotTouch $kept
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-}
-
 proc trim {inst masters} {
   set own [[$inst getMaster] getName]
   set best $own
@@ -1059,7 +1043,7 @@ set returned 0
 foreach tap [array names tap_delays] {
   set latest_below [tcl::mathfunc::max {*}[lmap inst $tap_below($tap) {set mean($inst)}]]
   if {$latest_below > $aim + 1.0} {
-    take_out_delay_cell [lindex $tap_delays($tap) end]
+    take_out_buffer [lindex $tap_delays($tap) end]
     incr tap_cells -1
     incr returned
   }
@@ -1127,7 +1111,7 @@ for {set round 0} {$round < $::env(CORE_BALANCE_ROUNDS)} {incr round} {
   foreach item $extra {
     lassign $item inst own buffer
     if {$mean($inst) > $aim + $::env(CORE_DELAY_PASS)} {
-      take_out_delay_cell $buffer
+      take_out_buffer $buffer
       set kept [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       $inst swapMaster [[ord::get_db] findMaster $own]

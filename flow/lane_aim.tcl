@@ -29,35 +29,6 @@ proc lane_slack {lane delay} {
   return $worst
 }
 
-proc driver_of_pin {term} {
-  foreach other [[$term getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
-
-# The loads of a buffer move to its input net, and it goes
-proc take_out_buffer {buffer} {
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm Y] getNet]
-  foreach term [$output_net getITerms] {
-    set load [$term getInst]
-    if {$load eq $buffer} {
-      continue
-    }
-    set kept [$load isDoNotTouch]
-    $load setDoNotTouch 0
-    $term disconnect
-    $term connect $input_net
-    $load setDoNotTouch $kept
-  }
-  $buffer setDoNotTouch 0
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-}
-
 extract_wires before_aim
 set block [ord::get_db_block]
 set summary [open $::env(STAGE_DIR)/aim.txt w]
@@ -94,7 +65,7 @@ foreach lane {0 1} {
   for {set removed 0} {$removed < -$cells} {incr removed} {
     set drivers {}
     foreach inst $registers {
-      set driver [driver_of_pin [$inst findITerm CLK]]
+      set driver [net_driver [[$inst findITerm CLK] getNet]]
       if {$driver ne "" && [string match "tx${lane}_clock_*" [$driver getName]] && $driver ni $drivers} {
         lappend drivers $driver
       }

@@ -9,15 +9,6 @@ proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return ""
-}
-
 # Domain of a clock net, from the clock mux at the root of its tree. In shift
 # mode every mux selects scan_clk, so a chain may take the flops of one mux
 # only, or of the two transmit muxes together.

@@ -77,6 +77,36 @@ proc read_modes {corners} {
   propagate_clocks
 }
 
+# The instance that drives a net, or "" for a net without one
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# A buffer goes and its loads move to its input net
+proc take_out_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach term [$output_net getITerms] {
+    set load [$term getInst]
+    if {$load eq $buffer} {
+      continue
+    }
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $term disconnect
+    $term connect $input_net
+    $load setDoNotTouch $kept
+  }
+  $buffer setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
 # The cells that no step may use, and those that no step may change
 proc keep_cells {} {
   set_dont_use $::env(PLACE_DONT_USE)
