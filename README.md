@@ -168,5 +168,9 @@ table and the records.
 `.ci/run` passed from a fresh clone of commit 82994f3 with an empty HOME in
 6 min 48 s, with the flow through the stitch stage and the floorplan and scan
 check on it; its tree and stitch databases were byte for byte those of run
-r39 (build r20m). Only documents, run records and the texts of the pending
-list follow that commit.
+r39 (build r20m). After that commit come documents, run records, the texts of
+the pending list, and commit 32a6826: common helpers in the flow scripts,
+whose rebuild from the tree stage gave the same final DEF (c22d7759...), and
+two changes to `make signoff` (the worktree's make gets no command-line
+variable, and the hand-off folder is written before sign-off records its
+figures) that no release run has yet exercised.
