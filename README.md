@@ -173,4 +173,6 @@ the pending list, and commit 32a6826: common helpers in the flow scripts,
 whose rebuild from the tree stage gave the same final DEF (c22d7759...), and
 two changes to `make signoff` (the worktree's make gets no command-line
 variable, and the hand-off folder is written before sign-off records its
-figures) that no release run has yet exercised.
+figures) that no release run has yet exercised. `.ci/run` passed again from a
+fresh clone of commit d4e33b1 with an empty HOME in 5 min 37 s, with the
+same stitch database.
