@@ -152,8 +152,8 @@ instant the core reset asserts, not at the next edge, and rises just after the
 second core_clk edge after core_rst_n rises, so the first beat after a reset
 can transfer at the third edge. It also stays low while the
 capsule unit waits for a bank slot of the command's drive, for a write-data
-slot or for room in its port's error queue. Such a wait holds up only that
-port.
+slot, for a tag of its port (see Tags) or for room in its port's error queue.
+Such a wait holds up only that port.
 
 Bad capsules
 ------------
@@ -308,7 +308,9 @@ its consumed command count for the lane (mod 256) in [15:8], with every other
 bit 0.
 
 The reset code is a LINK flit with state 0 and every data and frame bit 0,
-sideband included. A lane in reset sends it, because its registers drive 0.
+sideband included. A lane in reset sends it from the first flit that starts
+after the reset asserts (the flit in progress may be cut short), because both
+registers of each output pin then hold the same value.
 
 Sideband
 --------
@@ -427,16 +429,12 @@ credit, a namespace of that drive is next in DRR order, its lane has room and
 the context write buffer holds fewer than 12 entries.
 
 The path itself takes 4 cycles (FIFO output register, credit decode, drive
-head register, pick, bank read). Two waits can add a cycle each, and the bound
-covers both together:
-
-* The completion merge takes the other lane first when both receive FIFOs
-  hold a completion, so the credit waits one cycle in its FIFO output
-  register.
-* The namespace has spent its DRR credit. If no eligible namespace still holds
-  credit, every namespace gets its quantum back in that cycle, and the
-  namespace is next in DRR order when it is the first eligible one from the
-  turn and holds credit after the refill. The refill costs one cycle.
+head register, pick, bank read). The completion merge can add a cycle, when it
+takes the other lane first because both receive FIFOs hold a completion, and
+the bound covers it. A namespace that has spent its DRR credit is next in DRR
+order when no eligible namespace still holds credit and it is the first
+eligible one from the turn that holds credit after the refill of that cycle,
+which costs no cycle (see DRR).
 
 The namespace must stay next in DRR order until it is picked. A namespace that
 has spent its credit while another eligible namespace still holds some is not
@@ -736,8 +734,11 @@ Write-data slots
 
 Tags
   Each port has its own pool of 64 tags, and the scheduler keeps one
-  prefetched tag per port. Which tag is used is free. A command whose port has
-  no free tag waits and holds back its own namespace only.
+  prefetched tag per port. A capsule is granted its bank slot only while its
+  port has a tag that is neither outstanding nor reserved by another queued
+  command of the port, and the grant reserves it. Which tag is used is chosen
+  at the pick and is free. A port whose 64 tags are all outstanding or
+  reserved waits in its capsule unit and holds back no other port.
 
 Context SRAM
   Completion reads come first. Dispatch writes wait in a 16-entry write
@@ -771,21 +772,32 @@ Dispatch order
   One command is picked per cycle. Commands of one namespace leave in the
   order their enqueue events reach the scheduler, which for one port is the
   capsule order. The order between ports in one cycle is free. A namespace's
-  head command is eligible when its drive has SQ credit, its port has a tag,
-  the context write buffer holds fewer than 12 entries, its bank is not in a
+  head command is eligible when its drive has SQ credit, its port's
+  prefetched tag is ready (it is not, for one cycle after a pick of that
+  port), the context write buffer holds fewer than 12 entries, its bank is not in a
   read stream, and its lane has room and no other read stream.
 
 DRR
   Each namespace has a credit in flits, and a command costs 4 plus its data
   flits (4 to 20). A namespace may send while its credit is positive, and a
   command that overdraws it leaves a debt. Eligible namespaces with credit are
-  served round robin. When no eligible namespace has credit left, every
-  namespace gets its quantum back at once, with leftover credit capped at one
-  quantum and debt carried. Over any interval in which namespaces a and b
-  both stay backlogged and eligible, the flits F sent for each and their
-  quanta Q satisfy ``|F_a/Q_a - F_b/Q_b| <= 2 + 60/Q_a + 60/Q_b``. Each
-  complete round gives such a namespace its quantum to within 20 flits, and
-  the two partial rounds at the ends of the interval account for the rest.
+  served round robin. When no eligible namespace has credit left, and at
+  least one eligible namespace has none, every namespace gets a refill: its
+  quantum is added to its credit, up to a ceiling of twice the quantum. A
+  credit already above the ceiling is kept, and debt carries. After reset
+  every credit is 0. A namespace keeps its credit or debt when its queue
+  empties, so a backlogged namespace that its bank, lane or drive holds back
+  for a while keeps up to a quantum of unused credit for later.
+
+  Over any interval in which namespaces a and b both stay backlogged and
+  neither holds more than its quantum of credit at a refill, each refill adds
+  exactly the quantum, and a credit stays between -19 flits and twice the
+  quantum. The flits F sent for each and their quanta Q then satisfy
+  ``|F_a/Q_a - F_b/Q_b| <= 4 + 20/Q_a + 20/Q_b``. For example, four
+  namespaces on four banks, fed without a pause with commands without data
+  and quanta 1, 2, 4 and 8, get flits in about the ratio 1 : 2 : 4 : 7,
+  because a namespace whose bank carries all its commands can take at most
+  every other pick.
 
   The round robin searches from the namespace that holds the turn. It picks
   the first eligible namespace with credit at or above the turn in namespace
@@ -796,7 +808,9 @@ DRR
   (from the highest-numbered namespace back to 0), unless a pick in that
   cycle takes it. A refill never moves the turn.
 
-  A refill needs no free cycle. When it falls in the cycle after a pick, the
+  A refill costs no cycle: the pick in the refill cycle already sees the
+  refilled credits. When no namespace has credit even after the refill, that
+  cycle has no pick. When a refill falls in the cycle after a pick, the
   picked namespace is charged first and the refill then applies to its credit
   after the charge, so both take effect together. For example, with a quantum
   of 8, a namespace that had 6 flits of credit and is picked for an 8-flit
@@ -815,5 +829,5 @@ Namespace remap
 Ring write during traffic
   A write that keeps the drive takes effect at once. An enable change applies
   to every capsule whose map read comes after the write, and commands already
-  claimed still complete. A quantum change applies from the next pick, and the
-  deficit already earned is kept.
+  claimed still complete. A quantum change applies from the next refill, and the
+  credit already earned is kept.
