@@ -3,6 +3,8 @@
 #   make bench                        every run in Poppy, one log each
 #   make bench SIM=verilator          every run in Verilator
 #   make bench-run TEST=ring          one run, also with SIM=verilator
+#   make bench-run TEST=shared_stall BENCH_NUM_NS=48 BENCH_OUT=build/bench48
+#                                     one run with 48 namespaces, in a folder of its own
 #   make credit-loop                  the white-box credit loop check, also with SIM=verilator
 #                                     (CREDIT_LOOP_PENDING names the list of known misses and
 #                                     CREDIT_LOOP_RELEASE the release whose rows apply)
@@ -15,6 +17,11 @@ BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1.111
 BENCH_THREADS ?= 4
 BENCH_RUNS ?= workload inline bad_capsule core_reset rx_reset ring port_stall exhaust bank_skew stale_head remap_race random
+
+# Empty keeps the design's own namespace count. The binary is not rebuilt when this changes,
+# so give each count its own BENCH_OUT.
+BENCH_NUM_NS ?=
+BENCH_DEFINES = $(if $(BENCH_NUM_NS),NQS_NUM_NS=$(BENCH_NUM_NS))
 
 BENCH_RTL = rtl/nqs_pkg.sv $(filter-out rtl/nqs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS = $(sort $(wildcard tb/models/*.v))
@@ -41,12 +48,12 @@ BENCH_NEEDS = $(BENCH_BIN)
 bench_cmd = $(BENCH_BIN) $(call bench_args,$(1),$(2))
 else
 BENCH_NEEDS =
-bench_cmd = $(call poppy_run,$(BENCH_OUT),,$(BENCH_FILES)) $(call bench_args,$(1),$(2))
+bench_cmd = $(call poppy_run,$(BENCH_OUT),$(BENCH_DEFINES),$(BENCH_FILES)) $(call bench_args,$(1),$(2))
 endif
 bench_verdict = $(call log_verdict,$(BENCH_OUT)/$(SIM)/$(1).log)
 
 $(BENCH_BIN): $(BENCH_FILES)
-	$(call verilator_build,$(BENCH_OUT),,$(BENCH_FILES))
+	$(call verilator_build,$(BENCH_OUT),$(BENCH_DEFINES),$(BENCH_FILES))
 
 .PHONY: bench bench-run
 
@@ -123,11 +130,11 @@ credit-loop: $(CREDIT_LOOP_NEEDS)
 
 # Each entry is run:limit:kind, with underscores for spaces in the kind. The run
 # must fail with a credit of that kind over the lowered limit, which shows that
-# the path is measured at more cycles than the limit: 4 for the plain path, 5
-# with a merge wait or a refill, 6 with both, also when the refill falls in the
-# cycle after a pick for another drive.
-CREDIT_LOOP_NEGATIVE ?= stale_head:3:plain credit_merge:4:merge_wait credit_refill:4:refill credit_both:5:merge_wait_and_refill \
-  credit_refill_pick:5:merge_wait_and_refill_behind_a_pick
+# the path is measured at more cycles than the limit: 4 for the plain path and
+# with a refill, which costs no cycle, also when the refill falls in the cycle
+# after a pick for another drive, and 5 with a merge wait.
+CREDIT_LOOP_NEGATIVE ?= stale_head:3:plain credit_merge:4:merge_wait credit_refill:3:refill credit_both:4:merge_wait_and_refill \
+  credit_busy:3:refill_behind_a_pick credit_refill_pick:4:merge_wait_and_refill_behind_a_pick
 
 credit-loop-test: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
