@@ -211,10 +211,14 @@ goals: lane-report clock-check
 	  --clock-report $(BUILD)/checks/clock_check/SS.txt --congestion $(BUILD)/grt/congestion_repair.rpt \
 	  --pending signoff/pending
 
+# The reset check runs on the RTL and on the final netlist, whose cells are
+# modelled from the SS Liberty files; a missing netlist fails the check.
 CHECK_DESIGN ?= design.json
+XCHECK_NETLIST ?= $(BUILD)/final/nqs.v
 
 reset-xcheck:
-	$(PYTHON) scripts/reset_xcheck.py --design $(CHECK_DESIGN) --models $(CHECK_MODELS) --out $(BUILD)/checks/reset_xcheck
+	$(PYTHON) scripts/reset_xcheck.py --design $(CHECK_DESIGN) --models $(CHECK_MODELS) \
+	  --netlist $(XCHECK_NETLIST) --libs $(LIBS_SS) --out $(BUILD)/checks/reset_xcheck
 
 # Clock trees
 include flow/backend.mk

@@ -44,10 +44,11 @@ counted as a pass.
      - passes on the final netlist of run r21
    * - reset check
      - Control outputs after each reset from an unknown start, on the RTL and
-       on a netlist
-     - no unknown value, forwarded clocks toggling
-     - passes on the RTL (run r21), and passed on the synthesized and placed
-       netlists
+       on the final netlist, and in the RTL run the load enables of the
+       handshake sources while their resets fall between clock edges
+     - no unknown value, forwarded clocks toggling, no load enable that
+       changes between edges of its clock
+     - see Results
    * - credit loop
      - Each credit that reopens a full drive with commands queued, from the
        receive FIFO output register to the SRAM read of beat 0 of that
@@ -61,12 +62,11 @@ counted as a pass.
      - at most 6 core cycles, at least one credit of its kind judged in each
        run that aims at a kind, and every aimed credit of credit_refill_pick
        judged as its kind
-     - on the release 1.4 RTL every run passes in Verilator and the
-       simulator. On the release 1.2 and 1.3 RTLs credit_refill_pick is a
-       listed miss at 7 cycles, and on release 1.2 credit_busy too (run
-       r27). Each kind's run fails with the limit lowered to 3 cycles for
-       the plain path, 4 for a merge wait or a refill and 5 for both,
-       credit_refill_pick among them
+     - every run passes in Verilator and the simulator, with refill credits
+       at 4 cycles and 5 with a merge wait, because a refill costs no cycle.
+       Each kind's run fails with the limit lowered to 3 cycles for the
+       plain path, a refill and a refill behind a pick, and to 4 for a merge
+       wait, with or without a refill
 
 Running them
 ============
@@ -286,7 +286,21 @@ and the forwarded clocks must also toggle at least 100 times over the run.
 The RTL runs with the testbench's models of the kit cells and macros. A
 netlist runs with the same Liberty models as the scan shift, which can show
 an unknown value that the silicon would resolve, for example in a multiplexer
-built from AND and OR terms.
+built from AND and OR terms. ``make reset-xcheck`` runs the RTL and the final
+netlist of the build (``build/nqs/final/nqs.v``), whose cells are modelled
+from the SS Liberty files, and fails when that netlist is missing.
+
+Three more phases assert ring_rst_n, rx0_rst_n and rx1_rst_n between clock
+edges, 5 ps after and before them, while a handshake source loads a word (a
+ring request in the cycle after its frame ends, and the lane status while the
+I/O die's flits arrive). The toggle and the held word of a handshake source
+are not reset by their domain, so their load enable must come from registers
+alone. In the RTL run a monitor bound into every handshake synchronizer flags
+any change of that enable that does not fall in the time step of a rising
+edge of its clock, and the check fails unless the three sources each saw a
+reset during a load. A zero-delay simulation cannot produce the setup-window
+race itself, so the monitor checks its cause. The netlist has no handshake
+modules to bind to, so the netlist run judges only unknown values.
 
 Results
 =======

@@ -30,7 +30,7 @@ release 1.3 mends.
        8 cycles, so dispatch runs at 8.0 instead of 4.0.
      - serious
      - Bank = drive[1:0], row = {drive[3:2], slot, beat}. The plan states that
-       4.0 holds while no bank carries more than half of the commands.
+       4.0 needs the commands spread over the four banks.
      - bench run bank_skew (drives 0 to 3 and one parity judged against
        4.0, the two one-bank phases against 8.0 within 0.1)
      - The one-bank phases measure 8.50 on the release 1.2 RTL and fail
@@ -109,10 +109,19 @@ release 1.3 mends.
        ports 1 to 3 lose their completions and then their dispatches.
      - serious
      - Tags split by port (tag[7:6]) and a completion credit pool per port,
-       so the I/O die holds only the stalled port's completions.
+       so the I/O die holds only the stalled port's completions. A capsule
+       reserves a tag of its port with its bank slot, so a port whose tags
+       are all in use waits in its capsule unit and holds no command at the
+       head of a namespace queue or in a drive's slots that other ports
+       share.
      - bench run port_stall (te0 stalled for 18,000 cycles, about 20 us,
-       while ports 1 to 3 must keep 90% of their rate)
-     - Passing in sign-off run r22's bench check.
+       while ports 1 to 3 must keep 90% of their rate) and its test
+       shared_stall (te2 stalled while every port sends to namespaces 1 to
+       8)
+     - port_stall passing since run r22. shared_stall gives the other ports
+       no completion at all on the release 2.0 RTL, where a namespace head
+       of the stalled port waited for a tag, and passes with the tag
+       reservation (run r42).
    * - R8
      - core_rst_n between beats 1 and 2 of a capsule: a registered ready is
        still high at the next edge, beat 2 is lost, and after reset beat 3 is
@@ -141,9 +150,9 @@ release 1.3 mends.
        stopped during rx0_rst_n, the write pointer is never reset and seven
        completions arrive twice.
      - serious
-     - Every crossing resets by request and acknowledge, and the interface
-       requires rx{l}_clk and ring_clk to run three cycles during any reset
-       that reaches them.
+     - Every crossing resets by request and acknowledge. Each far clock runs
+       for its own reset's shortest assertion (three cycles), need not tick
+       while core_rst_n is low, and must run after core_rst_n rises.
      - bench runs core_reset (with 128 four-cycle resets drawn against a
        standing ring write and nine against the first access), rx_reset and
        ring, crossings check of sign-off

@@ -477,13 +477,16 @@ placement estimates read hold within a few ps of extracted wires either way
 (run r32). Release 1.4's margins of 10 ps there had put in hold cells that no
 check needed (run r31).
 
-The hold margin of these sessions (``HOLD_MARGIN_FF`` and ``HOLD_MARGIN_SS``,
-8 ps) comes from the gap between the flow's figure and sign-off's, measured
-on the layout of run r12 (run r14): over the register endpoints within 40 ps
-of their limit, a one-corner session read at most 5.3 ps more hold slack than
-sign-off, at FF in func mode, and 3.9 ps at SS in shift mode, with a median
-gap under 1 ps. The margin is that 5.3 ps rounded up to 6, and 2 ps for the
-wires that the repair's own routing changes. The transmit pins read 14 to
+The hold margin of the SS session (``HOLD_MARGIN_SS``, 8 ps) comes from the
+gap between the flow's figure and sign-off's, measured on the layout of run
+r12 (run r14): over the register endpoints within 40 ps of their limit, a
+one-corner session read at most 5.3 ps more hold slack than sign-off, at FF in
+func mode, and 3.9 ps at SS in shift mode, with a median gap under 1 ps. The
+margin is that 5.3 ps rounded up to 6, and 2 ps for the wires that the
+repair's own routing changes. The FF session (``HOLD_MARGIN_FF``) takes
+12 ps, because with 8 ps sign-off read 9.3 ps of hold at FF and 14.1 ps at
+TT, where no session repairs, against release 1.4's 10.0 and 17.8 ps (run
+r34). The transmit pins read 14 to
 34 ps worse in the flow than in sign-off. Their cells are kept, so no repair
 changes them, and they are judged by the lane timing report and sign-off.
 

@@ -98,9 +98,10 @@ source must meet these limits, which the block's timing assumes:
      - 10 ns
      - in shift mode only
 
-rx0_clk, rx1_clk and ring_clk must keep running while any reset that
-reaches them is asserted, for at least three of their cycles, and core_clk
-must run during every reset, or the reset handshakes cannot finish.
+core_clk must run during every reset. rx0_clk, rx1_clk and ring_clk must
+run while their own reset is asserted, for its shortest assertion (three of
+their cycles), need not tick while core_rst_n is low, and must run after
+core_rst_n rises, or the reset handshakes cannot finish.
 
 The budgets of the west ports (444 ps outside the block, 40% of the
 core_clk period) and of the ring ports count from the mean arrival of their
@@ -150,9 +151,11 @@ the reset:
    * - core_rst_n (core reset flag set)
      - Discard every completion for a tag issued before the reset, recreate
        every drive queue with zero pointers (SQ head 0) and restart the
-       completion numbering on both lanes at 0, all before either lane
-       leaves the reset code. The commands that were queued in the block are
-       lost without completions.
+       completion numbering on both lanes at 0, once for each core reset
+       and before the first lane leaves the reset code. A flagged INIT flit
+       that a lane held in its receive-lane reset sends later repeats none of
+       it. The commands that were queued in the block are lost without
+       completions.
    * - rx{l}_rst_n (flag clear)
      - After leaving the reset code, resend every completion of lane l
        numbered at or beyond the receipt count in our first INIT flit. The

@@ -105,7 +105,8 @@ Clock       Period    Duty       Note
 ==========  ========  =========  ===========================================
 core_clk    1.111 ns  48 to 52%  every forwarded edge comes from a falling
                                  edge of core_clk
-rx{l}_clk   2.222 ns  45 to 55%  asynchronous to core_clk and to each other
+rx{l}_clk   2.222 ns  45 to 55%  asynchronous to core_clk and to each other,
+                                 at most 1% faster than half of core_clk
 ring_clk    10 ns                asynchronous
 scan_clk    10 ns                shift mode only
 ==========  ========  =========  ===========================================
@@ -136,7 +137,8 @@ Capsule stream (te{p}_cmd)
 ==========================
 
 A beat transfers when te{p}_cmd_valid and te{p}_cmd_ready are both high at a
-rising core_clk edge. Byte k of a beat is bits [8k+7:8k], and beat n carries
+rising core_clk edge. te{p}_cmd_valid may fall again before its beat
+transfers. Byte k of a beat is bits [8k+7:8k], and beat n carries
 capsule bytes 16n to 16n+15. Beats 0 to 3 hold the 64-byte NVMe submission
 queue entry (SQE), and beats 4 onwards hold 1 to 16 beats (16 to 256 bytes)
 of inline write data. te{p}_cmd_first marks beat 0 and te{p}_cmd_last marks
@@ -152,8 +154,10 @@ instant the core reset asserts, not at the next edge, and rises just after the
 second core_clk edge after core_rst_n rises, so the first beat after a reset
 can transfer at the third edge. It also stays low while the
 capsule unit waits for a bank slot of the command's drive, for a write-data
-slot, for a tag of its port (see Tags) or for room in its port's error queue.
-Such a wait holds up only that port.
+slot, for a tag of its port (see Tags), for the scheduler to take its port's
+previous enqueue event or for room in its port's error queue, and it is high
+otherwise. While it waits, the unit's port registers take up to two more
+beats before te{p}_cmd_ready falls. Such a wait holds up only that port.
 
 Bad capsules
 ------------
@@ -309,8 +313,8 @@ bit 0.
 
 The reset code is a LINK flit with state 0 and every data and frame bit 0,
 sideband included. A lane in reset sends it from the first flit that starts
-after the reset asserts (the flit in progress may be cut short), because both
-registers of each output pin then hold the same value.
+after the reset asserts, and the flit in progress is sent whole or not at
+all.
 
 Sideband
 --------
@@ -400,6 +404,8 @@ Every credit travels as a running count, never as an increment.
    * - completions consumed, per port (mod 64)
      - Counts link completions transferred at te{p}_cpl, not error
        completions. Sent in our LINK flits and sideband words on both lanes.
+       Each LINK flit, and each sideband word at its first flit, carries
+       every te transfer made before the core_clk edge that launches it.
      - core reset only
    * - receipt, per lane (16 bits)
      - Counts completions popped from the lane's receive FIFO, including any
@@ -461,7 +467,9 @@ them.
 * If that flit has the core reset flag set, it discards every completion for a
   tag issued before our reset and recreates every drive queue with zero
   pointers (SQ head count 0), and it restarts the numbering of completions on
-  both lanes at 0. It does this before either lane leaves the reset code.
+  both lanes at 0. It does this once for each core reset, before the first
+  lane leaves the reset code. A flagged INIT flit that a lane held in its
+  receive-lane reset sends later repeats none of it.
 * Otherwise (a reset of our receive lane l) it resends, after leaving the
   reset code, every completion of lane l numbered at or beyond the receipt
   count in our INIT flit. It keeps a copy of each completion until our
@@ -480,8 +488,11 @@ them.
 * A reset of the I/O die alone must lose no command it has counted and no
   completion. Because our lane does not send the reset code then, the I/O die
   cannot find our sideband words afterwards, and it takes our port counts
-  from our LINK flits only until our next reset code. This specification
-  covers such a reset only through the link state.
+  from our LINK flits only until our next reset code. Commands that a lane
+  receives after the I/O die's own reset code begins, until our lane sends
+  INIT, are placed in their drive queues when its reset code ends and are not
+  counted in its restarted consumed count. This specification covers such a
+  reset only through the link state.
 
 Register ring
 =============
@@ -504,7 +515,8 @@ Byte  Field
 
 * hop 8'hFF is a response and is forwarded unchanged. Any other nonzero hop is
   forwarded with hop - 1. Forwarded frames leave two ring_clk cycles after
-  they arrive.
+  they arrive: a byte that the node samples at one ring_clk edge is sampled by
+  the next node two edges later.
 * hop 0 is ours. The node performs the request in core_clk and answers with a
   response frame of hop 8'hFF, op | 8'h80, the same address, and as data the
   value read or {31'b0, refused} for a write. The response starts within 8
@@ -513,13 +525,12 @@ Byte  Field
   during a core reset's handshake is answered later (see Ring requests across
   a core reset).
 * A hop 0 frame with any other op is dropped without a response.
-* A frame broken by a cycle with ring_in_valid low is not performed. A broken
-  frame that was passing through leaves as a broken frame, which the next node
-  drops.
-* A frame that reaches the node between the last byte of a request for it and
-  the end of its response is lost, and it can move the start of the response
-  one cycle later than the 8 above. The 16-cycle gap prevents this for frames
-  from the master.
+* A frame broken by a cycle with ring_in_valid low is not performed. The
+  bytes after the gap count as a new frame, which is too short to be
+  performed. A broken frame that was passing through leaves as a broken
+  frame, which the next node drops.
+* The node relies on the master's 16 idle cycles: a frame that reaches it
+  sooner after the last byte of a request for it has no defined outcome.
 
 Registers
 ---------
@@ -621,8 +632,8 @@ Resets
      - a request in the handshake is dropped without response
      - kept
      - reset
-   * - te{p}_cmd_ready
-     - falls at once
+   * - te{p}_cmd_ready, te{p}_cpl_valid
+     - fall at once
      - unaffected
      - unaffected
    * - link
@@ -637,7 +648,9 @@ Resets
 * ring_rst_n alone resets the ring node and its half of the handshake. A frame
   in progress is lost. The node takes frames again from the eighth ring_clk
   cycle after ring_rst_n rises, and a frame that starts earlier is dropped
-  whole. The configuration registers live in core_clk and keep their values.
+  whole. ring_out_valid is low from the first ring_clk edge after ring_rst_n
+  falls until the node forwards again. The configuration registers live in
+  core_clk and keep their values.
 * During a core reset the ring node keeps forwarding, and frames for it are
   dropped or held as the next section states.
 
@@ -752,12 +765,14 @@ Completion merge and te output
   The two receive FIFOs are served one completion per cycle. When both hold
   one, the merge takes the lane it did not take last, remembered across
   cycles in which neither held one, and lane 1 if it has taken none since the
-  core reset. Both receive paths take the same number of core cycles from the
-  pins to the merge, so a completion whose head flit reaches the rx pins
-  later than one on the other lane is never taken first. Two heads that
-  arrive within a synchronizer's resolution time of each other (a few ps) may
-  be taken in either order. Each te port alternates between its completion queue and
-  its error queue when both hold an entry.
+  core reset. Each lane crosses into core_clk through its own pointer
+  synchronizer, so a completion whose head reaches the rx pins more than one
+  core_clk cycle (plus a synchronizer's resolution time) later than one on the
+  other lane is never taken first, and closer heads may be taken in either
+  order. A head reaches the pins at the rising edge of rx{l}_clk in the middle
+  of its bit-time 0. No rule orders completions across lanes. Each te port
+  alternates between its completion queue and its error queue when both hold
+  an entry.
 
 Credit updates from both lanes
   Heads from the two lanes pass the merge one per cycle in any order. The
@@ -802,15 +817,21 @@ DRR
   The round robin searches from the namespace that holds the turn. It picks
   the first eligible namespace with credit at or above the turn in namespace
   order, and if there is none, the lowest-numbered one. After reset the turn
-  is at namespace 0. Each pick gives the turn to the namespace picked. In the
-  next cycle the pick is charged, and when the charge leaves that namespace
-  with no credit, the turn moves on to the namespace numbered one higher
+  is at namespace 0. A pick gives the turn to the namespace picked, unless
+  the namespace that holds the turn still has a command queued besides one
+  just picked and has credit left after the charge of its own last pick, in
+  which case it keeps the turn. A holder that its bank or lane holds back for
+  a cycle therefore comes first again at the next pick. In the next cycle a
+  pick is charged, and when the charge leaves the namespace that holds the
+  turn with no credit, the turn moves on to the namespace numbered one higher
   (from the highest-numbered namespace back to 0), unless a pick in that
   cycle takes it. A refill never moves the turn.
 
   A refill costs no cycle: the pick in the refill cycle already sees the
   refilled credits. When no namespace has credit even after the refill, that
-  cycle has no pick. When a refill falls in the cycle after a pick, the
+  cycle has no pick. In the first cycle in which a namespace's changed
+  quantum applies, a refill still adds the new quantum to its credit, but the
+  namespace is not picked in that refill cycle. When a refill falls in the cycle after a pick, the
   picked namespace is charged first and the refill then applies to its credit
   after the charge, so both take effect together. For example, with a quantum
   of 8, a namespace that had 6 flits of credit and is picked for an 8-flit
@@ -827,7 +848,8 @@ Namespace remap
   disabled before the write, a claim and an accepted remap can never meet.
 
 Ring write during traffic
-  A write that keeps the drive takes effect at once. An enable change applies
-  to every capsule whose map read comes after the write, and commands already
+  A write that keeps the drive takes effect at once. A capsule reads the map
+  after its beat 0 transfers and before its beat 2 transfers. An enable change
+  applies to every capsule whose map read comes after the write, and commands already
   claimed still complete. A quantum change applies from the next refill, and the
   credit already earned is kept.

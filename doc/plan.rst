@@ -136,7 +136,12 @@ arbiter:
   holds 12 or more entries.
 
 Tags are split by port (tag[7:6] is the port), so each port has a pool of 64
-tags and the I/O die can tell a completion's port without the context.
+tags and the I/O die can tell a completion's port without the context. A
+capsule reserves a tag of its port when the crossbar grants it a bank slot,
+and the scheduler takes the tag itself at the pick. A queued command
+therefore always finds a tag, and a port whose tags are all in use waits in
+its capsule unit instead of blocking a namespace queue that other ports
+share.
 
 Clocks and modes
 ================
@@ -246,9 +251,10 @@ its pointer, the core side stops popping and acknowledges, and only then is
 the FIFO emptied and both pointers restarted equal. A core reset runs the same
 handshake from the core side. On exit, each side leaves reset only after its
 synchronizer shows that the other side has been reset on its own clock. The
-ring handshake is ordered the same way. These handshakes need rx{l}_clk and
-ring_clk to keep running during any reset that reaches them, which the
-interface specification requires.
+ring handshake is ordered the same way. These handshakes need each far clock
+to run for its own reset's shortest assertion and after core_rst_n rises. It
+need not tick while core_rst_n is low, because the core side holds its half
+of each crossing stopped until the far side has followed it.
 
 Pipelines and budgets
 =====================
@@ -348,9 +354,11 @@ queue has room, lane 0 first. A command with inline data takes the lane of
 the buffer that holds its data.
 
 Banks. A command costs a bank 8 accesses (4 writes and 4 reads), so one bank
-carries one command every 8 cycles. The 4.0-cycle rate therefore holds as
-long as no bank carries more than half of the commands. Traffic on drives 0 to
-3 reaches 4.0, and traffic on drives 0 and 4 alone (both in bank 0) gives 8.0.
+carries one command every 8 cycles. The 4.0-cycle rate needs the commands
+spread over the four banks. Two banks alone reach it only when the ports feed
+them in turn, and random traffic on two banks gives about 4.5 to 4.8, because
+at full use of two banks every cycle in which no port has a beat for one of
+them is lost. Traffic on drives 0 to 3 reaches 4.0, and traffic on drives 0 and 4 alone (both in bank 0) gives 8.0.
 That figure needs a bank port that is busy in every cycle while beats or reads
 wait for it. The bench measures it as the mean dispatch interval over 240
 commands of a saturated phase, after the first 40, and it must lie within 0.1
@@ -363,8 +371,11 @@ per rx clock cycle, so the two lanes at 450 MHz bring one per core cycle. The
 merge takes one per core cycle, alternating when both FIFOs hold one, and the
 context SRAM serves one read per cycle. The 8-entry FIFO covers the pointer
 synchronizer delay and needs no flow control, because the merge serves each
-lane at least once every two core cycles and the port credits bound any run of
-completions to 64.
+lane at least once every two core cycles. No credit bounds a run of
+completions to the FIFO's size: consumed completions return their port
+credit during a run, so only the tags (256 outstanding) bound it. The receive
+clock must therefore run no faster than the merge serves it, and the
+interface specification allows rx{l}_clk at most 1% above half of core_clk.
 
 Context SRAM. An unbroken burst of one completion per cycle leaves no cycle
 for the write buffer to drain, while dispatch adds one write every 4 cycles.
@@ -401,8 +412,9 @@ completion while our lanes are idle, and about 10 core cycles while they are
 full of commands. The workload burst of 64 completions, 16 per port, needs no
 returned count at all.
 
-Tags and drive queues. At most 256 commands are outstanding (64 tags per port
-and 16 SQ entries per drive). Sustained dispatch at one command every 4 cycles
+Tags and drive queues. At most 256 commands are outstanding or queued (64
+tags per port, reserved from the bank-slot grant, and 16 SQ entries per
+drive). Sustained dispatch at one command every 4 cycles
 therefore needs the I/O die to complete a command within about 1,000 core
 cycles (1.1 us) on average, or within 256 core cycles when one port carries
 all the commands. The I/O die model of the workload run answers within that
@@ -785,20 +797,28 @@ Testbench runs
      - Contents
    * - workload
      - The three phases below, and the bit order on the pins against the
-       forwarded clock.
+       forwarded clock. Then ready_idle: one capsule without data from each
+       port to each drive, each into an idle block, whose four beats must
+       transfer on four successive edges.
    * - inline
      - Commands with 1 to 16 data beats on every port, filling both
        write-data buffers, data checked flit by flit on the lanes.
    * - bad_capsule
      - Every error case of the capsule stream, then full traffic to the same
-       drives to show that nothing leaked.
+       drives to show that nothing leaked. Then bad_slot: a short or
+       over-long capsule from a port that then stays quiet, and 40 capsules
+       of another port for the same drive with every completion held, of
+       which exactly 32 must be taken (16 on the link and 16 in the bank).
    * - core_reset
      - core_rst_n at every beat position of a capsule and in mid-traffic,
        with nonzero drive pointers before, and a capsule offered in the first
        cycle after the reset ends. Then resets of the shortest assertion
        (four core_clk cycles) drawn against a standing ring write at every
        row of the interface specification's table, and the first te beat
-       and ring frame after each such reset.
+       and ring frame after each such reset. Then reset_phase: core_rst_n
+       at 16 offsets across a tx_clk period, in traffic and while a lane
+       sends the reset code for rx{l}_rst_n, and every flit after the one in
+       progress must be the reset code.
    * - rx_reset
      - rx{l}_rst_n alone in mid-traffic at varied phases, with completions
        popped but held by a stalled port. Every command gets exactly one
@@ -806,17 +826,29 @@ Testbench runs
    * - ring
      - Every register, refused and accepted remaps, W1C, partial frames,
        forwarding, and ring_rst_n alone in mid-frame and followed at once by
-       a frame.
+       a frame. Then the DRR tests, each port feeding its own namespace and
+       drive: drr_starve (quanta 1, 118, 91 and 1, fed in bursts, against the
+       longest wait that the DRR rule allows and the fairness bound),
+       drr_requantum (quanta written during traffic while a namespace holds
+       credit, which it must keep) and drr_share (quanta 1, 2, 4, 8 and 32,
+       8, 200, 100 at saturation, against the bound with the share of a
+       namespace that its bank limits to every other pick).
    * - port_stall
      - One port stalled for a long time while the other three keep their
-       full completion rate.
+       full completion rate. Then shared_stall: te2 stalled while all four
+       ports send to namespaces 1 to 8, and with 48 namespaces also to
+       other namespaces of the same drives, and the other ports keep 90% of
+       their rate.
    * - exhaust
      - All 64 tags of a port, full lane credits, full drive queues, and a
        completion burst longer than 64 cycles with a hit in the write
        buffer.
    * - bank_skew
      - Drives 0 to 3 at 4.0, drives 0, 4, 8 and 12 (one lane parity) at
-       4.0, and two and four drives of one bank at 8.0 within 0.1.
+       4.0, and two and four drives of one bank at 8.0 within 0.1. Then
+       port_order: bursts with every bank slot in use, and pairs of a data
+       command and the next command of its port and namespace, which must
+       leave in capsule order.
    * - stale_head
      - A pair of SQ heads delivered out of order across the lanes, including
        the full-queue case.
@@ -826,6 +858,10 @@ Testbench runs
    * - random
      - Constrained random traffic with random stalls and resets, against the
        reference model.
+
+A run may hold several tests, and each later one starts after the block has
+gone idle and through a core reset. The I/O die model of every run also
+checks that commands of one port and namespace leave in capsule order.
 
 The workload run prints three figures, each on its own phase:
 

@@ -210,13 +210,14 @@ class NqsModel:
         self.bank_reads = [0] * 4
 
         self.ns_queue = [deque() for _ in range(self.num_ns)]
-        self.deficit = [0] * self.num_ns
-        self.pointer = 0
+        self.credit = [0] * self.num_ns
+        self.turn = 0
         self.ns_hold_count = [0] * self.num_ns
         self.head = [0] * DRIVES
         self.tail = [0] * DRIVES
         self.free_tags = [deque(range(port * TAGS_PER_PORT, (port + 1) * TAGS_PER_PORT))
                           for port in range(PORTS)]
+        self.reserved_tags = [0] * PORTS
         self.context = [None] * 256
 
         self.port_queue = [deque() for _ in range(PORTS)]
@@ -314,11 +315,12 @@ class NqsModel:
         self.errors += 1
         return True
 
-    def _drop_capsule(self, unit):
+    def _drop_capsule(self, port, unit):
         if unit.claimed:
             self.ns_hold_count[unit.ns] -= 1
         if unit.slot is not None:
             self.bank_slots[unit.drive][unit.slot] = False
+            self.reserved_tags[port] -= 1
         if unit.data_slot is not None:
             self.data_slots[unit.data_lane][unit.data_slot] = False
         unit.clear()
@@ -331,7 +333,7 @@ class NqsModel:
         if first and unit.state == "cmd":
             if not self._error(port, unit.cid, STATUS_INVALID_FIELD):
                 return False
-            self._drop_capsule(unit)
+            self._drop_capsule(port, unit)
         if first and unit.state == "drop":
             unit.clear()
 
@@ -366,9 +368,13 @@ class NqsModel:
             unit.claimed = True
             self.ns_hold_count[unit.ns] += 1
 
+        # the slot comes with a tag of the port, reserved until the pick
+        if len(self.free_tags[port]) <= self.reserved_tags[port]:
+            return False
         slot = self._alloc_bank_slot(unit.drive)
         if slot is None:
             return False
+        self.reserved_tags[port] += 1
         unit.slot = slot
         unit.sqe = [data]
         unit.beats = 1
@@ -380,7 +386,7 @@ class NqsModel:
             if last:
                 if not self._error(port, unit.cid, STATUS_INVALID_FIELD):
                     return False
-                self._drop_capsule(unit)
+                self._drop_capsule(port, unit)
                 return True
             unit.sqe.append(data)
             unit.beats += 1
@@ -403,7 +409,7 @@ class NqsModel:
         if len(unit.data) >= MAX_DATA_BEATS:
             if not self._error(port, unit.cid, STATUS_INVALID_FIELD):
                 return False
-            self._drop_capsule(unit)
+            self._drop_capsule(port, unit)
             unit.state = "idle" if last else "drop"
             return True
         unit.data.append(data)
@@ -462,27 +468,31 @@ class NqsModel:
                 and self._choose_lane(command) is not None)
 
     def pick(self):
-        """Dispatch one command by deficit round robin; None when nothing is eligible."""
+        """Dispatch one command by DRR; None when nothing is eligible."""
         candidates = [ns for ns in range(self.num_ns) if self._eligible(ns)]
         if not candidates:
             return None
-        order = [(self.pointer + step) % self.num_ns for step in range(self.num_ns)]
-        while True:
-            for ns in order:
-                if ns in candidates and self.deficit[ns] >= self.ns_queue[ns][0].cost:
-                    return self._dispatch(ns)
-            for ns in candidates:
-                self.deficit[ns] += self.quantum(ns)
+        # A refill with no credit after it would leave its cycle without a pick. Cycles are not
+        # modelled, so refills repeat here until an eligible namespace holds credit.
+        while not any(self.credit[ns] > 0 for ns in candidates):
+            self._refill()
+        order = [(self.turn + step) % self.num_ns for step in range(self.num_ns)]
+        return self._dispatch(next(ns for ns in order if ns in candidates and self.credit[ns] > 0))
+
+    def _refill(self):
+        for ns in range(self.num_ns):
+            ceiling = 2 * self.quantum(ns)
+            if self.credit[ns] < ceiling:
+                self.credit[ns] = min(self.credit[ns] + self.quantum(ns), ceiling)
 
     def _dispatch(self, ns):
         command = self.ns_queue[ns].popleft()
-        self.deficit[ns] -= command.cost
-        if not self.ns_queue[ns]:
-            self.deficit[ns] = 0
-        self.pointer = ns
+        self.credit[ns] -= command.cost
+        self.turn = ns if self.credit[ns] > 0 else (ns + 1) % self.num_ns
 
         lane = self._choose_lane(command)
         tag = self.free_tags[command.port].popleft()
+        self.reserved_tags[command.port] -= 1
         self.context[tag] = (command.cid, ns)
         self.tail[command.drive] = (self.tail[command.drive] + 1) & MASK16
         self.bank_slots[command.drive][command.slot] = False
@@ -668,6 +678,7 @@ class NqsModel:
         self.context[tag] = None
         self.free_tags[port].append(tag)
         self.ns_hold_count[ns] -= 1
+        self._advance(port)
         event.delivered = True
         event.port = port
         event.cqe = out

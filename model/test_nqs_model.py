@@ -301,6 +301,73 @@ def test_drr_counts_data_flits(bench):
     assert picks.count(1) >= 4 * picks.count(0)
 
 
+def test_drr_refill_stops_at_twice_the_quantum(bench):
+    model, die = bench
+    model.ring_write(REG_NS_CFG + 1, ns_cfg(1, 1, 4))
+    for cid in range(6):
+        model.submit_capsule(1, capsule(cid=cid, nsid=2))
+    for _ in range(6):
+        assert model.pick().command.ns == 1
+        settle(model, die, pick=False)
+    # each pick of namespace 1 needed a refill, and idle namespace 0 stopped at its ceiling
+    assert model.credit[0] == 16
+    assert model.credit[1] == 0
+
+
+def test_drr_debt_carries(bench):
+    model, die = bench
+    model.submit_capsule(0, capsule(cid=1, nsid=1, data_beats=16))
+    for cid in range(3):
+        model.submit_capsule(1, capsule(cid=2 + cid, nsid=2))
+    assert model.pick().command.ns == 0
+    assert model.credit[0] == 8 - 20
+    for _ in range(3):
+        settle(model, die, pick=False)
+        assert model.pick().command.ns == 1
+    # the third pick of namespace 1 came after a refill
+    assert model.credit[0] == 8 - 20 + 8
+
+
+def test_drr_credit_kept_when_queue_empties(bench):
+    model, die = bench
+    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 16))
+    model.submit_capsule(0, capsule(cid=1, nsid=1))
+    model.pick()
+    settle(model, die, pick=False)
+    assert model.credit[0] == 12
+    model.submit_capsule(0, capsule(cid=2, nsid=1))
+    model.pick()
+    assert model.credit[0] == 8
+    assert model.credit[1] == 8
+
+
+def test_drr_quantum_change_keeps_credit(bench):
+    model, die = bench
+    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 200))
+    model.ring_write(REG_NS_CFG + 1, ns_cfg(1, 1, 4))
+    for cid in range(3):
+        model.submit_capsule(1, capsule(cid=cid, nsid=2))
+    for _ in range(2):
+        model.pick()
+        settle(model, die, pick=False)
+    assert model.credit[0] == 400
+
+    # 400 flits are far above the new ceiling of 2, and the next refill keeps them
+    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 1))
+    model.pick()
+    settle(model, die, pick=False)
+    assert model.credit[0] == 400
+    for cid in range(101):
+        model.submit_capsule(0, capsule(cid=cid, nsid=1))
+        model.submit_capsule(1, capsule(cid=100 + cid, nsid=2))
+    picks = []
+    for _ in range(101):
+        picks.append(model.pick().command.ns)
+        settle(model, die, pick=False)
+    assert picks[:100] == [0] * 100
+    assert picks[100] == 1
+
+
 def test_drive_credit_is_sq_depth(bench):
     model, die = bench
     for cid in range(20):
@@ -315,21 +382,48 @@ def test_drive_credit_is_sq_depth(bench):
 
 def test_tags_per_port(bench):
     model, die = bench
-    for cid in range(70):
+    for cid in range(64):
         model.submit_capsule(0, capsule(cid=cid, nsid=cid % 16 + 1))
-        while not model.cmd_ready(0):
-            send_all(model, die)
-            for drive in range(16):
-                die.execute(drive, count=len(die.sq[drive]))
     send_all(model, die)
     assert not model.free_tags[0]
     assert model.dispatched == 64
 
-    # a namespace whose oldest command waits for a port 0 tag blocks the rest of its queue
+    # port 0 waits in its capsule unit, and port 1 goes on in the same namespace
+    model.submit_capsule(0, capsule(cid=64, nsid=1))
+    assert not model.cmd_ready(0)
     model.submit_capsule(1, capsule(cid=1, nsid=1))
     model.submit_capsule(1, capsule(cid=2, nsid=20))
-    assert [command.tag >> 6 for command in send_all(model, die)] == [1]
-    assert model.ns_queue[0][-1].port == 1
+    assert [command.tag >> 6 for command in send_all(model, die)] == [1, 1]
+    assert not model.ns_queue[0]
+
+    # a returned tag lets the waiting capsule in
+    complete_one(model, die, 0)
+    assert model.cmd_ready(0)
+    assert [command.tag >> 6 for command in send_all(model, die)] == [0]
+
+
+def test_queued_commands_reserve_tags(model):
+    for cid in range(65):
+        model.submit_capsule(0, capsule(cid=cid, nsid=cid % 16 + 1))
+    assert sum(len(queue) for queue in model.ns_queue) == 64
+    assert len(model.free_tags[0]) == 64
+    assert not model.cmd_ready(0)
+
+    # the pick turns a reservation into an outstanding tag, so the capsule still waits
+    model.pick()
+    assert not model.cmd_ready(0)
+
+
+def test_bad_capsule_returns_its_tag(model):
+    for cid in range(63):
+        model.submit_capsule(0, capsule(cid=cid, nsid=cid % 16 + 1))
+    model.submit_beats(0, [(make_sqe(0x01, 0x99, 2)[0], True, False), (0, False, True)])
+    assert model.cmd_ready(0)
+    assert model.reserved_tags[0] == 63
+    model.submit_capsule(0, capsule(cid=0x98, nsid=3))
+    assert model.cmd_ready(0)
+    model.submit_capsule(0, capsule(cid=0x97, nsid=4))
+    assert not model.cmd_ready(0)
 
 
 # drive SQ head and tail

@@ -388,6 +388,9 @@ module nqs #(
   nqs_xbar u_xbar (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .abandon          (release_valid),
+    .tag_free_valid   (tfree_valid),
+    .tag_free_port    (tfree_tag[7:6]),
     .alloc_req        (alloc_req),
     .alloc_drive      (alloc_drive),
     .alloc_gnt        (alloc_gnt),

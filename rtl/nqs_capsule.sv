@@ -252,6 +252,12 @@ module nqs_capsule #(
       if (dalloc_gnt) begin
         data_known_q <= 1'b1;
       end
+      // A bad capsule stops asking for slots, and a beat of it still waiting here is
+      // dropped, so that no grant comes after the crossbar has taken its grants back.
+      if (err_fire & claimed_q & !starts) begin
+        stage_valid_q <= 1'b0;
+        data_wanted_q <= 1'b0;
+      end
       if (pop & to_stage & starts) begin
         stage_valid_q  <= lookup_ok;
         stage_is_row_q <= 1'b0;

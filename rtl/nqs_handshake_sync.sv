@@ -29,6 +29,10 @@ module nqs_handshake_sync #(
   // reset by its own domain alone would look like a new transfer to the other side.
 
   // source side
+  // src_run and src_load must come from registers. They enable the toggle and
+  // the held word, which no domain reset clears, so an asynchronously
+  // asserting reset that reached them through logic could let the toggle
+  // load while part of the word keeps the previous transfer.
   assign src_idle = src_run && (req_q == ack_sync);
 
   always_ff @(posedge clk_src) begin

@@ -72,6 +72,7 @@ module nqs_ring #(
   logic        far_run;
   logic        far_clear;
   logic        far_stopped;
+  logic        ring_run_q;
 
   // core domain
   logic                    core_run;
@@ -301,11 +302,19 @@ module nqs_ring #(
     .far_clear  (far_clear)
   );
 
+  // The request source stops on a flopped copy of rst_ring_n. The reset
+  // asserts asynchronously, and through logic alone it could hold part of the
+  // word at the edge where the toggle loads. A request that loads at that
+  // edge loads whole, as if the reset had come one edge later.
+  always_ff @(posedge clk_ring) begin
+    ring_run_q <= rst_ring_n;
+  end
+
   nqs_handshake_sync #(
     .WIDTH (29)
   ) u_request (
     .clk_src   (clk_ring),
-    .src_run   (far_run && rst_ring_n),
+    .src_run   (far_run && ring_run_q),
     .src_clear (far_clear),
     .src_load  (request_load),
     .src_data  ({request_op_q, request_addr_q, request_quantum_q, request_drive_q, request_bit0_q}),

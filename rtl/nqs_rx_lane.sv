@@ -51,6 +51,7 @@ module nqs_rx_lane (
   logic         core_clear;
   logic         far_run;
   logic         far_clear;
+  logic         lane_run_q;
 
   // capture and assembly, data only
   always_ff @(posedge clk_rx) begin
@@ -149,11 +150,18 @@ module nqs_rx_lane (
     .rd_pop   (fifo_pop)
   );
 
+  // The status source stops on a flopped copy of rst_rx_n, so the
+  // asynchronous assertion never reaches the toggle and the held word through
+  // logic. A report that loads at the edge where the reset asserts loads whole.
+  always_ff @(posedge clk_rx) begin
+    lane_run_q <= rst_rx_n;
+  end
+
   nqs_handshake_sync #(
     .WIDTH (10)
   ) u_status (
     .clk_src   (clk_rx),
-    .src_run   (far_run && rst_rx_n),
+    .src_run   (far_run && lane_run_q),
     .src_clear (far_clear),
     .src_load  (report_load),
     .src_data  (status_data),

@@ -1,14 +1,11 @@
 // Command scheduler. Each namespace keeps its queued commands in a linked list over the 256 bank
-// slots, and we start at most one four-beat bank read of a head command per cycle.
-// Fairness is deficit round robin in its surplus form. A namespace may send while its credit is
-// positive and keeps the turn while credit is left, and each command costs 4 plus its data flits.
-// When no eligible namespace has credit left, all of them get their quantum back at once (leftover
-// credit is capped at one quantum, debt carries over), so every backlogged namespace gets its
-// quantum per round to within one command.
-// The pick fits in one cycle because we register queue heads, drive credit and namespace credit
-// ahead of time and keep banks, lanes and tags as small registered vectors. The cycle then holds
-// only the eligibility AND, a rotating find-first over NUM_NS bits and the winner's field select.
-// The charge, list advance and tag refill follow in the next cycle, while the picked bank is busy.
+// slots, and we start at most one four-beat bank read of a head command per cycle, chosen by
+// deficit round robin over signed namespace credits that each command charges 4 plus its data
+// flits. When no eligible namespace has credit, every namespace gets its quantum added up to twice
+// the quantum, and the pick of that cycle already sees the refilled credits through a registered
+// flag. The pick fits in one cycle because heads, credits and resources are registered ahead of
+// it, and the charge, list advance and tag refill follow in the next cycle while the picked bank
+// is busy.
 module nqs_sched
   import nqs_pkg::*;
 #(
@@ -103,9 +100,11 @@ module nqs_sched
   head_t             head_entry_q  [NUM_NS];
   logic [NUM_NS-1:0] ready_q;
 
-  // Namespace credit, kept as flits spent against the quantum
-  logic [8:0]        spent_q [NUM_NS];
+  // Namespace credit in flits, which ten signed bits hold from a debt of 19 up to twice the
+  // largest quantum. The flags tell whether the credit is positive now and after a refill.
+  logic signed [9:0] credit_q [NUM_NS];
   logic [NUM_NS-1:0] active_q;
+  logic [NUM_NS-1:0] refill_active_q;
   logic [NUM_NS-1:0] turn_mask_q;
 
   // Last pick
@@ -153,7 +152,6 @@ module nqs_sched
 
   // Eligibility
   logic [NUM_NS-1:0] eligible;
-  logic [NUM_NS-1:0] candidate;
 
   always_comb begin
     for (int i = 0; i < NUM_NS; i++) begin
@@ -164,32 +162,59 @@ module nqs_sched
                  && tag_prefetch_valid_q[head_entry_q[i].port]
                  && lane_fit;
     end
-    candidate = eligible & active_q;
   end
 
-  // Rotating find-first from the namespace that holds the turn
-  logic [63:0]       masked_prefix;
-  logic [63:0]       full_prefix;
-  logic [NUM_NS-1:0] masked_before;
-  logic [NUM_NS-1:0] full_before;
+  // Rotating find-first from the namespace that holds the turn. We search the namespaces with
+  // credit and those with credit after a refill side by side, and choose between the two winners
+  // only at the end, to keep the refill out of the search.
+  logic [NUM_NS-1:0] search        [2];
+  logic [63:0]       masked_prefix [2];
+  logic [63:0]       full_prefix   [2];
+  logic [NUM_NS-1:0] masked_before [2];
+  logic [NUM_NS-1:0] full_before   [2];
+  logic [NUM_NS-1:0] lead          [2];
+  logic [NUM_NS-1:0] lead_before   [2];
+  logic [1:0]        any_masked;
+  logic [1:0]        found;
   logic [NUM_NS-1:0] win;
   logic [NUM_NS-1:0] win_before;
-  logic              any_masked;
-  logic              any_candidate;
   logic              pick;
   logic              refill;
 
+  // The refill flags were set with last cycle's quanta. In the first cycle after its quantum
+  // changes, a namespace is still refilled but not picked on refilled credit, because its flag
+  // may be wrong.
+  logic [NUM_NS*8-1:0] quantum_seen_q;
+  logic [NUM_NS-1:0]   quantum_changed;
+
+  always_ff @(posedge clk) begin
+    quantum_seen_q <= ns_quantum;
+  end
+
   always_comb begin
-    masked_prefix = prefix_or(64'(candidate & turn_mask_q));
-    full_prefix   = prefix_or(64'(candidate));
-    masked_before = NUM_NS'(masked_prefix << 1);
-    full_before   = NUM_NS'(full_prefix << 1);
-    any_masked    = masked_prefix[NUM_NS-1];
-    any_candidate = full_prefix[NUM_NS-1];
-    win           = any_masked ? (candidate & turn_mask_q & ~masked_before) : (candidate & ~full_before);
-    win_before    = any_masked ? masked_before : full_before;
-    pick          = any_candidate && !ctx_full;
-    refill        = !any_candidate && (|(eligible & ~active_q));
+    for (int i = 0; i < NUM_NS; i++) begin
+      quantum_changed[i] = ns_quantum[8*i +: 8] != quantum_seen_q[8*i +: 8];
+    end
+  end
+
+  always_comb begin
+    search[0] = eligible & active_q;
+    search[1] = eligible & refill_active_q & ~quantum_changed;
+    for (int s = 0; s < 2; s++) begin
+      masked_prefix[s] = prefix_or(64'(search[s] & turn_mask_q));
+      full_prefix[s]   = prefix_or(64'(search[s]));
+      masked_before[s] = NUM_NS'(masked_prefix[s] << 1);
+      full_before[s]   = NUM_NS'(full_prefix[s] << 1);
+      any_masked[s]    = masked_prefix[s][NUM_NS-1];
+      found[s]         = full_prefix[s][NUM_NS-1];
+      lead[s]          = any_masked[s] ? (search[s] & turn_mask_q & ~masked_before[s])
+                                       : (search[s] & ~full_before[s]);
+      lead_before[s]   = any_masked[s] ? masked_before[s] : full_before[s];
+    end
+    win        = found[0] ? lead[0] : lead[1];
+    win_before = found[0] ? lead_before[0] : lead_before[1];
+    pick       = (found[0] || found[1]) && !ctx_full;
+    refill     = !found[0] && (|eligible) && !ctx_full;
   end
 
   // Winner fields
@@ -322,7 +347,6 @@ module nqs_sched
   // Enqueue
   logic [NUM_NS-1:0] enq_here;
   logic [NUM_NS-1:0] head_last;
-  logic [NUM_NS-1:0] drained;
   logic [3:0]        enq_tail;
   logic              enq_links;
   entry_t            enq_entry;
@@ -334,7 +358,6 @@ module nqs_sched
     for (int i = 0; i < NUM_NS; i++) begin
       enq_here[i]  = enq_valid && (enq.ns == NS_W'(i));
       head_last[i] = queue_head_q[i] == queue_tail_q[i];
-      drained[i]   = picked_q[i] && head_last[i] && !enq_here[i];
       if (enq_here[i]) begin
         enq_tail  = queue_tail_q[i];
         enq_links = queue_valid_q[i] && !(picked_q[i] && head_last[i]);
@@ -413,46 +436,46 @@ module nqs_sched
   end
 
   // Charge of the last pick, one cycle late, by one shared adder
-  logic [8:0] picked_spent;
-  logic [7:0] picked_quantum;
-  logic [8:0] picked_charged;
-  logic       picked_keeps_turn;
+  logic signed [9:0] picked_credit;
+  logic signed [9:0] picked_charged;
+  logic              picked_keeps_turn;
 
   always_comb begin
-    picked_spent   = '0;
-    picked_quantum = '0;
+    picked_credit = '0;
     for (int i = 0; i < NUM_NS; i++) begin
-      picked_spent   = picked_spent | ({9{picked_q[i]}} & spent_q[i]);
-      picked_quantum = picked_quantum | ({8{picked_q[i]}} & ns_quantum[8*i +: 8]);
+      picked_credit = picked_credit | ({10{picked_q[i]}} & credit_q[i]);
     end
-    if (picked_quantum == 8'd0) begin
-      picked_quantum = 8'd1;
-    end
-    picked_charged    = picked_spent + 9'd4 + 9'(picked_flits_q);
-    picked_keeps_turn = picked_charged < 9'(picked_quantum);
+    picked_charged    = picked_credit - 10'd4 - 10'(picked_flits_q);
+    picked_keeps_turn = picked_charged > 10'sd0;
   end
 
-  // A refill in the cycle after a pick applies to the picked namespace's credit after its charge
-  logic [8:0] picked_refilled;
-  logic       picked_refill_active;
+  // Turn holder. It keeps the turn through picks of other namespaces while it has a command left
+  // and credit after its own charge, so that a namespace held back only by its own bank read
+  // is first again once the bank is free.
+  logic [NUM_NS-1:0] holder;
+  logic [NUM_NS-1:0] holder_credit;
+  logic              holder_keeps;
+  logic [NUM_NS-1:0] turn_next;
 
   always_comb begin
-    picked_refilled      = (picked_charged >= 9'(picked_quantum)) ? picked_charged - 9'(picked_quantum) : 9'd0;
-    picked_refill_active = 10'(picked_charged) < {1'b0, picked_quantum, 1'b0};
+    holder        = turn_mask_q & ~(turn_mask_q << 1);
+    holder_credit = (picked_q & {NUM_NS{picked_keeps_turn}}) | (~picked_q & active_q);
+    holder_keeps  = |(holder & holder_credit & queue_valid_q & ~(picked_q & head_last));
+    turn_next     = (|(turn_mask_q << 1)) ? (turn_mask_q << 1) : '1;
   end
 
-  // Turn and last pick. The winner keeps the turn for now. Until its bank is free it cannot win
-  // again, so a search from it finds the same namespace as a search from the next one.
+  // Turn and last pick. A winner that takes the turn keeps it for now. Until its bank is free it
+  // cannot win again, so a search from it finds the same namespace as a search from the next one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       picked_q    <= '0;
       turn_mask_q <= '1;
     end else begin
       picked_q <= pick ? win : '0;
-      if (pick) begin
+      if (pick && !holder_keeps) begin
         turn_mask_q <= win_before | win;
-      end else if ((|picked_q) && !picked_keeps_turn) begin
-        turn_mask_q <= turn_mask_q << 1;
+      end else if ((|(picked_q & holder)) && !picked_keeps_turn) begin
+        turn_mask_q <= turn_next;
       end
     end
   end
@@ -463,38 +486,50 @@ module nqs_sched
     picked_flits_q <= winner.head.data_flits;
   end
 
-  // Credit after a refill
-  logic [8:0]        refilled [NUM_NS];
-  logic [NUM_NS-1:0] refill_active;
+  // Credit for the next cycle. A refill in the cycle after a pick applies to the picked namespace's
+  // credit after its charge. A quantum of 0 counts as 1.
+  logic signed [9:0] credit_d [NUM_NS];
+  logic [NUM_NS-1:0] active_d;
+  logic [NUM_NS-1:0] refill_active_d;
 
   always_comb begin
     for (int i = 0; i < NUM_NS; i++) begin
-      logic [7:0] quantum;
-      quantum = ns_quantum[8*i +: 8];
-      if (quantum == 8'd0) begin
-        quantum = 8'd1;
+      logic signed [10:0] quantum;
+      logic signed [10:0] ceiling;
+      logic signed [10:0] credit;
+      logic signed [10:0] once;
+      logic signed [10:0] twice;
+      logic signed [10:0] refilled;
+      quantum = {3'd0, ns_quantum[8*i +: 8]};
+      if (quantum == 11'sd0) begin
+        quantum = 11'sd1;
       end
-      refilled[i]      = (spent_q[i] >= 9'(quantum)) ? spent_q[i] - 9'(quantum) : 9'd0;
-      refill_active[i] = 10'(spent_q[i]) < {1'b0, quantum, 1'b0};
+      ceiling  = quantum <<< 1;
+      credit   = picked_q[i] ? {picked_charged[9], picked_charged} : {credit_q[i][9], credit_q[i]};
+      once     = credit + quantum;
+      twice    = credit + ceiling;
+      refilled = (credit >= ceiling) ? credit : ((once > ceiling) ? ceiling : once);
+
+      // After a refill the credit is positive exactly when credit + Q is, and credit + Q is then
+      // positive exactly when credit + 2Q is. The flags take these sums, so that the late refill
+      // only selects.
+      credit_d[i]        = 10'(refill ? refilled : credit);
+      active_d[i]        = refill ? (once > 11'sd0) : (credit > 11'sd0);
+      refill_active_d[i] = refill ? (twice > 11'sd0) : (once > 11'sd0);
     end
   end
 
-  // Namespace credit. A drained namespace starts again with a full quantum, so that a command
-  // reaching an idle namespace is picked at once.
+  // Namespace credit. A namespace keeps its credit or debt when its queue empties.
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_NS; i++) begin
       if (!rst_n) begin
-        spent_q[i]  <= '0;
-        active_q[i] <= 1'b1;
-      end else if (drained[i]) begin
-        spent_q[i]  <= '0;
-        active_q[i] <= 1'b1;
-      end else if (picked_q[i]) begin
-        spent_q[i]  <= refill ? picked_refilled : picked_charged;
-        active_q[i] <= refill ? picked_refill_active : picked_keeps_turn;
-      end else if (refill) begin
-        spent_q[i]  <= refilled[i];
-        active_q[i] <= refill_active[i];
+        credit_q[i]        <= '0;
+        active_q[i]        <= 1'b0;
+        refill_active_q[i] <= 1'b1;
+      end else begin
+        credit_q[i]        <= credit_d[i];
+        active_q[i]        <= active_d[i];
+        refill_active_q[i] <= refill_active_d[i];
       end
     end
   end
@@ -572,7 +607,10 @@ module nqs_sched
         assert (!tag_free_q[tfree_tag[7:6]][tfree_tag[5:0]]);
         assert (!tag_prefetch_valid_q[tfree_tag[7:6]] || (tag_prefetch_index_q[tfree_tag[7:6]] != tfree_tag[5:0]));
       end
-      assert ((picked_q & candidate) == '0);
+      assert ((picked_q & eligible) == '0);
+      for (int i = 0; i < NUM_NS; i++) begin
+        assert (!(pick && !found[0] && win[i]) || (credit_d[i] > 10'sd0));
+      end
       assert ((bank_beat0 & (bank_beat0 - 4'd1)) == 4'd0);
       assert ((bank_beat3 & (bank_beat3 - 4'd1)) == 4'd0);
     end

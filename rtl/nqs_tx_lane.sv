@@ -115,6 +115,8 @@ module nqs_tx_lane #(
   logic [65:0]            rise_q;
   logic [65:0]            high_q;
   logic [65:0]            fall_q;
+  logic                   reset_once_q;
+  logic                   reset_twice_q;
   logic                   clock_rise_q;
   logic                   clock_fall_q;
   logic                   core_flag_q;
@@ -444,9 +446,29 @@ module nqs_tx_lane #(
   assign flit_low  = {flit_kind, flit_data[63:0]};
   assign flit_high = {sideband_bits, flit_data[127:64]};
 
+  // clk_tx rising edges seen in reset, one and two
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx_n) begin
+      reset_once_q  <= 1'b0;
+      reset_twice_q <= 1'b0;
+    end else begin
+      reset_once_q  <= 1'b1;
+      reset_twice_q <= reset_once_q;
+    end
+  end
+
+  // In reset each register first copies the other, so the pins show 0 from
+  // the next flit on and a reset code already running goes on. The falling
+  // register finishes a flit whose rising edge ran normally, so that flit
+  // goes out whole, and it looks only at the two flags, never at rst_tx_n,
+  // so every bit makes the same choice. Both registers are cleared only once
+  // the forwarded clock has stopped (A at the second rising edge in reset, B
+  // at the falling edge after it), so they start from 0 at release. This
+  // needs rst_tx_n low for three rising edges, which the shortest core reset
+  // gives. After only two, the restarted forwarded clock would sample B.
   always_ff @(posedge clk_tx) begin
     if (!rst_tx_n) begin
-      rise_q <= '0;
+      rise_q <= reset_once_q ? '0 : fall_q;
       high_q <= '0;
     end else begin
       rise_q <= flit_low ^ fall_q;
@@ -455,19 +477,23 @@ module nqs_tx_lane #(
   end
 
   always_ff @(negedge clk_tx) begin
-    if (!rst_tx_n) begin
+    if (reset_twice_q) begin
       fall_q <= '0;
+    end else if (reset_once_q) begin
+      fall_q <= rise_q;
     end else begin
       fall_q <= high_q ^ rise_q;
     end
   end
 
-  // Forwarded clock, the same stage on clk_tx90 with d0 = 1 and d1 = 0. While
-  // rst_tx_n is asserted both registers hold 0, so the pin stays low and the
-  // I/O die sees no clock edge (the divider stops only after these registers
-  // have reset). The pin starts toggling at the first clk_tx90 edge after
-  // release, while the data pins still carry the reset code, so the I/O die's
-  // first flits are reset code.
+  // Forwarded clock, the same stage on clk_tx90 with d0 = 1 and d1 = 0. In
+  // reset the rising register clears and the falling one still follows it, so
+  // a pulse in progress ends at its normal time and at most one more
+  // normal-width pulse follows, over a flit that is whole or all 0. The pin
+  // then stays low and the I/O die sees no clock edge until release (the
+  // divider stops only after these registers have reset). The pin starts
+  // toggling at the first clk_tx90 edge after release, while the data pins
+  // still carry the reset code, so the I/O die's first flits are reset code.
   always_ff @(posedge clk_tx90) begin
     if (!rst_tx_n) begin
       clock_rise_q <= 1'b0;
@@ -477,11 +503,7 @@ module nqs_tx_lane #(
   end
 
   always_ff @(negedge clk_tx90) begin
-    if (!rst_tx_n) begin
-      clock_fall_q <= 1'b0;
-    end else begin
-      clock_fall_q <= clock_rise_q;
-    end
+    clock_fall_q <= clock_rise_q;
   end
 
   nqs_ddr_out u_ddr_clk (.q_rise(clock_rise_q), .q_fall(clock_fall_q), .pad(tx_clk_out));

@@ -1,11 +1,15 @@
 // Crossbar between the four capsule units, the four submission banks and the two
-// write-data buffers. It keeps the bank-slot and data-slot bitmaps and grants at most one
-// slot of each kind per cycle, round robin over the ports. Command beats and data rows
-// are steered into one output register per bank and per buffer, and the enqueue event
-// that rides on the last write of a command is held per source until the scheduler takes it.
+// write-data buffers. It keeps the bank-slot and data-slot bitmaps and a count of each
+// port's unreserved tags, and grants at most one slot of each kind per cycle, round robin
+// over the ports. Command beats and data rows are steered into one output register per
+// bank and per buffer, and the enqueue event that rides on the last write of a command is
+// held per source until the scheduler takes it.
 module nqs_xbar (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [3:0]            abandon,
+  input  logic                  tag_free_valid,
+  input  logic [1:0]            tag_free_port,
   input  logic [3:0]            alloc_req,
   input  logic [15:0]           alloc_drive,
   output logic [3:0]            alloc_gnt,
@@ -70,6 +74,13 @@ module nqs_xbar (
     return index;
   endfunction
 
+  // tag reservations
+  logic [6:0]  tag_available_q [4];
+  logic [3:0]  tag_ready;
+
+  // enqueue order
+  logic [3:0]  port_event_q;
+
   // bank slots
   logic [15:0] used_q [16];
   logic [15:0] used_next [16];
@@ -85,32 +96,49 @@ module nqs_xbar (
   logic        granted;
   logic [3:0]  granted_drive;
 
-  // A capsule dropped after its slots were granted never sends an enqueue. The last grants of
-  // each port are kept until its enqueue is accepted, and any left over are freed at the
-  // port's next bank-slot grant.
+  // The grants of each port are kept until its enqueue is accepted. A bad capsule never
+  // sends one, so its unit reports it (abandon) in the cycle after it ends, and whatever
+  // it was granted, its tag reservation included, is given back in that cycle.
   logic [3:0]  reserved_q;
   logic [3:0]  reserved_drive_q [4];
   logic [3:0]  reserved_slot_q [4];
   logic [3:0]  data_reserved_q;
   logic [3:0]  data_reserved_lane_q;
   logic [4:0]  data_reserved_slot_q [4];
-  logic        abandoned;
-  logic [3:0]  abandoned_drive;
-  logic [3:0]  abandoned_slot;
-  logic        data_abandoned;
-  logic        data_abandoned_lane;
-  logic [4:0]  data_abandoned_slot;
+  logic [3:0]  given_back;
+  logic [3:0]  data_given_back;
 
-  // grants and abandoned reservations of the last cycle, applied to the bitmaps now
+  assign given_back      = abandon & reserved_q;
+  assign data_given_back = abandon & data_reserved_q;
+
+  // grant of the last cycle, applied to the bitmap now
   logic        grant_valid_q;
   logic [3:0]  grant_drive_q;
   logic [3:0]  grant_slot_q;
-  logic        abandon_valid_q;
-  logic [3:0]  abandon_drive_q;
-  logic [3:0]  abandon_slot_q;
-  logic        data_abandon_valid_q;
-  logic        data_abandon_lane_q;
-  logic [4:0]  data_abandon_slot_q;
+
+  // Every bank-slot grant reserves a tag of its port, and the reservation passes to the
+  // queued command and ends at its pick, which takes one free tag. The count is therefore
+  // the port's free tags less its reservations, and only a completion or a bad capsule
+  // raises it.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      tag_ready[p] = tag_available_q[p] != 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      logic freed;
+      freed = tag_free_valid & (tag_free_port == 2'(p));
+      if (!rst_n) begin
+        tag_available_q[p] <= 7'd64;
+      end else begin
+        tag_available_q[p] <= tag_available_q[p] + 7'(freed) + 7'(given_back[p]) - 7'(alloc_gnt[p]);
+        assert (8'(tag_available_q[p]) + 8'(freed) + 8'(given_back[p]) >= 8'(alloc_gnt[p]));
+        assert (8'(tag_available_q[p]) + 8'(freed) + 8'(given_back[p]) - 8'(alloc_gnt[p]) <= 8'd64);
+      end
+    end
+  end
 
   // The first free slot of each drive is registered from the bitmap, which takes a grant
   // one cycle late. The drive granted in the last cycle is therefore skipped for one cycle.
@@ -122,32 +150,21 @@ module nqs_xbar (
     end
   end
 
-  // The pick does not wait for the slot lookup, and the pointer moves on even when the
-  // picked drive is full, so a port waiting for a full drive only costs its own turns.
-  assign alloc_pick = 4'(pick({4'd0, alloc_req}, {4'hF, alloc_mask_q}));
+  // A port without an unreserved tag is left out of the pick. The pick does not wait for the
+  // slot lookup, and the pointer moves on even when the picked drive is full, so a port
+  // waiting for a full drive only costs its own turns.
+  assign alloc_pick = 4'(pick({4'd0, alloc_req & tag_ready}, {4'hF, alloc_mask_q}));
   assign alloc_gnt  = alloc_pick & available;
   assign granted    = |alloc_gnt;
   assign alloc_ok   = ~alloc_req | alloc_gnt;
 
   always_comb begin
-    alloc_slot          = 4'd0;
-    granted_drive       = 4'd0;
-    abandoned           = 1'b0;
-    abandoned_drive     = 4'd0;
-    abandoned_slot      = 4'd0;
-    data_abandoned      = 1'b0;
-    data_abandoned_lane = 1'b0;
-    data_abandoned_slot = 5'd0;
+    alloc_slot    = 4'd0;
+    granted_drive = 4'd0;
     for (int p = 0; p < 4; p++) begin
       if (alloc_gnt[p]) begin
-        alloc_slot          = alloc_slot | candidate_slot[p];
-        granted_drive       = granted_drive | port_drive[p];
-        abandoned           = abandoned | reserved_q[p];
-        abandoned_drive     = abandoned_drive | reserved_drive_q[p];
-        abandoned_slot      = abandoned_slot | reserved_slot_q[p];
-        data_abandoned      = data_abandoned | data_reserved_q[p];
-        data_abandoned_lane = data_abandoned_lane | data_reserved_lane_q[p];
-        data_abandoned_slot = data_abandoned_slot | data_reserved_slot_q[p];
+        alloc_slot    = alloc_slot | candidate_slot[p];
+        granted_drive = granted_drive | port_drive[p];
       end
     end
   end
@@ -156,11 +173,14 @@ module nqs_xbar (
     for (int d = 0; d < 16; d++) begin
       used_next[d] = used_q[d];
     end
+    // after the grant, which may be the slot given back
     if (grant_valid_q) begin
       used_next[grant_drive_q][grant_slot_q] = 1'b1;
     end
-    if (abandon_valid_q) begin
-      used_next[abandon_drive_q][abandon_slot_q] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (given_back[p]) begin
+        used_next[reserved_drive_q[p]][reserved_slot_q[p]] = 1'b0;
+      end
     end
     if (slot_free_valid) begin
       used_next[slot_free_drive][slot_free_slot] = 1'b0;
@@ -173,18 +193,16 @@ module nqs_xbar (
         used_q[d]       <= 16'd0;
         first_free_q[d] <= 4'd0;
       end
-      any_free_q      <= 16'hFFFF;
-      grant_valid_q   <= 1'b0;
-      abandon_valid_q <= 1'b0;
-      alloc_mask_q    <= 4'hF;
+      any_free_q    <= 16'hFFFF;
+      grant_valid_q <= 1'b0;
+      alloc_mask_q  <= 4'hF;
     end else begin
       for (int d = 0; d < 16; d++) begin
         used_q[d]       <= used_next[d];
         first_free_q[d] <= 4'(first_zero({16'hFFFF, used_next[d]}));
         any_free_q[d]   <= !(&used_next[d]);
       end
-      grant_valid_q   <= granted;
-      abandon_valid_q <= abandoned;
+      grant_valid_q <= granted;
       if (alloc_pick != 4'd0) begin
         alloc_mask_q <= 4'(above({4'd0, alloc_pick}));
       end
@@ -192,10 +210,8 @@ module nqs_xbar (
   end
 
   always_ff @(posedge clk) begin
-    grant_drive_q   <= granted_drive;
-    grant_slot_q    <= alloc_slot;
-    abandon_drive_q <= abandoned_drive;
-    abandon_slot_q  <= abandoned_slot;
+    grant_drive_q <= granted_drive;
+    grant_slot_q  <= alloc_slot;
   end
 
   // data slots
@@ -211,6 +227,7 @@ module nqs_xbar (
   logic        data_room;
   logic [3:0]  data_pick;
   logic        data_granted;
+  logic [2:0]  data_returned [2];
 
   // the last grant counts as taken while the bitmap catches up
   always_comb begin
@@ -235,12 +252,24 @@ module nqs_xbar (
     for (int l = 0; l < 2; l++) begin
       data_used_next[l] = data_taken[l];
     end
-    if (data_abandon_valid_q) begin
-      data_used_next[data_abandon_lane_q][data_abandon_slot_q] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (data_given_back[p]) begin
+        data_used_next[data_reserved_lane_q[p]][data_reserved_slot_q[p]] = 1'b0;
+      end
     end
     for (int l = 0; l < 2; l++) begin
       if (dslot_free_valid[l]) begin
         data_used_next[l][dslot_free_slot[5*l +: 5]] = 1'b0;
+      end
+    end
+  end
+
+  // slots given back to each buffer
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      data_returned[l] = 3'd0;
+      for (int p = 0; p < 4; p++) begin
+        data_returned[l] = data_returned[l] + 3'(data_given_back[p] & (data_reserved_lane_q[p] == 1'(l)));
       end
     end
   end
@@ -251,19 +280,17 @@ module nqs_xbar (
         data_used_q[l] <= 32'd0;
         data_free_q[l] <= 6'd32;
       end
-      data_grant_valid_q   <= 1'b0;
-      data_abandon_valid_q <= 1'b0;
-      data_mask_q          <= 4'hF;
+      data_grant_valid_q <= 1'b0;
+      data_mask_q        <= 4'hF;
     end else begin
       for (int l = 0; l < 2; l++) begin
         data_used_q[l] <= data_used_next[l];
         data_free_q[l] <= data_free_q[l]
                           - 6'(data_granted & (lane_choice == 1'(l)))
                           + 6'(dslot_free_valid[l])
-                          + 6'(data_abandon_valid_q & (data_abandon_lane_q == 1'(l)));
+                          + 6'(data_returned[l]);
       end
-      data_grant_valid_q   <= data_granted;
-      data_abandon_valid_q <= data_abandoned;
+      data_grant_valid_q <= data_granted;
       if (data_granted) begin
         data_mask_q <= 4'(above({4'd0, dalloc_gnt}));
       end
@@ -271,10 +298,8 @@ module nqs_xbar (
   end
 
   always_ff @(posedge clk) begin
-    data_grant_lane_q   <= lane_choice;
-    data_grant_slot_q   <= dalloc_slot;
-    data_abandon_lane_q <= data_abandoned_lane;
-    data_abandon_slot_q <= data_abandoned_slot;
+    data_grant_lane_q <= lane_choice;
+    data_grant_slot_q <= dalloc_slot;
   end
 
   // reservations
@@ -289,8 +314,11 @@ module nqs_xbar (
       reserved_q      <= 4'd0;
       data_reserved_q <= 4'd0;
     end else begin
-      reserved_q      <= alloc_gnt | (reserved_q & ~bank_commit);
-      data_reserved_q <= dalloc_gnt | (data_reserved_q & ~data_commit & ~alloc_gnt);
+      reserved_q      <= alloc_gnt | (reserved_q & ~bank_commit & ~abandon);
+      data_reserved_q <= dalloc_gnt | (data_reserved_q & ~data_commit & ~abandon);
+      assert ((alloc_gnt & reserved_q) == 4'd0);
+      assert ((dalloc_gnt & data_reserved_q) == 4'd0);
+      assert ((abandon & (alloc_gnt | dalloc_gnt | bank_commit)) == 4'd0);
     end
   end
 
@@ -327,8 +355,10 @@ module nqs_xbar (
   always_comb begin
     port_granted = 4'd0;
     for (int b = 0; b < 4; b++) begin
+      // A beat 0 whose port has no tag would only take the bank's turn from the other ports.
       for (int p = 0; p < 4; p++) begin
-        bank_request[b][p] = bw_valid[p] & (bw_bank[2*p +: 2] == 2'(b));
+        bank_request[b][p] = bw_valid[p] & (bw_bank[2*p +: 2] == 2'(b)) & (tag_ready[p] | !alloc_req[p])
+                           & !(bw_enq_valid[p] & port_event_q[p]);
       end
       // An event held for the scheduler frees its place in the cycle it is taken,
       // so the next command's last beat need not wait a cycle behind it.
@@ -414,7 +444,7 @@ module nqs_xbar (
     dw_ready = 4'd0;
     for (int l = 0; l < 2; l++) begin
       for (int p = 0; p < 4; p++) begin
-        lane_request[l][p] = dw_valid[p] & (dw_lane[p] == 1'(l));
+        lane_request[l][p] = dw_valid[p] & (dw_lane[p] == 1'(l)) & !(dw_enq_valid[p] & port_event_q[p]);
       end
       wd_wr_valid[l]  = lane_valid_q[l] & (!lane_enq_valid_q[l] | (!hold_valid_q[4+l] & !beat3_pending[lane_port_q[l]]));
       lane_written[l] = wd_wr_valid[l] & wd_wr_ready[l];
@@ -492,6 +522,18 @@ module nqs_xbar (
         enq.data_lane  = enq.data_lane | 1'(l);
         enq.data_slot  = enq.data_slot | hold_data_slot_q[l];
         enq.data_flits = enq.data_flits | hold_flits_q[l];
+      end
+    end
+  end
+
+  // The holds drain round robin, so a port hands over its next enqueue only after the
+  // scheduler has taken its last one. Its events then reach the scheduler in capsule order.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n) begin
+        port_event_q[p] <= 1'b0;
+      end else begin
+        port_event_q[p] <= bank_commit[p] | (port_event_q[p] & !(enq_valid & enq_ready & (enq.port == 2'(p))));
       end
     end
   end

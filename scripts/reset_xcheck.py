@@ -15,25 +15,40 @@ import cell_models  # noqa: E402
 from netlist import Netlist  # noqa: E402
 
 TESTBENCH = Path(__file__).resolve().parent / "tb_reset_xcheck.sv"
+LOAD_WATCH = Path(__file__).resolve().parent / "tb_reset_xcheck_loads.sv"
+PHASES = 8
 
 
-def simulate(simulator, files, out, label):
+def simulate(simulator, files, out, label, watch_loads):
     out.mkdir(parents=True, exist_ok=True)
-    command = shlex.split(simulator) + ["tb_reset_xcheck", str(TESTBENCH)] + [str(path) for path in files]
+    benches = [TESTBENCH, LOAD_WATCH] if watch_loads else [TESTBENCH]
+    command = shlex.split(simulator) + ["tb_reset_xcheck"] + [str(path) for path in benches + list(files)]
     (out / "command.txt").write_text(shlex.join(command) + "\n")
     log = out / "simulation.log"
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     text = log.read_text()
     phases = re.findall(r"^phase (\S+)\s+(\d+) unknown events", text, re.M)
-    passed = result.returncode == 0 and "RESET XCHECK PASS" in text and len(phases) == 5 \
+    watch = re.search(r"^load enable watch: (\d+) handshake sources, (\d+) with a reset during a load, (\d+) changes", text, re.M)
+    passed = result.returncode == 0 and "RESET XCHECK PASS" in text and len(phases) == PHASES \
         and all(events == "0" for _, events in phases)
+    # The load enable watch binds into the handshake modules, which only the RTL has
+    if watch_loads:
+        passed = passed and watch is not None and watch.group(3) == "0"
     print(f"{label}:")
     for name, events in phases:
-        print(f"  after {name:<11} {events:>4} unknown events")
+        print(f"  after {name:<12} {events:>4} unknown events")
     for line in re.findall(r"^.* unknown:.*$|^.* toggled only .*$", text, re.M)[:12]:
         print(f"  {line.strip()}")
-    if not passed and len(phases) < 5:
+    if watch_loads:
+        print("  load enables of the handshake sources, watched in this RTL run only:")
+        for line in re.findall(r"^load watch .*$|^load enable watch: .*$|^.* between edges of its clock.*$", text, re.M)[:16]:
+            print(f"    {line.strip()}")
+        if watch is None:
+            print("    no summary of the load enable watch in the log")
+    else:
+        print("  load enables not watched: the netlist has no handshake modules to bind to")
+    if not passed and len(phases) < PHASES:
         print("  " + "\n  ".join(text.splitlines()[-5:]))
     print(f"  {'PASS' if passed else 'FAIL'} (simulator exit {result.returncode}, log {log})")
     return passed
@@ -64,7 +79,7 @@ def main():
         print(f"reset_xcheck: cannot read the sources: {error}")
         return 1
 
-    passed = simulate(simulator, sources + [Path(path) for path in args.models], out / "rtl", "RTL")
+    passed = simulate(simulator, sources + [Path(path) for path in args.models], out / "rtl", "RTL", True)
 
     if args.netlist:
         try:
@@ -80,7 +95,7 @@ def main():
             print(f"reset_xcheck: cannot read the netlist: {error}")
             return 1
         files = [Path(args.netlist), out / "netlist" / "cells.v"] + macro_models
-        passed &= simulate(simulator, files, out / "netlist", f"netlist {args.netlist}")
+        passed &= simulate(simulator, files, out / "netlist", f"netlist {args.netlist}", False)
 
     print(f"reset_xcheck: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1

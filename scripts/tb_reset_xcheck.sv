@@ -59,6 +59,18 @@ module tb_reset_xcheck;
   string phase = "power-on";
   bit armed = 1'b0;
   int unknown_events = 0;
+  int load_sources = 0;
+  int load_sources_hit = 0;
+  int load_changes = 0;
+  event report_loads;
+
+  // Offsets from the rising edge that samples a frame's last byte (the request loads at the next
+  // one), and from a rising edge of rx{l}_clk, whose periods are 2.222 and 2.214 ns
+  // The ring request source and the two lane status sources. The response source is in the core
+  // domain, which no phase resets during a load.
+  localparam int LOAD_SOURCES_SWEPT = 3;
+  localparam realtime REQUEST_OFFSETS [3] = '{0.005, 5.0, 9.995};
+  localparam realtime STATUS_OFFSETS [2][5] = '{'{0.005, 0.55, 1.1, 1.65, 2.217}, '{0.005, 0.55, 1.1, 1.65, 2.209}};
   int phase_events = 0;
   int toggles [CONTROLS];
   logic [CONTROLS-1:0] last_control;
@@ -87,6 +99,25 @@ module tb_reset_xcheck;
 
   task automatic run_core(int cycles);
     repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // A frame for this node, bytes set at falling edges of ring_clk. Returns with the last byte on
+  // the pins, 5 ns before the rising edge that samples it.
+  task automatic ring_frame(input logic [7:0] op, input logic [7:0] addr);
+    logic [7:0] bytes [7];
+    bytes = '{8'h00, op, addr, 8'h00, 8'h00, 8'h00, 8'h00};
+    for (int index = 0; index < 7; index++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[index];
+    end
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+    join_none
   endtask
 
   task automatic end_phase();
@@ -146,6 +177,56 @@ module tb_reset_xcheck;
     run_core(180);
     end_phase();
 
+    // Resets that fall between clock edges, and just after and before them, while a handshake
+    // source loads a word: ring_rst_n in the cycle after a request frame ends, and rx{l}_rst_n
+    // while the lane reports the I/O die's flits.
+    phase = "ring_request";
+    for (int trial = 0; trial < 3; trial++) begin
+      repeat (16) @(negedge ring_clk);
+      ring_frame(8'h02, 8'h01);
+      #(5.0 + REQUEST_OFFSETS[trial]);
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      ring_rst_n = 1'b1;
+    end
+    repeat (16) @(negedge ring_clk);
+    end_phase();
+
+    for (int lane = 0; lane < 2; lane++) begin
+      phase = (lane == 0) ? "rx0_status" : "rx1_status";
+      for (int trial = 0; trial < 5; trial++) begin
+        repeat (30 + trial) begin
+          if (lane == 0)
+            @(posedge rx0_clk);
+          else
+            @(posedge rx1_clk);
+        end
+        #(STATUS_OFFSETS[lane][trial]);
+        if (lane == 0)
+          rx0_rst_n = 1'b0;
+        else
+          rx1_rst_n = 1'b0;
+        run_core(8);
+        rx0_rst_n = 1'b1;
+        rx1_rst_n = 1'b1;
+      end
+      run_core(60);
+      end_phase();
+    end
+
+    // Load enables, watched in the RTL only: the netlist has no handshake modules to bind to
+    -> report_loads;
+    #0.001;
+    if (load_sources == 0) begin
+      $display("load enable watch: not applied, no handshake source in this view");
+    end else begin
+      $display("load enable watch: %0d handshake sources, %0d with a reset during a load, %0d changes between clock edges",
+               load_sources, load_sources_hit, load_changes);
+      if (load_sources_hit < LOAD_SOURCES_SWEPT)
+        $display("load enable watch: only %0d of the %0d swept handshake sources had a reset fall during a load",
+                 load_sources_hit, LOAD_SOURCES_SWEPT);
+    end
+
     // The forwarded clocks must run, not merely be known
     for (int bit_index = 12; bit_index <= 13; bit_index++)
       if (toggles[bit_index] < 100) begin
@@ -153,8 +234,8 @@ module tb_reset_xcheck;
         unknown_events++;
       end
 
-    if (unknown_events != 0)
-      $error("RESET XCHECK FAIL: %0d events", unknown_events);
+    if (unknown_events != 0 || load_changes != 0 || (load_sources != 0 && load_sources_hit < LOAD_SOURCES_SWEPT))
+      $error("RESET XCHECK FAIL: %0d unknown events, %0d load enable changes between clock edges", unknown_events, load_changes);
     else
       $display("RESET XCHECK PASS");
     $finish;
