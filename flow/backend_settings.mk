@@ -93,6 +93,11 @@ TX_CLOCK_LEAD       := 30
 TX_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 TX_TREE_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 
+# The cells that take the other loads of each transmit stage register, small so
+# that the register sees the same load on every pin
+TX_LOAD_BUFFER   := BUFx2_ASAP7_75t_SL
+TX_LOAD_INVERTER := INVx2_ASAP7_75t_SL
+
 # SRAM clock pins
 # A macro clock pin loads its driver with 25 fF, which a BUFx12f drives in
 # about the time that a clock gate takes over its registers.

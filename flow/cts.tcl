@@ -132,29 +132,39 @@ proc same_stage {xor register_masters inverter_master} {
     $inst setDoNotTouch 1
   }
   foreach pin {A B} {
-    set inst [driver_of $xor $pin]
-    while {[string match BUF* [[$inst getMaster] getName]]} {
-      set term [$xor findITerm $pin]
-      set input_net [[$inst findITerm A] getNet]
-      $xor setDoNotTouch 0
-      $term disconnect
-      $term connect $input_net
-      $xor setDoNotTouch 1
-      set output_net [[$inst findITerm Y] getNet]
-      if {[llength [$output_net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
-      }
-      set inst [driver_of $xor $pin]
-    }
+    set inst [bypass_buffers $xor $pin]
     if {[$inst findITerm CLK] eq "NULL"} {
       $inst swapMaster [[ord::get_db] findMaster $inverter_master]
       $inst setDoNotTouch 1
-      set inst [driver_of $inst A]
+      set inst [bypass_buffers $inst A]
     }
     $inst swapMaster [[ord::get_db] findMaster [dict get $register_masters $pin]]
     $inst setDoNotTouch 1
   }
+}
+
+# Connects an input of a stage cell to the net ahead of the buffers that drive
+# it, and removes a buffer that is left with no load. Placement repair had put
+# one between a register and its inverter, which kept the register from its
+# swap to the strong master and made that pin 27 ps later than the rest of its
+# lane (run r41).
+proc bypass_buffers {inst pin} {
+  set driver [driver_of $inst $pin]
+  while {[string match BUF* [[$driver getMaster] getName]]} {
+    set term [$inst findITerm $pin]
+    set input_net [[$driver findITerm A] getNet]
+    $inst setDoNotTouch 0
+    $term disconnect
+    $term connect $input_net
+    $inst setDoNotTouch 1
+    set output_net [[$driver findITerm Y] getNet]
+    if {[llength [$output_net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output_net
+    }
+    set driver [driver_of $inst $pin]
+  }
+  return $driver
 }
 
 # The port buffer of a stage, and the buffers between it and the XOR
@@ -241,6 +251,79 @@ foreach lane {0 1} {
   }
 }
 puts "cts: $removed buffers taken out between transmit XORs and port buffers"
+
+# Equal loads on the stage registers
+# The lane logic reads the stage registers, at the register or behind its
+# inverter, with loads that differ from pin to pin (an OR, an XNOR, an AO33 or
+# buffers), and they spread the clock-to-output delays of a lane by about
+# 20 ps (run r42). Each register with other loads therefore drives its
+# inverter and one buffer that takes them, and what read the inverter's output
+# reads an inverter behind that buffer, so each inverter drives its XOR alone.
+# The scan link that the stitch stage adds is the register's one other load.
+proc stage_loads {net skip} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal] && [$term getInst] ne $skip} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+proc new_stage_cell {master name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $net
+}
+
+proc move_load {term net} {
+  set inst [$term getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $term disconnect
+  $term connect $net
+  $inst setDoNotTouch $kept
+}
+
+set isolated 0
+foreach lane {0 1} {
+  set names [list u_tx$lane/u_ddr_frame0 u_tx$lane/u_ddr_frame1 u_tx$lane/u_ddr_clk]
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend names u_tx$lane/u_ddr_data$bit
+  }
+  foreach name $names {
+    set xor [find_cell $name/u_xor]
+    foreach pin {A B} {
+      set inverter [driver_of $xor $pin]
+      set register [driver_of $inverter A]
+      set register_net [[$inverter findITerm A] getNet]
+      set direct [stage_loads $register_net $inverter]
+      set inverted [stage_loads [[$inverter findITerm Y] getNet] $xor]
+      if {[llength $direct] + [llength $inverted] == 0} {
+        continue
+      }
+      lassign [$register getLocation] x y
+      incr isolated
+      set buffer_net [new_stage_cell $::env(TX_LOAD_BUFFER) tx_load_buffer$isolated $register_net $x $y]
+      foreach term $direct {
+        move_load $term $buffer_net
+      }
+      if {[llength $inverted] > 0} {
+        set inverter_net [new_stage_cell $::env(TX_LOAD_INVERTER) tx_load_inverter$isolated $buffer_net $x $y]
+        foreach term $inverted {
+          move_load $term $inverter_net
+        }
+      }
+    }
+  }
+}
+puts "cts: $isolated transmit registers drive their other loads through one buffer"
 detailed_placement
 
 # Lane trees

@@ -8,6 +8,7 @@ open_stage $::env(ROUTE_ODB) {ss ff}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 keep_cells
 keep_transmit_stages
+keep_transmit_registers
 keep_receive_inputs
 
 # Scenes first, as in the global routing stage

@@ -11,6 +11,7 @@ open_stage $::env(ECO_ODB) $corner
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 keep_cells
 keep_transmit_stages
+keep_transmit_registers
 keep_receive_inputs
 read_modes $corner
 

@@ -11,6 +11,7 @@ read_modes {ss ff}
 
 keep_cells
 keep_transmit_stages
+keep_transmit_registers
 keep_receive_inputs
 
 # Routing resources

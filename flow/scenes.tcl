@@ -134,6 +134,16 @@ proc keep_transmit_stages {} {
   set_dont_touch [get_nets -of_objects [get_pins {u_tx*/u_ddr_*/u_xor/A u_tx*/u_ddr_*/u_xor/B}]]
 }
 
+# The nets from the transmit registers to their inverters are kept from the
+# scan links on. A repair buffer there had made one pin 27 ps later than the
+# rest of its lane (run r41). The scan links themselves load these nets, so
+# the stitch stage keeps them only after it has made its links.
+proc keep_transmit_registers {} {
+  set xor_nets [get_nets -of_objects [get_pins {u_tx*/u_ddr_*/u_xor/A u_tx*/u_ddr_*/u_xor/B}]]
+  set inverters [get_cells -of_objects [get_pins -of_objects $xor_nets -filter "direction == output"]]
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $inverters -filter "direction == input"]]
+}
+
 # The receive data and frame inputs keep about 100 ps of hold at SS without
 # delay, and the window was set for them at the tree stage. The SS ECO
 # session had still put 205 hold cells on them while it failed to mend the

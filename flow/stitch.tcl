@@ -68,6 +68,7 @@ stage_summary $::env(STAGE_DIR)/before_repair.txt stitch
 # clock delays have aligned the domains in shift mode (flow/shift_align.tcl).
 # Repaired here, the functional paths between domains that are apart in shift
 # mode take hold cells that the alignment would have made needless.
+keep_transmit_registers
 set_dont_touch [held_nets]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_touch [held_nets]
