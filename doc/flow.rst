@@ -490,10 +490,20 @@ r34). The transmit pins read 14 to
 34 ps worse in the flow than in sign-off. Their cells are kept, so no repair
 changes them, and they are judged by the lane timing report and sign-off.
 
-The SS session also repairs slew to 304 ps (``ECO_MAX_SLEW_SS``), 5% under
-the libraries' 320 ps. The repair extracts nets near the worst slack or a
-limit exactly and reads the rest quickly, about 2% off, and on the layout of
-run r20 it had left one net that sign-off read at 325 ps.
+The SS session also repairs slew to 296 ps (``ECO_MAX_SLEW_SS``), 7.5%
+under the libraries' 320 ps. The repair extracts nets near the worst slack or
+a limit exactly and reads the rest quickly, about 2% off. On the layout of
+run r20 it had left one net that sign-off read at 325 ps, and with a limit of
+304 ps sign-off read four scan-enable pins of a transmit lane at 321.5 ps
+(run r43), after the FF session had rerouted nets around them.
+
+The transmit stage registers drive their inverter and one load buffer, which
+takes the lane logic and the scan link (flow/cts.tcl and flow/stitch.tcl).
+No repair changes these links, so the stitch stage puts delay cells in front
+of their scan inputs until each has 28 ps of hold in both modes at SS and FF
+(``SCAN_LINK_HOLD_MARGIN``), because a link into a forwarded-clock register
+was the worst hold path in shift mode at SS (21.5 ps with 12 ps here, run
+r44) and release 1.4's 25.2 ps there is a goal.
 
 Every timed stage defines a mode's scenes before it reads that mode's
 constraints, because the port budgets count from the mean clock arrival of

@@ -41,7 +41,7 @@ $(CTS_DIR)/nqs.def: $(CTS_DIR)/nqs.odb
 cts: $(CTS_DIR)/nqs.odb
 
 # Scan chains in the order of the clock tree's leaves, and timing repair
-STITCH_SETTINGS := SCAN_DELAY_LIMIT SCAN_HOLD_CELL SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH TAP_CELL
+STITCH_SETTINGS := SCAN_DELAY_LIMIT SCAN_HOLD_CELL SCAN_LINK_HOLD_MARGIN SETUP_MARGIN HOLD_MARGIN PLACE_DONT_USE PLACE_DONT_TOUCH TAP_CELL
 
 $(STITCH_DIR)/inputs.sha: $(CTS_DIR)/nqs.odb FORCE
 	$(call stamp,$(CTS_DIR)/nqs.odb $(FUNC_SDC) $(SHIFT_SDC) $(LIBS_SS) $(LIBS_FF) flow/stitch.tcl flow/scan_stitch.tcl \

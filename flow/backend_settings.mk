@@ -109,8 +109,14 @@ SCAN_DELAY_CELL  := BUFx4_ASAP7_75t_L
 SCAN_DELAY_STEP  := 25
 SCAN_DELAY_LIMIT := 16
 
-# Hold delay in front of the scan inputs on the links of kept registers
+# Hold delay in front of the scan inputs on the links of kept cells, to 28 ps
+# of hold in both modes at SS and FF. No later repair changes these links,
+# and release 1.4's hold in shift mode at SS, 25.2 ps, is a goal: with 12 ps
+# here a link into the forwarded-clock register read 21.5 ps there in
+# sign-off and was the worst path (run r44), and the links read 0.1 ps at FF
+# with none (run r43).
 SCAN_HOLD_CELL := BUFx2_ASAP7_75t_L
+SCAN_LINK_HOLD_MARGIN := 28
 
 # Timing repair after the tree, in ps
 # The constraints carry the specification's 8 ps of hold uncertainty, so the
@@ -144,8 +150,10 @@ CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)
 RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
 CLOCK_SKEW_LIMIT  := 70
 
-# Slew limit of the SS ECO session, in ps, 5% under the libraries' 320 ps
-ECO_MAX_SLEW_SS := 304
+# Slew limit of the SS ECO session, in ps, 7.5% under the libraries' 320 ps.
+# At 304 ps, sign-off read 321.5 ps at four scan-enable pins in the transmit
+# lane that the session had left under its limit (run r43).
+ECO_MAX_SLEW_SS := 296
 
 # Hold margins of the one-corner ECO sessions, in ps (flow document, section
 # ECO). These sessions read hold up to 5.3 ps more optimistically than

@@ -209,13 +209,19 @@ proc direct_port_buffer {xor} {
   return $buffer
 }
 
-set stage_registers {A SDFHx4_ASAP7_75t_SL B SDFLx4_ASAP7_75t_SL}
-set removed 0
-foreach lane {0 1} {
+# The output stages of a lane, frame and clock stages first
+proc stage_names {lane} {
   set names [list u_tx$lane/u_ddr_frame0 u_tx$lane/u_ddr_frame1 u_tx$lane/u_ddr_clk]
   for {set bit 0} {$bit < 64} {incr bit} {
     lappend names u_tx$lane/u_ddr_data$bit
   }
+  return $names
+}
+
+set stage_registers {A SDFHx4_ASAP7_75t_SL B SDFLx4_ASAP7_75t_SL}
+set removed 0
+foreach lane {0 1} {
+  set names [stage_names $lane]
   foreach name $names {
     set xor [find_cell $name/u_xor]
     incr removed [llength [lindex [port_buffer $xor] 1]]
@@ -259,7 +265,7 @@ puts "cts: $removed buffers taken out between transmit XORs and port buffers"
 # 20 ps (run r42). Each register with other loads therefore drives its
 # inverter and one buffer that takes them, and what read the inverter's output
 # reads an inverter behind that buffer, so each inverter drives its XOR alone.
-# The scan link that the stitch stage adds is the register's one other load.
+# The stitch stage moves the scan link behind the same buffer.
 proc stage_loads {net skip} {
   set loads {}
   foreach term [$net getITerms] {
@@ -273,7 +279,7 @@ proc stage_loads {net skip} {
 proc new_stage_cell {master name input_net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
   $inst setLocation $x $y
@@ -282,22 +288,9 @@ proc new_stage_cell {master name input_net x y} {
   return $net
 }
 
-proc move_load {term net} {
-  set inst [$term getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $term disconnect
-  $term connect $net
-  $inst setDoNotTouch $kept
-}
-
 set isolated 0
 foreach lane {0 1} {
-  set names [list u_tx$lane/u_ddr_frame0 u_tx$lane/u_ddr_frame1 u_tx$lane/u_ddr_clk]
-  for {set bit 0} {$bit < 64} {incr bit} {
-    lappend names u_tx$lane/u_ddr_data$bit
-  }
-  foreach name $names {
+  foreach name [stage_names $lane] {
     set xor [find_cell $name/u_xor]
     foreach pin {A B} {
       set inverter [driver_of $xor $pin]

@@ -52,7 +52,11 @@ proc attach {object net} {
   }
 }
 
-# Loads behind the buffers that placement put on the net, which go
+# Loads behind the buffers that placement put on the net, which go. Placement
+# also put pairs of inverters on scan_en, behind which a BUFx2 drove 17 SE
+# pins of a transmit lane at 337 ps of slew at SS in sign-off (run r44), so a
+# pair goes too when nothing but buffers and the next inverter hangs on its
+# first inverter.
 proc held_loads {net} {
   set loads {}
   foreach term [$net getITerms] {
@@ -60,16 +64,44 @@ proc held_loads {net} {
       continue
     }
     set inst [$term getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && ![$inst isDoNotTouch]} {
       set output [[$inst findITerm Y] getNet]
       lappend loads {*}[held_loads $output]
       odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } elseif {[string match INV* $master] && ![$inst isDoNotTouch] && [inverter_pair $inst] ne ""} {
+      set second [inverter_pair $inst]
+      set middle [[$inst findITerm Y] getNet]
+      set output [[$second findITerm Y] getNet]
+      lappend loads {*}[held_loads $output]
+      odb::dbInst_destroy $second
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $middle
       odb::dbNet_destroy $output
     } else {
       lappend loads $term
     }
   }
   return $loads
+}
+
+# The second inverter of a pair whose first drives that inverter alone, or ""
+proc inverter_pair {inst} {
+  set loads {}
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads [$term getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set second [lindex $loads 0]
+  if {[string match INV* [[$second getMaster] getName]] && ![$second isDoNotTouch]} {
+    return $second
+  }
+  return ""
 }
 
 proc build_held_tree {root_net stem} {

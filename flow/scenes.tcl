@@ -87,6 +87,16 @@ proc net_driver {net} {
   return ""
 }
 
+# A load pin moves to another net, also on a kept cell
+proc move_load {term net} {
+  set inst [$term getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $term disconnect
+  $term connect $net
+  $inst setDoNotTouch $kept
+}
+
 # A buffer goes and its loads move to its input net
 proc take_out_buffer {buffer} {
   set input_net [[$buffer findITerm A] getNet]

@@ -12,6 +12,26 @@ keep_receive_inputs
 # The functional constraints bound scan_in and scan_out only once the chains
 # are there, so the modes are read after stitching.
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Scan links of the transmit stage registers
+# Each stage register drives its inverter and a load buffer (flow/cts.tcl).
+# Its scan link moves behind that buffer, so that the register keeps the same
+# load on every pin and the link gains the buffer's delay for hold. Straight
+# from the register, the links had 0.1 ps of hold at FF (run r43).
+set moved_links 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match tx_load_buffer* [$inst getName]]} {
+    continue
+  }
+  set buffer_net [[$inst findITerm Y] getNet]
+  foreach term [[[$inst findITerm A] getNet] getITerms] {
+    if {[[$term getMTerm] getName] eq "SI"} {
+      move_load $term $buffer_net
+      incr moved_links
+    }
+  }
+}
+puts "stitch: $moved_links scan links of transmit registers moved behind their load buffers"
 detailed_placement
 read_modes {ss ff}
 
@@ -21,10 +41,11 @@ read_modes {ss ff}
 # hang from a branch of their own, clocked TX_CLOCK_LEAD ps after their lane,
 # and with the derates on that branch the next register of their chain misses
 # hold in shift mode. Delay cells go in front of each scan input that a kept
-# register drives until it meets hold in both shift scenes.
+# cell drives until it has SCAN_LINK_HOLD_MARGIN of hold in both modes at SS
+# and FF.
 proc hold_slack {pin} {
   set worst 1e6
-  foreach path [find_timing_paths -to $pin -path_delay min -scenes {shift_ss shift_ff}] {
+  foreach path [find_timing_paths -to $pin -path_delay min -scenes {shift_ss shift_ff func_ss func_ff}] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
@@ -46,7 +67,7 @@ set delay_cells 0
 foreach load $kept_links {
   set pin [get_pins "[string map {\\ {}} [$load getName]]/SI"]
   set kept [$load isDoNotTouch]
-  for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT) && [hold_slack $pin] < $::env(HOLD_MARGIN)} {incr added} {
+  for {set added 0} {$added < $::env(SCAN_DELAY_LIMIT) && [hold_slack $pin] < $::env(SCAN_LINK_HOLD_MARGIN)} {incr added} {
     $load setDoNotTouch 0
     set buffer [insert_buffer -buffer_cell $::env(SCAN_HOLD_CELL) -load_pins $pin \
       -buffer_name scan_hold -net_name scan_hold]
@@ -55,7 +76,7 @@ foreach load $kept_links {
     estimate_parasitics -placement
   }
   if {$added > 0} {
-    puts [format "stitch: %s/SI %.1f ps of hold in shift mode, %d delay cells" [$load getName] [hold_slack $pin] $added]
+    puts [format "stitch: %s/SI %.1f ps of hold, %d delay cells" [$load getName] [hold_slack $pin] $added]
   }
   incr delay_cells $added
 }
