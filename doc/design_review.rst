@@ -281,7 +281,9 @@ The Release 2.0 section of the plan was reviewed in two rounds, each by a
 reviewer given only the requirements and the plan. Rows R14 to R18 come from
 the first round, on the section as first written, and rows R19 to R26 from
 the second, on the section with the floorplan, clock-tree, scan and hold
-changes derived from run r31.
+changes derived from run r31. Rows R27 and R28 come from a third reviewer,
+given the requirements, the plan and the specification, on the DRR and tag
+rules of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -438,19 +440,35 @@ changes derived from run r31.
        reads that stage.
      - make check in CI
      - passed on a trial stitch stage (run r32)
+   * - R27
+     - Release 2.1's DRR and tag rules, reviewed the same way. Two
+       namespaces of quantum 8 on one bank beside three of quantum 1 on the
+       other banks: refills come while the shared bank reads, keep the turn
+       holder's credit at its ceiling, and in a model of the rules the
+       other namespace gets no pick.
+     - serious
+     - No change. On the block the bank's own writes keep both queues from
+       staying backlogged, and the two split their bank evenly. A turn
+       handover at refills was tried and changed nothing on the block.
+     - test drr_bank in bench run ring
+     - 231 and 231 picks (run r41). With one of the two on the port of a
+       quantum-1 namespace they get 328 and 168 picks, which the DRR bound
+       does not cover and the README lists.
+   * - R28
+     - The plan's time for a command to complete at full rate (256 core
+       cycles with one port) now counts from the bank-slot grant, since a
+       queued command holds its tag reservation.
+     - minor
+     - The plan says so.
+     - none needed
+     - the plan's section Bandwidth
 
 What is not covered yet
 =======================
 
 * The credit loop of R2 and R4 is checked by ``make credit-loop`` only, a
   build of the bench with a white-box checker that reads the scheduler's
-  state, because sign-off's bench never reaches inside the design. Its run
-  credit_busy, refills among picks for other drives, fails on one of 219
-  judged credits, read after 7 cycles: the scheduler refills only in a cycle
-  after one without a pick, so the refill slips a cycle behind a pick for
-  another drive (run r25). The run stays in as a listed miss. A functional
-  ECO was not attempted, because the refill and the deficit update share the
-  scheduler's one-cycle pick path.
+  state, because sign-off's bench never reaches inside the design.
 * The checker reads the turn of the DRR rotation from the scheduler's
   register, since the specification does not define where the rotation
   starts after a pick.

@@ -415,9 +415,11 @@ returned count at all.
 Tags and drive queues. At most 256 commands are outstanding or queued (64
 tags per port, reserved from the bank-slot grant, and 16 SQ entries per
 drive). Sustained dispatch at one command every 4 cycles
-therefore needs the I/O die to complete a command within about 1,000 core
-cycles (1.1 us) on average, or within 256 core cycles when one port carries
-all the commands. The I/O die model of the workload run answers within that
+therefore needs a command to complete within about 1,000 core cycles
+(1.1 us) on average, or within 256 core cycles when one port carries all the
+commands, counted from its bank-slot grant, because a queued command already
+holds its tag reservation. The I/O die's share is that less the time that the
+command waits in the block. The I/O die model of the workload run answers within that
 time.
 
 Clock and port budgets
