@@ -799,9 +799,7 @@ Testbench runs
      - Contents
    * - workload
      - The three phases below, and the bit order on the pins against the
-       forwarded clock. Then ready_idle: one capsule without data from each
-       port to each drive, each into an idle block, whose four beats must
-       transfer on four successive edges.
+       forwarded clock.
    * - inline
      - Commands with 1 to 16 data beats on every port, filling both
        write-data buffers, data checked flit by flit on the lanes.
@@ -853,7 +851,9 @@ Testbench runs
        leave in capsule order.
    * - stale_head
      - A pair of SQ heads delivered out of order across the lanes, including
-       the full-queue case.
+       the full-queue case. Then ready_idle: one capsule without data from
+       each port to each drive, each into an idle block, whose four beats
+       must transfer on four successive edges.
    * - remap_race
      - A remap attempted while a command for the namespace waits in a
        capsule unit, is queued or holds a tag, then after draining.

@@ -90,7 +90,7 @@ Mutants
 The mutant check on the new RTL (signoff ``--only mutants``) passed its bars
 but left one new survivor, mutant 30, the tag-ready term of a port's bank
 request stuck at 0: port 1's beat 0 then asked for its bank a cycle after its
-slot grant. The test ready_idle in the workload run (one capsule of each
+slot grant. The test ready_idle in the stale_head run (one capsule of each
 port to each drive into an idle block, four beats on four successive edges)
 kills it (te1 took the capsule for drive 2 in 4 cycles from beat 0 to beat
 3). Mutants 13 and 20 survive as before.
