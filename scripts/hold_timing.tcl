@@ -51,7 +51,14 @@ while {[gets $names name] >= 0} {
   if {$pin ne ""} {
     set start [hold_start $pin]
   } else {
-    set pin [get_ports -quiet $name]
+    # A port name is also read as a pattern, so te3_cpl_data[12] can match
+    # the whole bus: keep the port of exactly that name
+    set pin {}
+    foreach port [get_ports -quiet $name] {
+      if {[get_full_name $port] eq $name} {
+        set pin $port
+      }
+    }
   }
   if {$pin eq ""} {
     puts "hold_timing: no pin $name"
