@@ -25,23 +25,22 @@ counted as a pass.
        Per receive lane, the capture slack on each edge. The east pin order.
      - valid at least 420 ps before and after every forwarded edge, slack
        at least 0, pin order as in the interface specification
-     - passes on the final layout of run r21 at SS and FF
+     - see Results
    * - clock check
      - Insertion and skew of core_clk at every register and SRAM clock pin,
        and of rx0_clk and rx1_clk at their capture registers
      - insertion at most 350 ps, skew at most 80 ps, at SS and at FF
-     - passes on the final layout of run r21 at SS and FF (core_clk skew
-       76.7 ps at SS)
+     - see Results
    * - design stats
      - Die and core size, cell and macro area, utilization, aspect ratio and
        the SLVT share of the standard cells
      - aspect 1.8 to 2.2, utilization 52 +- 8%, SLVT at most 32%
-     - passes on the final layout of run r21
+     - see Results
    * - scan shift
      - Every chain traced from scan_out back to scan_in, then a random
        pattern shifted through all eight chains in simulation
      - every scan flop on a chain, no mismatch at scan_out
-     - passes on the final netlist of run r21
+     - see Results
    * - reset check
      - Control outputs after each reset from an unknown start, on the RTL and
        on the final netlist, and in the RTL run the load enables of the
@@ -305,79 +304,9 @@ modules to bind to, so the netlist run judges only unknown values.
 Results
 =======
 
-Run r21, on the released layout with extracted wires, gave:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 68
-
-   * - Check
-     - Stage
-     - Result
-   * - lane timing
-     - final
-     - PASS. Transmit pins at SS: setup at least 5.3 ps, hold at least
-       6.1 ps; at FF 15.0 and 51.0 ps. Receive capture at SS: setup at least
-       109.4 ps, hold at least 110.3 ps. The 270 east pins stand in the
-       order that the interface specification gives.
-   * - clock check
-     - final
-     - PASS. core_clk 249.3 to 326.0 ps at SS (76.7 ps of skew) and 156.2 to
-       220.0 ps at FF (63.8 ps). rx0_clk 160.9 to 170.4 ps and rx1_clk
-       164.5 to 178.3 ps at SS, with at most 13.8 ps of skew.
-   * - design stats
-     - final
-     - PASS. 55.9% utilization, 6.3% SLVT among 91,357 cells, the netlist
-       equal to the DEF.
-   * - scan shift
-     - final
-     - PASS. 23,295 flops on eight chains, no mismatch.
-   * - reset X check
-     - RTL
-     - PASS. No unknown control output after any reset.
-
-The first results follow. They used the placed design, the first clock-tree
-stage built from it (DEF only, so with estimated parasitics), the synthesized
-netlist and the RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 68
-
-   * - Check
-     - Stage
-     - Result
-   * - lane timing
-     - cts
-     - FAIL. At SS every transmit edge misses setup, by up to 82.4 ps of
-       slack (``before`` down to 404.3 ps), while hold keeps at least 42.0 ps.
-       At FF setup misses by up to 21.8 ps. Receive capture meets on both
-       edges at both corners, with at least 77.7 ps of setup and 47.2 ps of
-       hold slack at SS. The pin order differs from the specification.
-   * - clock check
-     - place
-     - FAIL, as there is no clock tree yet
-   * - clock check
-     - cts
-     - FAIL. core_clk reaches its sinks between 185.5 and 521.3 ps at SS
-       (335.8 ps of skew) and between 126.9 and 330.3 ps at FF. rx0_clk and
-       rx1_clk reach their capture registers within 234.1 ps with at most
-       14.0 ps of skew, which meets.
-   * - design stats
-     - place
-     - PASS with a 319.68 x 162.00 um die (aspect 1.97), 51.5% utilization
-       (13,684 um2 of cells and 11,906 um2 of macros) and 10.1% SLVT among
-       66,495 cells
-   * - design stats
-     - cts
-     - PASS with 55.2% utilization (15,518 um2 of cells) and 5.4% SLVT among
-       81,912 cells
-   * - scan shift
-     - place
-     - PASS, with 23,295 scan flops on eight chains and no mismatch
-   * - reset check
-     - RTL, synth, place
-     - PASS, with no unknown control output after any reset
+The latest figures of every check, with the run that made them, are in the
+README's table of targets, and each run's own lines are in its record in
+runs/.
 
 Each script has also been seen to fail on a bad input. The design stats
 failed with the SLVT limit cut to 5% and on a truncated DEF, and the lane
@@ -386,4 +315,7 @@ which has no tree. The scan shift failed on the synthesized netlist, whose
 chains are not stitched, and on a copy of the placed netlist with the scan
 enable of one ring flop tied low (2,681 mismatches on chain 7). The reset
 check failed on a copy of the RTL in which the forwarded-clock registers keep
-their value in reset, with tx0_clk and tx1_clk unknown after every reset.
+their value in reset, with tx0_clk and tx1_clk unknown after every reset, its
+load-enable monitor on the release 2.0 RTL, whose ring request and lane
+status sources took their run from the reset through logic (7 changes between
+clock edges, run r41), and on a missing final netlist.

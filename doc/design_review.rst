@@ -121,7 +121,7 @@ release 1.3 mends.
      - port_stall passing since run r22. shared_stall gives the other ports
        no completion at all on the release 2.0 RTL, where a namespace head
        of the stalled port waited for a tag, and passes with the tag
-       reservation (run r42).
+       reservation (run r41).
    * - R8
      - core_rst_n between beats 1 and 2 of a capsule: a registered ready is
        still high at the next edge, beat 2 is lost, and after reset beat 3 is

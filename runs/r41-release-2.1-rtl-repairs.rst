@@ -1,5 +1,5 @@
 r41: release 2.1, seven RTL repairs and the first layout of the new RTL
-=====================================================================
+=======================================================================
 
 Release 2.1 is release 2.0 with seven defects of its RTL mended in one
 change (commit ff3b80c). Each defect got a test in the bench that fails on

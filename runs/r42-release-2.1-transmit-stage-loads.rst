@@ -1,5 +1,5 @@
 r42 and r43: release 2.1, equal loads on the transmit stage registers
-====================================================================
+=====================================================================
 
 Run r42 rebuilt the layout of run r41 from the tree stage with the repair
 buffers between stage registers and their inverters taken out. Every stage

@@ -38,3 +38,8 @@ r37-release-2.0-transmit-root,2026-12-24,uncommitted,signoff-partial,7.0,0.0,9.0
 r38-release-2.0-held-trees-and-trunk-slew,2026-12-24,uncommitted,signoff,3.6,0.0,8.8,1,0,26705
 r39-release-2.0-transmit-duty,2026-12-24,e35d2b3,signoff-partial,8.0,0.0,9.6,3,-,26697
 r40-release-2.0-release-run,2026-12-24,82994f3,signoff,8.0,0.0,9.6,3,0,26697
+r41-release-2.1-rtl-repairs,2026-12-25,ff3b80c,final,-8.8,-,-8.6,4,-,26835
+r42-release-2.1-transmit-stage-loads,2026-12-25,544a670,final,1.7,-,-0.7,4,-,-
+r43-release-2.1-transmit-stage-loads,2026-12-25,544a670,signoff-partial,9.5,0.0,0.1,4,-,-
+r44-release-2.1-release-run,2026-12-25,cf7e3ed,signoff-partial,11.4,0.0,7.6,4,-,-
+r45-release-2.1-release-run,2026-12-25,8ac48be,signoff,10.0,0.0,6.0,1,0,-
