@@ -51,12 +51,13 @@ control output, no load enable changing between edges), credit loop with no
 listed miss, goals (overflow of 1 track listed), and the integrator's check
 of the hand-off folder at SS and FF (runs/r45-handoff-check.txt,
 runs/r45-handoff-manifest.txt) passed. The breakdown failed: its four hold
-sessions stopped on a port name that the timer read as a pattern
-(te3_cpl_data[12] matched 67 ports), and its limits read 9 hold cells in
-front of asynchronous reset pins against release 1.4's 7. An exact-name
-lookup of ports (commit after the release run), run again on the same build,
-still stopped on another name (73 ports), so the hold cells by mode are
-missing and the breakdown is listed. Its counts by class were written:
+sessions stopped at te3_cpl_data[12], the first output port among the sinks
+of hold chains, which has no arrival property of its own
+(``port objects do not have a arrival_min_rise property``), and its limits
+read 9 hold cells in front of asynchronous reset pins against release 1.4's
+7. The script now times a port from its earliest path of each edge; run
+again on the same build after the release run, the breakdown passes, with
+the reset-pin cells listed. Its counts by class:
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,7 @@ missing and the breakdown is listed. Its counts by class were written:
    * - other inputs / receive inputs
      - 3,899 / 495
      - 2,297 / 0
-     - 1,516 / 0
+     - 1,530 / 0
    * - all
      - 23,367
      - 9,372
@@ -95,4 +96,18 @@ TT and FF 10.0, 11.7 and 10.5 ps (8.0, 11.5, 11.8), hold 6.0, 16.5 and
 
 Not run: ``make signoff-r14`` (last in run r30), the Murphi models, and
 ``.ci/run`` on the commits after 121966a (pending rows, a script of the
-breakdown, records and documents).
+breakdown, records and documents), and the full ``make signoff`` on the
+breakdown's new script, which ran alone on the release run's build.
+
+Hold cells by the mode that needs them (breakdown run again on the release
+run's build with the new script)::
+
+  class                           both n  func n  shift n  neither n   all n
+  macro input                       1576       0        0        414    1990
+  scan link                           29       0       24       2082    2135
+  register to register                29     916      272       1280    2497
+  input port, other                    0     979        0        551    1530
+  other: asynchronous reset pin        9       0        0          0       9
+  all                               1643    1895      296       4327    8161
+
+4,327 of the 8,161 cells (333.0 um2) are needed by no check at 0 ps.

@@ -43,31 +43,62 @@ proc hold_start {pin} {
   return -
 }
 
+# The same figures of an output port, which has no arrival properties of its
+# own, from its earliest path of each edge, and where the worse one starts.
+# Path ends give their times in seconds.
+proc port_values {port} {
+  set slacks {}
+  set arrivals {}
+  set start -
+  set worst 1e30
+  foreach edge {rise fall} {
+    set path [lindex [find_timing_paths -${edge}_to $port -path_delay min] 0]
+    if {$path eq ""} {
+      lappend slacks INF
+      lappend arrivals INF
+      continue
+    }
+    set slack [expr {[$path slack] * 1e12}]
+    lappend slacks $slack
+    lappend arrivals [expr {[$path data_arrival_time] * 1e12}]
+    if {$slack < $worst} {
+      set worst $slack
+      set start -
+      foreach step [[$path path] pins] {
+        if {![sta::is_clock $step]} {
+          set start [get_full_name $step]
+          break
+        }
+      }
+    }
+  }
+  return [list [concat $slacks $arrivals] $start]
+}
+
 set names [open $::env(HOLD_PINS)]
 set missing 0
 while {[gets $names name] >= 0} {
-  set pin [get_pins -quiet $name]
   set start -
-  if {$pin ne ""} {
-    set start [hold_start $pin]
-  } else {
-    # A port name is also read as a pattern, so te3_cpl_data[12] can match
-    # the whole bus: keep the port of exactly that name
-    set pin {}
-    foreach port [get_ports -quiet $name] {
-      if {[get_full_name $port] eq $name} {
-        set pin $port
-      }
+  if {[string first / $name] >= 0} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set start [hold_start $pin]
     }
+  } else {
+    set pin [get_ports -quiet $name]
   }
   if {$pin eq ""} {
     puts "hold_timing: no pin $name"
     incr missing
     continue
   }
-  set values {}
-  foreach property {slack_min_rise slack_min_fall arrival_min_rise arrival_min_fall} {
-    lappend values [get_property $pin $property]
+  if {[string first / $name] >= 0} {
+    set values {}
+    foreach property {slack_min_rise slack_min_fall arrival_min_rise arrival_min_fall} {
+      lappend values [get_property $pin $property]
+    }
+  } else {
+    lassign [port_values $pin] values start
   }
   puts $report [join [concat [list $name] $values [list $start]] \t]
 }

@@ -42,7 +42,10 @@ and every own check (lane report, clock check, design statistics, scan shift,
 reset check on the RTL and the final netlist, credit loop, goals, breakdown
 and the integrator's check of the hand-off folder). Run r45 did so from a
 fresh clone of commit 8ac48be on an empty build folder: it ran 71 minutes and ended with exit 1,
-because the breakdown's hold sessions stopped (listed). Release 1.4's DEF
+because the breakdown's hold sessions stopped on output ports, which have no
+arrival properties of their own. Run again on the same build after a fix of
+its script (commit after the release run), the breakdown passes with the
+reset-pin hold cells listed. Release 1.4's DEF
 equalled run r29's, the sign-off command gave SIGNOFF OPEN (27 checks passed,
 every check of the layout among them, and three goals open and listed), and
 every other own check passed. Its final DEF equals that of the main build
@@ -82,7 +85,7 @@ utilization and is fixed: die 319.68 x 162.00 um (51,788 um2), core
 | Goal | Release 1.4 (r29, r31) | Goal | Release 2.1 (r45) |
 |---|---|---|---|
 | Scan-link hold cells | 12,369 | at most 6,184 | 2,135 |
-| Hold cells of the other classes | macro 2,616, register 3,878, other inputs 3,899, receive 495, reset pin 7 | at most release 1.4's; receive none | macro 1,990, register 2,497, other inputs 1,516, receive 0, **reset pin 9 (open)** |
+| Hold cells of the other classes | macro 2,616, register 3,878, other inputs 3,899, receive 495, reset pin 7 | at most release 1.4's; receive none | macro 1,990, register 2,497, other inputs 1,530, receive 0, **reset pin 9 (open)** |
 | All hold cells | 23,367 (1,895 um2) | | 8,161 (655.9 um2) |
 | Receive setup and hold at SS and FF | 109.4 and 110.3 ps at SS | each at least 100 ps | 260.7 and 118.2 ps at SS, 243.3 and 171.1 at FF |
 | Transmit setup plus hold at SS, worse edge | 11.6 (tx0), 16.1 (tx1) ps | at least the same | 20.1, 22.7 ps |
@@ -130,9 +133,6 @@ Open (signoff/pending):
   routing ends clean.
 - Nine hold cells in front of asynchronous reset pins, one chain, against
   release 1.4's seven.
-- The breakdown's hold sessions stop on a port name read as a pattern, so the
-  breakdown fails and gives no hold cells by mode (its counts by class, area
-  and power were written).
 - Mutants 13 and 20 (write enables of u_wdata1 and u_bank3 held on during a
   read) survive; no port can see them, as the row reasons out.
 
@@ -194,6 +194,7 @@ table and the records.
 `.ci/run` passed from a fresh clone of commit 121966a with an empty HOME in
 6 min 57 s, with the flow through the stitch stage and the floorplan and scan
 check on it; its stitch database was byte for byte that of the main build.
-The commits after 8ac48be, the release run's, hold the breakdown's port
-lookup, the pending rows that the release run's own checks showed, run
+The commits after 8ac48be, the release run's, hold the breakdown's timing of
+output ports, two simplifications of layout scripts whose rebuild gave the same
+final DEF (c6fd5ae8...), the pending rows that the release run's own checks showed, run
 records, documents and this README; no layout input changed.
