@@ -136,7 +136,7 @@ Open (signoff/pending):
 - Mutants 13 and 20 (write enables of u_wdata1 and u_bank3 held on during a
   read) survive; no port can see them, as the row reasons out.
 
-Weaknesses, listed here:
+Weaknesses, listed here (the first also in signoff/pending):
 - Two namespaces of equal quantum on one bank split it 328 to 168 when one
   of them shares its port with a namespace of quantum 1, because that port's
   one prefetched tag makes it ineligible in the cycle after each pick of its
