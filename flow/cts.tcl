@@ -151,12 +151,7 @@ proc same_stage {xor register_masters inverter_master} {
 proc bypass_buffers {inst pin} {
   set driver [driver_of $inst $pin]
   while {[string match BUF* [[$driver getMaster] getName]]} {
-    set term [$inst findITerm $pin]
-    set input_net [[$driver findITerm A] getNet]
-    $inst setDoNotTouch 0
-    $term disconnect
-    $term connect $input_net
-    $inst setDoNotTouch 1
+    move_load [$inst findITerm $pin] [[$driver findITerm A] getNet]
     set output_net [[$driver findITerm Y] getNet]
     if {[llength [$output_net getITerms]] == 1} {
       odb::dbInst_destroy $driver

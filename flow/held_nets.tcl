@@ -65,13 +65,13 @@ proc held_loads {net} {
     }
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
+    set second [expr {[string match INV* $master] && ![$inst isDoNotTouch] ? [inverter_pair $inst] : ""}]
     if {[string match BUF* $master] && ![$inst isDoNotTouch]} {
       set output [[$inst findITerm Y] getNet]
       lappend loads {*}[held_loads $output]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
-    } elseif {[string match INV* $master] && ![$inst isDoNotTouch] && [inverter_pair $inst] ne ""} {
-      set second [inverter_pair $inst]
+    } elseif {$second ne ""} {
       set middle [[$inst findITerm Y] getNet]
       set output [[$second findITerm Y] getNet]
       lappend loads {*}[held_loads $output]

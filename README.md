@@ -196,5 +196,6 @@ table and the records.
 check on it; its stitch database was byte for byte that of the main build.
 The commits after 8ac48be, the release run's, hold the breakdown's timing of
 output ports, two simplifications of layout scripts whose rebuild gave the same
-final DEF (c6fd5ae8...), the pending rows that the release run's own checks showed, run
+placement and tree DEFs as the release run, so every later stage has the same
+inputs, the pending rows that the release run's own checks showed, run
 records, documents and this README; no layout input changed.
