@@ -154,8 +154,9 @@ instant the core reset asserts, not at the next edge, and rises just after the
 second core_clk edge after core_rst_n rises, so the first beat after a reset
 can transfer at the third edge. It also stays low while the
 capsule unit waits for a bank slot of the command's drive, for a write-data
-slot, for a tag of its port (see Tags), for the scheduler to take its port's
-previous enqueue event or for room in its port's error queue, and it is high
+slot, for a tag of its port (see Tags), for its bank's write port while the
+bank runs a read stream, for the scheduler to take its port's previous
+enqueue event or for room in its port's error queue, and it is high
 otherwise. While it waits, the unit's port registers take up to two more
 beats before te{p}_cmd_ready falls. Such a wait holds up only that port.
 
@@ -768,8 +769,10 @@ Completion merge and te output
   core reset. Each lane crosses into core_clk through its own pointer
   synchronizer, so a completion whose head reaches the rx pins more than one
   core_clk cycle (plus a synchronizer's resolution time) later than one on the
-  other lane is never taken first, and closer heads may be taken in either
-  order. A head reaches the pins at the rising edge of rx{l}_clk in the middle
+  other lane is never taken first while neither rx{l}_clk runs faster than half
+  of core_clk, and closer heads may be taken in either order. With a faster
+  receive clock a completion can wait in its FIFO behind others, and the order
+  across lanes is free. A head reaches the pins at the rising edge of rx{l}_clk in the middle
   of its bit-time 0. No rule orders completions across lanes. Each te port
   alternates between its completion queue and its error queue when both hold
   an entry.

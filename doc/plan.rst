@@ -1066,10 +1066,12 @@ These weaknesses follow from the budgets above and are not yet settled.
   the transport engines see core_clk with about our insertion. If they see it
   earlier, each of the 528 te inputs needs hold delay up to the difference,
   which could cost several thousand cells.
-* A single port that carries all of a saturated command stream needs the I/O
-  die to turn its count around within about 10 core cycles while the lanes
-  are busy. With a slower I/O die such a stream runs below 4.0. The workload
-  spreads commands over the four ports.
+* A single port that carries all of a saturated command stream runs below
+  4.0 even with an I/O die that answers at once, because its beats wait for a
+  bank's write port while that bank runs a read stream. A slower I/O die,
+  which turns its count around in more than about 10 core cycles while the
+  lanes are busy, slows it further. The workload spreads commands over the
+  four ports.
 * Receipt counts reach the I/O die only in LINK flits, and a lane full of
   commands sends none. The I/O die must keep its resend copies until the next
   LINK flit on that lane.
