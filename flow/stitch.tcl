@@ -91,6 +91,12 @@ stage_summary $::env(STAGE_DIR)/before_repair.txt stitch
 # mode take hold cells that the alignment would have made needless.
 keep_transmit_registers
 set_dont_touch [held_nets]
+
+# Setup repair removes buffers that it finds needless, and once took the only
+# buffer between rx1_rst_n and its synchronizers, which leaves the port on a
+# bare flop pin. Every input port's own net therefore stays as placement left
+# it, here and in the later stages that read this database.
+set_dont_touch [get_nets -of_objects [all_inputs -no_clocks]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_touch [held_nets]
 detailed_placement
