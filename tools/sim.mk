@@ -131,10 +131,10 @@ credit-loop: $(CREDIT_LOOP_NEEDS)
 # Each entry is run:limit:kind, with underscores for spaces in the kind. The run
 # must fail with a credit of that kind over the lowered limit, which shows that
 # the path is measured at more cycles than the limit: 4 for the plain path and
-# with a refill, which costs no cycle, also when the refill falls in the cycle
-# after a pick for another drive, and 5 with a merge wait.
+# with a refill, which costs no cycle, 5 with a merge wait and when the refill
+# falls in the cycle after a pick for another drive, and 6 with both.
 CREDIT_LOOP_NEGATIVE ?= stale_head:3:plain credit_merge:4:merge_wait credit_refill:3:refill credit_both:4:merge_wait_and_refill \
-  credit_busy:3:refill_behind_a_pick credit_refill_pick:4:merge_wait_and_refill_behind_a_pick
+  credit_busy:4:refill_behind_a_pick credit_refill_pick:4:merge_wait_and_refill_behind_a_pick
 
 credit-loop-test: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
