@@ -57,15 +57,19 @@ counted as a pass.
        (refill behind a pick, with or without a merge wait). Runs exhaust,
        stale_head, remap_race, credit_merge, credit_refill, credit_both,
        credit_busy and credit_refill_pick aim at them. The checker follows
-       the DRR turn from the specification and the picks that it sees.
+       the DRR turn from the specification and the picks that it sees. A
+       credit is left unjudged while a namespace with credit has nothing
+       queued but a command claimed in a capsule unit, which the checker
+       cannot see and which holds the refill back.
      - at most 6 core cycles, at least one credit of its kind judged in each
        run that aims at a kind, and every aimed credit of credit_refill_pick
        judged as its kind
-     - every run passes in Verilator and the simulator, with refill credits
-       at 4 cycles and 5 with a merge wait, because a refill costs no cycle.
+     - every run passes in Verilator, with refill credits at 4 cycles, 5 with
+       a merge wait and 5 behind a pick (the refill waits a cycle while the
+       picked namespace still counts with its credit), and 6 with both.
        Each kind's run fails with the limit lowered to 3 cycles for the
-       plain path, a refill and a refill behind a pick, and to 4 for a merge
-       wait, with or without a refill
+       plain path and a refill, and to 4 for a merge wait and a refill
+       behind a pick, with or without the other
 
 Running them
 ============

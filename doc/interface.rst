@@ -439,12 +439,12 @@ The path itself takes 4 cycles (FIFO output register, credit decode, drive
 head register, pick, bank read). The completion merge can add a cycle, when it
 takes the other lane first because both receive FIFOs hold a completion, and
 the bound covers it. A namespace that has spent its DRR credit is next in DRR
-order when no eligible namespace still holds credit and it is the first
+order when no waiting namespace still holds credit and it is the first
 eligible one from the turn that holds credit after the refill of that cycle,
 which costs no cycle (see DRR).
 
 The namespace must stay next in DRR order until it is picked. A namespace that
-has spent its credit while another eligible namespace still holds some is not
+has spent its credit while another waiting namespace still holds some is not
 next in DRR order, and neither is one that a namespace ahead of it in the
 rotation overtakes by becoming eligible before the pick (for example in the
 refill cycle). Both wait for the others by the DRR rule (see DRR), and the
@@ -799,23 +799,42 @@ DRR
   Each namespace has a credit in flits, and a command costs 4 plus its data
   flits (4 to 20). A namespace may send while its credit is positive, and a
   command that overdraws it leaves a debt. Eligible namespaces with credit are
-  served round robin. When no eligible namespace has credit left, and at
-  least one eligible namespace has none, every namespace gets a refill: its
-  quantum is added to its credit, up to a ceiling of twice the quantum. A
-  credit already above the ceiling is kept, and debt carries. After reset
-  every credit is 0. A namespace keeps its credit or debt when its queue
-  empties, so a backlogged namespace that its bank, lane or drive holds back
-  for a while keeps up to a quantum of unused credit for later.
+  served round robin. A namespace is waiting while it has a command queued
+  whose drive has SQ credit, or, with none queued, a command that a capsule
+  unit has claimed (see Namespace remap) and not yet handed to the scheduler,
+  unless that unit waits for a tag of its port, for a bank slot of a drive
+  whose 16 slots are all in use, for a write-data slot while both write-data
+  buffers are full, or for the next beat of the capsule from its transport
+  engine. When no waiting namespace has credit left, at least one namespace is
+  waiting and the context write buffer holds fewer than 12 entries, every
+  namespace gets a refill: its quantum is added to its credit, up to a ceiling
+  of twice the quantum. A credit already above the ceiling is kept. The refill
+  sees the state at the start of the cycle, so a namespace picked in the cycle
+  before still counts with the credit that it had before that pick. After
+  reset every credit is 0. A debt is kept while the namespace has a command
+  queued, or claimed and not yet queued, and it is cleared once it has
+  neither. Positive credit is kept, and refills add to it up to the ceiling.
 
-  Over any interval in which namespaces a and b both stay backlogged and
-  neither holds more than its quantum of credit at a refill, each refill adds
-  exactly the quantum, and a credit stays between -19 flits and twice the
-  quantum. The flits F sent for each and their quanta Q then satisfy
-  ``|F_a/Q_a - F_b/Q_b| <= 4 + 20/Q_a + 20/Q_b``. For example, four
-  namespaces on four banks, fed without a pause with commands without data
-  and quanta 1, 2, 4 and 8, get flits in about the ratio 1 : 2 : 4 : 7,
-  because a namespace whose bank carries all its commands can take at most
-  every other pick.
+  A waiting namespace with credit therefore holds back the refill while its
+  bank, its lane, its port's prefetched tag or its capsule unit's write into a
+  bank holds it back, and the namespaces without credit wait for it. In
+  particular, while the I/O die returns no command credit on a lane, a
+  namespace with credit whose command carries data for that lane stops the
+  refills until the lane moves again.
+
+  The flits F sent for namespaces a and b and their quanta Q satisfy
+  ``|F_a/Q_a - F_b/Q_b| <= 4 + 20/Q_a + 20/Q_b`` over any interval in which
+  the quanta do not change, every port has fewer than 64 commands between the
+  transfer of their last beat and their completion, every drive has fewer than
+  16 commands whose SQ entry the I/O die has not yet returned with a head, and
+  a and b each keep at least 6 commands in the block, counting a command from
+  the transfer of its last beat at its te port until it leaves on a lane. Six
+  is one more than the picked commands that the two lane queues and a bank
+  read can hold, so each namespace then has a command that the scheduler sees.
+  For example, four namespaces on four banks, fed without a pause with
+  commands without data and quanta 1, 2, 4 and 8, get flits in the ratio
+  1:2:4:8, and two namespaces of quantum 8 on one bank get equal shares
+  whatever the other namespaces on their ports.
 
   The round robin searches from the namespace that holds the turn. It picks
   the first eligible namespace with credit at or above the turn in namespace

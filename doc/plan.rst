@@ -830,9 +830,12 @@ Testbench runs
        drive: drr_starve (quanta 1, 118, 91 and 1, fed in bursts, against the
        longest wait that the DRR rule allows and the fairness bound),
        drr_requantum (quanta written during traffic while a namespace holds
-       credit, which it must keep) and drr_share (quanta 1, 2, 4, 8 and 32,
-       8, 200, 100 at saturation, against the bound with the share of a
-       namespace that its bank limits to every other pick).
+       credit, which it must keep), drr_share (quanta 1, 2, 4, 8 and 32, 8,
+       200, 100 at saturation, against the bound with the quanta as weights)
+       and drr_bank (quanta 8, 1, 1, 1, 8, with namespaces 0 and 4 on one
+       bank and namespace 4 fed from port 0 and then from port 3, judged as
+       equal shares, then quanta 4, 8, 16 and 255 with half of the commands
+       carrying data, every pair against the bound).
    * - port_stall
      - One port stalled for a long time while the other three keep their
        full completion rate. Then shared_stall: te2 stalled while all four
@@ -853,7 +856,10 @@ Testbench runs
      - A pair of SQ heads delivered out of order across the lanes, including
        the full-queue case. Then ready_idle: one capsule without data from
        each port to each drive, each into an idle block, whose four beats
-       must transfer on four successive edges.
+       must transfer on four successive edges. Then debt_latency: after a
+       namespace's command with 16 data beats has left it in debt and the
+       block has idled 20 to 60 cycles, a lone command of that namespace
+       reaches the transmit pins within 11 cycles, for quanta 0 to 19.
    * - remap_race
      - A remap attempted while a command for the namespace waits in a
        capsule unit, is queued or holds a tag, then after draining.

@@ -211,6 +211,7 @@ class NqsModel:
 
         self.ns_queue = [deque() for _ in range(self.num_ns)]
         self.credit = [0] * self.num_ns
+        self.refills = 0
         self.turn = 0
         self.ns_hold_count = [0] * self.num_ns
         self.head = [0] * DRIVES
@@ -316,14 +317,19 @@ class NqsModel:
         return True
 
     def _drop_capsule(self, port, unit):
-        if unit.claimed:
-            self.ns_hold_count[unit.ns] -= 1
+        ns = unit.ns if unit.claimed else None
+        if ns is not None:
+            self.ns_hold_count[ns] -= 1
         if unit.slot is not None:
             self.bank_slots[unit.drive][unit.slot] = False
             self.reserved_tags[port] -= 1
         if unit.data_slot is not None:
             self.data_slots[unit.data_lane][unit.data_slot] = False
         unit.clear()
+
+        # a debt goes with the last command of its namespace
+        if ns is not None and not self._has_command(ns):
+            self.credit[ns] = max(self.credit[ns], 0)
 
     def _process(self, port, data, first, last):
         """Process one accepted beat; return False while the unit must stall."""
@@ -467,19 +473,35 @@ class NqsModel:
                 and bool(self.free_tags[command.port])
                 and self._choose_lane(command) is not None)
 
+    def _has_command(self, ns):
+        return bool(self.ns_queue[ns]) or any(unit.claimed and unit.ns == ns for unit in self.capsule)
+
+    def _waiting(self, ns):
+        if self.ns_queue[ns]:
+            return self.drive_eligible(self.ns_queue[ns][0].drive)
+
+        # A claimed command that is not queued here waits for its transport engine's next beat, for
+        # a tag, for a slot of a drive with all 16 slots in use or for a data slot while none is
+        # free, since the model writes beats without cycles, and none of these counts as waiting.
+        return False
+
     def pick(self):
         """Dispatch one command by DRR; None when nothing is eligible."""
-        candidates = [ns for ns in range(self.num_ns) if self._eligible(ns)]
+        waiting = [ns for ns in range(self.num_ns) if self._waiting(ns)]
+
+        # Cycles are not modelled, so the refills of successive cycles without credit in any
+        # waiting namespace come here in a row, and the context write buffer never delays them.
+        while waiting and not any(self.credit[ns] > 0 for ns in waiting):
+            self._refill()
+
+        candidates = [ns for ns in waiting if self.credit[ns] > 0 and self._eligible(ns)]
         if not candidates:
             return None
-        # A refill with no credit after it would leave its cycle without a pick. Cycles are not
-        # modelled, so refills repeat here until an eligible namespace holds credit.
-        while not any(self.credit[ns] > 0 for ns in candidates):
-            self._refill()
         order = [(self.turn + step) % self.num_ns for step in range(self.num_ns)]
-        return self._dispatch(next(ns for ns in order if ns in candidates and self.credit[ns] > 0))
+        return self._dispatch(next(ns for ns in order if ns in candidates))
 
     def _refill(self):
+        self.refills += 1
         for ns in range(self.num_ns):
             ceiling = 2 * self.quantum(ns)
             if self.credit[ns] < ceiling:
@@ -488,6 +510,8 @@ class NqsModel:
     def _dispatch(self, ns):
         command = self.ns_queue[ns].popleft()
         self.credit[ns] -= command.cost
+        if not self._has_command(ns):
+            self.credit[ns] = max(self.credit[ns], 0)
         self.turn = ns if self.credit[ns] > 0 else (ns + 1) % self.num_ns
 
         lane = self._choose_lane(command)

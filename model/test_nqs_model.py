@@ -1,5 +1,7 @@
 """Tests of the reference model, including the review cases."""
 
+import itertools
+
 import pytest
 
 from nqs_model import (
@@ -84,6 +86,86 @@ def complete_one(model, die, drive, lane=0):
     port = next(port for port in range(4) if die.done[port])
     die.send(port, lane)
     return model.pop(lane)
+
+
+def require(condition, what):
+    """Fail outright, so that a known miss cannot pass as expected on a broken setup."""
+    if not condition:
+        pytest.fail(f"setup broken: {what}", pytrace=False)
+
+
+def in_block(model, ns):
+    """Commands of a namespace from the transfer of their last beat until they leave on a lane."""
+    picked = sum(dispatch.command.ns == ns for link in model.lanes for dispatch in link.queue)
+    return len(model.ns_queue[ns]) + picked
+
+
+def share_rounds(model, die, flows, rounds, stalled=lambda lane, round_index: False,
+                 held=lambda drive, round_index: False):
+    """Pick once a round with every (port, ns, data_beats) flow keeping six commands or more in
+    the block, each lane moving one command a round unless stalled and each drive completing at
+    once unless held; return the flits of each namespace after every round."""
+    sent = {ns: 0 for _, ns, _ in flows}
+    history = [dict(sent)]
+    cids = itertools.count()
+
+    # eight after the pick leaves six once both lanes have moved
+    def top_up():
+        for port, ns, data_beats in flows:
+            while in_block(model, ns) < 8 and model.cmd_ready(port):
+                cid = next(cids) & 0xFFFF
+                model.submit_capsule(port, capsule(cid=cid, nsid=ns + 1, data_beats=data_beats))
+
+    top_up()
+    for round_index in range(rounds):
+        for _, ns, _ in flows:
+            require(in_block(model, ns) >= 6, f"namespace {ns} below six commands")
+        for port in range(4):
+            queued = sum(command.port == port for queue in model.ns_queue for command in queue)
+            outstanding = 64 - len(model.free_tags[port])
+            require(queued + outstanding < 64, f"port {port} at 64 commands")
+        require(all(model.drive_eligible(drive) for drive in range(16)),
+                "a drive with 16 commands whose head has not come back")
+
+        dispatch = model.pick()
+        if dispatch:
+            sent[dispatch.command.ns] += dispatch.command.cost
+        history.append(dict(sent))
+
+        top_up()
+        for lane in (0, 1):
+            if not stalled(lane, round_index):
+                command = model.transmit(lane)
+                if command:
+                    die.take(command)
+        for drive in range(16):
+            die.execute(drive, count=len(die.sq[drive]))
+
+        # the drive has fetched a held command but returns its completion later
+        for port in range(4):
+            skipped = 0
+            while len(die.done[port]) > skipped and die.port_room(port):
+                if held(field_of(die.done[port][skipped][0], 11, 8), round_index):
+                    skipped += 1
+                    continue
+                die.send(port, 0, skipped)
+                model.pop(0)
+            while model.te_pop(port) is not None:
+                pass
+    return history
+
+
+def assert_drr_bound(history, quanta, step=50):
+    """Judge every pair of namespaces by the DRR bound over the intervals between every step-th round."""
+    marks = history[::step] + [history[-1]]
+    for index, begin in enumerate(marks):
+        for end in marks[index + 1:]:
+            for a in quanta:
+                for b in quanta:
+                    if a >= b:
+                        continue
+                    gap = abs((end[a] - begin[a]) / quanta[a] - (end[b] - begin[b]) / quanta[b])
+                    assert gap <= 4 + 20 / quanta[a] + 20 / quanta[b], (a, b, begin, end)
 
 
 # registers
@@ -316,7 +398,8 @@ def test_drr_refill_stops_at_twice_the_quantum(bench):
 
 def test_drr_debt_carries(bench):
     model, die = bench
-    model.submit_capsule(0, capsule(cid=1, nsid=1, data_beats=16))
+    for cid in range(2):
+        model.submit_capsule(0, capsule(cid=cid, nsid=1, data_beats=16))
     for cid in range(3):
         model.submit_capsule(1, capsule(cid=2 + cid, nsid=2))
     assert model.pick().command.ns == 0
@@ -326,6 +409,7 @@ def test_drr_debt_carries(bench):
         assert model.pick().command.ns == 1
     # the third pick of namespace 1 came after a refill
     assert model.credit[0] == 8 - 20 + 8
+    assert model.ns_queue[0]
 
 
 def test_drr_credit_kept_when_queue_empties(bench):
@@ -366,6 +450,255 @@ def test_drr_quantum_change_keeps_credit(bench):
         settle(model, die, pick=False)
     assert picks[:100] == [0] * 100
     assert picks[100] == 1
+
+
+def test_drr_debt_cleared_when_queue_empties(bench):
+    model, die = bench
+    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 1))
+    model.submit_capsule(0, capsule(cid=1, nsid=1, data_beats=16))
+    assert model.pick().command.ns == 0
+    assert model.credit[0] == 0
+    settle(model, die, pick=False)
+
+    # one refill of a single flit is enough for the next command
+    refills = model.refills
+    model.submit_capsule(0, capsule(cid=2, nsid=1))
+    assert model.pick().command.ns == 0
+    assert model.refills == refills + 1
+    assert model.credit[0] == 0
+
+
+def test_drr_positive_credit_kept_while_empty(bench):
+    model, die = bench
+    model.submit_capsule(0, capsule(cid=1, nsid=1, data_beats=16))
+    assert model.pick().command.ns == 0
+    settle(model, die, pick=False)
+
+    # namespace 1 alone drives the refills, two picks each
+    credits = [model.credit[0]]
+    for burst in range(4):
+        for cid in range(2):
+            model.submit_capsule(1, capsule(cid=0x10 * burst + cid, nsid=2))
+        send_all(model, die)
+        credits.append(model.credit[0])
+    assert credits == [0, 0, 8, 16, 16]
+
+    refills = model.refills
+    for cid in range(3):
+        model.submit_capsule(0, capsule(cid=0x40 + cid, nsid=1))
+        model.submit_capsule(1, capsule(cid=0x40 + cid, nsid=2))
+    picks = [model.pick().command.ns for _ in range(3)]
+    assert picks == [0, 0, 0]
+    assert model.refills == refills
+    assert model.credit[0] == 4
+
+
+def test_drr_lower_quantum_leaves_no_debt(bench):
+    model, die = bench
+    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 200))
+    model.ring_write(REG_NS_CFG + 1, ns_cfg(1, 1, 4))
+    for cid in range(2):
+        model.submit_capsule(1, capsule(cid=cid, nsid=2))
+    send_all(model, die)
+    assert model.credit[0] == 400
+
+    # a refill at the new ceiling of 2 keeps the 400 flits
+    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 1))
+    model.submit_capsule(1, capsule(cid=2, nsid=2))
+    send_all(model, die)
+    assert model.credit[0] == 400
+
+    # 34 commands of 12 flits spend the 400 and overdraw by 8 as the queue empties
+    refills = model.refills
+    for cid in range(34):
+        model.submit_capsule(0, capsule(cid=0x100 + cid, nsid=1, data_beats=8))
+    picks = 0
+    while model.pick():
+        picks += 1
+        settle(model, die, pick=False)
+    assert picks == 34
+    assert model.refills == refills
+    assert model.credit[0] == 0
+
+    model.submit_capsule(0, capsule(cid=0x200, nsid=1))
+    assert model.pick().command.ns == 0
+    assert model.refills == refills + 1
+
+
+def test_drr_waiting_namespace_holds_refill(bench):
+    model, die = bench
+    for cid in range(4):
+        model.submit_capsule(1, capsule(cid=cid, nsid=2))
+    model.submit_capsule(2, capsule(cid=9, nsid=3, data_beats=2))
+    assert model.ns_queue[2][0].data_lane == 0
+
+    # namespace 1 fills lane 0, so namespace 2 keeps its credit behind its data lane
+    assert [model.pick().lane for _ in range(2)] == [0, 0]
+    assert model.credit[1] == 0 and model.credit[2] == 8
+    assert model.pick() is None
+    assert model.refills == 1
+    model.transmit(0)
+    assert model.pick().command.ns == 2
+    assert model.pick().command.ns == 1
+    assert model.refills == 2
+
+    # a namespace whose drive SQ is full holds nothing back
+    settle(model, die)
+    model.ring_write(REG_NS_CFG + 3, ns_cfg(1, 3, 255))
+    for cid in range(17):
+        model.submit_capsule(3, capsule(cid=0x20 + cid, nsid=4))
+    send_all(model, die)
+    assert not model.drive_eligible(3) and model.ns_queue[3] and model.credit[3] > 0
+    assert model.credit[1] == 8
+    refills = model.refills
+    for cid in range(3):
+        model.submit_capsule(1, capsule(cid=0x40 + cid, nsid=2))
+    assert [model.pick().command.ns for _ in range(3)] == [1, 1, 1]
+    assert model.refills == refills + 1
+
+
+# A command whose capsule unit waits for the transport engine's next beat does not wait in the
+# DRR sense, so namespace 0 keeps its credit and the refill comes without it.
+def test_drr_capsule_waiting_for_beats_holds_nothing(bench):
+    model, die = bench
+    for cid in range(3):
+        model.submit_capsule(1, capsule(cid=cid, nsid=2))
+    beats = capsule(cid=9, nsid=1)
+    model.submit_beats(0, [(beats[0], True, False), (beats[1], False, False)])
+    assert not model.ns_queue[0] and model.ns_hold(0)
+
+    assert [model.pick().command.ns for _ in range(3)] == [1, 1, 1]
+    assert model.credit[0] == 16 and model.refills == 2
+
+    model.submit_beats(0, [(beats[2], False, False), (beats[3], False, True)])
+    assert model.pick().command.ns == 0
+
+
+def test_drr_unit_without_slot_holds_nothing_back(bench):
+    model, die = bench
+
+    # namespace 3 holds all 16 slots of drive 3 and has spent its credit
+    for cid in range(18):
+        model.submit_capsule(0, capsule(cid=cid, nsid=4))
+    assert [model.pick().command.ns for _ in range(2)] == [3, 3]
+    assert len(model.ns_queue[3]) == 16 and model.credit[3] == 0
+
+    # namespace 19 maps to drive 3 too and waits for a slot with credit in hand
+    refills = model.refills
+    model.submit_capsule(1, capsule(cid=0x40, nsid=20))
+    assert model.ns_hold(19) and not model.cmd_ready(1) and model.credit[19] == 8
+    assert model.pick().command.ns == 3
+    assert model.refills == refills + 1
+    assert model.ns_queue[19]
+
+    # every tag of port 2 is outstanding, and namespace 20 waits for one
+    settle(model, die)
+    for cid in range(64):
+        model.submit_capsule(2, capsule(cid=0x100 + cid, nsid=cid % 16 + 1))
+    send_all(model, die)
+    assert not model.free_tags[2]
+    model.submit_capsule(2, capsule(cid=0x200, nsid=21))
+    assert model.ns_hold(20) and model.credit[20] > 0
+    for cid in range(6):
+        model.submit_capsule(3, capsule(cid=0x300 + cid, nsid=22))
+    refills = model.refills
+    picks = []
+    for _ in range(6):
+        picks.append(model.pick().command.ns)
+        transmit_all(model, die)
+    assert picks == [21] * 6
+    assert model.refills > refills
+
+
+def test_drr_debt_kept_while_claimed(bench):
+    model, die = bench
+    model.submit_capsule(0, capsule(cid=1, nsid=1, data_beats=16))
+    beats = capsule(cid=2, nsid=1)
+    model.submit_beats(1, [(beats[0], True, False)])
+    assert model.pick().command.ns == 0
+    assert model.credit[0] == 8 - 20
+
+    # the debt stays with the command that ends its capsule later
+    refills = model.refills
+    model.submit_beats(1, [(beats[1], False, False), (beats[2], False, False), (beats[3], False, True)])
+    assert model.pick().command.ns == 0
+    assert model.refills == refills + 2
+
+    # a capsule cut short leaves the namespace with nothing, so the debt goes
+    model.submit_capsule(0, capsule(cid=3, nsid=1, data_beats=16))
+    beats = capsule(cid=4, nsid=1)
+    model.submit_beats(1, [(beats[0], True, False)])
+    assert model.pick().command.ns == 0
+    assert model.credit[0] == 8 - 20
+    model.submit_beats(1, [(beats[1], False, True)])
+    assert status_of(model.te_pop(1)) == STATUS_INVALID_FIELD
+    assert model.credit[0] == 0
+
+
+# Namespaces 0 to 3 hold all 64 write-data slots with their queued commands and have no credit.
+# The command of namespace 4 waits in its capsule unit for a data slot while none is free, which
+# does not count as waiting, so the refill comes and the others go on.
+def test_data_slot_wait_holds_up_only_its_port(bench):
+    model, die = bench
+    for ns in range(4):
+        for cid in range(2):
+            model.submit_capsule(ns % 3, capsule(cid=0x10 * ns + cid, nsid=ns + 1, data_beats=1))
+    send_all(model, die)
+    require(model.credit[:5] == [0, 0, 0, 0, 8], "credits")
+
+    for cid in range(64):
+        model.submit_capsule(cid % 4 % 3, capsule(cid=0x100 + cid, nsid=cid % 4 + 1, data_beats=1))
+    require(not any(False in slots for slots in model.data_slots), "free data slot")
+    model.submit_capsule(3, capsule(cid=0x200, nsid=5, data_beats=1))
+    require(model.ns_hold(4) and not model.ns_queue[4], "namespace 4 not in its capsule unit")
+    assert model.pick() is not None
+
+
+def test_drr_equal_quanta_equal_shares(bench):
+    model, die = bench
+    model.ring_write(REG_NS_CFG + 1, ns_cfg(1, 1, 1))
+
+    # namespaces 0 and 4 share bank 0, and quantum-1 namespace 1 shares port 0
+    flows = [(0, 0, 4), (1, 4, 0), (0, 1, 0)]
+    history = share_rounds(model, die, flows, 2000,
+                           stalled=lambda lane, round_index: lane == 0 and round_index // 30 % 2 == 1)
+    assert history[-1][0] > 2000
+    assert_drr_bound(history, {0: 8, 4: 8, 1: 1})
+
+
+def test_drr_quanta_one_two_four_eight(bench):
+    model, die = bench
+    for ns, quantum in enumerate((1, 2, 4, 8)):
+        model.ring_write(REG_NS_CFG + ns, ns_cfg(1, ns, quantum))
+
+    # lanes 0 and 1 take turns standing still
+    def stalled(lane, round_index):
+        return round_index % 30 < 10 and lane == round_index // 30 % 2
+
+    # one data beat a command lets a stalled lane hold a namespace back
+    flows = [(ns, ns, 1) for ns in range(4)]
+    history = share_rounds(model, die, flows, 3000, stalled)
+    assert history[-1][3] > 4000
+    assert_drr_bound(history, {0: 1, 1: 2, 2: 4, 3: 8})
+
+
+# Feeding one command at a time is not judged, as the DRR bound asks for six in the block.
+def test_drr_bound_with_six_commands_in_block(bench):
+    model, die = bench
+    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 1))
+    history = share_rounds(model, die, [(0, 0, 16), (1, 1, 0)], 400)
+    assert history[-1][0] >= 180
+    assert_drr_bound(history, {0: 1, 1: 8})
+
+
+# Drive 0 fetches every command at once but returns its completions, and with them its heads,
+# only after 200 rounds. The scheduler then sees the drive full, which the DRR bound's premise
+# leaves out, so the helper stops on the premise instead of judging the bound.
+def test_drr_bound_premise_with_completions_held(bench):
+    model, die = bench
+    with pytest.raises(pytest.fail.Exception, match="head has not come back"):
+        share_rounds(model, die, [(0, 0, 0), (1, 1, 0)], 400,
+                     held=lambda drive, round_index: drive == 0 and round_index < 200)
 
 
 def test_drive_credit_is_sq_depth(bench):

@@ -107,6 +107,9 @@ module nqs #(
   logic [3:0]          alloc_slot;
   logic [3:0]          dalloc_req;
   logic [3:0]          dalloc_gnt;
+  logic [3:0]          alloc_blocked;
+  logic [3:0]          dalloc_blocked;
+  logic [3:0]          beat_wait;
   logic                dalloc_lane;
   logic [4:0]          dalloc_slot;
   logic [3:0]          bw_valid;
@@ -225,6 +228,7 @@ module nqs #(
     .claim_ns      (claim_ns[5:0]),
     .release_valid (release_valid[0]),
     .release_ns    (release_ns[5:0]),
+    .beat_wait     (beat_wait[0]),
     .alloc_req     (alloc_req[0]),
     .alloc_drive   (alloc_drive[3:0]),
     .alloc_gnt     (alloc_gnt[0]),
@@ -269,6 +273,7 @@ module nqs #(
     .claim_ns      (claim_ns[11:6]),
     .release_valid (release_valid[1]),
     .release_ns    (release_ns[11:6]),
+    .beat_wait     (beat_wait[1]),
     .alloc_req     (alloc_req[1]),
     .alloc_drive   (alloc_drive[7:4]),
     .alloc_gnt     (alloc_gnt[1]),
@@ -313,6 +318,7 @@ module nqs #(
     .claim_ns      (claim_ns[17:12]),
     .release_valid (release_valid[2]),
     .release_ns    (release_ns[17:12]),
+    .beat_wait     (beat_wait[2]),
     .alloc_req     (alloc_req[2]),
     .alloc_drive   (alloc_drive[11:8]),
     .alloc_gnt     (alloc_gnt[2]),
@@ -357,6 +363,7 @@ module nqs #(
     .claim_ns      (claim_ns[23:18]),
     .release_valid (release_valid[3]),
     .release_ns    (release_ns[23:18]),
+    .beat_wait     (beat_wait[3]),
     .alloc_req     (alloc_req[3]),
     .alloc_drive   (alloc_drive[15:12]),
     .alloc_gnt     (alloc_gnt[3]),
@@ -397,6 +404,8 @@ module nqs #(
     .alloc_slot       (alloc_slot),
     .dalloc_req       (dalloc_req),
     .dalloc_gnt       (dalloc_gnt),
+    .alloc_blocked    (alloc_blocked),
+    .dalloc_blocked   (dalloc_blocked),
     .dalloc_lane      (dalloc_lane),
     .dalloc_slot      (dalloc_slot),
     .bw_valid         (bw_valid),
@@ -502,6 +511,9 @@ module nqs #(
     .ns_quantum      (ns_quantum),
     .claim_valid     (claim_valid),
     .claim_ns        (claim_ns),
+    .alloc_blocked   (alloc_blocked),
+    .dalloc_blocked  (dalloc_blocked),
+    .beat_wait       (beat_wait),
     .release_valid   (release_valid),
     .release_ns      (release_ns),
     .tfree_valid     (tfree_valid),

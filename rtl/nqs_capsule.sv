@@ -20,6 +20,7 @@ module nqs_capsule #(
   output logic [5:0]          claim_ns,
   output logic                release_valid,
   output logic [5:0]          release_ns,
+  output logic                beat_wait,
   output logic                alloc_req,
   output logic [3:0]          alloc_drive,
   input  logic                alloc_gnt,
@@ -377,5 +378,8 @@ module nqs_capsule #(
   assign claim_ns      = claim_ns_q;
   assign release_valid = release_valid_q;
   assign release_ns    = release_ns_q;
+
+  // The transport engine has not yet sent the next beat of a capsule in progress
+  assign beat_wait = in_capsule_q & !head_valid_q;
 
 endmodule

@@ -1,11 +1,11 @@
 // Command scheduler. Each namespace keeps its queued commands in a linked list over the 256 bank
 // slots, and we start at most one four-beat bank read of a head command per cycle, chosen by
 // deficit round robin over signed namespace credits that each command charges 4 plus its data
-// flits. When no eligible namespace has credit, every namespace gets its quantum added up to twice
-// the quantum, and the pick of that cycle already sees the refilled credits through a registered
-// flag. The pick fits in one cycle because heads, credits and resources are registered ahead of
-// it, and the charge, list advance and tag refill follow in the next cycle while the picked bank
-// is busy.
+// flits. When no waiting namespace (one with a command queued or on its way in) has credit left,
+// every namespace gets its quantum added up to twice the quantum, and the pick of that cycle
+// already sees the refilled credits through a registered flag. The pick fits in one cycle because
+// heads, credits and resources are registered ahead of it, and the charge, list advance and tag
+// refill follow in the next cycle while the picked bank is busy.
 module nqs_sched
   import nqs_pkg::*;
 #(
@@ -21,6 +21,9 @@ module nqs_sched
   input  logic [23:0]         claim_ns,
   input  logic [3:0]          release_valid,
   input  logic [23:0]         release_ns,
+  input  logic [3:0]          alloc_blocked,
+  input  logic [3:0]          dalloc_blocked,
+  input  logic [3:0]          beat_wait,
   input  logic                tfree_valid,
   input  logic [7:0]          tfree_tag,
   input  logic [5:0]          tfree_ns,
@@ -164,6 +167,59 @@ module nqs_sched
     end
   end
 
+  // Commands claimed in a capsule unit and not yet enqueued. One whose unit waits for a tag, for
+  // a drive with no free slot, for a write-data slot while both buffers are full or for the next
+  // beat from its transport engine does not count, because any of these can last.
+  logic [3:0]        arriving_q [NUM_NS];
+  logic [5:0]        claim_last_q [4];
+  logic [3:0]        unit_held;
+  logic [NUM_NS-1:0] held_back;
+  logic [NUM_NS-1:0] arriving_now_q;
+  logic [NUM_NS-1:0] waiting;
+
+  always_comb begin
+    unit_held = alloc_blocked | dalloc_blocked | beat_wait;
+    held_back = '0;
+    for (int p = 0; p < 4; p++) begin
+      logic [5:0] ns;
+      ns = claim_valid[p] ? claim_ns[6*p +: 6] : claim_last_q[p];
+      for (int i = 0; i < NUM_NS; i++) begin
+        held_back[i] = held_back[i] || (unit_held[p] && (ns == 6'(i)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (claim_valid[p]) begin
+        claim_last_q[p] <= claim_ns[6*p +: 6];
+      end
+    end
+    for (int i = 0; i < NUM_NS; i++) begin
+      logic [2:0] up;
+      logic [2:0] down;
+      logic [3:0] count;
+      up   = '0;
+      down = 3'(enq_valid && (enq.ns == NS_W'(i)));
+      for (int k = 0; k < 4; k++) begin
+        up   = up + 3'(claim_valid[k] && (claim_ns[6*k +: 6] == NS_W'(i)));
+        down = down + 3'(release_valid[k] && (release_ns[6*k +: 6] == NS_W'(i)));
+      end
+      count = arriving_q[i] + 4'(up) - 4'(down);
+      if (!rst_n) begin
+        arriving_q[i]     <= '0;
+        arriving_now_q[i] <= 1'b0;
+      end else begin
+        arriving_q[i]     <= count;
+        arriving_now_q[i] <= (count != 4'd0) && !held_back[i];
+        assert (5'(arriving_q[i]) + 5'(up) >= 5'(down));
+        assert (5'(arriving_q[i]) + 5'(up) - 5'(down) < 5'd16);
+      end
+    end
+  end
+
+  assign waiting = ready_q | (arriving_now_q & ~queue_valid_q);
+
   // Rotating find-first from the namespace that holds the turn. We search the namespaces with
   // credit and those with credit after a refill side by side, and choose between the two winners
   // only at the end, to keep the refill out of the search.
@@ -213,8 +269,8 @@ module nqs_sched
     end
     win        = found[0] ? lead[0] : lead[1];
     win_before = found[0] ? lead_before[0] : lead_before[1];
-    pick       = (found[0] || found[1]) && !ctx_full;
-    refill     = !found[0] && (|eligible) && !ctx_full;
+    refill     = !(|(waiting & active_q)) && (|waiting) && !ctx_full;
+    pick       = (found[0] || (refill && found[1])) && !ctx_full;
   end
 
   // Winner fields
@@ -506,6 +562,10 @@ module nqs_sched
       end
       ceiling  = quantum <<< 1;
       credit   = picked_q[i] ? {picked_charged[9], picked_charged} : {credit_q[i][9], credit_q[i]};
+      // A debt lasts while the namespace has a command queued or on its way in
+      if (!queue_valid_q[i] && (arriving_q[i] == 4'd0) && (credit < 11'sd0)) begin
+        credit = 11'sd0;
+      end
       once     = credit + quantum;
       twice    = credit + ceiling;
       refilled = (credit >= ceiling) ? credit : ((once > ceiling) ? ceiling : once);
@@ -519,7 +579,7 @@ module nqs_sched
     end
   end
 
-  // Namespace credit. A namespace keeps its credit or debt when its queue empties.
+  // Namespace credit
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_NS; i++) begin
       if (!rst_n) begin

@@ -14,8 +14,10 @@ module nqs_xbar (
   input  logic [15:0]           alloc_drive,
   output logic [3:0]            alloc_gnt,
   output logic [3:0]            alloc_slot,
+  output logic [3:0]            alloc_blocked,
   input  logic [3:0]            dalloc_req,
   output logic [3:0]            dalloc_gnt,
+  output logic [3:0]            dalloc_blocked,
   output logic                  dalloc_lane,
   output logic [4:0]            dalloc_slot,
   input  logic [3:0]            bw_valid,
@@ -158,6 +160,13 @@ module nqs_xbar (
   assign granted    = |alloc_gnt;
   assign alloc_ok   = ~alloc_req | alloc_gnt;
 
+  // A request that waits for a tag or for a drive with no free slot, either of which can last
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      alloc_blocked[p] = alloc_req[p] & !(tag_ready[p] & any_free_q[port_drive[p]]);
+    end
+  end
+
   always_comb begin
     alloc_slot    = 4'd0;
     granted_drive = 4'd0;
@@ -244,6 +253,9 @@ module nqs_xbar (
   assign data_room    = data_free_q[lane_choice] != 6'd0;
   assign data_pick    = 4'(pick({4'd0, dalloc_req}, {4'hF, data_mask_q}));
   assign dalloc_gnt   = data_pick & {4{data_room}};
+
+  // A request that waits while both buffers are full, which only picks can end
+  assign dalloc_blocked = dalloc_req & {4{!data_room}};
   assign data_granted = |dalloc_gnt;
   assign dalloc_lane  = lane_choice;
   assign dalloc_slot  = first_zero(data_taken[lane_choice]);
