@@ -862,7 +862,12 @@ Testbench runs
        reaches the transmit pins within 11 cycles, for quanta 0 to 19.
    * - remap_race
      - A remap attempted while a command for the namespace waits in a
-       capsule unit, is queued or holds a tag, then after draining.
+       capsule unit, is queued or holds a tag, then after draining. Then
+       paused_capsule: each of namespaces 0 to 15 in turn holds credit with
+       nothing queued while a port sends beats 0 and 1 of a capsule for it
+       and then pauses for 400 cycles. Three namespaces of quantum 1, fed by
+       the other ports, must keep leaving during the pause (at least 48
+       commands), and the capsule then completes.
    * - random
      - Constrained random traffic with random stalls and resets, against the
        reference model.
