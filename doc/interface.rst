@@ -802,18 +802,19 @@ DRR
   served round robin. A namespace is waiting while it has a command queued
   whose drive has SQ credit, or, with none queued, a command that a capsule
   unit has claimed (see Namespace remap) and not yet handed to the scheduler,
-  unless that unit waits for a tag of its port, for a bank slot of a drive
-  whose 16 slots are all in use, for a write-data slot while both write-data
-  buffers are full, or for the next beat of the capsule from its transport
-  engine. When no waiting namespace has credit left, at least one namespace is
-  waiting and the context write buffer holds fewer than 12 entries, every
-  namespace gets a refill: its quantum is added to its credit, up to a ceiling
-  of twice the quantum. A credit already above the ceiling is kept. The refill
-  sees the state at the start of the cycle, so a namespace picked in the cycle
-  before still counts with the credit that it had before that pick. After
-  reset every credit is 0. A debt is kept while the namespace has a command
-  queued, or claimed and not yet queued, and it is cleared once it has
-  neither. Positive credit is kept, and refills add to it up to the ceiling.
+  unless any capsule unit whose latest claim is of that namespace waits for a
+  tag of its port, for a bank slot of a drive whose 16 slots are all in use,
+  for a write-data slot while both write-data buffers are full, or for the
+  next beat of the capsule from its transport engine. When no waiting
+  namespace has credit left, at least one namespace is waiting and the context
+  write buffer holds fewer than 12 entries, every namespace gets a refill: its
+  quantum is added to its credit, up to a ceiling of twice the quantum. A
+  credit already above the ceiling is kept. The refill sees the state at the
+  start of the cycle, so a namespace picked in the cycle before still counts
+  with the credit that it had before that pick. After reset every credit is 0.
+  A debt is kept while the namespace has a command queued, or claimed and not
+  yet queued, and it is cleared once it has neither. Positive credit is kept,
+  and refills add to it up to the ceiling.
 
   A waiting namespace with credit therefore holds back the refill while its
   bank, its lane, its port's prefetched tag or its capsule unit's write into a
