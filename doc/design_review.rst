@@ -283,7 +283,9 @@ the first round, on the section as first written, and rows R19 to R26 from
 the second, on the section with the floorplan, clock-tree, scan and hold
 changes derived from run r31. Rows R27 and R28 come from a third reviewer,
 given the requirements, the plan and the specification, on the DRR and tag
-rules of release 2.1.
+rules of release 2.1. Row R29 is not a review of that kind: its cases were
+found while release 2.2's waiting rule was worked through the reference
+model's tests and trial runs of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -447,13 +449,13 @@ rules of release 2.1.
        holder's credit at its ceiling, and in a model of the rules the
        other namespace gets no pick.
      - serious
-     - No change. On the block the bank's own writes keep both queues from
-       staying backlogged, and the two split their bank evenly. A turn
-       handover at refills was tried and changed nothing on the block.
-     - test drr_bank in bench run ring
-     - 231 and 231 picks (run r41). With one of the two on the port of a
-       quantum-1 namespace they get 328 and 168 picks, which the DRR bound
-       does not cover and the README lists.
+     - Release 2.2: a refill waits for every waiting namespace with credit,
+       one whose command is claimed in a capsule unit included, so credit
+       decides the split wherever the commands wait (interface
+       specification, DRR).
+     - test drr_bank in bench run ring, judged as equal shares
+     - 246 and 246 picks with one of the two on the port of a quantum-1
+       namespace, 333 and 167 before (run r46)
    * - R28
      - The plan's time for a command to complete at full rate (256 core
        cycles with one port) now counts from the bank-slot grant, since a
@@ -462,6 +464,22 @@ rules of release 2.1.
      - The plan says so.
      - none needed
      - the plan's section Bandwidth
+   * - R29
+     - Release 2.2's waiting rule, worked through the reference model and
+       the bench. A claimed command that counts as waiting while its unit
+       waits for a tag stops every refill behind a stalled port, and one
+       that waits for a write-data slot while the queued commands of
+       namespaces without credit hold all 64 slots stops the block for
+       good, since only their picks can free a slot.
+     - serious
+     - A claimed command does not count while its unit waits for a tag, for
+       a drive with all 16 bank slots in use, for a data slot while both
+       buffers are full, or for its transport engine's next beat.
+     - shared_stall in bench run port_stall; the model's tests
+       test_data_slot_wait_holds_up_only_its_port and
+       test_drr_capsule_waiting_for_beats_holds_nothing
+     - ports 1 to 3 fell to 4.7% of their rate on a trial RTL and keep it
+       now; the model's data-slot case passes (run r46)
 
 What is not covered yet
 =======================

@@ -43,3 +43,5 @@ r42-release-2.1-transmit-stage-loads,2026-12-25,544a670,final,1.7,-,-0.7,4,-,-
 r43-release-2.1-transmit-stage-loads,2026-12-25,544a670,signoff-partial,9.5,0.0,0.1,4,-,-
 r44-release-2.1-release-run,2026-12-25,cf7e3ed,signoff-partial,11.4,0.0,7.6,4,-,-
 r45-release-2.1-release-run,2026-12-25,8ac48be,signoff,10.0,0.0,6.0,1,0,-
+r46-release-2.2-drr-shares-and-debt,2026-12-25,8aab788,signoff-partial,10.1,0.0,3.7,3,-,-
+r47-release-2.2-release-run,2026-12-25,8aab788,signoff,10.1,0.0,3.7,3,0,15010.3
