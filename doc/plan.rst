@@ -863,11 +863,12 @@ Testbench runs
    * - remap_race
      - A remap attempted while a command for the namespace waits in a
        capsule unit, is queued or holds a tag, then after draining. Then
-       paused_capsule: each of namespaces 0 to 15 in turn holds credit with
-       nothing queued while a port sends beats 0 and 1 of a capsule for it
-       and then pauses for 400 cycles. Three namespaces of quantum 1, fed by
-       the other ports, must keep leaving during the pause (at least 48
-       commands), and the capsule then completes.
+       paused_capsule: each of namespaces 0 to 15 holds credit with nothing
+       queued while a port sends beats 0 and 1 of a capsule for it and then
+       pauses for 400 cycles, once on each of the four ports (64 trials).
+       Three namespaces of quantum 1, fed by the other ports, must keep
+       leaving during the pause (at least 48 commands), and the capsule then
+       completes.
    * - random
      - Constrained random traffic with random stalls and resets, against the
        reference model.
