@@ -693,7 +693,7 @@ def test_drr_bound_with_six_commands_in_block(bench):
 
 # Drive 0 fetches every command at once but returns its completions, and with them its heads,
 # only after 200 rounds. The scheduler then sees the drive full, which the DRR bound's premise
-# leaves out, so the helper stops on the premise instead of judging the bound.
+# leaves out, so share_rounds stops on the premise instead of judging the bound.
 def test_drr_bound_premise_with_completions_held(bench):
     model, die = bench
     with pytest.raises(pytest.fail.Exception, match="head has not come back"):
