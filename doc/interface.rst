@@ -829,13 +829,13 @@ DRR
   transfer of their last beat and their completion, every drive has fewer than
   16 commands whose SQ entry the I/O die has not yet returned with a head, and
   a and b each keep at least 6 commands in the block, counting a command from
-  the transfer of its last beat at its te port until it leaves on a lane. Six
-  is one more than the picked commands that the two lane queues and a bank
-  read can hold, so each namespace then has a command that the scheduler sees.
-  For example, four namespaces on four banks, fed without a pause with
-  commands without data and quanta 1, 2, 4 and 8, get flits in the ratio
-  1:2:4:8, and two namespaces of quantum 8 on one bank get equal shares
-  whatever the other namespaces on their ports.
+  the transfer of its last beat at its te port until its first flit leaves on
+  a lane. Six is one more than the picked commands that the two lane queues
+  and a bank read can hold before their first flit, so each namespace then has
+  a command that the scheduler sees. For example, four namespaces on four
+  banks, fed without a pause with commands without data and quanta 1, 2, 4 and
+  8, get flits in the ratio 1:2:4:8, and two namespaces of quantum 8 on one
+  bank get equal shares whatever the other namespaces on their ports.
 
   The round robin searches from the namespace that holds the turn. It picks
   the first eligible namespace with credit at or above the turn in namespace

@@ -425,8 +425,9 @@ def test_drr_credit_kept_when_queue_empties(bench):
     assert model.credit[1] == 8
 
 
-def test_drr_quantum_change_keeps_credit(bench):
-    model, die = bench
+def lower_quantum_with_credit(model, die):
+    """Raise idle namespace 0 of quantum 200 to its ceiling of 400 by refills that namespace 1
+    needs, then lower its quantum to 1 and refill once more."""
     model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 200))
     model.ring_write(REG_NS_CFG + 1, ns_cfg(1, 1, 4))
     for cid in range(3):
@@ -441,6 +442,11 @@ def test_drr_quantum_change_keeps_credit(bench):
     model.pick()
     settle(model, die, pick=False)
     assert model.credit[0] == 400
+
+
+def test_drr_quantum_change_keeps_credit(bench):
+    model, die = bench
+    lower_quantum_with_credit(model, die)
     for cid in range(101):
         model.submit_capsule(0, capsule(cid=cid, nsid=1))
         model.submit_capsule(1, capsule(cid=100 + cid, nsid=2))
@@ -495,18 +501,7 @@ def test_drr_positive_credit_kept_while_empty(bench):
 
 def test_drr_lower_quantum_leaves_no_debt(bench):
     model, die = bench
-    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 200))
-    model.ring_write(REG_NS_CFG + 1, ns_cfg(1, 1, 4))
-    for cid in range(2):
-        model.submit_capsule(1, capsule(cid=cid, nsid=2))
-    send_all(model, die)
-    assert model.credit[0] == 400
-
-    # a refill at the new ceiling of 2 keeps the 400 flits
-    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 1))
-    model.submit_capsule(1, capsule(cid=2, nsid=2))
-    send_all(model, die)
-    assert model.credit[0] == 400
+    lower_quantum_with_credit(model, die)
 
     # 34 commands of 12 flits spend the 400 and overdraw by 8 as the queue empties
     refills = model.refills
