@@ -208,10 +208,11 @@ specification with the lane pin order, the constraints, the design review
 table, the flow, the checks and the integration notes. runs/ holds the run
 table and the records.
 
-`.ci/run` passed from a fresh clone of commit 33d473b with an empty HOME in
-7 min 0 s, with the flow through the stitch stage and the floorplan and scan
-check on it (and from 204e6e1 and d03402c before it). The commits after
-8aab788, the release run's, hold the test paused_capsule and its extension to
-every port, a bench function shared by two tests, a sentence of the
-specification made true of the scheduler, the pending rows that the release
-run showed, run records, documents and this README; no layout input changed.
+`.ci/run` passed from a fresh clone of commit 826507b with an empty HOME in
+7 min 59 s, with the flow through the stitch stage and the floorplan and scan
+check on it (and from 33d473b, 204e6e1 and d03402c before it). The commits
+after 8aab788, the release run's, hold the test paused_capsule and its
+extension to every port, bench and model-test set-ups shared between tests,
+two sentences of the specification made exact, the pending rows that the
+release run showed, run records, documents and this README; no layout input
+changed.
