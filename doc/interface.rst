@@ -439,18 +439,19 @@ The path itself takes 4 cycles (FIFO output register, credit decode, drive
 head register, pick, bank read). The completion merge can add a cycle, when it
 takes the other lane first because both receive FIFOs hold a completion, and
 the bound covers it. A namespace that has spent its DRR credit is next in DRR
-order when no waiting namespace still holds credit and it is the first
-eligible one from the turn that holds credit after the refill of that cycle,
-which costs no cycle (see DRR).
+order when no eligible namespace holds credit and the DRR rule picks it first:
+it is the first eligible one from the turn that holds credit after the refill
+of that cycle, or, when no refill comes or it leaves no eligible namespace with
+credit, the first one after the last borrower that may borrow. Neither costs a
+cycle (see DRR).
 
-The namespace must stay next in DRR order until it is picked. A namespace that
-has spent its credit while another waiting namespace still holds some is not
-next in DRR order, and neither is one that a namespace ahead of it in the
-rotation overtakes by becoming eligible before the pick (for example in the
-refill cycle). Both wait for the others by the DRR rule (see DRR), and the
-6-cycle bound does not apply to them, because serving them first would break
-the fairness that the DRR rule states. The turn is the namespace from which
-the round robin searches, as the DRR section describes.
+The namespace must stay next in DRR order until it is picked. One that a
+namespace ahead of it overtakes, by holding credit or by becoming eligible
+before the pick, is not next in DRR order, and the 6-cycle bound does not
+apply to it, because serving it first would break the fairness that the DRR
+rule states. The turn is the namespace from which the round robin searches,
+and the borrowers are searched from the one after the last borrower, as the
+DRR section describes.
 
 I/O die obligations
 ===================
@@ -805,45 +806,68 @@ DRR
   unless any capsule unit whose latest claim is of that namespace waits for a
   tag of its port, for a bank slot of a drive whose 16 slots are all in use,
   for a write-data slot while both write-data buffers are full, or for the
-  next beat of the capsule from its transport engine. When no waiting
-  namespace has credit left, at least one namespace is waiting and the context
-  write buffer holds fewer than 12 entries, every namespace gets a refill: its
-  quantum is added to its credit, up to a ceiling of twice the quantum. A
-  credit already above the ceiling is kept. The refill sees the state at the
-  start of the cycle, so a namespace picked in the cycle before still counts
-  with the credit that it had before that pick. After reset every credit is 0.
-  A debt is kept while the namespace has a command queued, or claimed and not
-  yet queued, and it is cleared once it has neither. Positive credit is kept,
-  and refills add to it up to the ceiling.
+  next beat of the capsule from its transport engine, or drops the capsule as
+  bad. When no waiting namespace has credit left, at least one namespace is
+  waiting and the context write buffer holds fewer than 12 entries, every
+  namespace gets a refill: its quantum is added to its credit, up to a ceiling
+  of twice the quantum. A credit already above the ceiling is kept. The refill
+  sees the state at the start of the cycle, so a namespace picked in the cycle
+  before still counts with the credit that it had before that pick. After
+  reset every credit is 0. A debt is kept while the namespace has a command
+  queued, or claimed and not yet queued, and it is cleared once it has
+  neither. Positive credit is kept, and refills add to it up to the ceiling.
 
-  A waiting namespace with credit therefore holds back the refill while its
-  bank, its lane, its port's prefetched tag or its capsule unit's write into a
-  bank holds it back, and the namespaces without credit wait for it. In
-  particular, while the I/O die returns no command credit on a lane, a
-  namespace with credit whose command carries data for that lane stops the
-  refills until the lane moves again.
+  When no eligible namespace has credit, even after the refill of that cycle,
+  an eligible namespace borrows the pick. It is charged as for any pick and
+  goes into debt, down to a floor of 256 flits, below which its picks are not
+  charged. Borrowers are searched from the namespace after the last one that
+  borrowed, and a borrow leaves the turn where it is. A namespace does not
+  borrow while a command beat waits for its bank's write port and a waiting
+  namespace of that bank holds credit, because the bank serves reads first and
+  borrowed reads would keep that command out.
+
+  A waiting namespace with credit that cannot be picked (its bank is in a read
+  stream, its port's prefetched tag is not ready, its lane has no room, or its
+  command is still on its way in) therefore holds back the refills but not the
+  picks: every cycle in which an eligible command and a lane with room meet
+  and the context write buffer holds fewer than 12 entries has a pick, unless
+  the only eligible namespaces wait for such a write. In particular, while the
+  I/O die returns no command credit on a lane, a namespace with credit whose
+  command carries data for that lane stops the refills until the lane moves
+  again, and the other namespaces go on borrowing on the other lane.
 
   The flits F sent for namespaces a and b and their quanta Q satisfy
   ``|F_a/Q_a - F_b/Q_b| <= 4 + 20/Q_a + 20/Q_b`` over any interval in which
-  the quanta do not change, every port has fewer than 64 commands between the
-  transfer of their last beat and their completion, every drive has fewer than
-  16 commands whose SQ entry the I/O die has not yet returned with a head, and
-  a and b each keep at least 6 commands in the block, counting a command from
-  the transfer of its last beat at its te port until its first flit leaves on
-  a lane. Six is one more than the picked commands that the two lane queues
-  and a bank read can hold before their first flit, so each namespace then has
-  a command that the scheduler sees. For example, four namespaces on four
-  banks, fed without a pause with commands without data and quanta 1, 2, 4 and
-  8, get flits in the ratio 1:2:4:8, and two namespaces of quantum 8 on one
-  bank get equal shares whatever the other namespaces on their ports.
+  the quanta do not change and that starts after a and b have each sent,
+  since their quantum last changed, twice the largest quantum they had before,
+  in which every port has fewer than 64 commands between the transfer of their
+  last beat and their completion, every drive has fewer than 16 commands whose
+  SQ entry the I/O die has not yet returned with a head, a and b each keep at
+  least 6 commands in the block, counting a command from the transfer of its
+  last beat at its te port until its first flit leaves on a lane, and no bank
+  other than one that a and b share has namespaces with commands in the block
+  that hold more than half of the quanta of all namespaces with commands in the
+  block. Six is one more than the picked commands that the two lane queues and
+  a bank read can hold before their first flit, so each namespace then has a
+  command that the scheduler sees. A bank carries at most one command every 8
+  cycles, half of the dispatch rate, so a bank whose namespaces hold more than
+  half of the quanta keeps them below their share. The refills then wait for
+  them, and what their bank leaves goes to the other namespaces as borrowed
+  picks, which the bound does not cover. For example, four namespaces on four
+  banks, fed without a pause with commands without data and quanta 1, 2, 3
+  and 4, get flits in the ratio 1:2:3:4, and two namespaces of quantum 8 on one
+  bank get equal shares whatever the other namespaces on their ports. With
+  quanta 1, 2, 4 and 8 the namespace of quantum 8 gets half of the commands,
+  which its bank allows, and the dispatch interval stays at 4 cycles.
 
   The round robin searches from the namespace that holds the turn. It picks
   the first eligible namespace with credit at or above the turn in namespace
-  order, and if there is none, the lowest-numbered one. After reset the turn
-  is at namespace 0. A pick gives the turn to the namespace picked, unless
-  the namespace that holds the turn still has a command queued besides one
-  just picked and has credit left after the charge of its own last pick, in
-  which case it keeps the turn. A holder that its bank or lane holds back for
+  order, and if there is none, the lowest-numbered one. A borrow is searched
+  the same way from the namespace after the last borrower. After reset the
+  turn and the borrow search are at namespace 0. A pick on credit gives the
+  turn to the namespace picked, unless the namespace that holds the turn
+  still has a command queued besides one just picked and has credit left
+  after the charge of its own last pick, in which case it keeps the turn. A holder that its bank or lane holds back for
   a cycle therefore comes first again at the next pick. In the next cycle a
   pick is charged, and when the charge leaves the namespace that holds the
   turn with no credit, the turn moves on to the namespace numbered one higher
@@ -851,11 +875,11 @@ DRR
   cycle takes it. A refill never moves the turn.
 
   A refill costs no cycle: the pick in the refill cycle already sees the
-  refilled credits. When no namespace has credit even after the refill, that
-  cycle has no pick. In the first cycle in which a namespace's changed
-  quantum applies, a refill still adds the new quantum to its credit, but the
-  namespace is not picked in that refill cycle. When a refill falls in the cycle after a pick, the
-  picked namespace is charged first and the refill then applies to its credit
+  refilled credits. In the first cycle in which a namespace's changed quantum
+  applies, a refill still adds the new quantum to its credit, but the
+  namespace is not picked on that credit in the refill cycle, and it can only
+  borrow. When a refill falls in the cycle after a pick, the picked namespace
+  is charged first and the refill then applies to its credit
   after the charge, so both take effect together. For example, with a quantum
   of 8, a namespace that had 6 flits of credit and is picked for an 8-flit
   command is left with a debt of 2, so the turn moves on, and a refill in the
