@@ -819,12 +819,12 @@ DRR
 
   When no eligible namespace has credit, even after the refill of that cycle,
   an eligible namespace borrows the pick. It is charged as for any pick and
-  goes into debt, down to a floor of 256 flits, below which its picks are not
-  charged. Borrowers are searched from the namespace after the last one that
-  borrowed, and a borrow leaves the turn where it is. A namespace does not
-  borrow while a command beat waits for its bank's write port and a waiting
-  namespace of that bank holds credit, because the bank serves reads first and
-  borrowed reads would keep that command out.
+  goes into debt, but a charge stops at a debt of 256 flits, so picks at that
+  floor cost nothing. Borrowers are searched from the namespace after the last
+  one that borrowed, and a borrower does not take the turn. A namespace does
+  not borrow while a command beat waits for its bank's write port and a
+  waiting namespace of that bank holds credit, because the bank serves reads
+  first and borrowed reads would keep that command out.
 
   A waiting namespace with credit that cannot be picked (its bank is in a read
   stream, its port's prefetched tag is not ready, its lane has no room, or its
