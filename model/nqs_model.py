@@ -16,6 +16,7 @@ PORT_QUEUE_DEPTH = 16
 ERROR_QUEUE_DEPTH = 2
 RX_FIFO_DEPTH = 8
 MAX_DATA_BEATS = 16
+DEBT_FLOOR = 256
 
 STATUS_INVALID_NS = 0x400B
 STATUS_INVALID_FIELD = 0x4002
@@ -213,6 +214,7 @@ class NqsModel:
         self.credit = [0] * self.num_ns
         self.refills = 0
         self.turn = 0
+        self.borrow_search = 0
         self.ns_hold_count = [0] * self.num_ns
         self.head = [0] * DRIVES
         self.tail = [0] * DRIVES
@@ -483,22 +485,36 @@ class NqsModel:
         # A claimed command that is not queued here waits for its transport engine's next beat, for
         # a tag, for a slot of a drive with all 16 slots in use or for a data slot while none is
         # free, since the model writes beats without cycles, and none of these counts as waiting.
+        # A capsule dropped as bad never reaches the queue, so it never counts either.
         return False
 
-    def pick(self):
-        """Dispatch one command by DRR; None when nothing is eligible."""
-        waiting = [ns for ns in range(self.num_ns) if self._waiting(ns)]
+    def _first_from(self, start, namespaces):
+        order = [(start + step) % self.num_ns for step in range(self.num_ns)]
+        return next(ns for ns in order if ns in namespaces)
 
-        # Cycles are not modelled, so the refills of successive cycles without credit in any
-        # waiting namespace come here in a row, and the context write buffer never delays them.
-        while waiting and not any(self.credit[ns] > 0 for ns in waiting):
+    def pick(self):
+        """Dispatch one command by DRR, borrowed when no eligible namespace has credit; None when
+        nothing is eligible."""
+        waiting = [ns for ns in range(self.num_ns) if self._waiting(ns)]
+        eligible = [ns for ns in waiting if self._eligible(ns)]
+
+        # Cycles are not modelled, so the refills of the idle cycles before a namespace becomes
+        # eligible come here in a row, and the context write buffer never delays them. A cycle
+        # with an eligible namespace always picks, so it sees one refill at most.
+        if not eligible:
+            while waiting and not any(self.credit[ns] > 0 for ns in waiting):
+                self._refill()
+            return None
+        if not any(self.credit[ns] > 0 for ns in waiting):
             self._refill()
 
-        candidates = [ns for ns in waiting if self.credit[ns] > 0 and self._eligible(ns)]
-        if not candidates:
-            return None
-        order = [(self.turn + step) % self.num_ns for step in range(self.num_ns)]
-        return self._dispatch(next(ns for ns in order if ns in candidates))
+        on_credit = [ns for ns in eligible if self.credit[ns] > 0]
+        if on_credit:
+            return self._dispatch(self._first_from(self.turn, on_credit))
+
+        # The model has no cycles and no bank write port, so a borrow is never held back for a
+        # command beat waiting to be written into its bank.
+        return self._dispatch(self._first_from(self.borrow_search, eligible), borrowed=True)
 
     def _refill(self):
         self.refills += 1
@@ -507,12 +523,19 @@ class NqsModel:
             if self.credit[ns] < ceiling:
                 self.credit[ns] = min(self.credit[ns] + self.quantum(ns), ceiling)
 
-    def _dispatch(self, ns):
+    def _dispatch(self, ns, borrowed=False):
         command = self.ns_queue[ns].popleft()
-        self.credit[ns] -= command.cost
+        self.credit[ns] = max(self.credit[ns] - command.cost, -DEBT_FLOOR)
         if not self._has_command(ns):
             self.credit[ns] = max(self.credit[ns], 0)
-        self.turn = ns if self.credit[ns] > 0 else (ns + 1) % self.num_ns
+
+        # a borrow leaves the turn, but a holder that borrows still passes it on after its charge
+        if borrowed:
+            self.borrow_search = (ns + 1) % self.num_ns
+            if ns == self.turn:
+                self.turn = (ns + 1) % self.num_ns
+        else:
+            self.turn = ns if self.credit[ns] > 0 else (ns + 1) % self.num_ns
 
         lane = self._choose_lane(command)
         tag = self.free_tags[command.port].popleft()

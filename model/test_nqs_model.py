@@ -530,7 +530,11 @@ def test_drr_waiting_namespace_holds_refill(bench):
     # namespace 1 fills lane 0, so namespace 2 keeps its credit behind its data lane
     assert [model.pick().lane for _ in range(2)] == [0, 0]
     assert model.credit[1] == 0 and model.credit[2] == 8
-    assert model.pick() is None
+
+    # namespace 1 borrows on lane 1, and the refill waits for namespace 2
+    dispatch = model.pick()
+    assert dispatch is not None and dispatch.command.ns == 1 and dispatch.lane == 1
+    assert model.credit[1] == -4
     assert model.refills == 1
     model.transmit(0)
     assert model.pick().command.ns == 2
@@ -550,6 +554,59 @@ def test_drr_waiting_namespace_holds_refill(bench):
         model.submit_capsule(1, capsule(cid=0x40 + cid, nsid=2))
     assert [model.pick().command.ns for _ in range(3)] == [1, 1, 1]
     assert model.refills == refills + 1
+
+
+def borrow_behind_lane_zero(model, borrows):
+    """Leave namespace 3 with its credit behind a data command for full lane 0 while namespaces 1
+    and 2 spend theirs on both lanes, then let lane 1 send one command before each of the borrows;
+    return the namespaces picked."""
+    model.submit_capsule(3, capsule(cid=0x30, nsid=4, data_beats=2))
+    for cid in range(5):
+        model.submit_capsule(1, capsule(cid=0x10 + cid, nsid=2))
+        model.submit_capsule(2, capsule(cid=0x20 + cid, nsid=3))
+    spent = [(dispatch.command.ns, dispatch.lane) for dispatch in (model.pick() for _ in range(4))]
+    require(spent == [(1, 0), (1, 0), (2, 1), (2, 1)], "lanes filled by namespaces 1 and 2")
+    require(model.credit[1:4] == [0, 0, 8] and model.turn == 3, "credit left to namespace 3")
+
+    picked = []
+    for _ in range(borrows):
+        model.transmit(1)
+        dispatch = model.pick()
+        picked.append(dispatch.command.ns if dispatch else None)
+    return picked
+
+
+def test_drr_borrowers_take_turns(bench):
+    model, _ = bench
+    assert borrow_behind_lane_zero(model, 3) == [1, 2, 1]
+    assert model.turn == 3
+
+
+def test_drr_refill_repays_borrowed_debt(bench):
+    model, _ = bench
+    borrow_behind_lane_zero(model, 3)
+    assert model.credit[1:4] == [-8, -4, 8]
+    assert model.refills == 1
+
+    # once namespace 3 has sent, one refill clears the debt of 8 and leaves 4 to namespace 2
+    model.transmit(0)
+    assert model.pick().command.ns == 3
+    model.transmit(1)
+    assert model.pick().command.ns == 2
+    assert model.refills == 2
+    assert model.credit[1:3] == [0, 0]
+
+
+# Every pick of namespace 0 after the first borrows after a refill of a single flit. The 17th
+# command waits for a bank slot and then for SQ credit, which keeps the debt.
+def test_drr_debt_floor(bench):
+    model, die = bench
+    model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 1))
+    for cid in range(17):
+        model.submit_capsule(0, capsule(cid=cid, nsid=1, data_beats=16))
+    assert len(send_all(model, die)) == 16
+    assert model.credit[0] == -256
+    assert model.refills == 16
 
 
 # A command whose capsule unit waits for the transport engine's next beat does not wait in the
@@ -613,11 +670,12 @@ def test_drr_debt_kept_while_claimed(bench):
     assert model.pick().command.ns == 0
     assert model.credit[0] == 8 - 20
 
-    # the debt stays with the command that ends its capsule later
+    # the debt stays with the command that ends its capsule later, which borrows after one refill
     refills = model.refills
     model.submit_beats(1, [(beats[1], False, False), (beats[2], False, False), (beats[3], False, True)])
     assert model.pick().command.ns == 0
-    assert model.refills == refills + 2
+    assert model.refills == refills + 1
+    assert model.credit[0] == 0
 
     # a capsule cut short leaves the namespace with nothing, so the debt goes
     model.submit_capsule(0, capsule(cid=3, nsid=1, data_beats=16))
@@ -658,7 +716,9 @@ def test_drr_equal_quanta_equal_shares(bench):
     history = share_rounds(model, die, flows, 2000,
                            stalled=lambda lane, round_index: lane == 0 and round_index // 30 % 2 == 1)
     assert history[-1][0] > 2000
-    assert_drr_bound(history, {0: 8, 4: 8, 1: 1})
+
+    # bank 0 holds 16 of the 17 quanta, so the DRR bound covers only the pair that shares it
+    assert_drr_bound(history, {0: 8, 4: 8})
 
 
 def test_drr_quanta_one_two_four_eight(bench):
