@@ -110,6 +110,7 @@ module nqs #(
   logic [3:0]          alloc_blocked;
   logic [3:0]          dalloc_blocked;
   logic [3:0]          beat_wait;
+  logic [3:0]          claim_dropping;
   logic                dalloc_lane;
   logic [4:0]          dalloc_slot;
   logic [3:0]          bw_valid;
@@ -229,6 +230,7 @@ module nqs #(
     .release_valid (release_valid[0]),
     .release_ns    (release_ns[5:0]),
     .beat_wait     (beat_wait[0]),
+    .claim_dropping (claim_dropping[0]),
     .alloc_req     (alloc_req[0]),
     .alloc_drive   (alloc_drive[3:0]),
     .alloc_gnt     (alloc_gnt[0]),
@@ -274,6 +276,7 @@ module nqs #(
     .release_valid (release_valid[1]),
     .release_ns    (release_ns[11:6]),
     .beat_wait     (beat_wait[1]),
+    .claim_dropping (claim_dropping[1]),
     .alloc_req     (alloc_req[1]),
     .alloc_drive   (alloc_drive[7:4]),
     .alloc_gnt     (alloc_gnt[1]),
@@ -319,6 +322,7 @@ module nqs #(
     .release_valid (release_valid[2]),
     .release_ns    (release_ns[17:12]),
     .beat_wait     (beat_wait[2]),
+    .claim_dropping (claim_dropping[2]),
     .alloc_req     (alloc_req[2]),
     .alloc_drive   (alloc_drive[11:8]),
     .alloc_gnt     (alloc_gnt[2]),
@@ -364,6 +368,7 @@ module nqs #(
     .release_valid (release_valid[3]),
     .release_ns    (release_ns[23:18]),
     .beat_wait     (beat_wait[3]),
+    .claim_dropping (claim_dropping[3]),
     .alloc_req     (alloc_req[3]),
     .alloc_drive   (alloc_drive[15:12]),
     .alloc_gnt     (alloc_gnt[3]),
@@ -509,11 +514,13 @@ module nqs #(
     .enq_ready       (enq_ready),
     .enq             (enq),
     .ns_quantum      (ns_quantum),
+    .ns_drive        (ns_drive),
     .claim_valid     (claim_valid),
     .claim_ns        (claim_ns),
     .alloc_blocked   (alloc_blocked),
     .dalloc_blocked  (dalloc_blocked),
     .beat_wait       (beat_wait),
+    .claim_dropping  (claim_dropping),
     .release_valid   (release_valid),
     .release_ns      (release_ns),
     .tfree_valid     (tfree_valid),
@@ -526,6 +533,7 @@ module nqs #(
     .lane_room       (lane_room),
     .lane_reserve    (lane_reserve),
     .ctx_full        (ctx_full),
+    .bank_wr_valid   (bank_wr_valid),
     .bank_rd_valid   (bank_rd_valid),
     .bank_rd_row     (bank_rd_row),
     .bank_rd_meta    (bank_rd_meta),

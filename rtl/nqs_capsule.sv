@@ -21,6 +21,7 @@ module nqs_capsule #(
   output logic                release_valid,
   output logic [5:0]          release_ns,
   output logic                beat_wait,
+  output logic                claim_dropping,
   output logic                alloc_req,
   output logic [3:0]          alloc_drive,
   input  logic                alloc_gnt,
@@ -381,5 +382,8 @@ module nqs_capsule #(
 
   // The transport engine has not yet sent the next beat of a capsule in progress
   assign beat_wait = in_capsule_q & !head_valid_q;
+
+  // The claimed capsule will be dropped: too long, cut short or cut off by a new first beat
+  assign claim_dropping = claimed_q & in_capsule_q & (drop_q | (head_valid_q & (interrupts | early_last | oversize)));
 
 endmodule

@@ -3,9 +3,11 @@
 // deficit round robin over signed namespace credits that each command charges 4 plus its data
 // flits. When no waiting namespace (one with a command queued or on its way in) has credit left,
 // every namespace gets its quantum added up to twice the quantum, and the pick of that cycle
-// already sees the refilled credits through a registered flag. The pick fits in one cycle because
-// heads, credits and resources are registered ahead of it, and the charge, list advance and tag
-// refill follow in the next cycle while the picked bank is busy.
+// already sees the refilled credits through a registered flag. When no eligible namespace has
+// credit, even after any refill, an eligible one borrows the pick and goes into debt, so a
+// waiting namespace that cannot be picked holds back the refills but never the picks. The pick
+// fits in one cycle because heads, credits and resources are registered ahead of it, and the
+// charge, list advance and tag refill follow in the next cycle while the picked bank is busy.
 module nqs_sched
   import nqs_pkg::*;
 #(
@@ -17,6 +19,7 @@ module nqs_sched
   output logic                enq_ready,
   input  enq_t                enq,
   input  logic [NUM_NS*8-1:0] ns_quantum,
+  input  logic [NUM_NS*4-1:0] ns_drive,
   input  logic [3:0]          claim_valid,
   input  logic [23:0]         claim_ns,
   input  logic [3:0]          release_valid,
@@ -24,6 +27,7 @@ module nqs_sched
   input  logic [3:0]          alloc_blocked,
   input  logic [3:0]          dalloc_blocked,
   input  logic [3:0]          beat_wait,
+  input  logic [3:0]          claim_dropping,
   input  logic                tfree_valid,
   input  logic [7:0]          tfree_tag,
   input  logic [5:0]          tfree_ns,
@@ -34,6 +38,7 @@ module nqs_sched
   input  logic [1:0]          lane_room,
   output logic [1:0]          lane_reserve,
   input  logic                ctx_full,
+  input  logic [3:0]          bank_wr_valid,
   output logic [3:0]          bank_rd_valid,
   output logic [31:0]         bank_rd_row,
   output rd_meta_t [3:0]      bank_rd_meta,
@@ -103,12 +108,16 @@ module nqs_sched
   head_t             head_entry_q  [NUM_NS];
   logic [NUM_NS-1:0] ready_q;
 
-  // Namespace credit in flits, which ten signed bits hold from a debt of 19 up to twice the
+  // Namespace credit in flits, which ten signed bits hold from the debt floor up to twice the
   // largest quantum. The flags tell whether the credit is positive now and after a refill.
   logic signed [9:0] credit_q [NUM_NS];
   logic [NUM_NS-1:0] active_q;
   logic [NUM_NS-1:0] refill_active_q;
   logic [NUM_NS-1:0] turn_mask_q;
+  logic [NUM_NS-1:0] borrow_mask_q;
+
+  // A debt stops here, so a namespace that borrows for long is picked on without a charge
+  localparam logic signed [9:0] DEBT_FLOOR = -10'sd256;
 
   // Last pick
   logic [NUM_NS-1:0] picked_q;
@@ -178,7 +187,7 @@ module nqs_sched
   logic [NUM_NS-1:0] waiting;
 
   always_comb begin
-    unit_held = alloc_blocked | dalloc_blocked | beat_wait;
+    unit_held = alloc_blocked | dalloc_blocked | beat_wait | claim_dropping;
     held_back = '0;
     for (int p = 0; p < 4; p++) begin
       logic [5:0] ns;
@@ -220,18 +229,23 @@ module nqs_sched
 
   assign waiting = ready_q | (arriving_now_q & ~queue_valid_q);
 
-  // Rotating find-first from the namespace that holds the turn. We search the namespaces with
-  // credit and those with credit after a refill side by side, and choose between the two winners
-  // only at the end, to keep the refill out of the search.
-  logic [NUM_NS-1:0] search        [2];
-  logic [63:0]       masked_prefix [2];
-  logic [63:0]       full_prefix   [2];
-  logic [NUM_NS-1:0] masked_before [2];
-  logic [NUM_NS-1:0] full_before   [2];
-  logic [NUM_NS-1:0] lead          [2];
-  logic [NUM_NS-1:0] lead_before   [2];
-  logic [1:0]        any_masked;
-  logic [1:0]        found;
+  // Rotating find-first from the namespace that holds the turn, and for a borrow from the one
+  // after the last borrower. We search the namespaces with credit, those with credit after a
+  // refill and those that may borrow side by side, and choose between the winners only at the
+  // end, to keep the refill out of the search.
+  logic [NUM_NS-1:0] search        [3];
+  logic [63:0]       masked_prefix [3];
+  logic [63:0]       full_prefix   [3];
+  logic [NUM_NS-1:0] masked_before [3];
+  logic [NUM_NS-1:0] full_before   [3];
+  logic [NUM_NS-1:0] lead          [3];
+  logic [NUM_NS-1:0] lead_before   [3];
+  logic [2:0]        any_masked;
+  logic [2:0]        found;
+  logic [NUM_NS-1:0] start         [3];
+  logic [NUM_NS-1:0] borrow_ok;
+  logic              refilled_win;
+  logic              credit_win;
   logic [NUM_NS-1:0] win;
   logic [NUM_NS-1:0] win_before;
   logic              pick;
@@ -253,24 +267,48 @@ module nqs_sched
     end
   end
 
+  // A borrow does not start a read of a bank that the crossbar is writing while a waiting
+  // namespace of that bank holds credit. Reads come first at the bank, so borrowed reads would
+  // keep out the command that holds the refill, and the bank's namespaces would not share it by
+  // their quanta.
+  logic [3:0] bank_held;
+
+  always_comb begin
+    bank_held = '0;
+    for (int i = 0; i < NUM_NS; i++) begin
+      if (waiting[i] && active_q[i]) begin
+        bank_held[ns_drive[4*i +: 2]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < NUM_NS; i++) begin
+      borrow_ok[i] = !(bank_wr_valid[ns_drive[4*i +: 2]] && bank_held[ns_drive[4*i +: 2]]);
+    end
+  end
+
   always_comb begin
     search[0] = eligible & active_q;
     search[1] = eligible & refill_active_q & ~quantum_changed;
-    for (int s = 0; s < 2; s++) begin
-      masked_prefix[s] = prefix_or(64'(search[s] & turn_mask_q));
+    search[2] = eligible & borrow_ok;
+    start[0]  = turn_mask_q;
+    start[1]  = turn_mask_q;
+    start[2]  = borrow_mask_q;
+    for (int s = 0; s < 3; s++) begin
+      masked_prefix[s] = prefix_or(64'(search[s] & start[s]));
       full_prefix[s]   = prefix_or(64'(search[s]));
       masked_before[s] = NUM_NS'(masked_prefix[s] << 1);
       full_before[s]   = NUM_NS'(full_prefix[s] << 1);
       any_masked[s]    = masked_prefix[s][NUM_NS-1];
       found[s]         = full_prefix[s][NUM_NS-1];
-      lead[s]          = any_masked[s] ? (search[s] & turn_mask_q & ~masked_before[s])
+      lead[s]          = any_masked[s] ? (search[s] & start[s] & ~masked_before[s])
                                        : (search[s] & ~full_before[s]);
       lead_before[s]   = any_masked[s] ? masked_before[s] : full_before[s];
     end
-    win        = found[0] ? lead[0] : lead[1];
-    win_before = found[0] ? lead_before[0] : lead_before[1];
-    refill     = !(|(waiting & active_q)) && (|waiting) && !ctx_full;
-    pick       = (found[0] || (refill && found[1])) && !ctx_full;
+    refill       = !(|(waiting & active_q)) && (|waiting) && !ctx_full;
+    refilled_win = refill && found[1];
+    credit_win   = found[0] || refilled_win;
+    win          = found[0] ? lead[0] : (refilled_win ? lead[1] : lead[2]);
+    win_before   = found[0] ? lead_before[0] : (refilled_win ? lead_before[1] : lead_before[2]);
+    pick         = (credit_win || found[2]) && !ctx_full;
   end
 
   // Winner fields
@@ -502,6 +540,9 @@ module nqs_sched
       picked_credit = picked_credit | ({10{picked_q[i]}} & credit_q[i]);
     end
     picked_charged    = picked_credit - 10'd4 - 10'(picked_flits_q);
+    if (picked_charged < DEBT_FLOOR) begin
+      picked_charged = DEBT_FLOOR;
+    end
     picked_keeps_turn = picked_charged > 10'sd0;
   end
 
@@ -522,13 +563,18 @@ module nqs_sched
 
   // Turn and last pick. A winner that takes the turn keeps it for now. Until its bank is free it
   // cannot win again, so a search from it finds the same namespace as a search from the next one.
+  // A borrow leaves the turn where it is.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      picked_q    <= '0;
-      turn_mask_q <= '1;
+      picked_q      <= '0;
+      turn_mask_q   <= '1;
+      borrow_mask_q <= '1;
     end else begin
       picked_q <= pick ? win : '0;
-      if (pick && !holder_keeps) begin
+      if (pick && !credit_win) begin
+        borrow_mask_q <= win_before;
+      end
+      if (pick && credit_win && !holder_keeps) begin
         turn_mask_q <= win_before | win;
       end else if ((|(picked_q & holder)) && !picked_keeps_turn) begin
         turn_mask_q <= turn_next;
@@ -669,7 +715,8 @@ module nqs_sched
       end
       assert ((picked_q & eligible) == '0);
       for (int i = 0; i < NUM_NS; i++) begin
-        assert (!(pick && !found[0] && win[i]) || (credit_d[i] > 10'sd0));
+        assert (!(pick && refilled_win && !found[0] && win[i]) || (credit_d[i] > 10'sd0));
+        assert (credit_q[i] >= DEBT_FLOOR);
       end
       assert ((bank_beat0 & (bank_beat0 - 4'd1)) == 4'd0);
       assert ((bank_beat3 & (bank_beat3 - 4'd1)) == 4'd0);
