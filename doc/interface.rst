@@ -441,9 +441,8 @@ takes the other lane first because both receive FIFOs hold a completion, and
 the bound covers it. A namespace that has spent its DRR credit is next in DRR
 order when no eligible namespace holds credit and the DRR rule picks it first:
 it is the first eligible one from the turn that holds credit after the refill
-of that cycle, or, when no refill comes or it leaves no eligible namespace with
-credit, the first one after the last borrower that may borrow. Neither costs a
-cycle (see DRR).
+of that cycle, or, in a cycle without a refill, the first one after the last
+borrower that may borrow. Neither costs a cycle (see DRR).
 
 The namespace must stay next in DRR order until it is picked. One that a
 namespace ahead of it overtakes, by holding credit or by becoming eligible
@@ -817,24 +816,27 @@ DRR
   queued, or claimed and not yet queued, and it is cleared once it has
   neither. Positive credit is kept, and refills add to it up to the ceiling.
 
-  When no eligible namespace has credit, even after the refill of that cycle,
-  an eligible namespace borrows the pick. It is charged as for any pick and
-  goes into debt, but a charge stops at a debt of 256 flits, so picks at that
-  floor cost nothing. Borrowers are searched from the namespace after the last
-  one that borrowed, and a borrower does not take the turn. A namespace does
-  not borrow while a command beat waits for its bank's write port and a
-  waiting namespace of that bank holds credit, because the bank serves reads
-  first and borrowed reads would keep that command out.
+  In a cycle without a refill in which no eligible namespace has credit, an
+  eligible namespace borrows the pick. It is charged as for any pick and goes
+  into debt, but a charge stops at a debt of 256 flits, so picks at that floor
+  cost nothing. Borrowers are searched from the namespace after the last one
+  that borrowed, and a borrower does not take the turn. A namespace does not
+  borrow while another namespace of its bank (the bank of its drive in the
+  map) holds credit and is waiting with no command queued, only one claimed in
+  a capsule unit, because the bank serves reads first and borrowed reads would
+  keep that command out.
 
   A waiting namespace with credit that cannot be picked (its bank is in a read
   stream, its port's prefetched tag is not ready, its lane has no room, or its
   command is still on its way in) therefore holds back the refills but not the
   picks: every cycle in which an eligible command and a lane with room meet
   and the context write buffer holds fewer than 12 entries has a pick, unless
-  the only eligible namespaces wait for such a write. In particular, while the
-  I/O die returns no command credit on a lane, a namespace with credit whose
-  command carries data for that lane stops the refills until the lane moves
-  again, and the other namespaces go on borrowing on the other lane.
+  the only eligible namespaces share a bank with such a command on its way in,
+  or a refill in that cycle leaves every eligible namespace without credit. In
+  particular, while the I/O die returns no command credit on a lane, a
+  namespace with credit whose command carries data for that lane stops the
+  refills until the lane moves again, and the other namespaces go on borrowing
+  on the other lane.
 
   The flits F sent for namespaces a and b and their quanta Q satisfy
   ``|F_a/Q_a - F_b/Q_b| <= 4 + 20/Q_a + 20/Q_b`` over any interval in which

@@ -533,7 +533,6 @@ module nqs #(
     .lane_room       (lane_room),
     .lane_reserve    (lane_reserve),
     .ctx_full        (ctx_full),
-    .bank_wr_valid   (bank_wr_valid),
     .bank_rd_valid   (bank_rd_valid),
     .bank_rd_row     (bank_rd_row),
     .bank_rd_meta    (bank_rd_meta),

@@ -3,9 +3,9 @@
 // deficit round robin over signed namespace credits that each command charges 4 plus its data
 // flits. When no waiting namespace (one with a command queued or on its way in) has credit left,
 // every namespace gets its quantum added up to twice the quantum, and the pick of that cycle
-// already sees the refilled credits through a registered flag. When no eligible namespace has
-// credit, even after any refill, an eligible one borrows the pick and goes into debt, so a
-// waiting namespace that cannot be picked holds back the refills but never the picks. The pick
+// already sees the refilled credits through a registered flag. In a cycle without a refill in
+// which no eligible namespace has credit, an eligible one borrows the pick and goes into debt,
+// so a waiting namespace that cannot be picked holds back the refills but not the picks. The pick
 // fits in one cycle because heads, credits and resources are registered ahead of it, and the
 // charge, list advance and tag refill follow in the next cycle while the picked bank is busy.
 module nqs_sched
@@ -38,7 +38,6 @@ module nqs_sched
   input  logic [1:0]          lane_room,
   output logic [1:0]          lane_reserve,
   input  logic                ctx_full,
-  input  logic [3:0]          bank_wr_valid,
   output logic [3:0]          bank_rd_valid,
   output logic [31:0]         bank_rd_row,
   output rd_meta_t [3:0]      bank_rd_meta,
@@ -230,19 +229,19 @@ module nqs_sched
   assign waiting = ready_q | (arriving_now_q & ~queue_valid_q);
 
   // Rotating find-first from the namespace that holds the turn, and for a borrow from the one
-  // after the last borrower. We search the namespaces with credit, those with credit after a
-  // refill and those that may borrow side by side, and choose between the winners only at the
-  // end, to keep the refill out of the search.
-  logic [NUM_NS-1:0] search        [3];
-  logic [63:0]       masked_prefix [3];
-  logic [63:0]       full_prefix   [3];
-  logic [NUM_NS-1:0] masked_before [3];
-  logic [NUM_NS-1:0] full_before   [3];
-  logic [NUM_NS-1:0] lead          [3];
-  logic [NUM_NS-1:0] lead_before   [3];
-  logic [2:0]        any_masked;
-  logic [2:0]        found;
-  logic [NUM_NS-1:0] start         [3];
+  // after the last borrower. We search the namespaces with credit and, side by side, those with
+  // credit after a refill or, in a cycle without a refill, those that may borrow, and choose
+  // between the two winners only at the end.
+  logic [NUM_NS-1:0] search        [2];
+  logic [63:0]       masked_prefix [2];
+  logic [63:0]       full_prefix   [2];
+  logic [NUM_NS-1:0] masked_before [2];
+  logic [NUM_NS-1:0] full_before   [2];
+  logic [NUM_NS-1:0] lead          [2];
+  logic [NUM_NS-1:0] lead_before   [2];
+  logic [1:0]        any_masked;
+  logic [1:0]        found;
+  logic [NUM_NS-1:0] start         [2];
   logic [NUM_NS-1:0] borrow_ok;
   logic              refilled_win;
   logic              credit_win;
@@ -267,32 +266,30 @@ module nqs_sched
     end
   end
 
-  // A borrow does not start a read of a bank that the crossbar is writing while a waiting
-  // namespace of that bank holds credit. Reads come first at the bank, so borrowed reads would
-  // keep out the command that holds the refill, and the bank's namespaces would not share it by
-  // their quanta.
+  // No borrow on a bank where a namespace with credit holds back the refill with a command on
+  // its way in. Reads come first at the bank, so borrowed reads would keep that command out, and
+  // the bank's namespaces would not share it by their quanta.
   logic [3:0] bank_held;
 
   always_comb begin
     bank_held = '0;
     for (int i = 0; i < NUM_NS; i++) begin
-      if (waiting[i] && active_q[i]) begin
+      if (arriving_now_q[i] && !queue_valid_q[i] && active_q[i]) begin
         bank_held[ns_drive[4*i +: 2]] = 1'b1;
       end
     end
     for (int i = 0; i < NUM_NS; i++) begin
-      borrow_ok[i] = !(bank_wr_valid[ns_drive[4*i +: 2]] && bank_held[ns_drive[4*i +: 2]]);
+      borrow_ok[i] = !bank_held[ns_drive[4*i +: 2]];
     end
   end
 
   always_comb begin
+    refill    = !(|(waiting & active_q)) && (|waiting) && !ctx_full;
     search[0] = eligible & active_q;
-    search[1] = eligible & refill_active_q & ~quantum_changed;
-    search[2] = eligible & borrow_ok;
+    search[1] = refill ? (eligible & refill_active_q & ~quantum_changed) : (eligible & borrow_ok);
     start[0]  = turn_mask_q;
-    start[1]  = turn_mask_q;
-    start[2]  = borrow_mask_q;
-    for (int s = 0; s < 3; s++) begin
+    start[1]  = refill ? turn_mask_q : borrow_mask_q;
+    for (int s = 0; s < 2; s++) begin
       masked_prefix[s] = prefix_or(64'(search[s] & start[s]));
       full_prefix[s]   = prefix_or(64'(search[s]));
       masked_before[s] = NUM_NS'(masked_prefix[s] << 1);
@@ -303,12 +300,11 @@ module nqs_sched
                                        : (search[s] & ~full_before[s]);
       lead_before[s]   = any_masked[s] ? masked_before[s] : full_before[s];
     end
-    refill       = !(|(waiting & active_q)) && (|waiting) && !ctx_full;
     refilled_win = refill && found[1];
-    credit_win   = found[0] || refilled_win;
-    win          = found[0] ? lead[0] : (refilled_win ? lead[1] : lead[2]);
-    win_before   = found[0] ? lead_before[0] : (refilled_win ? lead_before[1] : lead_before[2]);
-    pick         = (credit_win || found[2]) && !ctx_full;
+    credit_win   = found[0] || refill;
+    win          = found[0] ? lead[0] : lead[1];
+    win_before   = found[0] ? lead_before[0] : lead_before[1];
+    pick         = (found[0] || found[1]) && !ctx_full;
   end
 
   // Winner fields
