@@ -879,10 +879,10 @@ DRR
   A refill costs no cycle: the pick in the refill cycle already sees the
   refilled credits. In the first cycle in which a namespace's changed quantum
   applies, a refill still adds the new quantum to its credit, but the
-  namespace is not picked on that credit in the refill cycle, and it can only
-  borrow. When a refill falls in the cycle after a pick, the picked namespace
-  is charged first and the refill then applies to its credit
-  after the charge, so both take effect together. For example, with a quantum
+  namespace is not picked in that refill cycle. When a refill falls in the
+  cycle after a pick, the picked namespace is charged first and the refill
+  then applies to its credit after the charge, so both take effect together.
+  For example, with a quantum
   of 8, a namespace that had 6 flits of credit and is picked for an 8-flit
   command is left with a debt of 2, so the turn moves on, and a refill in the
   same cycle gives it 6 flits of credit.

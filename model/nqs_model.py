@@ -493,27 +493,25 @@ class NqsModel:
         return next(ns for ns in order if ns in namespaces)
 
     def pick(self):
-        """Dispatch one command by DRR, borrowed when no eligible namespace has credit; None when
-        nothing is eligible."""
+        """Dispatch one command by DRR, borrowed when only a waiting namespace that cannot be picked
+        has credit; None when nothing is eligible."""
         waiting = [ns for ns in range(self.num_ns) if self._waiting(ns)]
-        eligible = [ns for ns in waiting if self._eligible(ns)]
 
-        # Cycles are not modelled, so the refills of the idle cycles before a namespace becomes
-        # eligible come here in a row, and the context write buffer never delays them. A cycle
-        # with an eligible namespace always picks, so it sees one refill at most.
-        if not eligible:
-            while waiting and not any(self.credit[ns] > 0 for ns in waiting):
-                self._refill()
-            return None
-        if not any(self.credit[ns] > 0 for ns in waiting):
+        # Cycles are not modelled, so the refills of successive cycles without credit in any
+        # waiting namespace come here in a row, and the context write buffer never delays them.
+        while waiting and not any(self.credit[ns] > 0 for ns in waiting):
             self._refill()
 
+        eligible = [ns for ns in waiting if self._eligible(ns)]
+        if not eligible:
+            return None
         on_credit = [ns for ns in eligible if self.credit[ns] > 0]
         if on_credit:
             return self._dispatch(self._first_from(self.turn, on_credit))
 
-        # The model has no cycles and no bank write port, so a borrow is never held back for a
-        # command beat waiting to be written into its bank.
+        # A waiting namespace that cannot be picked holds credit, so this cycle has no refill and
+        # borrows. A command claimed but not queued never counts as waiting here (see _waiting),
+        # so no namespace of the borrower's bank can hold the borrow back for one.
         return self._dispatch(self._first_from(self.borrow_search, eligible), borrowed=True)
 
     def _refill(self):

@@ -597,16 +597,76 @@ def test_drr_refill_repays_borrowed_debt(bench):
     assert model.credit[1:3] == [0, 0]
 
 
-# Every pick of namespace 0 after the first borrows after a refill of a single flit. The 17th
-# command waits for a bank slot and then for SQ credit, which keeps the debt.
-def test_drr_debt_floor(bench):
+# Namespace 0 is alone, so nothing holds credit while it is in debt. Every pick after the first
+# comes after 20 refills of a single flit, and none borrows. The 17th command waits for a bank
+# slot and then for SQ credit, which keeps the debt.
+def test_drr_lone_namespace_never_borrows(bench):
     model, die = bench
     model.ring_write(REG_NS_CFG + 0, ns_cfg(1, 0, 1))
     for cid in range(17):
         model.submit_capsule(0, capsule(cid=cid, nsid=1, data_beats=16))
     assert len(send_all(model, die)) == 16
-    assert model.credit[0] == -256
-    assert model.refills == 16
+    assert model.credit[0] == -19
+    assert model.refills == 1 + 15 * 20
+
+
+def hold_credit_behind_lane_zero(model, die):
+    """Leave namespace 3 with its credit behind two data commands for lane 0 while namespace 1
+    fills that lane, so that lane 1 has more free data slots and takes the data of new commands."""
+    model.submit_capsule(3, capsule(cid=0x30, nsid=4, data_beats=16))
+    model.submit_capsule(2, capsule(cid=0x20, nsid=3, data_beats=1))
+    model.submit_capsule(3, capsule(cid=0x31, nsid=4, data_beats=1))
+    for cid in range(2):
+        model.submit_capsule(1, capsule(cid=0x10 + cid, nsid=2))
+    spent = [(dispatch.command.ns, dispatch.lane) for dispatch in (model.pick() for _ in range(3))]
+    require(spent == [(1, 0), (1, 0), (2, 1)], "lane 0 filled by namespace 1")
+    die.take(model.transmit(1))
+    require([command.data_lane for command in model.ns_queue[3]] == [0, 0], "namespace 3 on lane 0")
+    require(model.credit[3] == 8, "credit left to namespace 3")
+
+
+def pick_on_lane_one(model, die, picks, first_cid=0):
+    """Keep two commands of 20 flits queued for namespace 0 before each pick and let lane 1 send
+    after it; return the credit of namespace 0 after each of its picks, None for any other."""
+    cids = itertools.count(first_cid)
+    credits = []
+    for _ in range(picks):
+        while len(model.ns_queue[0]) < 2:
+            model.submit_capsule(0, capsule(cid=next(cids), nsid=1, data_beats=16))
+            require(model.ns_queue[0][-1].data_lane == 1, "data of namespace 0 for lane 1")
+        dispatch = model.pick()
+        credits.append(model.credit[0] if dispatch and dispatch.command.ns == 0 else None)
+        command = model.transmit(1)
+        if command:
+            die.take(command)
+    return credits
+
+
+# The first pick of namespace 0 spends its refilled 8 flits and the rest borrow. The 14th charge
+# stops at the floor, and the 15th costs nothing.
+def test_drr_debt_floor(bench):
+    model, die = bench
+    hold_credit_behind_lane_zero(model, die)
+    credits = pick_on_lane_one(model, die, 15)
+    assert credits == [-12 - 20 * borrows for borrows in range(13)] + [-256, -256]
+    assert model.refills == 1
+    assert model.credit[3] == 8
+
+
+# Namespace 3 spends its credit once lane 0 moves and then waits in debt behind it again. The
+# refill cycles go on until namespace 3 holds credit, and only then does namespace 0 borrow.
+def test_drr_borrow_waits_for_refills(bench):
+    model, die = bench
+    hold_credit_behind_lane_zero(model, die)
+    assert pick_on_lane_one(model, die, 2) == [-12, -32]
+    die.take(model.transmit(0))
+    assert model.pick().command.ns == 3
+    require(model.credit[3] == -12 and not model.lane_room(0), "namespace 3 in debt behind lane 0")
+
+    refills = model.refills
+    assert pick_on_lane_one(model, die, 1, first_cid=0x40) == [-32 + 2 * 8 - 20]
+    assert model.refills == refills + 2
+    assert model.credit[3] == 4
 
 
 # A command whose capsule unit waits for the transport engine's next beat does not wait in the
@@ -670,11 +730,11 @@ def test_drr_debt_kept_while_claimed(bench):
     assert model.pick().command.ns == 0
     assert model.credit[0] == 8 - 20
 
-    # the debt stays with the command that ends its capsule later, which borrows after one refill
+    # the debt stays with the command that ends its capsule later, which needs two refills
     refills = model.refills
     model.submit_beats(1, [(beats[1], False, False), (beats[2], False, False), (beats[3], False, True)])
     assert model.pick().command.ns == 0
-    assert model.refills == refills + 1
+    assert model.refills == refills + 2
     assert model.credit[0] == 0
 
     # a capsule cut short leaves the namespace with nothing, so the debt goes
