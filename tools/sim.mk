@@ -85,8 +85,8 @@ bench: $(BENCH_NEEDS)
 # heads, so each must judge at least one credit. The credit_ runs exist only in
 # this bench and aim at the slow paths of the loop: a wait in the completion
 # merge (credit_merge), a DRR refill (credit_refill), both (credit_both),
-# refills among picks for other drives (credit_busy), and refills in the cycle
-# after a pick for another drive, with and without a merge wait
+# refills and borrows among picks for other drives (credit_busy), and refills
+# in the cycle after a pick for another drive, with and without a merge wait
 # (credit_refill_pick). Each must judge at least one credit of its kind.
 CREDIT_LOOP_RUNS ?= exhaust stale_head remap_race credit_merge credit_refill credit_both credit_busy credit_refill_pick
 CREDIT_LOOP_OUT = $(BENCH_OUT)/credit_loop
@@ -94,14 +94,14 @@ CREDIT_LOOP_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(filter-out tb/nqs_tb.sv,$(BEN
 CREDIT_LOOP_BIN = $(CREDIT_LOOP_OUT)/verilator/Vnqs_tb
 
 $(CREDIT_LOOP_BIN): $(CREDIT_LOOP_FILES)
-	$(call verilator_build,$(CREDIT_LOOP_OUT),NQS_CREDIT_LOOP,$(CREDIT_LOOP_FILES))
+	$(call verilator_build,$(CREDIT_LOOP_OUT),NQS_CREDIT_LOOP $(BENCH_DEFINES),$(CREDIT_LOOP_FILES))
 
 ifeq ($(SIM),verilator)
 CREDIT_LOOP_NEEDS = $(CREDIT_LOOP_BIN)
 credit_loop_cmd = $(CREDIT_LOOP_BIN) $(call bench_args,$(1),$(2))
 else
 CREDIT_LOOP_NEEDS =
-credit_loop_cmd = $(call poppy_run,$(CREDIT_LOOP_OUT),NQS_CREDIT_LOOP,$(CREDIT_LOOP_FILES)) $(call bench_args,$(1),$(2))
+credit_loop_cmd = $(call poppy_run,$(CREDIT_LOOP_OUT),NQS_CREDIT_LOOP $(BENCH_DEFINES),$(CREDIT_LOOP_FILES)) $(call bench_args,$(1),$(2))
 endif
 
 .PHONY: credit-loop credit-loop-test
@@ -130,11 +130,12 @@ credit-loop: $(CREDIT_LOOP_NEEDS)
 
 # Each entry is run:limit:kind, with underscores for spaces in the kind. The run
 # must fail with a credit of that kind over the lowered limit, which shows that
-# the path is measured at more cycles than the limit: 4 for the plain path and
-# with a refill, which costs no cycle, 5 with a merge wait and when the refill
-# falls in the cycle after a pick for another drive, and 6 with both.
+# the path is measured at more cycles than the limit: 4 for the plain path, with
+# a refill and with a borrow, which cost no cycle, and 5 with a merge wait. A
+# refill behind a pick takes 4 cycles too, because the namespace borrows while
+# the refill waits, and at a limit of 3 credit_busy stops on other kinds first.
 CREDIT_LOOP_NEGATIVE ?= stale_head:3:plain credit_merge:4:merge_wait credit_refill:3:refill credit_both:4:merge_wait_and_refill \
-  credit_busy:4:refill_behind_a_pick credit_refill_pick:4:merge_wait_and_refill_behind_a_pick
+  credit_busy:3:borrow credit_refill_pick:4:merge_wait_and_refill_behind_a_pick
 
 credit-loop-test: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
