@@ -52,24 +52,34 @@ counted as a pass.
      - Each credit that reopens a full drive with commands queued, from the
        receive FIFO output register to the SRAM read of beat 0 of that
        drive's next command, with a white-box checker built into the bench.
-       Credits are sorted into plain, merge wait, refill and both, and a
-       refill in the cycle after a pick for another drive is told apart
-       (refill behind a pick, with or without a merge wait). Runs exhaust,
+       Credits are sorted by how the DRR rule makes the drive's namespace
+       next (on its credit, after a refill or as a borrower), each with or
+       without a merge wait, and a refill in the cycle after a pick for
+       another drive is told apart (refill behind a pick). Runs exhaust,
        stale_head, remap_race, credit_merge, credit_refill, credit_both,
        credit_busy and credit_refill_pick aim at them. The checker follows
-       the DRR turn from the specification and the picks that it sees. A
-       credit is left unjudged while a namespace with credit has nothing
-       queued but a command claimed in a capsule unit, which the checker
-       cannot see and which holds the refill back.
+       the DRR turn and the borrow search from the specification and the
+       picks that it sees. A namespace whose only command was picked in the
+       cycle before no longer counts as waiting, so the checker places a
+       refill in that cycle where the scheduler, which still counts the
+       namespace with its credit, makes none and lets a namespace borrow. A
+       namespace with credit that has nothing queued but a command claimed in
+       a capsule unit may or may not hold back the refill and the borrows of
+       its bank, because the checker cannot see what the unit waits for, so a
+       credit is judged only when the pick comes out the same with none of
+       these namespaces waiting, with each alone and with all.
      - at most 6 core cycles, at least one credit of its kind judged in each
        run that aims at a kind, and every aimed credit of credit_refill_pick
        judged as its kind
-     - every run passes in Verilator, with refill credits at 4 cycles, 5 with
-       a merge wait and 5 behind a pick (the refill waits a cycle while the
-       picked namespace still counts with its credit), and 6 with both.
-       Each kind's run fails with the limit lowered to 3 cycles for the
-       plain path and a refill, and to 4 for a merge wait and a refill
-       behind a pick, with or without the other
+     - in Verilator, at 16 and at 48 namespaces, every run passes. Plain,
+       refill, borrow and refill-behind-a-pick credits take at most 4
+       cycles, and a merge wait adds one. No run judged a borrow with a merge
+       wait. Every refill behind a pick was a borrow in the scheduler, in the
+       cycle in which the checker places the refill. On release 2.2 such a
+       credit took 5 cycles, and 6 with a merge wait, because the refill
+       came a cycle late. The runs fail with the limit lowered to 3 cycles
+       for the plain path, a refill and a borrow, and to 4 for a merge wait
+       alone, with a refill and with a refill behind a pick
 
 Running them
 ============
