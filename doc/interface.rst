@@ -821,10 +821,10 @@ DRR
   into debt, but a charge stops at a debt of 256 flits, so picks at that floor
   cost nothing. Borrowers are searched from the namespace after the last one
   that borrowed, and a borrower does not take the turn. A namespace does not
-  borrow while another namespace of its bank (the bank of its drive in the
-  map) holds credit and is waiting with no command queued, only one claimed in
-  a capsule unit, because the bank serves reads first and borrowed reads would
-  keep that command out.
+  borrow while another namespace of its bank (each namespace's bank is that of
+  its drive in the map) holds credit and is waiting with no command queued,
+  only claimed ones in capsule units, because the bank serves reads first and
+  borrowed reads would keep those commands out.
 
   A waiting namespace with credit that cannot be picked (its bank is in a read
   stream, its port's prefetched tag is not ready, its lane has no room, or its
@@ -882,10 +882,11 @@ DRR
   namespace is not picked in that refill cycle. When a refill falls in the
   cycle after a pick, the picked namespace is charged first and the refill
   then applies to its credit after the charge, so both take effect together.
-  For example, with a quantum
-  of 8, a namespace that had 6 flits of credit and is picked for an 8-flit
-  command is left with a debt of 2, so the turn moves on, and a refill in the
-  same cycle gives it 6 flits of credit.
+  Such a refill needs the picked namespace not to be waiting in that cycle,
+  since it still counts with the credit that it had before the pick. For
+  example, with a quantum of 8, a namespace that had 6 flits of credit and is
+  picked for an 8-flit command is left with a debt of 2, so the turn moves on,
+  and a refill then gives it 6 flits of credit.
 
 Namespace remap
   A namespace is claimed when a capsule unit reads the map for a valid,
