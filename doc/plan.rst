@@ -826,22 +826,33 @@ Testbench runs
    * - ring
      - Every register, refused and accepted remaps, W1C, partial frames,
        forwarding, and ring_rst_n alone in mid-frame and followed at once by
-       a frame. Then the DRR tests, each port feeding its own namespace and
-       drive: drr_starve (quanta 1, 118, 91 and 1, fed in bursts, against the
-       longest wait that the DRR rule allows and the fairness bound),
-       drr_requantum (quanta written during traffic while a namespace holds
-       credit, which it must keep), drr_share (quanta 1, 2, 4, 8 and 32, 8,
-       200, 100 at saturation, against the bound with the quanta as weights)
-       and drr_bank (quanta 8, 1, 1, 1, 8, with namespaces 0 and 4 on one
-       bank and namespace 4 fed from port 0 and then from port 3, judged as
-       equal shares, then quanta 4, 8, 16 and 255 with half of the commands
-       carrying data, every pair against the bound).
+       a frame. With lane 1 withheld, two namespaces on lane 0 against the
+       DRR bound in pick order, and then, with a data command waiting for
+       lane 1, the same two borrowing every pick in turn at one command every
+       8 cycles. Then the DRR tests, each port feeding its own namespace and
+       drive, where a pair is judged by the bound only over intervals inside
+       its premise: drr_starve (quanta 1, 118, 91 and 1, fed in bursts,
+       against the longest wait that the DRR rule allows), drr_requantum
+       (quanta written during traffic while a namespace holds credit, which
+       it must keep, and the bound once the credit of the earlier quanta is
+       spent), drr_share (quanta 1, 2, 3 and 4 at saturation against the
+       bound with the quanta as weights, quanta 1, 2, 4 and 8 with half of
+       the commands for namespace 3 at a dispatch interval of at most 4.05
+       cycles, and quanta 32, 8, 200 and 100) and drr_bank (quanta 8, 1, 1,
+       1, 8, with namespaces 0 and 4 on one bank and namespace 4 fed from
+       port 0 and then from port 3, judged as equal shares, then quanta 8,
+       12, 16 and 20 with data on every command of namespaces 2 and 3, every
+       pair against the bound, then quanta 4, 8, 16 and 255 with half of the
+       commands carrying data).
    * - port_stall
      - One port stalled for a long time while the other three keep their
        full completion rate. Then shared_stall: te2 stalled while all four
        ports send to namespaces 1 to 8, and with 48 namespaces also to
        other namespaces of the same drives, and the other ports keep 90% of
-       their rate.
+       their rate. Then error_stall: te2 waits with bad capsules for room in
+       its error queue while ports 0 and 1 keep 90% of their rate, and, with
+       namespaces 1 and 2 on one bank with quanta 4 and 12, their flits keep
+       to the DRR bound.
    * - exhaust
      - All 64 tags of a port, full lane credits, full drive queues, and a
        completion burst longer than 64 cycles with a hit in the write
@@ -851,7 +862,11 @@ Testbench runs
        4.0, and two and four drives of one bank at 8.0 within 0.1. Then
        port_order: bursts with every bank slot in use, and pairs of a data
        command and the next command of its port and namespace, which must
-       leave in capsule order.
+       leave in capsule order. Then pick_rate: the dispatch interval at most
+       4.05 cycles for three sets of quanta on drives 0 to 3, even drives in
+       rotation, completions 900 cycles after the fetch and drives 0 to 3 in
+       random order, at most 4.8 for even drives in random order, and 8.0
+       within 0.1 for two and four drives of one bank.
    * - stale_head
      - A pair of SQ heads delivered out of order across the lanes, including
        the full-queue case. Then ready_idle: one capsule without data from
