@@ -285,7 +285,9 @@ changes derived from run r31. Rows R27 and R28 come from a third reviewer,
 given the requirements, the plan and the specification, on the DRR and tag
 rules of release 2.1. Row R29 is not a review of that kind: its cases were
 found while release 2.2's waiting rule was worked through the reference
-model's tests and trial runs of the bench.
+model's tests and trial runs of the bench. Rows R30 to R32 were found by
+checking release 2.2 at its ports against the requirements and the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +482,46 @@ model's tests and trial runs of the bench.
        test_drr_capsule_waiting_for_beats_holds_nothing
      - ports 1 to 3 fell to 4.7% of their rate on a trial RTL and keep it
        now; the model's data-slot case passes (run r46)
+
+   * - R30
+     - Release 2.2's refill waits for every waiting namespace with credit,
+       also one that cannot be picked in that cycle (its bank reading, its
+       port's tag not ready, its lane full, its command on its way in), and
+       no namespace without credit is picked meanwhile. Quanta 1, 2, 4 and 8
+       on drives 0 to 3 dispatch every 4.93 cycles, 0, 1, 255 and 64 every
+       7.46, against the plan's 4.0.
+     - serious
+     - Release 2.3: in a cycle without a refill in which no eligible
+       namespace has credit, an eligible namespace borrows the pick and goes
+       into debt, except on a bank whose credit-holding namespace has a
+       command on its way in. The refill still waits, so credit sets the
+       split, and the bound's premise leaves out a bank whose namespaces hold
+       more than half of the quanta, which no scheduler that picks in every
+       cycle can keep to its share (interface specification, DRR).
+     - test pick_rate in bench run bank_skew; drr_share and drr_bank in run
+       ring
+     - 4.000, 3.996 and 4.000 for the three quanta cases; see run r49 for
+       the rotation case
+   * - R31
+     - A bad capsule of an idle namespace with credit, waiting in its
+       capsule unit for room in the error queue of a stalled transport
+       engine, counts as a waiting namespace and stops every refill, so the
+       other ports stop.
+     - serious
+     - A capsule that its unit drops as bad does not make its namespace
+       waiting, and borrowing keeps the other ports picking in any case.
+     - test error_stall in bench run port_stall
+     - ports 0 and 1 get 250 commands each in 2,000 cycles, 4 before
+   * - R32
+     - The DRR bound's premise held right after a quantum was lowered,
+       while a namespace still spent credit kept from its old quantum:
+       quanta 255, 200, 100 and 50 lowered to 3, 17, 40 and 128 give 127.6
+       rounds between namespaces 0 and 1 against 11.8.
+     - minor
+     - The interval starts after each of the two namespaces has sent, since
+       its quantum last changed, twice the largest quantum it had before.
+     - drr_requantum in bench run ring, judged from that point
+     - see run r49
 
 What is not covered yet
 =======================
