@@ -9,6 +9,7 @@
 #                                     (CREDIT_LOOP_PENDING names the list of known misses and
 #                                     CREDIT_LOOP_RELEASE the release whose rows apply)
 #   make credit-loop-test             the same check with lowered limits, each run must fail
+#   make listed-tests                 the bench tests outside the sign-off runs, against their listed misses
 # Include from the top Makefile; paths are relative to the project root.
 
 SIM ?= poppy
@@ -127,6 +128,27 @@ credit-loop: $(CREDIT_LOOP_NEEDS)
 	done; \
 	$(PYTHON) scripts/listed_runs.py --pending $(CREDIT_LOOP_PENDING) --prefix credit_loop_$(CREDIT_LOOP_RELEASE)_ \
 	  --name credit-loop $$verdicts
+
+# Bench tests that run on their own, outside the sign-off runs, each judged against the listed
+# misses of the pending list (rows keyed bench_TEST with a reason). A test stands here only while
+# its known miss would stop the sign-off bench, and with it the mutant draw.
+LISTED_TESTS ?= pick_rotation
+
+.PHONY: listed-tests
+
+listed-tests: $(BENCH_NEEDS)
+	@mkdir -p $(BENCH_OUT)/$(SIM)
+	@verdicts=$(BENCH_OUT)/$(SIM)/listed_verdicts.txt; rm -f $$verdicts; \
+	for run in $(LISTED_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(call bench_cmd,$$run,) > $(BENCH_OUT)/$(SIM)/$$run.log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  result=$$($(call bench_verdict,$$run)); \
+	  grep -h 'ERROR' $(BENCH_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
+	  [ "$$result" = "BENCH PASS" ] || result=$$(grep -h '^BENCH ' $(BENCH_OUT)/$(SIM)/$$run.log | tail -1); \
+	  echo "$$run $$seconds $$result" >> $$verdicts; \
+	done; \
+	$(PYTHON) scripts/listed_runs.py --pending signoff/pending --prefix bench_ --name listed-tests $$verdicts
 
 # Each entry is run:limit:kind, with underscores for spaces in the kind. The run
 # must fail with a credit of that kind over the lowered limit, which shows that
