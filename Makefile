@@ -285,8 +285,8 @@ signoff-r20:
 	$(MAKE) --no-print-directory equiv bumps-check handoff
 	@failed=0; \
 	signoff run signoff/nqs.toml -D build=$(notdir $(BUILD)) -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop goals \
-	  breakdown handoff-check || failed=1; \
+	$(MAKE) --no-print-directory -k lane-report clock-check design-stats scan-shift reset-xcheck credit-loop \
+	  listed-tests goals breakdown handoff-check || failed=1; \
 	exit $$failed
 
 # make signoff signs off release 2.0, which builds release 1.4 from its commit
@@ -310,7 +310,7 @@ ci-signoff:
 
 ci:
 	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-signoff test timing equiv early check \
-	  credit-loop tool-names
+	  credit-loop listed-tests tool-names
 
 clean:
 	rm -rf $(BUILD)
