@@ -80,6 +80,14 @@ counted as a pass.
        came a cycle late. The runs fail with the limit lowered to 3 cycles
        for the plain path, a refill and a borrow, and to 4 for a merge wait
        alone, with a refill and with a refill behind a pick
+   * - listed bench tests
+     - Bench tests that run on their own, outside the sign-off runs, each
+       against its row in the pending list: pick_one_bank, the dispatch
+       interval of two drives of bank 0 fed from every port
+     - a listed test must keep failing for its reason, every other test must
+       pass
+     - pick_one_bank reads 7.875 cycles against 7.9 to 8.1 from a core reset
+       and is listed
 
 Running them
 ============

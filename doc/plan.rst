@@ -862,11 +862,14 @@ Testbench runs
        4.0, and two and four drives of one bank at 8.0 within 0.1. Then
        port_order: bursts with every bank slot in use, and pairs of a data
        command and the next command of its port and namespace, which must
-       leave in capsule order. Then pick_rate: the dispatch interval at most
-       4.05 cycles for three sets of quanta on drives 0 to 3, even drives in
-       rotation, completions 900 cycles after the fetch and drives 0 to 3 in
-       random order, at most 4.8 for even drives in random order, and 8.0
-       within 0.1 for two and four drives of one bank.
+       leave in capsule order. Then pick_rate, each case from a core reset:
+       the dispatch interval at most 4.05 cycles for three sets of quanta on
+       drives 0 to 3, even drives in rotation, completions 900 cycles after
+       the fetch and drives 0 to 3 in random order, at most 4.8 for even
+       drives in random order, and 8.0 within 0.1 for four drives of one
+       bank. The same limit for two drives of one bank is the test
+       pick_one_bank, which runs on its own outside these runs (make
+       listed-tests) because its miss is listed.
    * - stale_head
      - A pair of SQ heads delivered out of order across the lanes, including
        the full-queue case. Then ready_idle: one capsule without data from

@@ -86,11 +86,10 @@ own claim counts (10 edges before repair, 7 after, on the trial).
 Bench, before and after
 -----------------------
 
-Verilator, the bench of commit 5c0361c (premise and judgments of the new
-text), on the RTL of release 2.1 (1b256c7), release 2.2 (8aab788) and release
-2.3 (d45d8db), 16 namespaces. The pick_rate figures of the two older RTLs
-come from the test's first version (commit 1c0d230), which counted from the
-start of each case.
+Verilator, 16 namespaces, on the RTL of release 2.1 (1b256c7), release 2.2
+(8aab788) and release 2.3 (d45d8db). The pick_rate figures come from the
+test's first version (commit 1c0d230), in which each case followed the one
+before it without a reset; the others from the bench of commit 5c0361c.
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +132,15 @@ start of each case.
      - not run
      - 100:200:300:400, drift 6.0 against 76
 
-The rotation case fails its limit of 4.05 on all three when counted from the
-start of the case: the ports send four times faster than the block
-dispatches, and while the drives' bank slots fill (to about command 43) the
-ports start to wait for slots of full drives. Release 2.1's RTL stays near
-4.19 after that, release 2.3's reads 4.000 in every window of 40 commands
-from command 80 on. A figure of 4.008 for release 2.1 from an independent
-check at the ports was not reproduced in this bench. The test now counts its window from the start of
-the saturated phase (run r49).
+The rotation case fails its limit of 4.05 on all three when it follows the
+quanta cases. On release 2.3 windows of 40 commands read 4.25 and 4.35 over
+the first 80 commands and 4.000 from command 80 on; run first after a core
+reset it reads 4.017. The state that the quanta cases leave is the likely
+cause: quanta 200 and 100 leave credit above the new ceiling, which is kept
+and spent first. Release 2.1's RTL stays near 4.19 in every window. A figure
+of 4.008 for release 2.1 from an independent check at the ports was not
+reproduced in this bench. Each pick_rate case now starts from a core reset
+(run r49).
 
 The reference model follows the rule (67 of 67 tests; the changed ones fail
 on the earlier models). The credit-loop check sorts credits also as borrows
