@@ -147,7 +147,7 @@ on the earlier models). The credit-loop check sorts credits also as borrows
 and passes at 16 and 48 namespaces, largest 4 cycles and 5 with a merge wait;
 all six lowered-limit runs fail as they must.
 
-Not run here: Poppy on the new bench, the Murphi models, the whole bench at
-48 namespaces (ring and port_stall pass there; bank_skew's own even-drive
-case reads 4.02 against 4.005 at 48 namespaces, as it did before this
-change).
+Not run here: the four-state simulator on the new bench, the Murphi models,
+the whole bench at 48 namespaces (ring and port_stall pass there; bank_skew's
+own even-drive case reads 4.02 against 4.005 at 48 namespaces, as it did
+before this change).
