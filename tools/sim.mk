@@ -111,23 +111,28 @@ endif
 # row keyed credit_loop_RELEASE_RUN, followed by its reason, for the release of
 # the RTL under test (r20 for rtl/, which holds the release 1.4 function). The
 # rules are in scripts/listed_runs.py, which takes each run's verdict.
+
+# Runs judged against the listed misses of a pending list: $(1) the runs, $(2) the command of run
+# $$run, $(3) the log folder, $(4) the lines of a log to show, $(5) the pending list, $(6) the key
+# of a run's row less the run name, $(7) the target's name
+listed_runs = verdicts=$(3)/verdicts.txt; rm -f $$verdicts; \
+  for run in $(1); do \
+    start=$$(date +%s.%N); \
+    $(2) > $(3)/$$run.log 2>&1; \
+    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+    result=$$($(call log_verdict,$(3)/$$run.log)); \
+    grep -h $(4) $(3)/$$run.log | sed "s/^/$$run: /"; \
+    [ "$$result" = "BENCH PASS" ] || result=$$(grep -h '^BENCH ' $(3)/$$run.log | tail -1); \
+    echo "$$run $$seconds $$result" >> $$verdicts; \
+  done; \
+  $(PYTHON) scripts/listed_runs.py --pending $(5) --prefix $(6) --name $(7) $$verdicts
+
 CREDIT_LOOP_PENDING ?= signoff/pending
 CREDIT_LOOP_RELEASE ?= r20
 
 credit-loop: $(CREDIT_LOOP_NEEDS)
 	@mkdir -p $(CREDIT_LOOP_OUT)/$(SIM)
-	@verdicts=$(CREDIT_LOOP_OUT)/$(SIM)/verdicts.txt; rm -f $$verdicts; \
-	for run in $(CREDIT_LOOP_RUNS); do \
-	  start=$$(date +%s.%N); \
-	  $(call credit_loop_cmd,$$run,) > $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log 2>&1; \
-	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  result=$$($(call log_verdict,$(CREDIT_LOOP_OUT)/$(SIM)/$$run.log)); \
-	  grep -h -e 'credit loop' -e 'ERROR' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
-	  [ "$$result" = "BENCH PASS" ] || result=$$(grep -h '^BENCH ' $(CREDIT_LOOP_OUT)/$(SIM)/$$run.log | tail -1); \
-	  echo "$$run $$seconds $$result" >> $$verdicts; \
-	done; \
-	$(PYTHON) scripts/listed_runs.py --pending $(CREDIT_LOOP_PENDING) --prefix credit_loop_$(CREDIT_LOOP_RELEASE)_ \
-	  --name credit-loop $$verdicts
+	@$(call listed_runs,$(CREDIT_LOOP_RUNS),$(call credit_loop_cmd,$$run,),$(CREDIT_LOOP_OUT)/$(SIM),-e 'credit loop' -e 'ERROR',$(CREDIT_LOOP_PENDING),credit_loop_$(CREDIT_LOOP_RELEASE)_,credit-loop)
 
 # Bench tests that run on their own, outside the sign-off runs, each judged against the listed
 # misses of the pending list (rows keyed bench_TEST with a reason). A test stands here only while
@@ -138,17 +143,7 @@ LISTED_TESTS ?= pick_one_bank
 
 listed-tests: $(BENCH_NEEDS)
 	@mkdir -p $(BENCH_OUT)/$(SIM)
-	@verdicts=$(BENCH_OUT)/$(SIM)/listed_verdicts.txt; rm -f $$verdicts; \
-	for run in $(LISTED_TESTS); do \
-	  start=$$(date +%s.%N); \
-	  $(call bench_cmd,$$run,) > $(BENCH_OUT)/$(SIM)/$$run.log 2>&1; \
-	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  result=$$($(call bench_verdict,$$run)); \
-	  grep -h 'ERROR' $(BENCH_OUT)/$(SIM)/$$run.log | sed "s/^/$$run: /"; \
-	  [ "$$result" = "BENCH PASS" ] || result=$$(grep -h '^BENCH ' $(BENCH_OUT)/$(SIM)/$$run.log | tail -1); \
-	  echo "$$run $$seconds $$result" >> $$verdicts; \
-	done; \
-	$(PYTHON) scripts/listed_runs.py --pending signoff/pending --prefix bench_ --name listed-tests $$verdicts
+	@$(call listed_runs,$(LISTED_TESTS),$(call bench_cmd,$$run,),$(BENCH_OUT)/$(SIM),-e 'ERROR',signoff/pending,bench_,listed-tests)
 
 # Each entry is run:limit:kind, with underscores for spaces in the kind. The run
 # must fail with a credit of that kind over the lowered limit, which shows that
