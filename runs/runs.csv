@@ -45,3 +45,6 @@ r44-release-2.1-release-run,2026-12-25,cf7e3ed,signoff-partial,11.4,0.0,7.6,4,-,
 r45-release-2.1-release-run,2026-12-25,8ac48be,signoff,10.0,0.0,6.0,1,0,-
 r46-release-2.2-drr-shares-and-debt,2026-12-25,8aab788,signoff-partial,10.1,0.0,3.7,3,-,-
 r47-release-2.2-release-run,2026-12-25,8aab788,signoff,10.1,0.0,3.7,3,0,15010.3
+r48-release-2.3-borrowed-picks,2026-12-25,da4a4b6,signoff-partial,6.6,0.0,7.4,822,-,-
+r49-release-2.3-main-build,2026-12-25,d45d8db,signoff-partial,21.5,0.0,10.7,7,0,-
+r50-release-2.3-release-run,2026-12-25,c0f76e6,signoff,21.5,0.0,10.7,7,0,15154.3

@@ -2,20 +2,20 @@ name,figure,value
 nqs,bench_cmd_latency_cycles,9
 nqs,bench_completion_interval_cycles,1
 nqs,bench_dispatch_interval_cycles,4
-nqs,cell_area_um2,15010.3
+nqs,cell_area_um2,15154.3
 nqs,core_area_um2,49726
 nqs,die_area_um2,51788.2
 nqs,excepted_endpoints,612
 nqs,exceptions,20
-nqs,hold_slack_ns,0.003734
-nqs,logic_power_mw,20.6424
+nqs,hold_slack_ns,0.010699
+nqs,logic_power_mw,20.7925
 nqs,max_delays_ns,13.333
 nqs,period_ns,1.111
-nqs,power_mw,94.6222
-nqs,setup_slack_ns,0.010078
-nqs,synth_cells,64731
-nqs,timed_endpoints,103102
-nqs,wire_length_um,885869
+nqs,power_mw,94.8117
+nqs,setup_slack_ns,0.021512
+nqs,synth_cells,65207
+nqs,timed_endpoints,103158
+nqs,wire_length_um,893425
 nqs-eco,bench_cmd_latency_cycles,9
 nqs-eco,bench_completion_interval_cycles,1
 nqs-eco,bench_dispatch_interval_cycles,4
