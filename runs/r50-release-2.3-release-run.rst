@@ -83,5 +83,5 @@ um2). Logic power 20.79 mW: clock buffers and delay cells 8.38, registers
      - 0.86%
      - 0.83%
 
-Not run in the release run: the Murphi models, the 48-namespace bench, and
-the tests added after it for mutants 0 and 30, if any.
+Not run in the release run: the Murphi models and the 48-namespace bench.
+No test for mutants 0 and 30 has landed.
