@@ -167,6 +167,14 @@ Weaknesses:
   a namespace of quantum 1 some 28,000 picks, so its starvation is not
   judged in practice; waits of namespaces with data or a shared bank or port
   are not judged either.
+- Trials of stronger tests after the release run (not landed) found two
+  misses on this RTL: with namespace 4 moved to drive 7 beside namespace 3
+  and fed through port 0, 1 or 2, the specification's example of two
+  quantum-8 namespaces on one bank split 333:167 when it ran after other
+  phases (200:200 in the ring run's order); and pausing a capsule beside
+  namespaces of quanta 1, 3 and 3 broke the DRR bound in 2 or 3 of 64
+  trials (drift 102.7 against 68), which points at a borrowed second pick
+  while the namespace just picked still counts with its old credit.
 - The rotation case of pick_rate reads 4.017 from a core reset; after the
   quanta cases, whose credit kept above the ceiling it inherits, it read
   4.058. A figure of 4.008 for release 2.1 from an independent check at the
