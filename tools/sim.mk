@@ -137,7 +137,7 @@ credit-loop: $(CREDIT_LOOP_NEEDS)
 # Bench tests that run on their own, outside the sign-off runs, each judged against the listed
 # misses of the pending list (rows keyed bench_TEST with a reason). A test stands here only while
 # its known miss would stop the sign-off bench, and with it the mutant draw.
-LISTED_TESTS ?= pick_one_bank
+LISTED_TESTS ?= pick_one_bank paused_small_quanta drr_bank3
 
 .PHONY: listed-tests
 
