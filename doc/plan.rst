@@ -843,7 +843,12 @@ Testbench runs
        port 0 and then from port 3, judged as equal shares, then quanta 8,
        12, 16 and 20 with data on every command of namespaces 2 and 3, every
        pair against the bound, then quanta 4, 8, 16 and 255 with half of the
-       commands carrying data).
+       commands carrying data). Then bank_borrow: on each bank, two
+       namespaces of quantum 1 wait in the bank slots with debt while a
+       namespace of quantum 8 on the same bank holds credit, and once it
+       sends a capsule at most 8 picks of the other two may leave ahead of
+       it. The same equal-share example on bank 3 (namespace 4 on drive 7
+       beside namespace 3) is the test drr_bank3, which runs on its own.
    * - port_stall
      - One port stalled for a long time while the other three keep their
        full completion rate. Then shared_stall: te2 stalled while all four
@@ -883,16 +888,21 @@ Testbench runs
        capsule unit, is queued or holds a tag, then after draining. Then
        paused_capsule: each of namespaces 0 to 15 holds credit with nothing
        queued while a port sends beats 0 and 1 of a capsule for it and then
-       pauses for 400 cycles, once on each of the four ports (64 trials).
-       Three namespaces of quantum 1, fed by the other ports, must keep
-       leaving during the pause (at least 48 commands), and the capsule then
-       completes.
+       pauses for 800 cycles, once on each of the four ports (64 trials).
+       Three backlogged namespaces of quanta 2, 6 and 6, fed by the other
+       ports, must keep leaving during the pause (at least 56 commands), and
+       their shares are judged by the DRR bound with the quanta as weights
+       over the whole pause, which must stay inside its premise. The capsule
+       then completes. The same trials with quanta 1, 3 and 3 are the test
+       paused_small_quanta, which runs on its own.
    * - random
      - Constrained random traffic with random stalls and resets, against the
        reference model.
 
-A run may hold several tests, and each later one starts after the block has
-gone idle and through a core reset. The I/O die model of every run also
+Three tests run on their own outside these runs, by make listed-tests,
+because their misses are listed: pick_one_bank, paused_small_quanta and
+drr_bank3. A run may hold several tests, and each later one starts after the
+block has gone idle and through a core reset. The I/O die model of every run also
 checks that commands of one port and namespace leave in capsule order.
 
 The workload run prints three figures, each on its own phase:

@@ -167,9 +167,9 @@ Weaknesses:
   a namespace of quantum 1 some 28,000 picks, so its starvation is not
   judged in practice; waits of namespaces with data or a shared bank or port
   are not judged either.
-- Trials of stronger tests after the release run (not landed; rows
-  drr_bank3_example and drr_bound_small_quanta in signoff/pending) found two
-  misses on this RTL: with namespace 4 moved to drive 7 beside namespace 3
+- Tests added after the release run (drr_bank3 and paused_small_quanta,
+  run by make listed-tests, rows in signoff/pending) show two misses on
+  this RTL: with namespace 4 moved to drive 7 beside namespace 3
   and fed through port 0, 1 or 2, the specification's example of two
   quantum-8 namespaces on one bank split 333:167 when it ran after other
   phases (200:200 in the ring run's order); and pausing a capsule beside
